@@ -38,29 +38,90 @@ module dptrg_descrambler (
     end
 
     // Scrambler sequence
-    reg [15:0] lfsr;
-    reg [15:0] lfsr_step;
-    reg [31:0] mask;
-    integer    step;
-    integer    lfsr_slot;
+    // The LFSR is linear, so its state at each slot is an XOR network of the word's starting
+    // state, and after an SR it is one of four constants. The SR flags then only select among
+    // precomputed states, instead of rippling through all 32 steps.
+    function [15:0] advance_symbol;
+        input [15:0] state;
+        integer step;
+        begin
+            advance_symbol = state;
+            for (step = 0; step < 8; step = step + 1)
+                advance_symbol = {advance_symbol[14:0], 1'b0} ^ (advance_symbol[15] ? 16'h0039 : 16'h0000);
+        end
+    endfunction
+
+    function [7:0] symbol_mask;
+        input [15:0] state;
+        integer step;
+        reg [15:0] running;
+        begin
+            running = state;
+            for (step = 0; step < 8; step = step + 1) begin
+                symbol_mask[step] = running[15];
+                running = {running[14:0], 1'b0} ^ (running[15] ? 16'h0039 : 16'h0000);
+            end
+        end
+    endfunction
+
+    localparam [15:0] SEED = 16'hFFFF;
+    localparam [15:0] SEED_1 = advance_symbol(SEED);
+    localparam [15:0] SEED_2 = advance_symbol(SEED_1);
+    localparam [15:0] SEED_3 = advance_symbol(SEED_2);
+
+    reg  [15:0] lfsr;
+    wire [15:0] free_1 = advance_symbol(lfsr);
+    wire [15:0] free_2 = advance_symbol(free_1);
+    wire [15:0] free_3 = advance_symbol(free_2);
+    wire [15:0] free_4 = advance_symbol(free_3);
+
+    // State at the start of each slot and after the word
+    reg [15:0] slot_state [0:4];
 
     always @* begin
-        lfsr_step = lfsr;
-        for (lfsr_slot = 0; lfsr_slot < 4; lfsr_slot = lfsr_slot + 1) begin
-            for (step = 0; step < 8; step = step + 1) begin
-                mask[8 * lfsr_slot + step] = lfsr_step[15];
-                lfsr_step = {lfsr_step[14:0], 1'b0} ^ (lfsr_step[15] ? 16'h0039 : 16'h0000);
-            end
-            if (is_sr[lfsr_slot])
-                lfsr_step = 16'hFFFF;
-        end
+        slot_state[0] = lfsr;
+
+        if (is_sr[0])
+            slot_state[1] = SEED;
+        else
+            slot_state[1] = free_1;
+
+        if (is_sr[1])
+            slot_state[2] = SEED;
+        else if (is_sr[0])
+            slot_state[2] = SEED_1;
+        else
+            slot_state[2] = free_2;
+
+        if (is_sr[2])
+            slot_state[3] = SEED;
+        else if (is_sr[1])
+            slot_state[3] = SEED_1;
+        else if (is_sr[0])
+            slot_state[3] = SEED_2;
+        else
+            slot_state[3] = free_3;
+
+        if (is_sr[3])
+            slot_state[4] = SEED;
+        else if (is_sr[2])
+            slot_state[4] = SEED_1;
+        else if (is_sr[1])
+            slot_state[4] = SEED_2;
+        else if (is_sr[0])
+            slot_state[4] = SEED_3;
+        else
+            slot_state[4] = free_4;
     end
+
+    wire [31:0] mask = {symbol_mask(slot_state[3]), symbol_mask(slot_state[2]),
+                        symbol_mask(slot_state[1]), symbol_mask(slot_state[0])};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            lfsr <= 16'hFFFF;
+            lfsr <= SEED;
         else if (symbols_valid)
-            lfsr <= lfsr_step;
+            lfsr <= slot_state[4];
     end
 
     // Data symbols only
