@@ -146,7 +146,6 @@ module dptrg_core #(
         .stage_timeout(stage_timeout),
         .condition_hits(condition_hits),
         .condition_errors(condition_errors),
-        .lanes_accepted(lanes_aligned),
         .aligned_fell(aligned_fell),
         .lock_taken(lock_pulse),
         .lock_ended(lock_ended),

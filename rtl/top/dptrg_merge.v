@@ -411,8 +411,9 @@ module dptrg_merge #(
     wire [3:0] accepted_next = marker_next & ~blocked_next;
     wire [3:0] fell_next = valid_q & ~aligned_marker_q & marker_state;
 
-    // Words or word parts that are not merged count at their lane position. The hits leave
-    // unmasked with the lanes accepted for them, and the sequencer applies the mask.
+    // Words or word parts that are not merged count at their lane position. Hits of lanes not
+    // accepted as aligned are removed here, next to the acceptance, so that only registered hits
+    // cross to the sequencer.
     reg [15:0]          current_position;
     reg [15:0]          flushed_position;
     reg [HITS*4-1:0]    hits_next;
@@ -431,10 +432,10 @@ module dptrg_merge #(
                 errors_next[8*slot + lane] = valid_q[lane] & symbols_q[44*lane + 11*slot + 9];
                 errors_next[8*slot + 4 + lane] = valid_q[lane] & symbols_q[44*lane + 11*slot + 10];
                 for (comparator = 0; comparator < COMPARATORS; comparator = comparator + 1) begin
-                    hits_next[HITS*slot + COMPARATORS*lane + comparator] =
-                        (forming & rotated_hits[HITS*slot + COMPARATORS*lane + comparator]) |
-                        (current_position[4*lane + slot] & hits_q[HITS*lane + 4*comparator + slot]) |
-                        (flushed_position[4*lane + slot] & prev_hits[HITS*lane + 4*comparator + slot]);
+                    hits_next[HITS*slot + COMPARATORS*lane + comparator] = accepted_next[lane] &
+                        ((forming & rotated_hits[HITS*slot + COMPARATORS*lane + comparator]) |
+                         (current_position[4*lane + slot] & hits_q[HITS*lane + 4*comparator + slot]) |
+                         (flushed_position[4*lane + slot] & prev_hits[HITS*lane + 4*comparator + slot]));
                 end
             end
         end

@@ -20,7 +20,6 @@ module dptrg_sequencer #(
 
     input  wire [16*COMPARATORS-1:0]   condition_hits,
     input  wire [31:0]                 condition_errors,
-    input  wire [3:0]                  lanes_accepted,
     input  wire [3:0]                  aligned_fell,
     input  wire                        lock_taken,
     input  wire                        lock_ended,
@@ -44,19 +43,16 @@ module dptrg_sequencer #(
     localparam [127:0] PARSER_FIELD = {69'd0, 11'h7FF, 48'd0};
     localparam [3:0] RECORD_TRIGGER = 4'd1;
 
-    // Merge conditions per symbol time, hits of lanes not accepted as aligned removed
+    // Merge conditions per symbol time
     reg         aux_q;
     reg [127:0] merge_conditions [0:3];
 
     always @* begin : assemble_conditions
         integer slot;
-        integer lane;
 
         for (slot = 0; slot < 4; slot = slot + 1) begin
             merge_conditions[slot] = 128'd0;
-            for (lane = 0; lane < 4; lane = lane + 1)
-                merge_conditions[slot][COMPARATORS*lane +: COMPARATORS] =
-                    condition_hits[HITS*slot + COMPARATORS*lane +: COMPARATORS] & {COMPARATORS{lanes_accepted[lane]}};
+            merge_conditions[slot][HITS-1:0] = condition_hits[HITS*slot +: HITS];
             merge_conditions[slot][71:64] = condition_errors[8*slot +: 8];
         end
         merge_conditions[0][75:72] = aligned_fell;
