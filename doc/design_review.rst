@@ -40,7 +40,10 @@ The recomputed budgets that held were the partition's utilization of 51.9% on
        lines with no dropped marker, checked against the reference model.
      - passes for skew of 0, 64 and 128 words and the 8-symbol hunt (skew
        run) and the slip (lanes run); a lane with 50 extra words locks again
-       14 lines later, not within two (skew run allows 40)
+       one line after the slot mismatch, since a lane that has not passed the
+       mismatched blanking start skips its own copy of it (interface
+       specification, section Merge and lock); the skew run still allows 40
+       lines for this case, so its check is not yet held to two
    * - R2
      - With ``trig_ready`` held at 1 through an input register, the output
        register still offers record R1 after the edge that took it, so R1 is

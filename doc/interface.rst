@@ -475,6 +475,24 @@ on all four lanes, when any of these happens:
 - any lane's ``rd_level`` reaches 192 (high-water mark, event 3)
 - a write to REALIGN (event 1)
 
+After a slot mismatch, a lane has passed the mismatched blanking start when
+either of its two words in the mismatched merged word (lane words ``j`` and
+``j + 1``), or a word that it delivers as read after them, has the BS marker.
+The lanes that passed it cannot hold it again. A lane that has not passed it
+is checked once, at its first hold in the new hunt. Let ``d`` be its
+``rd_stamp`` less lane 0's timestamp of word ``j``, modulo 2^16. If ``d`` is
+at most 128, or 2^15 or more (an older stamp), the merge sends that lane a
+hunt request at once, without waiting for the other lanes, and takes no lock
+on that hold. Otherwise a lane a few words behind would hold its copy of the
+blanking start until the other lanes stop a line later, reach the high-water
+mark first and drain for many lines. For example, when lane 2 carries 50 words
+that the other lanes do not, and its blanking starts arrive 100 cycles after
+theirs, the mismatch is seen at the other lanes' BS of line ``n``. Lane 2
+skips its own BS of line ``n``, and the four lanes lock on line ``n + 1``. A
+lock, a cleared CONTROL bit 0 or a new start of the hunt (after a hunt
+timeout, a write to REALIGN, or the drain below 64 words that follows the
+high-water mark) cancels the checks still due.
+
 While the merge hunts and some lane has reached the high-water mark, the
 merge sends a hunt request to all four lanes as soon as every lane's
 ``rd_level`` is below 64, with no record and no count, so that the lanes stop

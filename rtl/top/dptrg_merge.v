@@ -70,6 +70,7 @@ module dptrg_merge #(
     reg [3:0]       valid_q;
     reg [3:0]       discard_q;
     reg [175:0]     symbols_q;
+    reg [3:0]       bs_marker_q;
     reg [3:0]       sr_marker_q;
     reg [3:0]       aligned_marker_q;
     reg [15:0]      word_stamp_q;
@@ -86,6 +87,7 @@ module dptrg_merge #(
             valid_q <= 4'd0;
             discard_q <= 4'd0;
             symbols_q <= 176'd0;
+            bs_marker_q <= 4'd0;
             sr_marker_q <= 4'd0;
             aligned_marker_q <= 4'd0;
             word_stamp_q <= 16'd0;
@@ -99,6 +101,7 @@ module dptrg_merge #(
             discard_q <= lane_word_discard;
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 symbols_q[44*lane +: 44] <= lane_word[64*lane +: 44];
+                bs_marker_q[lane] <= lane_word[64*lane + 44];
                 sr_marker_q[lane] <= lane_word[64*lane + 45];
                 aligned_marker_q[lane] <= lane_word[64*lane + 46];
             end
@@ -220,6 +223,36 @@ module dptrg_merge #(
         end
     end
 
+    // Passed blanking start after a slot mismatch
+    // A lane that has not delivered the mismatched BS skips its first held BS when that lies
+    // at most 128 after the merged word's timestamp, without waiting for the other lanes. They
+    // have passed that BS and stop a line later, and by then it would be at the high-water mark.
+    reg [3:0]  skip_pending;
+    reg [15:0] mismatch_stamp;
+    reg [3:0]  skip_near;
+    reg [3:0]  skip_near_q;
+    reg [3:0]  skip_ready;
+
+    always @* begin : skip_stamps
+        integer lane;
+        reg [15:0] stamp_difference;
+
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            stamp_difference = stamp_q[16*lane +: 16] - mismatch_stamp;
+            skip_near[lane] = stamp_difference[15] | (stamp_difference <= 16'd128);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_near_q <= 4'd0;
+            skip_ready <= 4'd0;
+        end else begin
+            skip_near_q <= skip_near;
+            skip_ready <= ready_seen;
+        end
+    end
+
     reg        compare_first;
     reg        compare_valid;
     reg [3:0]  older_q;
@@ -231,10 +264,13 @@ module dptrg_merge #(
     wire       drained = high_seen & all_low;
     wire       restart = hunt_state & merge_enable & (timeout_hit | realign_request | drained);
     wire       timeout_event = restart & timeout_hit;
+    wire [3:0] skip_checked = {4{hunt_state}} & skip_ready & ready_seen;
+    wire [3:0] skip_hunt = {4{merge_enable & ~restart}} & skip_pending & skip_checked & skip_near_q;
     wire       decide = hunt_state & merge_enable & ~restart & compare_valid & all_ready;
-    wire       take_lock = decide & ~(|older_q);
+    wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt);
     wire       start = idle_state & merge_enable;
-    wire [3:0] hunt_next = (start | restart | realign_end) ? 4'hF : (decide ? older_q : 4'h0);
+    wire       hunt_all = start | restart | realign_end;
+    wire [3:0] hunt_next = hunt_all ? 4'hF : ((decide ? older_q : 4'h0) | skip_hunt);
 
     // Hunt and lock control
     always @(posedge clk or negedge rst_n) begin : hunt_control
@@ -276,12 +312,12 @@ module dptrg_merge #(
 
             // A lane that passed the high-water mark drains until its next hunt
             // request, so every lane is sent one once all are below 64 words.
-            if (hunt_next == 4'hF)
+            if (hunt_all)
                 high_seen <= 1'b0;
             else if (hunt_state && high_water)
                 high_seen <= 1'b1;
 
-            if (hunt_next == 4'hF)
+            if (hunt_all)
                 hunt_timer <= 24'd0;
             else if (hunt_state)
                 hunt_timer <= hunt_timer + 24'd1;
@@ -319,6 +355,7 @@ module dptrg_merge #(
     reg [15:0]       prev_errors;
     reg [HITS*4-1:0] prev_hits;
     reg [15:0]       prev_stamp;
+    reg [3:0]        prev_bs;
 
     dptrg_clock_gate u_previous_gate (
         .clk(clk),
@@ -336,6 +373,7 @@ module dptrg_merge #(
             prev_errors <= 16'd0;
             prev_hits <= {HITS*4{1'b0}};
             prev_stamp <= 16'd0;
+            prev_bs <= 4'd0;
         end else begin
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 for (slot = 0; slot < 4; slot = slot + 1) begin
@@ -345,6 +383,7 @@ module dptrg_merge #(
             end
             prev_hits <= hits_q;
             prev_stamp <= word_stamp_q;
+            prev_bs <= bs_marker_q;
         end
     end
 
@@ -402,6 +441,32 @@ module dptrg_merge #(
     end
 
     wire mismatch = forming & (|slot_mismatch);
+
+    // Lanes yet to pass the mismatched blanking start
+    // A lane has passed it when either word of the mismatched merged word, or a word read
+    // after them, has the BS marker.
+    reg  [3:0] bs_formed;
+    wire [3:0] bs_read = valid_q & ~discard_q & bs_marker_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bs_formed <= 4'd0;
+            skip_pending <= 4'd0;
+            mismatch_stamp <= 16'd0;
+        end else begin
+            bs_formed <= prev_bs | bs_marker_q;
+
+            if (!merge_enable || start || restart || take_lock)
+                skip_pending <= 4'd0;
+            else if (mismatch_q)
+                skip_pending <= ~bs_formed & ~bs_read;
+            else
+                skip_pending <= skip_pending & ~bs_read & ~skip_checked;
+
+            if (mismatch_q)
+                mismatch_stamp <= merged_stamp;
+        end
+    end
 
     // Lanes accepted as aligned
     reg  [3:0] marker_state;
