@@ -5,7 +5,7 @@ source flow/routing.tcl
 set ::clock_tree_built 1
 load_checkpoint route
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/route.$corner.spef
 }
 report_clock_slack "routed"
 
@@ -30,12 +30,15 @@ proc net_signatures {} {
 # Repair
 # Some nets detour far beyond their global route, so slew and timing are repaired once more on the extracted
 # parasitics. The nets whose pins changed or moved lose their wires and are routed again.
+# The incremental routes use CUGR as the earlier ones did: FastRoute leaves overflow over the macros, and the
+# detailed router refuses such guides.
 set before [net_signatures]
 remove_fillers
-global_route -start_incremental -allow_congestion
-# The margins cover sign-off's capacitance scaling of 1.12 at the slow corner.
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.30 -hold -hold_margin 0.03
+global_route -start_incremental -use_cugr -allow_congestion
+# The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
+buffer_long_wires
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.10 -hold -hold_margin 0.03
 detailed_placement
 set touched 0
 dict for {name pins} [net_signatures] {
@@ -45,7 +48,7 @@ dict for {name pins} [net_signatures] {
   }
 }
 utl::info FLW 170 "Repair touched $touched routed nets."
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -use_cugr -allow_congestion
 
 # Fill and detailed routing of the touched nets
 filler_placement $fill_cells

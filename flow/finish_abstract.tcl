@@ -1,11 +1,11 @@
-# Abstract of the routed partition: a timing view at one corner on its extracted parasitics, and the LEF
+# Abstract of a routed level: a timing view at one corner on its extracted parasitics, the LEF and the pin order
 
 source flow/load.tcl
 source flow/partition_lef.tcl
 set corner $::env(CORNER)
 set ::clock_tree_built 1
 load_checkpoint final $corner
-read_spef $build/final.spef
+read_spef $build/final.$corner.spef
 
 # Timing view
 # One corner per session, or the fast view takes the slow clock-to-output. The clocks are propagated through the
@@ -16,7 +16,33 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $build/routed
 write_timing_model -library_name ${design}_$corner $build/routed/$design.$corner.lib
 
-# Physical view
+# Physical view and pin order
+# A partition's view leaves TopMetal1 open between its straps for the top's wires.
 if {$corner eq "slow"} {
-  write_partition_lef $build/routed/$design.lef
+  if {$level eq "lane"} {
+    write_partition_lef $build/routed/$design.lef
+  } else {
+    write_abstract_lef -bloat_occupied_layers $build/routed/$design.lef
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set file [open $build/routed/$design.pins.csv w]
+  puts $file "port,direction,edge,layer,x_um,y_um"
+  foreach bterm [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} \
+      [[ord::get_db_block] getBTerms]] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set edges [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+          [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+        set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+        puts $file [format "%s,%s,%s,%s,%.3f,%.3f" [$bterm getName] [string tolower [$bterm getIoType]] $edge \
+          [[$box getTechLayer] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+  }
+  close $file
 }

@@ -32,15 +32,20 @@ proc repair_routed_antennas {drc_report} {
 }
 
 # Parasitics and timing reports
-# The kit's reference rules, as sign-off reads them. They are nominal, and sign-off scales the capacitance by 1.12
-# at the slow corner and 0.88 at the fast one.
+# The kit's reference rules are nominal. Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one, so each corner gets its own scaled file, and the typical corner the nominal one.
+set extraction_scale {slow 1.12 typ 1.00 fast 0.88}
+
 proc extract_and_report {name when} {
   set build $::build
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build/$name.spef
+  foreach {corner scale} $::extraction_scale {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $build/$name.$corner.spef
+  }
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
+    read_spef -corner $corner $build/$name.$corner.spef
   }
 
   set timing $build/${name}_timing.rpt
@@ -54,4 +59,49 @@ proc extract_and_report {name when} {
     report_clock_latency -scenes $scene
   }
   report_clock_slack $when
+}
+
+# Drivers of long routed wires
+# Detailed routing detours some nets far beyond their global route, and repair cannot buffer such a net, because
+# it estimates the new wires without the detour. Each net that breaks a slew or capacitance limit on the extracted
+# parasitics gets a strong buffer next to its driver, which then drives only that short stub.
+proc buffer_long_wires {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
+        lappend nets [get_full_name $net]
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -buffer_name long_wire_$count -net_name long_wire_$count \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  utl::info FLW 171 "Buffered $count long routed nets at their drivers."
 }
