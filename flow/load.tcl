@@ -49,10 +49,10 @@ proc read_constraints {mode} {
 }
 
 # Checkpoint of an earlier stage with its constraints
-proc load_checkpoint {stage {corners {slow fast}}} {
+proc load_checkpoint {stage {corners {slow fast}} {mode func}} {
   read_timing_views $corners
   read_db $::build/$stage.odb
-  read_constraints func
+  read_constraints $mode
   source $::platform/setRC.tcl
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }

@@ -3,7 +3,7 @@
 source flow/load.tcl
 source flow/routing.tcl
 set ::clock_tree_built 1
-load_checkpoint cts
+load_checkpoint scan_hold
 
 # Layers and capacity
 # TopMetal1 holds only the supply straps, so signals end on Metal5.
