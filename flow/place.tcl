@@ -13,11 +13,14 @@ repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
 # Port buffers
+# The scan enable reaches every flop, and the port buffers and electrical repair skip a net under case analysis.
+# Its case analysis is lifted until the electrical repair after scan stitching has built its buffer tree within
+# the fanout and slew limits.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
-estimate_parasitics -placement
 
 # Scan chains
 set chains [stitch_scan_chains $::env(SCAN_CHAINS) 550 18.9]
@@ -28,6 +31,7 @@ close $report
 # Electrical repair
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Detailed placement
 detailed_placement
