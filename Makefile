@@ -22,6 +22,7 @@ build/lane/%: export BUILD := build/lane
 build/lane/%: export RTL := $(LANE_RTL)
 build/lane/%: export SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist
 build/lane/%: export BLOCKS :=
+build/lane/%: export BLOCK_GDS :=
 build/lane/%: export BLOCK_MODULES :=
 build/lane/%: export TOP_ROUTING_LAYER := Metal5
 build/lane/%: export PLACE_DENSITY := 0.60
@@ -35,7 +36,8 @@ build/top/%: export DESIGN := dptrg_top
 build/top/%: export BUILD := build/top
 build/top/%: export RTL := $(TOP_RTL)
 build/top/%: export SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-build/top/%: export BLOCKS := build/lane/dptrg_lane
+build/top/%: export BLOCKS := build/lane/routed/dptrg_lane
+build/top/%: export BLOCK_GDS := build/lane/final.gds
 build/top/%: export BLOCK_MODULES := dptrg_lane
 build/top/%: export TOP_ROUTING_LAYER := TopMetal1
 build/top/%: export PLACE_DENSITY := 0.62
@@ -74,8 +76,10 @@ inputs_check = flow/check_floorplan.tcl flow/load.tcl flow/domains.tcl signoff/$
 settings_check = LEVEL TOP_ROUTING_LAYER SCAN_CHAINS
 inputs_abstract = flow/abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_abstract = ABSTRACT_SOURCE
-inputs_cts = flow/cts.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
+inputs_cts = flow/cts.tcl $(wildcard flow/$(LEVEL)_cts.tcl) flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_cts = TOP_ROUTING_LAYER
+inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
+settings_scan_hold =
 inputs_route = flow/route.tcl flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_route = TOP_ROUTING_LAYER
 inputs_finish = flow/finish.tcl flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
@@ -94,8 +98,8 @@ FORCE:
 build/%/synth.v: build/%/synth.stamp
 	$(call run_stage,synth,$(YOSYS) -l $(@D)/synth.yosys.log -c flow/synth.tcl)
 
-build/top/floorplan.odb: build/lane/dptrg_lane.lef build/lane/dptrg_lane.slow.lib build/lane/dptrg_lane.typ.lib \
-  build/lane/dptrg_lane.fast.lib
+build/top/floorplan.odb: build/lane/routed/dptrg_lane.lef build/lane/routed/dptrg_lane.slow.lib \
+  build/lane/routed/dptrg_lane.typ.lib build/lane/routed/dptrg_lane.fast.lib
 build/%/floorplan.odb: build/%/synth.v build/%/floorplan.stamp
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
@@ -119,32 +123,61 @@ build/%/floorplan_check.txt: build/%/place.odb build/%/check.stamp
 build/%/cts.odb: build/%/groute.odb build/%/cts.stamp
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
-build/%/route.odb: build/%/cts.odb build/%/route.stamp
+build/%/scan_hold.odb: build/%/cts.odb build/%/scan_hold.stamp
+	$(call run_stage,scan_hold,$(OPENROAD) flow/scan_hold.tcl)
+
+build/%/route.odb: build/%/scan_hold.odb build/%/route.stamp
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 build/%/final.odb: build/%/route.odb build/%/finish.stamp
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
-build/%/final.def build/%/final.v: build/%/final.odb ;
+build/%/final.def build/%/final.v build/%/final.slow.spef build/%/final.typ.spef build/%/final.fast.spef: build/%/final.odb ;
 
-# Layout of the routed partition
+# Layout
 # KLayout reads the DEF with the LEFs named in its technology file, relative to the DEF's folder, and takes the
-# cells' and macros' layouts from the kit. The SRAM layouts hold a few empty bit-cell views, which are allowed.
-build/lane/final.lyt: build/lane/final.def
+# cells', macros' and partitions' layouts from the kit and the partition's own GDS. The SRAM layouts hold a few
+# empty bit-cell views, which are allowed.
+build/%/final.lyt: build/%/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef) --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map
+	  $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef) $(foreach block,$(BLOCKS),$(block).lef) \
+	  --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-build/lane/final.gds: build/lane/final.def build/lane/final.lyt
+build/top/final.gds: build/lane/final.gds
+build/%/final.gds: build/%/final.def build/%/final.lyt
 	$(call run_stage,gds,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=build/lane/final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=build/lane/final.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds) $(BLOCK_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/final.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
-# Abstract of the routed partition, one corner per session
+# Abstract of a routed level, one corner per session, with the LEF and the pin order
 build/lane/routed/dptrg_lane.%.lib: build/lane/final.odb build/lane/finish_abstract.stamp
 	$(call run_stage,abstract_$*,CORNER=$* $(OPENROAD) flow/finish_abstract.tcl)
-build/lane/routed/dptrg_lane.lef: build/lane/routed/dptrg_lane.slow.lib
+build/lane/routed/dptrg_lane.lef build/lane/routed/dptrg_lane.pins.csv: build/lane/routed/dptrg_lane.slow.lib ;
+
+build/top/routed/dptrg_top.%.lib: build/top/final.odb build/top/finish_abstract.stamp
+	$(call run_stage,abstract_$*,CORNER=$* $(OPENROAD) flow/finish_abstract.tcl)
+build/top/routed/dptrg_top.lef build/top/routed/dptrg_top.pins.csv: build/top/routed/dptrg_top.slow.lib ;
+
+# Hand-off views of a level
+# GDS, LEF, Liberty and parasitics for each corner, netlist, constraints for each mode and the pin order, copied
+# under build/views/LEVEL with the design's name.
+VIEW_CORNERS := slow typ fast
+define level_views
+$(1)-views: build/$(1)/final.gds build/$(1)/routed/$(2).lef build/$(1)/routed/$(2).pins.csv \
+  $(foreach corner,$(VIEW_CORNERS),build/$(1)/routed/$(2).$(corner).lib)
+	@rm -rf build/views/$(1)
+	@mkdir -p build/views/$(1)
+	cp build/$(1)/final.gds build/views/$(1)/$(2).gds
+	cp build/$(1)/final.v build/views/$(1)/$(2).v
+	cp build/$(1)/routed/$(2).lef build/$(1)/routed/$(2).pins.csv build/views/$(1)/
+	$(foreach corner,$(VIEW_CORNERS),cp build/$(1)/routed/$(2).$(corner).lib build/$(1)/final.$(corner).spef build/views/$(1)/ &&) true
+	$(foreach corner,$(VIEW_CORNERS),mv build/views/$(1)/final.$(corner).spef build/views/$(1)/$(2).$(corner).spef &&) true
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc build/views/$(1)/
+endef
+$(eval $(call level_views,lane,dptrg_lane))
+$(eval $(call level_views,top,dptrg_top))
 
 # Abstract of the placed partition, one corner per session
 build/lane/dptrg_lane.%.lib: build/lane/place.odb build/lane/abstract.stamp
@@ -169,6 +202,10 @@ lane-check: build/lane/floorplan_check.txt
 top-check: build/top/floorplan_check.txt
 lane-cts: build/lane/cts.odb
 lane-route: build/lane/route.odb
+top-cts: build/top/cts.odb
+top-route: build/top/route.odb
+top-finish: build/top/final.odb build/top/final.v build/top/final.gds build/top/routed/dptrg_top.lef \
+  build/top/routed/dptrg_top.typ.lib build/top/routed/dptrg_top.fast.lib
 lane-finish: build/lane/final.odb build/lane/final.v build/lane/final.gds build/lane/routed/dptrg_lane.lef build/lane/routed/dptrg_lane.typ.lib \
   build/lane/routed/dptrg_lane.fast.lib
 
@@ -177,10 +214,10 @@ lane-finish: build/lane/final.odb build/lane/final.v build/lane/final.gds build/
 ci-lane: lane-check
 
 ci: ci-lane lane-abstract top-synth check-latency check-xstate
-	$(SIGNOFF) signoff/dptrg_lane.toml --only lock,design,bench,mutants --out build/ci/lane
-	$(SIGNOFF) signoff/dptrg_top.toml --only lock,design,bench,mutants --out build/ci/top
+	$(SIGNOFF) signoff/dptrg_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane
+	$(SIGNOFF) signoff/dptrg_top.toml --only lock,design,bench,coverage,mutants -D lane_views=build/lane --out build/ci/top
 	$(SIGNOFF) signoff/dptrg_lane.toml --early build/lane/place.odb --out build/ci/lane_early
-	$(SIGNOFF) signoff/dptrg_top.toml --early build/top/synth.v --out build/ci/top_early
+	$(SIGNOFF) signoff/dptrg_top.toml --early build/top/synth.v -D lane_views=build/lane --out build/ci/top_early
 
 # Run records: placed layouts, the top's congestion at global route and excerpts of the reports, each picture
 # under about 300 kB
@@ -194,6 +231,23 @@ records:
 	done
 	@convert build/top/groute_congestion.png -resize 900x -colors 64 runs/top_groute_congestion.png
 
+# Full build and sign-off
+# Outside CI, since it takes hours: both levels to GDS with their hand-off views, the project's own checks, each
+# listed with its result in build/own_checks.txt, and sign-off in full on the lane, then on the top. Every step runs
+# even after a failure, and the target fails if any did.
+OWN_CHECKS := check-latency check-xstate lane-check top-check check-scan-lane check-scan-top flat-timing \
+  check-clock-skew
+
+signoff: lane-views top-views
+	@status=0; : > build/own_checks.txt; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/own_$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$check $$result (build/own_$$check.log)" | tee -a build/own_checks.txt; \
+	done; \
+	$(SIGNOFF) signoff/dptrg_lane.toml || status=1; \
+	$(SIGNOFF) signoff/dptrg_top.toml || status=1; \
+	exit $$status
+
 clean-lane:
 	rm -rf build/lane
 
@@ -202,9 +256,11 @@ clean-top:
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-groute lane-abstract
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute lane-image top-image lane-check top-check
-.PHONY: ci-lane ci records clean-lane clean-top FORCE
-.PHONY: lane-cts lane-route lane-finish
+.PHONY: ci-lane ci records signoff clean-lane clean-top FORCE
+.PHONY: lane-cts lane-route lane-finish top-cts top-route top-finish lane-views top-views
 .PRECIOUS: build/%.stamp
+# Checkpoints between named stages are kept, so that a later run restarts from the stage that changed.
+.SECONDARY:
 .DELETE_ON_ERROR:
 
 # Own checks of targets that sign-off does not measure

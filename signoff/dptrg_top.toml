@@ -2,6 +2,11 @@ include = "signoff/dptrg_top.limits.toml"
 design = "designs/dptrg_top.json"
 patience = 4
 
+# The partition's views: the routed ones by default, and those of the placed partition where CI has no routed one
+# (-D lane_views=build/lane)
+[vars]
+lane_views = "build/lane/routed"
+
 [files]
 synth = "build/top/synth.v"
 odb = "build/top/final.odb"
@@ -24,11 +29,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The partition's views, each timing view written in a session of its own corner
 [[macro]]
 name = "dptrg_lane"
-lef = "build/lane/dptrg_lane.lef"
+lef = "$lane_views/dptrg_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/dptrg_lane.slow.lib", typical = "build/lane/dptrg_lane.typ.lib", fast = "build/lane/dptrg_lane.fast.lib" }
+lib = { slow = "$lane_views/dptrg_lane.slow.lib", typical = "$lane_views/dptrg_lane.typ.lib", fast = "$lane_views/dptrg_lane.fast.lib" }
 
 # Shift-mode budgets of the functional ports, as in functional mode
 [[timing.port]]
