@@ -70,6 +70,7 @@ module dptrg_merge #(
     reg [3:0]       valid_q;
     reg [3:0]       discard_q;
     reg [175:0]     symbols_q;
+    reg [15:0]      bs_symbol_q;
     reg [3:0]       bs_marker_q;
     reg [3:0]       sr_marker_q;
     reg [3:0]       aligned_marker_q;
@@ -78,6 +79,7 @@ module dptrg_merge #(
 
     always @(posedge clk or negedge rst_n) begin : port_registers
         integer lane;
+        integer slot;
 
         if (!rst_n) begin
             ready_q <= 4'd0;
@@ -87,6 +89,7 @@ module dptrg_merge #(
             valid_q <= 4'd0;
             discard_q <= 4'd0;
             symbols_q <= 176'd0;
+            bs_symbol_q <= 16'd0;
             bs_marker_q <= 4'd0;
             sr_marker_q <= 4'd0;
             aligned_marker_q <= 4'd0;
@@ -101,6 +104,9 @@ module dptrg_merge #(
             discard_q <= lane_word_discard;
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 symbols_q[44*lane +: 44] <= lane_word[64*lane +: 44];
+                // BS is recognized here, so that the slot check after the rotation selects single bits
+                for (slot = 0; slot < 4; slot = slot + 1)
+                    bs_symbol_q[4*lane + slot] <= lane_word[64*lane + 11*slot +: 9] == BS_SYMBOL;
                 bs_marker_q[lane] <= lane_word[64*lane + 44];
                 sr_marker_q[lane] <= lane_word[64*lane + 45];
                 aligned_marker_q[lane] <= lane_word[64*lane + 46];
@@ -353,6 +359,7 @@ module dptrg_merge #(
     wire             previous_clk;
     reg [143:0]      prev_symbols;
     reg [15:0]       prev_errors;
+    reg [15:0]       prev_bs_symbols;
     reg [HITS*4-1:0] prev_hits;
     reg [15:0]       prev_stamp;
     reg [3:0]        prev_bs;
@@ -371,6 +378,7 @@ module dptrg_merge #(
         if (!rst_n) begin
             prev_symbols <= 144'd0;
             prev_errors <= 16'd0;
+            prev_bs_symbols <= 16'd0;
             prev_hits <= {HITS*4{1'b0}};
             prev_stamp <= 16'd0;
             prev_bs <= 4'd0;
@@ -381,6 +389,7 @@ module dptrg_merge #(
                     prev_errors[4*lane + slot] <= symbols_q[44*lane + 11*slot + 9];
                 end
             end
+            prev_bs_symbols <= bs_symbol_q;
             prev_hits <= hits_q;
             prev_stamp <= word_stamp_q;
             prev_bs <= bs_marker_q;
@@ -390,6 +399,7 @@ module dptrg_merge #(
     // Rotation over the previous and current word
     reg [2:0]           source;
     reg [8:0]           symbol;
+    reg                 bs_symbol;
     reg                 code_error;
     reg [3:0]           error_group;
     reg [3:0]           hit_group;
@@ -409,14 +419,16 @@ module dptrg_merge #(
                 error_group = prev_errors[4*lane +: 4];
                 if (source[2]) begin
                     symbol = symbols_q[44*lane + 11*source[1:0] +: 9];
+                    bs_symbol = bs_symbol_q[4*lane + source[1:0]];
                     code_error = symbols_q[44*lane + 11*source[1:0] + 9];
                 end else begin
                     symbol = prev_symbols[36*lane + 9*source[1:0] +: 9];
+                    bs_symbol = prev_bs_symbols[4*lane + source[1:0]];
                     code_error = error_group[source[1:0]];
                 end
                 rotated_symbols[9*(4*slot + lane) +: 9] = symbol;
-                bs_seen[4*slot + lane] = symbol == BS_SYMBOL;
-                bs_agreed[4*slot + lane] = (symbol == BS_SYMBOL) | code_error;
+                bs_seen[4*slot + lane] = bs_symbol;
+                bs_agreed[4*slot + lane] = bs_symbol | code_error;
                 for (comparator = 0; comparator < COMPARATORS; comparator = comparator + 1) begin
                     if (source[2])
                         hit_group = hits_q[HITS*lane + 4*comparator +: 4];
