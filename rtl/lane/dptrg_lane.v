@@ -63,7 +63,9 @@ module dptrg_lane #(
         .rst_out_n(core_rst_n)
     );
 
-    assign lane_reset_request_n = rst_lane_n & rst_core_n & ~bist_busy;
+    // The BIST busy flag is a scan flop, so in test mode it must not reset the
+    // synchronizer's flops while the chains shift through it.
+    assign lane_reset_request_n = rst_lane_n & rst_core_n & (~bist_busy | scan_mode);
 
     dptrg_reset_sync u_lane_reset (
         .clk(clk_lane),
