@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/routing.tcl
+source flow/routed.tcl
 set ::clock_tree_built 1
 load_checkpoint route
 foreach corner {slow fast} {
@@ -31,9 +32,11 @@ proc net_signatures {} {
 # Some nets detour far beyond their global route, so slew and timing are repaired once more on the extracted
 # parasitics. The nets whose pins changed or moved lose their wires and are routed again.
 # The incremental routes use CUGR as the earlier ones did: FastRoute leaves overflow over the macros, and the
-# detailed router refuses such guides.
+# detailed router refuses such guides. CUGR keeps no state in the database, so it first routes the whole design
+# again in this session; nets that keep their wires are not routed again in detail.
 set before [net_signatures]
 remove_fillers
+global_route -use_cugr -allow_congestion
 global_route -start_incremental -use_cugr -allow_congestion
 # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
 buffer_long_wires

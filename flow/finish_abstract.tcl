@@ -27,8 +27,8 @@ if {$corner eq "slow"} {
   set die [[ord::get_db_block] getDieArea]
   set file [open $build/routed/$design.pins.csv w]
   puts $file "port,direction,edge,layer,x_um,y_um"
-  foreach bterm [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} \
-      [[ord::get_db_block] getBTerms]] {
+  set names [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]]
+  foreach bterm [lmap name $names {[ord::get_db_block] findBTerm $name}] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }

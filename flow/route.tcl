@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/routing.tcl
+source flow/routed.tcl
 set ::clock_tree_built 1
 load_checkpoint scan_hold
 

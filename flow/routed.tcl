@@ -1,0 +1,111 @@
+# Steps on a routed design, shared by routing and finish
+
+# Antennas left by the router
+# The global router's estimate misses some, so the router's own result gets up to three rounds of diodes. The
+# fill cells make way for the diodes and come back afterwards, and each round routes the touched nets again.
+proc repair_routed_antennas {drc_report} {
+  set round 0
+  while {[check_antennas] > 0 && $round < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $::fill_cells
+    check_placement -verbose
+    global_connect
+    clear_guide_congestion
+    detailed_route -output_drc $drc_report -verbose 1
+    incr round
+  }
+}
+
+# Congestion marks of route guides
+# The antenna repair's own incremental route marks some guides as congested, and the detailed router then refuses
+# to start (DRT-0352), although the earlier routes allowed that congestion. The marks are cleared, so that the
+# router resolves the local overflow as it does after the other global routes.
+proc clear_guide_congestion {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
+        odb::dbGuide_destroy $guide
+        incr cleared
+      }
+    }
+  }
+  utl::info FLW 172 "Cleared the congestion mark of $cleared route guides."
+}
+
+# Parasitics and timing reports
+# The kit's reference rules are nominal. Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one, so each corner gets its own scaled file, and the typical corner the nominal one.
+set extraction_scale {slow 1.12 typ 1.00 fast 0.88}
+
+proc extract_and_report {name when} {
+  set build $::build
+  foreach {corner scale} $::extraction_scale {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $build/$name.$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$name.$corner.spef
+  }
+
+  set timing $build/${name}_timing.rpt
+  report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew cap fanout} > $timing
+  report_checks -scenes fast -path_delay min -group_path_count 10 -fields {slew cap fanout} >> $timing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  foreach scene {slow fast} {
+    report_clock_latency -scenes $scene
+  }
+  report_clock_slack $when
+}
+
+# Drivers of long routed wires
+# Detailed routing detours some nets far beyond their global route, and repair cannot buffer such a net, because
+# it estimates the new wires without the detour. Each net that breaks a slew or capacitance limit on the extracted
+# parasitics gets a strong buffer next to its driver, which then drives only that short stub.
+proc buffer_long_wires {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
+        lappend nets [get_full_name $net]
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -buffer_name long_wire_buffer_$count \
+      -net_name long_wire_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  utl::info FLW 171 "Buffered $count long routed nets at their drivers."
+}
