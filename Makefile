@@ -265,3 +265,4 @@ clean-top:
 
 # Own checks of targets that sign-off does not measure
 include mk/checks.mk
+include mk/scan.mk
