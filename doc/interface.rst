@@ -240,8 +240,10 @@ Lane registers
 
 A register access is one cycle of ``cfg_sel``. A write takes effect at edge 2.
 A read returns its data on ``cfg_rdata`` at edge 2, which then holds until the
-next read. Unused addresses read 0 and ignore writes. Counters saturate at
-``FFFFFFFFh``, and a write of any value to a counter clears it.
+next read. Unused addresses read 0 and ignore writes; items 5 to 7 of each
+comparator are unused addresses. Bits outside a register's fields read 0.
+Counters saturate at ``FFFFFFFFh``, and a write of any value to a counter
+clears it.
 
 ========= ================== ==== ==========================================================
 address   name               type fields
@@ -397,7 +399,8 @@ a response are independent: either may leave first when both are ready.
 Top registers
 ~~~~~~~~~~~~~
 
-Registers of target 8. Unused addresses read 0 and ignore writes.
+Registers of target 8. Unused addresses read 0 and ignore writes. Bits
+outside a register's fields read 0.
 
 =========== ================== ==== ====================================================
 address     name               type fields
@@ -492,6 +495,11 @@ skips its own BS of line ``n``, and the four lanes lock on line ``n + 1``. A
 lock, a cleared CONTROL bit 0 or a new start of the hunt (after a hunt
 timeout, a write to REALIGN, or the drain below 64 words that follows the
 high-water mark) cancels the checks still due.
+
+Clearing CONTROL bit 0 ends a lock or a hunt at once, with no link-event
+record and no count. The merge then sends no strobe and no hunt request, so a
+streaming lane fills its buffer, since a lane hunts on at the high-water mark
+only while holding. Setting the bit again starts a hunt on all four lanes.
 
 While the merge hunts and some lane has reached the high-water mark, the
 merge sends a hunt request to all four lanes as soon as every lane's

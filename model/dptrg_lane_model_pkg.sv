@@ -154,9 +154,11 @@ package dptrg_lane_model_pkg;
                     symbol.symbol = scramble(decoded, lfsr);
                     if (code_error)
                         errors++;
+                    // An SR decoded while the aligner is unlocked reseeds the LFSR but does not
+                    // count as seeding it
                     if (decoded == SYMBOL_SR && !code_error) begin
                         lfsr_known = 1;
-                        seeded = 1;
+                        seeded = comma_locked;
                         bs_count = 0;
                         word.sr = 1;
                     end
