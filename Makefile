@@ -28,6 +28,7 @@ build/lane/%: export TOP_ROUTING_LAYER := Metal5
 build/lane/%: export PLACE_DENSITY := 0.60
 build/lane/%: export SCAN_CHAINS := clk_lane {0 1} clk_core {2 3 4 5}
 build/lane/%: export ABSTRACT_SOURCE := place
+build/lane/%: export ROUTE_ITERATIONS := 64
 
 # Top
 # The deskew macro's view is read too, because elaboration checks the partition's RTL behind its black box.
@@ -42,6 +43,7 @@ build/top/%: export BLOCK_MODULES := dptrg_lane
 build/top/%: export TOP_ROUTING_LAYER := TopMetal1
 build/top/%: export PLACE_DENSITY := 0.62
 build/top/%: export SCAN_CHAINS := clk_core {24 25 26 27 28 29 30 31 32 33}
+build/top/%: export ROUTE_ITERATIONS := 30
 
 # Stage runner: log, run time, and the log's tail on a failure
 define run_stage
@@ -81,7 +83,7 @@ settings_cts = TOP_ROUTING_LAYER
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold =
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_route = TOP_ROUTING_LAYER
+settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS
 inputs_finish = flow/finish.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish = SRAMS
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
@@ -159,6 +161,13 @@ build/lane/routed/dptrg_lane.lef build/lane/routed/dptrg_lane.pins.csv: build/la
 build/top/routed/dptrg_top.%.lib: build/top/final.odb build/top/finish_abstract.stamp
 	$(call run_stage,abstract_$*,CORNER=$* $(OPENROAD) flow/finish_abstract.tcl)
 build/top/routed/dptrg_top.lef build/top/routed/dptrg_top.pins.csv: build/top/routed/dptrg_top.slow.lib ;
+
+# Supply taps of the top, for its sign-off configuration's [power] sources
+build/top/power_taps.toml: build/top/pdn.odb flow/power_taps.tcl
+	$(call run_stage,power_taps,$(OPENROAD) flow/power_taps.tcl)
+
+top-power-taps: build/top/power_taps.toml
+	@cat $<
 
 # Hand-off views of a level
 # GDS, LEF, Liberty and parasitics for each corner, netlist, constraints for each mode and the pin order, copied
@@ -257,7 +266,7 @@ clean-top:
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-groute lane-abstract
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute lane-image top-image lane-check top-check
 .PHONY: ci-lane ci records signoff clean-lane clean-top FORCE
-.PHONY: lane-cts lane-route lane-finish top-cts top-route top-finish lane-views top-views
+.PHONY: lane-cts lane-route lane-finish top-cts top-route top-finish lane-views top-views top-power-taps
 .PRECIOUS: build/%.stamp
 # Checkpoints between named stages are kept, so that a later run restarts from the stage that changed.
 .SECONDARY:

@@ -38,7 +38,9 @@ check_placement -verbose
 global_connect
 
 # Detailed routing
-detailed_route -output_drc $build/route_drc.rpt -verbose 1
+# The top's global route still overflows in a few gcells under the north macros; there the violation count falls
+# little after the first rounds while each round takes minutes, so the level sets its number of rounds.
+detailed_route -output_drc $build/route_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 
 # Antennas left by the router
 repair_routed_antennas $build/route_drc.rpt

@@ -100,6 +100,20 @@ if {$capture_height != $aux_height} {
 }
 place_fixed $capture_low $low_x $north_y R0
 place_fixed $capture_high $high_x $north_y R0
+# Pin escape under the north macros
+# Their pins all lie on the south edge, and the first global routes overflowed just under the high capture macro,
+# where the placer had packed the capture and strip logic up to the halo. A soft blockage 30 um deep under each
+# north macro keeps global placement out of that band; legalization may still use it. It took the overflow from
+# 7,194 to 3,858; 60 um gave 5,125, since what remains lies in the gcells at the macros' pin edge.
+set escape_depth 30.0
+foreach inst [list $aux $capture_low $capture_high] {
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $macro_halo]}] \
+    [expr {[$box yMin] - [ord::microns_to_dbu [expr {$macro_halo + $escape_depth}]]}] \
+    [expr {[$box xMax] + [ord::microns_to_dbu $macro_halo]}] [$box yMin]]
+  $blockage setSoft
+}
+
 utl::info FLW 142 [format "Centre region %.0f um wide, from %.0f to %.0f um." \
   [expr {$high_x - $low_x - $capture_width}] [expr {$low_x + $capture_width}] $high_x]
 
