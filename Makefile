@@ -275,3 +275,4 @@ clean-top:
 # Own checks of targets that sign-off does not measure
 include mk/checks.mk
 include mk/scan.mk
+include mk/flat.mk

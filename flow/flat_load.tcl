@@ -1,0 +1,170 @@
+# Flat session in OpenSTA: one mode at one corner, both levels' routed netlists and parasitics
+
+set design $::env(FLAT_DESIGN)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top_build $::env(FLAT_TOP_BUILD)
+set lane_build $::env(FLAT_LANE_BUILD)
+set out $::env(FLAT_OUT)
+
+# Reading with checks
+# A message from any reader, such as a cell or pin that is not found, a black box or a SPEF line that matches
+# nothing, ends the session, because OpenSTA would go on and time a design with holes in it. Only messages that
+# match one of the expected patterns pass.
+proc read_checked {what script {expected {}}} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set report [sta::redirect_string_end]
+  if {$failed} {
+    puts $report
+    error "$what: $message"
+  }
+  foreach line [split $report "\n"] {
+    if {![regexp {Warning|Error} $line]} {
+      continue
+    }
+    set known 0
+    foreach pattern $expected {
+      if {[regexp $pattern $line]} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      puts $report
+      error "$what: $line"
+    }
+    puts $line
+  }
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    error "missing input $path"
+  }
+  return $path
+}
+
+# Timing views
+set stdcell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+read_checked "Liberty" {
+  read_liberty [need_file $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $stdcell_corner $corner].lib]
+  foreach macro $srams {
+    read_liberty [need_file $::env(SRAM_DIR)/lib/${macro}_[dict get $sram_corner $corner].lib]
+  }
+}
+
+# Netlists
+# The top's netlist instantiates the partition as a module that only the partition's netlist defines, so the
+# copies link as hierarchical instances.
+set netlists [list $lane_build/final.v]
+if {$design eq "dptrg_top"} {
+  lappend netlists $top_build/final.v
+}
+read_checked "netlists" {
+  foreach netlist $netlists {
+    read_verilog [need_file $netlist]
+  }
+  link_design $design
+}
+
+set copies {}
+foreach instance [get_cells * -filter "ref_name == dptrg_lane"] {
+  if {![get_property $instance is_hierarchical]} {
+    error "[get_full_name $instance] links as a leaf cell, not as the partition's netlist"
+  }
+  lappend copies [get_full_name $instance]
+}
+if {$design eq "dptrg_top" && [llength $copies] != 4} {
+  error "found [llength $copies] copies of dptrg_lane, not 4"
+}
+
+# Parasitics
+# Each copy of the partition takes the partition's own parasitics under its instance name. The files are already
+# scaled for their corner.
+proc read_parasitics {} {
+  set own_build [expr {$::design eq "dptrg_top" ? $::top_build : $::lane_build}]
+  read_checked "parasitics" {
+    read_spef [need_file $own_build/final.$::corner.spef]
+    foreach copy $::copies {
+      read_spef -path $copy [need_file $::lane_build/final.$::corner.spef]
+    }
+  }
+}
+read_parasitics
+
+# Annotation
+# A driver that no pin loads has no parasitics in any file (unused outputs, clock tree dummy loads), so only
+# loaded drivers count.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "can't read the annotation report:\n$annotation"
+}
+set unannotated_loaded {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  if {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "annotation report names $name, which is neither a pin nor a port"
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] > 0} {
+    lappend unannotated_loaded $name
+  }
+}
+puts [format "Parasitics: %d unannotated drivers, %d of them loaded, %d partially annotated." \
+  $unannotated [llength $unannotated_loaded] $partial]
+if {[llength $unannotated_loaded] > 0 || $partial > 0} {
+  error "unannotated loaded drivers: [lrange $unannotated_loaded 0 19]"
+}
+
+# Constraints
+# The port budgets count from the register nearest the mean clock arrival. Flat, that mean takes in the
+# partitions' registers and the macros too, where sign-off at the top takes the top's own registers alone, so
+# port paths can read slightly apart from sign-off's.
+set ::clock_tree_built 1
+
+# The top's bound on the partitions' reset pins ends at a leaf pin of the partition's view. Flat, that pin is a
+# hierarchical one and no endpoint, and the bound from the reset ports covers the whole path to the partition's
+# synchronizers instead.
+read_checked "constraints/$design.$mode.sdc" {
+  source [need_file constraints/$design.$mode.sdc]
+} {{Warning 1551: .*'u_lane[0-3]/rst_(core|lane)_n' is not a valid endpoint}}
+
+# Crossings inside the partitions
+# The top's constraints see each partition through its Liberty view, so they hold no bound for the partition's
+# own crossings. These are the partition's bounds for its pointer and reset synchronizers, in both modes. Only the
+# partitions hold both clocks. The raw reset ports also reach both, and the top's constraints already give them
+# the same bound.
+if {[llength $copies] > 0} {
+  read_checked "partition crossings" {
+    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_lane] -to [get_clocks clk_core]
+    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lane]
+    set_false_path -hold -from [get_clocks clk_lane] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lane]
+  }
+}
+
+# The two clocks are unrelated, and every path between them has a bound of its own, so OpenSTA's search for a
+# common period finds none and has no use.
+suppress_msg 1010
+
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# The constraints asked for clock arrivals, after which OpenSTA keeps each net's reduced model and misses the
+# port loads set later, so the parasitics are read again.
+read_parasitics
