@@ -42,6 +42,8 @@ global_route -start_incremental -use_cugr -allow_congestion
 buffer_long_wires
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.10 -hold -hold_margin 0.03
+# Setup repair can undo hold repair in the same call, which left -0.035 ns at sign-off on the lane.
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 set touched 0
 dict for {name pins} [net_signatures] {

@@ -109,6 +109,7 @@ proc stitch_scan_chains {chains max_length band} {
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm scan_en] getNet]
   set and_master [$db findMaster sg13g2_and2_1]
+  set buffer_master [$db findMaster sg13g2_buf_2]
   set band_dbu [ord::microns_to_dbu $band]
 
   set domain_of {}
@@ -228,11 +229,20 @@ proc stitch_scan_chains {chains max_length band} {
       set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
       [$gate findITerm A] connect $net
       [$gate findITerm B] connect $scan_enable
-      set out_net [odb::dbNet_create $block "scan_out_$index"]
-      [$gate findITerm X] connect $out_net
-      $scan_out connect $out_net
+      set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
+      [$gate findITerm X] connect $gate_net
       lassign [inst_center [$block findInst [lindex $flops end]]] x y
       $gate setLocation $x $y
+
+      # Port buffer, as at every other output
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+      [$buffer findITerm A] connect $gate_net
+      set out_net [odb::dbNet_create $block "scan_out_$index"]
+      [$buffer findITerm X] connect $out_net
+      $scan_out connect $out_net
+      set pin_box [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
       $gate setPlacementStatus PLACED
       lappend report [format "chain %2d  %-9s %4d flops" $index $domain [llength $flops]]
     }

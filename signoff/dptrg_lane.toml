@@ -58,6 +58,26 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read.commit_gray", "u_write.write_gray"]
+reason = "Gray-coded committed read pointer into the lane side (two stages) and write pointer into the core side (three stages), as in the specification, section Deskew buffer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lane_n", "rst_core_n"]
+to = ["u_lane_reset.first", "u_lane_reset.second", "u_lane_reset_sync.stage", "u_core_reset.first", "u_core_reset.second"]
+modes = ["func"]
+reason = "raw resets into the reset synchronizers of the lane side, of the core side, and of the core side's view of the lane reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bist.busy"]
+to = ["u_lane_reset.first", "u_lane_reset.second"]
+modes = ["func"]
+reason = "the BIST busy flag holds the lane side in reset through its reset synchronizer while the deskew macros are tested, as in the interface specification, section Lane BIST"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
