@@ -276,3 +276,4 @@ clean-top:
 include mk/checks.mk
 include mk/scan.mk
 include mk/flat.mk
+include mk/ir.mk
