@@ -209,8 +209,8 @@ The recomputed budgets that held were the partition's utilization of 51.9% on
        cycle of a pointer transfer, with a strobe and a register access in
        the first cycle after it ends. No stale word is delivered and
        registers and counters keep their values. Sign-off crossing check.
-     - bench part passes (reset_lane and reset_both runs); the crossing check
-       has not run yet
+     - bench part passes (reset_lane and reset_both runs); sign-off's crossing
+       check passes on the routed lane (structure only)
    * - S4
      - The lane reset is released while deskew BIST runs. The lane side
        starts writing while ``A_BIST_EN`` is high or in the cycle around its

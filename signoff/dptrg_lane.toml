@@ -58,6 +58,13 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Configuration write data bits that no lane register holds: the top drives one 32-bit bus to every lane, and
+# the lane registers use bits 8 to 0 and 24 to 16 (interface specification, section Lane registers)
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no lane register holds configuration write data bits 9 to 15 or 25 to 31"
+
 # Clock and reset crossings
 [[crossing]]
 scheme = "synchroniser"
