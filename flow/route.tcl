@@ -15,12 +15,14 @@ pin_access
 global_route -allow_congestion -use_cugr -verbose
 estimate_parasitics -global_routing
 report_clock_slack "global route"
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/route_groute_timing.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build/route_groute_timing.rpt
 
 # Timing repair on routed clock nets
 # The routed clock wires cross the macro band with detours that the tree's estimate did not see, so hold is
 # repaired again at both corners. Every call of the router sets its options afresh, so the incremental ones
 # repeat them.
-repair_timing -setup -setup_margin 0.05 -hold -hold_margin 0.03
+repair_timing_on_routes -setup -setup_margin 0.05 -hold -hold_margin 0.03
 global_route -start_incremental -use_cugr -allow_congestion
 detailed_placement
 global_route -end_incremental -use_cugr -allow_congestion
