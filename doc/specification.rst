@@ -635,6 +635,17 @@ once on its way out of the centre. The sequencer sits east of the centre, and
 the configuration, AUX and record FIFO near the west edge. Cell density is
 judged per region as well as on average.
 
+The north macros' pins all lie on their south edges. A soft placement
+blockage 30 um deep under each of them keeps global placement out of the band
+where those pins' wires leave, which the high capture macro's east half, next
+to the keep-out, can only do westwards.
+
+The top's ``clk_lane`` tree is a symmetric trunk in the rows of the south
+margin, under the partitions: a root buffer at the port, a branch point
+between lanes 0 and 1 and one between lanes 2 and 3, and a buffer halfway
+along every segment, so each partition's ``clk_lane`` pin is five buffers and
+the same length of wire from the port.
+
 The keep-out of 180 x 180 um is at the die's north-east corner for the chip's
 process monitor. It holds no cells and no signal routing, and only TopMetal2
 straps cross it. The channels between partitions hold no cells.
