@@ -116,7 +116,10 @@ build/%/groute.odb: build/%/place.odb build/%/groute.stamp
 	$(call run_stage,groute,$(OPENROAD_GUI) flow/groute.tcl)
 
 build/%/place.png: build/%/place.odb build/%/image.stamp
-	$(call run_stage,image,$(OPENROAD_GUI) flow/image.tcl)
+	$(call run_stage,image,IMAGE_STAGE=place $(OPENROAD_GUI) flow/image.tcl)
+
+build/%/final.png: build/%/final.odb build/%/image.stamp
+	$(call run_stage,image_final,IMAGE_STAGE=final $(OPENROAD_GUI) flow/image.tcl)
 
 build/%/floorplan_check.txt: build/%/place.odb build/%/check.stamp
 	$(call run_stage,floorplan_check,CHECK_STAGE=place $(OPENROAD) flow/check_floorplan.tcl)
@@ -228,17 +231,24 @@ ci: ci-lane lane-abstract top-synth check-latency check-xstate
 	$(SIGNOFF) signoff/dptrg_lane.toml --early build/lane/place.odb --out build/ci/lane_early
 	$(SIGNOFF) signoff/dptrg_top.toml --early build/top/synth.v -D lane_views=build/lane --out build/ci/top_early
 
-# Run records: placed layouts, the top's congestion at global route and excerpts of the reports, each picture
-# under about 300 kB
+# Run records: placed and routed layouts, the top's congestion at global route, the drop maps and excerpts of
+# the reports, each picture under about 300 kB
 records:
 	@mkdir -p runs/excerpts
 	@for level in lane top; do \
-	  for stage in synth floorplan place groute check; do \
+	  for stage in synth floorplan place groute check cts route finish; do \
 	    sh flow/excerpt.sh $$level $$stage > runs/excerpts/$${level}_$$stage.txt; \
 	  done; \
-	  convert build/$$level/place.png -resize 900x -colors 32 runs/$${level}_place.png; \
+	  for stage in place final; do \
+	    if [ -f build/$$level/$$stage.png ]; then \
+	      convert build/$$level/$$stage.png -resize 900x -colors 32 runs/$${level}_$$stage.png; \
+	    fi; \
+	  done; \
 	done
 	@convert build/top/groute_congestion.png -resize 900x -colors 64 runs/top_groute_congestion.png
+	@for map in build/ir/*_V*.png; do \
+	  [ -f $$map ] && convert $$map -resize 900x -colors 64 runs/ir_$$(basename $$map); \
+	done; true
 
 # Full build and sign-off
 # Outside CI, since it takes hours: both levels to GDS with their hand-off views, the project's own checks, each

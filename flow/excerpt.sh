@@ -50,4 +50,20 @@ case $stage in
   check)
     cat $build/floorplan_check.txt | grep -v '^\[INFO'
     ;;
+  cts)
+    pick $build/cts.log 'FLW-01(31|60|91)|CTS-00(33|36)|^Design area|^tns'
+    pick $build/scan_hold.log 'FLW-0131|RSZ-00(32|46)'
+    echo
+    paths $build/cts_timing.rpt
+    ;;
+  route)
+    pick $build/route.log 'FLW-01(31|73)|DRT-0199|^Design area'
+    echo
+    paths $build/route_timing.rpt
+    ;;
+  finish)
+    pick $build/finish.log 'FLW-01(31|70|71|72)|^Design area'
+    echo
+    paths $build/final_timing.rpt
+    ;;
 esac
