@@ -22,7 +22,12 @@ report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap
 # The routed clock wires cross the macro band with detours that the tree's estimate did not see, so hold is
 # repaired again at both corners. Every call of the router sets its options afresh, so the incremental ones
 # repeat them.
-repair_timing_on_routes -setup -setup_margin 0.05 -hold -hold_margin 0.03
+# On the top, rebuffering from the global routes stopped with RSZ-0074 (a route that reached one of a net's two
+# pins), and the incremental route crashed after it, so that level repairs on placement parasitics here.
+if {$::env(ROUTE_REPAIR_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+}
+repair_timing -setup -setup_margin 0.05 -hold -hold_margin 0.03
 global_route -start_incremental -use_cugr -allow_congestion
 detailed_placement
 global_route -end_incremental -use_cugr -allow_congestion

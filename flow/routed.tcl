@@ -17,17 +17,6 @@ proc repair_routed_antennas {drc_report} {
   }
 }
 
-# Timing repair on global-route parasitics
-# On the top, rebuffering from the global routes stopped with RSZ-0074 (a route that reaches one of a net's two
-# pins) after earlier moves of the same repair. The repair is then repeated on placement parasitics.
-proc repair_timing_on_routes {args} {
-  if {[catch {repair_timing {*}$args} message]} {
-    utl::warn FLW 173 "Repair on global-route parasitics stopped: $message"
-    estimate_parasitics -placement
-    repair_timing {*}$args
-  }
-}
-
 # Congestion marks of route guides
 # The antenna repair's own incremental route marks some guides as congested, and the detailed router then refuses
 # to start (DRT-0352), although the earlier routes allowed that congestion. The marks are cleared, so that the
