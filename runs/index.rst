@@ -5,8 +5,10 @@ Each row is one run of the flow. Setup figures are at the slow corner with 5%
 OCV, hold at the fast corner. Before the clock tree both are with ideal
 clocks, so hold is not judged there. Overflow is that of the last global
 route. DRC is the router's count after detailed routing. Area is the core
-area. Figures after routing come from the flow's own nominal extraction; the
-record of that run gives sign-off's figures beside them.
+area. Figures after routing come from the flow's own extraction, which is
+nominal up to lane-routed-first and scaled as sign-off's from
+lane-routed-second on; a run's record gives sign-off's figures beside them.
+DRC after lane-routed-second is sign-off's router check.
 
 ====================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 run                    RTL      stage   WNS core  WNS lane  TNS    hold    overflow  DRC  instances  core area (um2)
@@ -16,6 +18,9 @@ run                    RTL      stage   WNS core  WNS lane  TNS    hold    overf
 ``lane-c8``            8dbe444  groute  +0.519    +1.457    0      -0.266  0         n/a  11,983     719,411
 ``top-c8-strip``       df668d3  groute  -0.332    +1.595    -0.36  -0.718  3,358     n/a  34,044     4,677,821
 ``lane-routed-first``  27addc8  finish  -0.174    +0.231    n/a    +0.032  345       0    13,124     719,411
+``lane-routed-second`` 4733e22  finish  -0.215    -1.500    n/a    -0.035  0         0    13,329     719,411
+``top-trial-tree``     80a2313  cts     -0.957    +2.212    n/a    +0.025  3,858     n/a  n/a        4,677,821
+``top-routed-first``   80a2313  cts     -2.255    +2.158    n/a    +0.030  4,554     n/a  35,589     4,690,743
 ====================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -28,7 +33,13 @@ Records:
   target after repair at global route
 - ``lane-routed-first.rst``: the lane's first clock tree, routing and GDS, and
   sign-off's timing and layout checks on it
+- ``lane-routed-second.rst``: the lane's second pass, with parasitics scaled as
+  sign-off scales them, shift-mode hold repair and the full sign-off run
+- ``top-trial-tree.rst``: a trial of the top's clock trees and of the pin-escape
+  band under the north macros, on the earlier lane
+- ``top-routed-first.rst``: the top's first pass through the clock trees and
+  routing
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of the
-latest runs), ``top_groute_congestion.png`` (routing congestion of the top's
+latest runs), ``lane_final.png`` (the routed lane), ``top_groute_congestion.png`` (routing congestion of the top's
 latest global route). Report excerpts are in ``excerpts/``.

@@ -1,0 +1,42 @@
+Top, first pass through the clock trees and routing
+===================================================
+
+RTL of commit 80a2313 and the flow of commit 4145cc5, on the routed abstract
+of the lane (run lane-routed-second): ``make THREADS=8 top-finish`` through
+the clock-tree stage, then the routing and finish stages run by their scripts
+with the same settings.
+
+========== ========================== ========================== =====================================
+stage      setup slow, core / lane    hold fast, core / lane     other
+========== ========================== ========================== =====================================
+place      -1.930 / +2.946 ns         ideal clocks               53.4% utilization by the plan's definition
+groute     -1.369 / +2.934 ns         ideal clocks               overflow 4,554, 45 gcells over capacity
+cts        -2.255 / +2.158 ns         +0.030 / +0.092 ns         clk_core leaf slew up to 0.857 ns
+scan hold  shift +6.563 ns            shift +0.100 ns            from -0.120 ns
+========== ========================== ========================== =====================================
+
+The floorplan check passes on the placed top: partitions, macros and their
+orientation, the keep-out, pin sides, ten chains of 531 to 534 flops, and the
+centre region at 49.3% density (264,345 um2 of cells in 1,222 x 438 um).
+
+After repair at global route the worst ``clk_core`` paths run from the stage
+configuration registers to the register read-back multiplexer, with 3 ns of
+buffered wire, because the configuration registers spread over the strip; the
+next ones run from the host configuration to the lane configuration data, and
+through the 32-bit cycle counter's carry. These miss the trial's bound of
+-0.36 ns, which the top met at -0.332 ns on the RTL of commit df668d3, before
+the sequencer, capture and merge changes of the last two passes.
+
+The clock-tree stage built ``clk_lane`` as the trunk of 13 buffers in the south
+margin (leaf slew 0.14 ns). ``clk_core``'s register tree is 17 to 18 buffers
+deep, and on placement parasitics the top's register clock pins arrive at
+3.51 to 3.79 ns (5th to 95th percentile, slow corner), with outliers at 4.2 ns;
+the partitions' ``clk_core`` pins arrive at 1.78 ns, and their insertion delay
+is 1.19 to 1.72 ns.
+
+Routing: on global-route parasitics the routing stage first read -7.95 ns of
+setup and -1.04 ns of hold (removal from the core reset synchronizer to the
+register file's counters, whose clock arrives 1.5 ns later). The repair on
+those parasitics stopped with RSZ-0074, and a retry on placement parasitics
+crashed the incremental route in legalization; the top now repairs on
+placement parasitics at this stage.

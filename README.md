@@ -11,72 +11,103 @@ header correction, runs an eight-stage trigger sequencer, captures packet bytes
 around a trigger, decodes the AUX channel and talks to the host over two 32-bit
 streams.
 
-![Top placed with its four lane partitions (run top-c8-strip)](runs/top_place.png)
+![Lane partition routed (run lane-routed-second)](runs/lane_final.png)
 
-The design is **not signed off**. Both levels are placed and globally routed,
-and the lane partition has been taken through its clock tree and detailed
-routing to GDS. The top's clock tree and routing, IR analysis and the full
-sign-off run of both levels are still to come.
+The design is **not signed off**. The lane partition has been taken to GDS and
+through a full sign-off run, and every miss is listed in `signoff/pending`
+with its figure and cause; the top is placed and its clock trees are built,
+and its routing is in progress. `runs/` records the runs. The RTL is frozen
+(below).
 
 ## Targets
 
-Figures name the run in runs/ and the commit of the RTL that it used. Setup
-figures before the clock tree are with ideal clocks.
+Figures name the run in runs/ and the commit of the RTL and flow that made it.
+Sign-off figures are from `signoff run` on that run's layout.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.519 / +1.457 ns; top -0.332 / +1.595 ns, after repair at global route | lane-c8, top-c8-strip | 8dbe444, df668d3 |
-| setup WNS in every mode after the IR fixes, slow corner | >= 0 ns | lane routed: -0.382 ns (sign-off, func, slow); top not yet measured | lane-routed-first | 27addc8 |
-| hold WNS, slow and fast corners | >= 0 ns | lane routed: +0.045 ns func, -0.054 ns shift (sign-off, fast); top not yet measured | lane-routed-first | 27addc8 |
-| `clk_core` skew across partitions and top | <= 0.7 ns | lane alone 0.574 ns (sign-off); across levels not yet measured | lane-routed-first | 27addc8 |
-| `clk_core` insertion delay | <= 5.1 ns | lane alone 1.503 ns mean (sign-off); across levels not yet measured | lane-routed-first | 27addc8 |
-| deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check | f19e131 |
-| throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench | 2b77965 |
-| static IR drop at 1.25 x power-virus power | <= 2% per rail (0.64% lane, 0.96% top at 1 x) | not yet measured | | |
-| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at floorplan, 54.2% placed; 1:1.12 (open) | lane-c8 | 8dbe444 |
-| top utilization and aspect | 54%, about 2.4:1 | 49.0% at floorplan, 53.7% placed; 2.50:1 | top-c8-strip | df668d3 |
-| placed instances, SRAMs | about 78,000, 11 | 81,972 (top 34,044 with four partitions, lane 11,983), 11 | lane-c8, top-c8-strip | 8dbe444, df668d3 |
-| scan chains | <= 600 flops, one clock a chain | lane 279 to 284 (6 chains), top 522 to 530 (10 chains) | lane-c8, top-c8-strip | 8dbe444, df668d3 |
-| global-route overflow | 0 | lane 0, top 3,358 (open) | lane-c8, top-c8-strip | 8dbe444, df668d3 |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane -1.500 ns (`clk_lane`, 3 endpoints; `clk_core` -0.215 ns in the flow); top not yet measured | lane-routed-second | 4733e22 |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane -0.035 ns (func and shift, fast); top not yet measured | lane-routed-second | 4733e22 |
+| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.266 / +1.157 ns at global route; top -1.369 / +2.934 ns after repair at global route (open; -0.332 ns on the RTL of commit df668d3) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
+| `clk_core` skew across partitions and top | <= 0.7 ns | lane alone 0.661 ns (sign-off); across levels not yet measured | lane-routed-second | 4733e22 |
+| `clk_core` insertion delay | <= 5.1 ns | lane alone 1.416 ns mean (sign-off); across levels not yet measured | lane-routed-second | 4733e22 |
+| deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check | 80a2313 |
+| throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench | 7ea5b17 |
+| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.146% (1.75 mV, VDD; sign-off); top not yet measured | lane-routed-second | 4733e22 |
+| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 58.8% routed; 1:1.12 (open) | lane-routed-second | 4733e22 |
+| top utilization and aspect | 54%, about 2.4:1 | 49.1% at the floorplan, 53.4% placed; 2.49:1 | top-routed-first | 80a2313 |
+| placed instances, SRAMs | about 78,000, 11 | lane 13,329 routed (sign-off); top 35,589 placed with four partitions; 88,901 in all; 11 SRAMs | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
+| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 531 to 534 (10 chains); the routed lane shifts through all six (`make check-scan-lane`) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
+| global-route overflow | 0 | lane 0, top 4,554 (open) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | CI | 7ea5b17 |
+| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.1% and 97.9% | CI | 7ea5b17 |
 
 ## Status
 
 | item | state |
 | --- | --- |
 | interface specification, design specification, design review | written (doc/) |
-| RTL, both levels, full size, `COMPARATORS` = 8 | complete; not frozen |
-| reference model and testbench | twelve runs, all pass under the sign-off command (commit 2b77965) |
-| own checks | deskew latency (7 cycles) and four-state reset check pass; floorplan and scan check passes on both levels |
+| RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
+| reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs of the lane pass, 24 of 24 |
+| own checks | deskew latency (7 cycles), four-state reset check, floorplan and scan checks of both levels and the lane's scan shift simulation pass; flat timing, clock skew across levels, the top's scan shift and the top's drop map wait for the routed top |
 | constraints by level and mode | written; early sign-off checks pass on both levels |
-| floorplan, power grid, scan stitching, placement, global route | both levels |
-| lane clock tree, routing, GDS | done; sign-off's timing and layout checks fail on 4 setup endpoints (-0.38 ns), shift hold (-0.05 ns), slew and capacitance (runs/lane-routed-first.rst) |
-| top clock tree, routing, GDS; IR; sign-off in full | not started |
-| mutants | in CI; over all modules 23 of 30 caught at the top (76.7%) and 19 of 30 at the lane (63.3%) against 85%; the control draws pass (signoff/pending) |
-| coverage | from RTL freeze on, which is not declared |
+| lane: placement, clock tree, routing, GDS, views | done; full sign-off ends OPEN, 28 checks pass (LVS, DRC, antenna, IR, power, gate-level simulation, crossings, mutants, coverage), and setup, hold, slew, capacitance and the scan outputs' port buffers are listed (runs/lane-routed-second.rst) |
+| top: placement, clock tree | done, on the routed lane's views (runs/top-trial-tree.rst) |
+| top: routing, GDS, views, sign-off in full | in progress |
 
-`COMPARATORS` was set from the first placed count. At 12 a lane placed at
-14,624 instances, but the top's own logic placed at 41,778 against the 14,000
-planned, which would give about 100,000 instances in all. At 8 the design has
-81,972 instances, the nearest to the planned 78,000, although a lane is then
-11,983 against the planned 16,000. A comparator maps to about 340 cells, not
-the 1,000 that the plan assumed, and the top is larger than planned mainly
-because the sequencer's 1,352 configuration flops and its per-symbol-time
-resolution came to about 8,000 cells. The partition's aspect is 1:1.12, because
-the macros' 703 um width and the 100 um channel set its width at the real cell
-area. See runs/lane-c8.rst.
+## RTL freeze
+
+The RTL is frozen at commit 4733e22, its last change (the top's last is 80a2313). From here on coverage runs in CI,
+and an RTL change needs a reason from a report, a review finding or a failing
+test. At the freeze:
+
+| level | die (um) | core (um) | utilization, the plan's definition |
+| --- | --- | --- | --- |
+| `dptrg_lane` | 822.24 x 910.98 | 803.04 x 895.86 (1:1.12) | 51.8% at the floorplan, 58.8% routed (sign-off, cells and macros over the core) |
+| `dptrg_top` | 3437.76 x 1387.26 | 3418.56 x 1372.14 (2.49:1) | 49.1% at the floorplan, 53.4% placed (the top's own cells and macros over the core less partitions, channels and keep-out) |
+
+## Known weaknesses
+
+- The lane's setup and slew misses come from nets that cross the macro band: the descrambler's output registers
+  sit north of it and their XOR gates south, and the router detours such nets through the west channel. The
+  global routes that timing repair sees do not show the detour.
+- The top's worst paths after repair at global route run from the stage configuration registers, which spread
+  over the strip, to the register read-back multiplexer, and through the cycle counter's carry; a registered
+  read-back stage and a region for the register file are the fixes to try.
+- The top's `clk_core` register tree is 17 to 18 buffers deep over 3.4 mm, and its leaf slew reaches 0.86 ns at
+  the slow corner; the partitions' pins arrive about 0.3 ns earlier than the balance asks.
+- Synthesis merges the four lane strobe registers into one flop that drives all four partitions and the merge's
+  own in-flight count (runs/top-trial-tree.rst).
+- Mutant survivors with no test: the lane's deskew write enable without reset (one write to address 0 that the
+  first word after a reset overwrites), a memory enable that port A never uses while writing is off, a scan
+  enable into one clock gate's test pin, one bit of the record FIFO's room count that only four records
+  arriving in one cycle reach, and the merge's enable term, whose effect while locked the specification did not
+  define until this pass.
+- The lane layout predates two committed flow fixes (scan output port buffers, a hold-only repair after setup);
+  its figures are those of the layout, and a clean `make signoff` builds with both.
+- The scan shift benches of the two levels repeat most of their lines; the SRAM port stubs of the scan check
+  repeat their common pins.
 
 ## Building
 
 The project needs these tools on the path: `signoff` (the sign-off command,
-version 1.6d), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
-Icarus Verilog and ImageMagick's `convert`, and the IHP SG13G2 kit under
-`$PDK_ROOT` with OpenROAD-flow-scripts' IHP platform under `$FLOW_HOME`.
+version 1.6d), Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout with its
+Python module, Verilator, Icarus Verilog, Python 3 and ImageMagick's
+`convert`, and the IHP SG13G2 kit under `$PDK_ROOT` with OpenROAD-flow-scripts'
+IHP platform under `$FLOW_HOME`.
 
 | command | does |
 | --- | --- |
-| `make lane-place`, `make top-groute`, ... | one stage of one level, with its checkpoint under build/LEVEL/ |
+| `make lane-finish`, `make top-finish` | one level to its routed database, GDS and timing views, stage by stage under build/LEVEL/ |
+| `make lane-place`, `make top-groute`, ... | one stage of one level, with its checkpoint |
+| `make lane-views`, `make top-views` | the hand-off views under build/views/LEVEL/: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, pin order |
+| `make signoff` | both levels from a clean checkout to their views, the project's own checks with each result in build/own_checks.txt, and sign-off in full on both levels; it takes hours and runs outside CI |
 | `make lane-check`, `make top-check` | the floorplan and scan check of the placed level |
-| `make check-latency`, `make check-xstate` | the deskew latency check and the four-state reset check |
+| `make check-latency`, `make check-xstate` | the deskew latency check (rotations 0 to 3 on every lane) and the four-state reset check |
+| `make check-scan-lane`, `make check-scan-top` | scan shift simulation through every chain of the routed netlists |
+| `make flat-timing`, `make check-clock-skew` | timing across the hierarchy in both modes and at both corners, and `clk_core` skew and insertion delay against 0.7 and 5.1 ns |
+| `make ir-maps-lane`, `make ir-maps-top` | drop maps and the figures at the named spots from sign-off's IR results |
+| `make top-power-taps` | the top's supply taps for its sign-off configuration |
 | `make records` | report excerpts and pictures into runs/ |
 
 Stages rerun when the content of their inputs changes. The test command, which
