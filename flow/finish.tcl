@@ -30,14 +30,12 @@ proc net_signatures {} {
 
 # Repair
 # Some nets detour far beyond their global route, so slew and timing are repaired once more on the extracted
-# parasitics. The nets whose pins changed or moved lose their wires and are routed again.
-# The incremental routes use CUGR as the earlier ones did: FastRoute leaves overflow over the macros, and the
-# detailed router refuses such guides. CUGR keeps no state in the database, so it first routes the whole design
-# again in this session; nets that keep their wires are not routed again in detail.
+# parasitics. The nets whose pins changed or moved lose their wires and are routed again. CUGR routes the whole
+# design globally once the repair is legalized, since its incremental route crashed on the top as the legalizer
+# moved cells, and FastRoute's guides over the macros stop the detailed router; nets that keep their wires are
+# not routed again in detail.
 set before [net_signatures]
 remove_fillers
-global_route -use_cugr -allow_congestion
-global_route -start_incremental -use_cugr -allow_congestion
 # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
 buffer_long_wires
 repair_design -slew_margin 10 -cap_margin 10
@@ -53,7 +51,7 @@ dict for {name pins} [net_signatures] {
   }
 }
 utl::info FLW 170 "Repair touched $touched routed nets."
-global_route -end_incremental -use_cugr -allow_congestion
+global_route -use_cugr -allow_congestion
 
 # Fill and detailed routing of the touched nets
 filler_placement $fill_cells

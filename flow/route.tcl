@@ -19,20 +19,20 @@ report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap
 report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build/route_groute_timing.rpt
 
 # Timing repair on routed clock nets
-# The routed clock wires cross the macro band with detours that the tree's estimate did not see, so hold is
+# The routed clock wires cross the lane's macro band with detours that the tree's estimate did not see, so hold is
 # repaired again at both corners. Every call of the router sets its options afresh, so the incremental ones
-# repeat them.
-# On the top, rebuffering from the global routes stopped with RSZ-0074 (a route that reached one of a net's two
-# pins), and the incremental route crashed after it, so that level repairs on placement parasitics here.
-if {$::env(ROUTE_REPAIR_PARASITICS) eq "placement"} {
-  estimate_parasitics -placement
+# repeat them. On the top the repair is left to the finish stage, on extracted parasitics: rebuffering from the
+# global routes stopped there with RSZ-0074 (a route that reached one of a net's two pins), CUGR's incremental
+# route then crashed as the legalizer moved cells (grt::GlobalRouter::addDirtyNet), and a second global route in
+# the session lost the guides of new nets (GRT-0076).
+if {$::env(ROUTE_REPAIR) eq "global_routing"} {
+  repair_timing -setup -setup_margin 0.05 -hold -hold_margin 0.03
+  global_route -start_incremental -use_cugr -allow_congestion
+  detailed_placement
+  global_route -end_incremental -use_cugr -allow_congestion
+  estimate_parasitics -global_routing
+  report_clock_slack "global route, repaired"
 }
-repair_timing -setup -setup_margin 0.05 -hold -hold_margin 0.03
-global_route -start_incremental -use_cugr -allow_congestion
-detailed_placement
-global_route -end_incremental -use_cugr -allow_congestion
-estimate_parasitics -global_routing
-report_clock_slack "global route, repaired"
 
 # Antennas
 # Diodes are placed beside the gates of long nets and legalized, and only the touched nets are routed again.
