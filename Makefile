@@ -30,6 +30,7 @@ build/lane/%: export SCAN_CHAINS := clk_lane {0 1} clk_core {2 3 4 5}
 build/lane/%: export ABSTRACT_SOURCE := place
 build/lane/%: export ROUTE_ITERATIONS := 64
 build/lane/%: export ROUTE_REPAIR := global_routing
+build/lane/%: export FINISH_REPAIR := extracted
 
 # Top
 # The deskew macro's view is read too, because elaboration checks the partition's RTL behind its black box.
@@ -46,6 +47,7 @@ build/top/%: export PLACE_DENSITY := 0.62
 build/top/%: export SCAN_CHAINS := clk_core {24 25 26 27 28 29 30 31 32 33}
 build/top/%: export ROUTE_ITERATIONS := 30
 build/top/%: export ROUTE_REPAIR := none
+build/top/%: export FINISH_REPAIR := none
 
 # Stage runner: log, run time, and the log's tail on a failure
 define run_stage
@@ -87,7 +89,7 @@ settings_scan_hold =
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR
 inputs_finish = flow/finish.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_finish = SRAMS
+settings_finish = SRAMS FINISH_REPAIR
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =
 

@@ -34,35 +34,39 @@ proc net_signatures {} {
 # design globally once the repair is legalized, since its incremental route crashed on the top as the legalizer
 # moved cells, and FastRoute's guides over the macros stop the detailed router; nets that keep their wires are
 # not routed again in detail.
-set before [net_signatures]
-remove_fillers
-# The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
-buffer_long_wires
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.10 -hold -hold_margin 0.03
-# Setup repair can undo hold repair in the same call, which left -0.035 ns at sign-off on the lane.
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-set touched 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] ne $pins} {
-    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
-    incr touched
+# The top's first pass measures its layout as the router left it: the level sets FINISH_REPAIR to none, and its
+# repair on extracted parasitics is still to run.
+if {$::env(FINISH_REPAIR) eq "extracted"} {
+  set before [net_signatures]
+  remove_fillers
+  # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
+  buffer_long_wires
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.10 -hold -hold_margin 0.03
+  # Setup repair can undo hold repair in the same call, which left -0.035 ns at sign-off on the lane.
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  set touched 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] ne $pins} {
+      odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+      incr touched
+    }
   }
+  utl::info FLW 170 "Repair touched $touched routed nets."
+  global_route -use_cugr -allow_congestion
+
+  # Fill and detailed routing of the touched nets
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $build/finish_drc.rpt -verbose 1
+
+  # Antennas of the rerouted nets
+  repair_routed_antennas $build/finish_drc.rpt
+  report_wire_length -detailed_route -summary
+  report_design_area
 }
-utl::info FLW 170 "Repair touched $touched routed nets."
-global_route -use_cugr -allow_congestion
-
-# Fill and detailed routing of the touched nets
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-detailed_route -output_drc $build/finish_drc.rpt -verbose 1
-
-# Antennas of the rerouted nets
-repair_routed_antennas $build/finish_drc.rpt
-report_wire_length -detailed_route -summary
-report_design_area
 
 # Views for sign-off and the top
 # The database and DEF are written before extraction, which drops the router's patches. Fill cells carry no
