@@ -29,6 +29,7 @@ build/lane/%: export PLACE_DENSITY := 0.60
 build/lane/%: export SCAN_CHAINS := clk_lane {0 1} clk_core {2 3 4 5}
 build/lane/%: export ABSTRACT_SOURCE := place
 build/lane/%: export ROUTE_ITERATIONS := 64
+build/lane/%: export ANTENNA_ROUNDS := 3
 build/lane/%: export ROUTE_REPAIR := global_routing
 build/lane/%: export FINISH_REPAIR := extracted
 
@@ -45,7 +46,8 @@ build/top/%: export BLOCK_MODULES := dptrg_lane
 build/top/%: export TOP_ROUTING_LAYER := TopMetal1
 build/top/%: export PLACE_DENSITY := 0.62
 build/top/%: export SCAN_CHAINS := clk_core {24 25 26 27 28 29 30 31 32 33}
-build/top/%: export ROUTE_ITERATIONS := 30
+build/top/%: export ROUTE_ITERATIONS := 3
+build/top/%: export ANTENNA_ROUNDS := 0
 build/top/%: export ROUTE_REPAIR := none
 build/top/%: export FINISH_REPAIR := none
 
@@ -87,9 +89,9 @@ settings_cts = TOP_ROUTING_LAYER
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold =
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR
+settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS
 inputs_finish = flow/finish.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_finish = SRAMS FINISH_REPAIR
+settings_finish = SRAMS FINISH_REPAIR ROUTE_ITERATIONS ANTENNA_ROUNDS
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =
 

@@ -45,8 +45,9 @@ check_placement -verbose
 global_connect
 
 # Detailed routing
-# The top's global route still overflows in a few gcells under the north macros; there the violation count falls
-# little after the first rounds while each round takes minutes, so the level sets its number of rounds.
+# The top's global route still overflows in a few gcells under the north macros, and each round of its detailed
+# routing takes about 15 minutes (91,687 violations after the first, 24,925 after the second), so the level sets
+# its number of rounds, and of the antenna rounds after it.
 detailed_route -output_drc $build/route_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 
 # Antennas left by the router

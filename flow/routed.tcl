@@ -5,14 +5,14 @@
 # fill cells make way for the diodes and come back afterwards, and each round routes the touched nets again.
 proc repair_routed_antennas {drc_report} {
   set round 0
-  while {[check_antennas] > 0 && $round < 3} {
+  while {[check_antennas] > 0 && $round < $::env(ANTENNA_ROUNDS)} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement $::fill_cells
     check_placement -verbose
     global_connect
     clear_guide_congestion
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
     incr round
   }
 }
