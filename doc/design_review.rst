@@ -131,7 +131,9 @@ The recomputed budgets that held were the partition's utilization of 51.9% on
        region.
      - Top floorplan and global placement on the first netlist, with the
        cell density of the centre region and the global-route overflow.
-     - centre region 48.6% dense, global route 3,358 overflow (run top-c8-strip); overflow open
+     - centre region 49.3% dense, global route 4,554 overflow, most of it in
+       the gcells at the north macros' pin edge (run top-routed-first);
+       overflow open
    * - R9
      - Lanes write at 135 MHz and the merge reads at 140 MHz, so at most 964
        merged words arrive in 1,000 core cycles, and a figure that counts
