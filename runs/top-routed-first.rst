@@ -40,3 +40,23 @@ register file's counters, whose clock arrives 1.5 ns later). The repair on
 those parasitics stopped with RSZ-0074, and a retry on placement parasitics
 crashed the incremental route in legalization; the top now repairs on
 placement parasitics at this stage.
+
+Each other way of repairing between the global and the detailed route also
+stopped: CUGR's incremental route crashed as the legalizer moved the repaired
+cells (``grt::GlobalRouter::addDirtyNet``), and a second global route in the
+session overflowed by 135,203 and lost the guides of new nets (GRT-0076). The
+top therefore routes straight after its global route, and this pass leaves the
+repair on extracted parasitics out of the finish stage.
+
+Detailed routing took about 15 minutes a round (91,687 violations after the
+first, 24,925 after the second, 22,295 after the third), so the top stops after
+three rounds, with no routed antenna rounds, and sign-off measures what is
+left. On the flow's scaled extraction::
+
+    [INFO FLW-0131] extracted, clk_core: setup slack -19.677 ns at the slow corner, hold slack -0.364 ns at the fast corner.
+    [INFO FLW-0131] extracted, clk_lane: setup slack 1.968 ns at the slow corner, hold slack 0.110 ns at the fast corner.
+
+The worst path is the 32-bit cycle counter's carry, whose cells the unrepaired
+routes join with wires of up to 0.75 pF on an ``nor2_1``. The routed layout is
+in ``top_final.png``; the partitions appear as their abstracts, with the top's
+TopMetal1 wires crossing them.

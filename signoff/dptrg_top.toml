@@ -72,6 +72,34 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The record types are 1 to 4, so bit 63 of a trigger record is always 0 (interface specification, section
+# Trigger records)
+[[allow]]
+what = "constant_output"
+names = ["trig_data[63]"]
+reason = "the highest bit of the record type, which no record type sets"
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["aux_in"]
+to = ["u_aux.u_aux_sync.stage"]
+reason = "the AUX line is asynchronous and passes two synchronizer flops, as in the specification, section AUX decoder"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.first", "u_core_reset.second"]
+modes = ["func"]
+reason = "raw core reset into the top's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_lane_n"]
+to = ["u_lane*.rst_core_n", "u_lane*.rst_lane_n"]
+modes = ["func"]
+reason = "raw resets to the partitions' reset pins; the partitions' own synchronizers take them, and the partition's sign-off checks those crossings"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
