@@ -157,7 +157,11 @@ The recomputed budgets that held were the partition's utilization of 51.9% on
      - First drop map at both levels with the workload's activity, with
        figures at the macros of lanes 0 and 3 and at the merge, before and
        after each grid change. Sign-off IR check at both levels.
-     - not run yet (no IR analysis)
+     - first maps (runs ir_top_VDD.png, ir_lane_VDD.png): the top fed only
+       at its ten TopMetal2 taps drops 0.763% at worst (lane 2); with the
+       partition's own drop, lane 0's macros 0.731%, lane 3's 0.753%, the
+       merge 0.727%, within the top's 0.96%; the lane alone 0.146% (runs
+       top-routed-first, lane-routed-second); passes
    * - R11
      - After ``rst_lane_n`` in mid-traffic the descrambler is right again only
        at the next SR, up to 512 blanking starts later (3.8 ms at 4K60). The

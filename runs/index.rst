@@ -20,7 +20,7 @@ run                    RTL      stage   WNS core  WNS lane  TNS    hold    overf
 ``lane-routed-first``  27addc8  finish  -0.174    +0.231    n/a    +0.032  345       0    13,124     719,411
 ``lane-routed-second`` 4733e22  finish  -0.215    -1.500    n/a    -0.035  0         0    13,329     719,411
 ``top-trial-tree``     80a2313  cts     -0.957    +2.212    n/a    +0.025  3,858     n/a  n/a        4,677,821
-``top-routed-first``   80a2313  cts     -2.255    +2.158    n/a    +0.030  4,554     n/a  35,589     4,690,743
+``top-routed-first``   80a2313  route   -19.677   +1.968    -2342  -0.364  4,554     4918 40,816     4,690,743
 ====================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:

@@ -11,13 +11,14 @@ header correction, runs an eight-stage trigger sequencer, captures packet bytes
 around a trigger, decodes the AUX channel and talks to the host over two 32-bit
 streams.
 
-![Lane partition routed (run lane-routed-second)](runs/lane_final.png)
+![Top routed with its four lane partitions (run top-routed-first)](runs/top_final.png)
 
-The design is **not signed off**. The lane partition has been taken to GDS and
-through a full sign-off run, and every miss is listed in `signoff/pending`
-with its figure and cause; the top is placed and its clock trees are built,
-and its routing is in progress. `runs/` records the runs. The RTL is frozen
-(below).
+The design is **not signed off**. Both levels have been taken to GDS. The
+lane partition has had a full sign-off run (OPEN: 28 checks pass, its misses
+listed); the top's sign-off ran as parallel groups of checks on its first
+routed layout, which is still far from closure. Every miss is listed in
+`signoff/pending` with its figure and cause, and `runs/` records the runs. The
+RTL is frozen (below).
 
 ## Targets
 
@@ -26,19 +27,20 @@ Sign-off figures are from `signoff run` on that run's layout.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane -1.500 ns (`clk_lane`, 3 endpoints; `clk_core` -0.215 ns in the flow); top not yet measured | lane-routed-second | 4733e22 |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane -0.035 ns (func and shift, fast); top not yet measured | lane-routed-second | 4733e22 |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane -1.500 ns (`clk_lane`, 3 endpoints; `clk_core` -0.215 ns in the flow); top -19.677 ns (1,297 endpoints, routed wires not yet repaired); flat across levels -19.677 ns | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane -0.035 ns (func and shift, fast); top -0.364 ns (fast), recovery -3.878 ns | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
 | placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.266 / +1.157 ns at global route; top -1.369 / +2.934 ns after repair at global route (open; -0.332 ns on the RTL of commit df668d3) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| `clk_core` skew across partitions and top | <= 0.7 ns | lane alone 0.661 ns (sign-off); across levels not yet measured | lane-routed-second | 4733e22 |
-| `clk_core` insertion delay | <= 5.1 ns | lane alone 1.416 ns mean (sign-off); across levels not yet measured | lane-routed-second | 4733e22 |
+| `clk_core` skew across partitions and top | <= 0.7 ns | 1.812 ns at the slow corner, 0.928 ns at the fast one, across top and partitions (`make check-clock-skew`); lane alone 0.661 ns (sign-off) | top-routed-first | 80a2313 |
+| `clk_core` insertion delay | <= 5.1 ns | 4.501 ns at the slow corner, 2.145 ns at the fast one (`make check-clock-skew`) | top-routed-first | 80a2313 |
 | deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check | 80a2313 |
 | throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench | 7ea5b17 |
-| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.146% (1.75 mV, VDD; sign-off); top not yet measured | lane-routed-second | 4733e22 |
+| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.146% (1.75 mV, VDD); top 0.763% (9.16 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.731%, lane 3's 0.753%, the merge 0.727% (`make ir-maps-top`); power 149.0 mW at the top, 22.9 mW a lane | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
 | partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 58.8% routed; 1:1.12 (open) | lane-routed-second | 4733e22 |
 | top utilization and aspect | 54%, about 2.4:1 | 49.1% at the floorplan, 53.4% placed; 2.49:1 | top-routed-first | 80a2313 |
 | placed instances, SRAMs | about 78,000, 11 | lane 13,329 routed (sign-off); top 35,589 placed with four partitions; 88,901 in all; 11 SRAMs | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 531 to 534 (10 chains); the routed lane shifts through all six (`make check-scan-lane`) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
+| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 531 to 534 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
 | global-route overflow | 0 | lane 0, top 4,554 (open) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS and antenna pass, router 0; top: router 4,918 after three rounds, antennas 611 nets, DRC and LVS see the status table | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | CI | 7ea5b17 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.1% and 97.9% | CI | 7ea5b17 |
 
@@ -49,11 +51,11 @@ Sign-off figures are from `signoff run` on that run's layout.
 | interface specification, design specification, design review | written (doc/) |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
 | reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs of the lane pass, 24 of 24 |
-| own checks | deskew latency (7 cycles), four-state reset check, floorplan and scan checks of both levels and the lane's scan shift simulation pass; flat timing, clock skew across levels, the top's scan shift and the top's drop map wait for the routed top |
+| own checks | pass: deskew latency (7 cycles, rotations 0 to 3), four-state reset check, floorplan and scan checks of both levels (utilization lane 51.8%, top 53.4%), scan shift through all 34 chains of the routed top and six of the lane, drop maps; fail: clock skew across levels (1.812 ns against 0.7 ns) and flat timing (listed in signoff/pending) |
 | constraints by level and mode | written; early sign-off checks pass on both levels |
 | lane: placement, clock tree, routing, GDS, views | done; full sign-off ends OPEN, 28 checks pass (LVS, DRC, antenna, IR, power, gate-level simulation, crossings, mutants, coverage), and setup, hold, slew, capacitance and the scan outputs' port buffers are listed (runs/lane-routed-second.rst) |
-| top: placement, clock tree | done, on the routed lane's views (runs/top-trial-tree.rst) |
-| top: routing, GDS, views, sign-off in full | in progress |
+| top: placement, clock trees, routing, GDS, timing views | done on the routed lane's views; three rounds of detailed routing, no repair on extracted parasitics yet (runs/top-routed-first.rst) |
+| top: sign-off | run as parallel groups of checks (`--only` function, logic, timing, layout, drc, lvs, project): design, bench, coverage, gate-level simulation (24 of 24), mutants, size, equivalence, structure, crossings, placement, grid, macros, power, IR (0.763%), corners, parasitics, SDC, exceptions and faults pass; slack, electrical, clock slew, the shift-mode scan outputs, routing and antennas fail and are listed; levels is open on the lane; @DRCLVS@ |
 
 ## RTL freeze
 
