@@ -60,3 +60,49 @@ The worst path is the 32-bit cycle counter's carry, whose cells the unrepaired
 routes join with wires of up to 0.75 pF on an ``nor2_1``. The routed layout is
 in ``top_final.png``; the partitions appear as their abstracts, with the top's
 TopMetal1 wires crossing them.
+
+Sign-off
+--------
+
+``signoff run signoff/dptrg_top.toml --only GROUP`` for the groups function,
+logic, timing, layout and project, and for the checks drc and lvs, each in its
+own folder, side by side, on the routed layout; then the own checks of the
+hierarchy. The lane's views are those of run lane-routed-second.
+
+::
+
+    PASS  design, bench, coverage (98.1% lines, 97.9% branches), gatesim (24 of 24),
+          mutants (27 of 30, control 19 of 20), size, equiv, structure, crossings,
+          placement, grid, macros, power (149.0 mW), ir (0.763%, 9.16 mV), corners,
+          parasitics, sdc, exceptions, faults, lock
+    FAIL  slack: setup/func/slow -19.677 ns (u_top_regs.cycles[1] to cycles[21]),
+          1,297 of 11,433 endpoints; recovery/func/slow -3.878 ns from the core
+          reset synchronizer; hold/func/fast -0.364 ns, 119 endpoints;
+          output_setup/func/slow -6.173 ns on trig_data[53]
+    FAIL  electrical: slew 742 pins (12.44 ns at most, against 2.507),
+          capacitance 322 pins (1,616 fF at most, against 300)
+    FAIL  clocks: clock-pin slew 304.5 ps at the typical corner on 47 pins
+    FAIL  constrained: the partitions' 24 scan outputs are unconstrained in shift
+    FAIL  routing: 4,918 router violations (shorts and spacing to the grid)
+    FAIL  antenna: 611 nets, ratio up to 228 against 200
+    FAIL  lvs: 202 shorts; the other 11 items pass
+    OPEN  levels: the lane's own run is OPEN
+    figures: placed_cells 40,816, cell_area_um2 754,034, die 3437.76 x 1387.26 um
+
+The goals and record checks need the figures of a whole run and are listed.
+
+Own checks::
+
+    make check-scan-top      SCAN PASS dptrg_top: 34 chains, 0 failing
+    make check-clock-skew    clk_core slow insertion 4.501 ns (limit 5.1) PASS, skew 1.812 ns (limit 0.7) FAIL
+                             clk_core fast insertion 2.145 ns PASS, skew 0.928 ns FAIL
+    make flat-timing         FAIL, negative slack in 9 of 16 checks: setup -19.677 ns at the top,
+                             -2.644 ns partition to top, -1.500 ns inside a partition (slow);
+                             hold -0.364 ns at the top, -0.038 ns inside a partition (fast)
+    make ir-maps-top         lane 0 macros 0.731%, lane 3 macros 0.753%, merge 0.727% (with the
+                             partition's own drop), worst 0.763% at lane 2
+
+On the skew: the top's registers arrive 3.19 to 4.50 ns after the clock port at
+the slow corner and the partitions' registers 2.69 to 3.41 ns, so the top's own
+spread (1.32 ns) and the partitions' early arrival both count. The partitions
+alone spread by 0.66 ns.
