@@ -86,6 +86,8 @@ hierarchy. The lane's views are those of run lane-routed-second.
     FAIL  routing: 4,918 router violations (shorts and spacing to the grid)
     FAIL  antenna: 611 nets, ratio up to 228 against 200
     FAIL  lvs: 202 shorts; the other 11 items pass
+    FAIL  drc: 680 markers on 9 rules (M2.b 250, M4.b 197, M5.b 143, ...), 2,130 s
+    not finished  rtl (netlist against RTL), over 40 minutes
     OPEN  levels: the lane's own run is OPEN
     figures: placed_cells 40,816, cell_area_um2 754,034, die 3437.76 x 1387.26 um
 

@@ -40,7 +40,7 @@ Sign-off figures are from `signoff run` on that run's layout.
 | placed instances, SRAMs | about 78,000, 11 | lane 13,329 routed (sign-off); top 35,589 placed with four partitions; 88,901 in all; 11 SRAMs | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
 | scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 531 to 534 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
 | global-route overflow | 0 | lane 0, top 4,554 (open) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| DRC, LVS, antennas, router violations | none | lane: DRC, LVS and antenna pass, router 0; top: router 4,918 after three rounds, antennas 611 nets, LVS 202 shorts, DRC not finished | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS and antenna pass, router 0; top: router 4,918 after three rounds, antennas 611 nets, LVS 202 shorts, DRC 680 markers | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | CI | 7ea5b17 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.1% and 97.9% | CI | 7ea5b17 |
 
@@ -55,7 +55,7 @@ Sign-off figures are from `signoff run` on that run's layout.
 | constraints by level and mode | written; early sign-off checks pass on both levels |
 | lane: placement, clock tree, routing, GDS, views | done; full sign-off ends OPEN, 28 checks pass (LVS, DRC, antenna, IR, power, gate-level simulation, crossings, mutants, coverage), and setup, hold, slew, capacitance and the scan outputs' port buffers are listed (runs/lane-routed-second.rst) |
 | top: placement, clock trees, routing, GDS, timing views | done on the routed lane's views; three rounds of detailed routing, no repair on extracted parasitics yet (runs/top-routed-first.rst) |
-| top: sign-off | run as parallel groups of checks (`--only` function, logic, timing, layout, drc, lvs, project): design, bench, coverage, gate-level simulation (24 of 24), mutants, size, equivalence, structure, crossings, placement, grid, macros, power, IR (0.763%), corners, parasitics, SDC, exceptions and faults pass; slack, electrical, clock slew, the shift-mode scan outputs, routing and antennas fail and are listed; levels is open on the lane; LVS fails on 202 shorts; DRC (the kit's main and extra rules, in tiles over 4.8 mm2) and the netlist-to-RTL check had run over 20 minutes without a result when this pass landed, and are listed as not finished |
+| top: sign-off | run as parallel groups of checks (`--only` function, logic, timing, layout, drc, lvs, project): design, bench, coverage, gate-level simulation (24 of 24), mutants, size, equivalence, structure, crossings, placement, grid, macros, power, IR (0.763%), corners, parasitics, SDC, exceptions and faults pass; slack, electrical, clock slew, the shift-mode scan outputs, routing and antennas fail and are listed; levels is open on the lane; LVS fails on 202 shorts and DRC on 680 spacing and width markers, both where the router's violations remain; the netlist-to-RTL check had run over 40 minutes without a result when this pass landed, and is listed as not finished |
 
 ## RTL freeze
 
