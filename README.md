@@ -87,6 +87,10 @@ test. At the freeze:
   define until this pass.
 - The lane layout predates two committed flow fixes (scan output port buffers, a hold-only repair after setup);
   its figures are those of the layout, and a clean `make signoff` builds with both.
+- `make signoff` and the view targets have not yet run end to end: in this pass the top's stages after the clock
+  tree, its GDS and timing views were run by their scripts with the Makefile's settings, because make's content
+  stamps asked to rebuild the lane after flow edits. The top's sign-off ran as parallel groups of checks, not as
+  one whole run, and its netlist-to-RTL check did not finish.
 - The scan shift benches of the two levels repeat most of their lines; the SRAM port stubs of the scan check
   repeat their common pins.
 
