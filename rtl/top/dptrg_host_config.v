@@ -88,9 +88,8 @@ module dptrg_host_config (
     reg  [2:0]   source_2;
     reg  [2:0]   source_3;
     reg  [1:0]   lane_1;
-    reg  [1:0]   lane_2;
-    reg  [7:0]   address_1;
-    reg  [31:0]  lane_data;
+    reg  [3:0]   lane_select;
+    reg  [127:0] lane_words;
     reg  [31:0]  read_word;
 
     reg  [1:0]   write_pointer;
@@ -307,24 +306,34 @@ module dptrg_host_config (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         lane_1 <= command_target[1:0];
-        lane_2 <= lane_1;
-        address_1 <= request_address[7:0];
-    end
 
-    assign top_read = read_valid_1 && (source_1 == SOURCE_TOP);
-    assign top_read_address = address_1;
+    // The top register file takes its request an edge earlier than the other sources and
+    // needs the edge for its registered read-back.
+    assign top_read = read_valid_0 && (source_0 == SOURCE_TOP);
+    assign top_read_address = request_address[7:0];
 
     // Lane read data, two edges after the lane took the request
-    always @(posedge clk) begin
-        if (read_valid_2 && source_2 == SOURCE_LANE)
-            lane_data <= cfg_rdata[32*lane_2 +: 32];
+    // The partitions lie up to 3 mm apart, so each lane's word is selected into a register
+    // of its own by a select flop of its own, and the four are ORed in the next cycle.
+    always @(posedge clk or negedge rst_n) begin : select_lane
+        integer lane;
+
+        if (!rst_n) begin
+            lane_select <= 4'd0;
+            lane_words <= 128'd0;
+        end else begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                lane_select[lane] <= read_valid_1 && (source_1 == SOURCE_LANE) && (lane_1 == lane);
+                lane_words[32*lane +: 32] <= cfg_rdata[32*lane +: 32] & {32{lane_select[lane]}};
+            end
+        end
     end
 
     always @(*) begin
         case (source_3)
-            SOURCE_LANE: read_word = lane_data;
+            SOURCE_LANE: read_word = lane_words[31:0] | lane_words[63:32] | lane_words[95:64] | lane_words[127:96];
             SOURCE_TOP: read_word = top_read_data;
             SOURCE_CAPTURE: read_word = capture_read_data;
             SOURCE_AUX: read_word = aux_read_data;

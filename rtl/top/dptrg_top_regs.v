@@ -1,7 +1,8 @@
 // Top register file: control and status, sequencer stages, capture and AUX settings,
 // event counters and the cycle counter. A write from the host decoder's request register
 // takes effect at the next edge. A read address is decoded into one-hot selects at the
-// next edge and answered in read_data at the edge after, three edges after the request.
+// next edge; the edge after registers the selected stage word and the selected other word
+// apart, and the third edge ORs them into read_data.
 module dptrg_top_regs (
     input  wire          clk,
     input  wire          rst_n,
@@ -74,11 +75,15 @@ module dptrg_top_regs (
 
     reg  [7:0]   capture_pre;
     reg          read_pending;
+    reg          read_pending_late;
+    reg  [31:0]  read_stage_word;
+    reg  [31:0]  read_register_word;
     reg  [16:0]  register_select;
     reg  [7:0]   stage_select;
     reg  [7:0]   part_select;
     reg  [16:0]  register_decode;
-    reg  [31:0]  read_value;
+    reg  [31:0]  stage_word;
+    reg  [31:0]  register_word;
 
     wire         write_stage;
     wire [2:0]   write_stage_index;
@@ -93,6 +98,7 @@ module dptrg_top_regs (
     wire [14:0]  counter_increment;
     wire [159:0] counter_value;
     wire         read_clk;
+    wire         read_late_clk;
 
     genvar stage;
     genvar part;
@@ -310,11 +316,13 @@ module dptrg_top_regs (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
+            read_pending_late <= 1'b0;
             register_select <= 17'd0;
             stage_select <= 8'd0;
             part_select <= 8'd0;
         end else begin
             read_pending <= read_enable;
+            read_pending_late <= read_pending;
             if (read_enable) begin
                 register_select <= register_decode;
                 stage_select <= read_stage ? (8'd1 << read_stage_index) : 8'd0;
@@ -341,12 +349,15 @@ module dptrg_top_regs (
                              {28'd0, control},
                              ID_VALUE};
 
+    // The stage registers sit beside the sequencer across the strip, so the stage word and the
+    // other registers' word are registered apart and ORed at the next edge.
     always @(*) begin
-        read_value = 32'd0;
+        register_word = 32'd0;
         for (select = 0; select < 17; select = select + 1)
-            read_value = read_value | ({32{register_select[select]}} & register_value[32*select +: 32]);
+            register_word = register_word | ({32{register_select[select]}} & register_value[32*select +: 32]);
+        stage_word = 32'd0;
         for (select = 0; select < 8; select = select + 1)
-            read_value = read_value | ({32{stage_select[select]}} & stage_read[32*select +: 32]);
+            stage_word = stage_word | ({32{stage_select[select]}} & stage_read[32*select +: 32]);
     end
 
     dptrg_clock_gate u_read_gate (
@@ -356,7 +367,19 @@ module dptrg_top_regs (
         .gated_clk(read_clk)
     );
 
-    always @(posedge read_clk)
-        read_data <= read_value;
+    always @(posedge read_clk) begin
+        read_stage_word <= stage_word;
+        read_register_word <= register_word;
+    end
+
+    dptrg_clock_gate u_read_late_gate (
+        .clk(clk),
+        .enable(read_pending_late),
+        .test_enable(test_enable),
+        .gated_clk(read_late_clk)
+    );
+
+    always @(posedge read_late_clk)
+        read_data <= read_stage_word | read_register_word;
 
 endmodule
