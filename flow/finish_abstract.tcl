@@ -13,6 +13,12 @@ read_spef $build/final.$corner.spef
 # would otherwise count the port driver into every arc.
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
+
+# Both modes in one view
+# The functional constraints hold the scan controls and inputs at 0, which leaves the scan outputs without arcs.
+# Lifting that case analysis gives the view the shift paths too (scan inputs to the first flops, clock to the
+# scan outputs), and the top's own case analysis on its scan ports chooses between the modes.
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 file mkdir $build/routed
 write_timing_model -library_name ${design}_$corner $build/routed/$design.$corner.lib
 

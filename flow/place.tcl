@@ -35,6 +35,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Detailed placement
 detailed_placement
+
+# Timing repair
+# Repair is slow on global-route parasitics, so most of it is done here on placement parasitics, with a margin for
+# the longer routed wires.
+repair_timing -setup -setup_margin 0.15
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
