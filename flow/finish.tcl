@@ -21,7 +21,8 @@ proc net_signatures {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -30,17 +31,16 @@ proc net_signatures {} {
 
 # Repair
 # Some nets detour far beyond their global route, so slew and timing are repaired once more on the extracted
-# parasitics. The nets whose pins changed or moved lose their wires and are routed again. CUGR routes the whole
-# design globally once the repair is legalized, since its incremental route crashed on the top as the legalizer
-# moved cells, and FastRoute's guides over the macros stop the detailed router; nets that keep their wires are
-# not routed again in detail.
-# The top's first pass measures its layout as the router left it: the level sets FINISH_REPAIR to none, and its
-# repair on extracted parasitics is still to run.
+# parasitics. The nets whose pins changed, moved or were resized lose their wires and are routed again. CUGR
+# routes the whole design globally once the repair is legalized, since its incremental route crashed on the top
+# as the legalizer moved cells, and FastRoute's guides cross the SRAMs on Metal5, where the detailed router left
+# shorts to the grid; nets that keep their wires are not routed again in detail. CUGR routes only to pin access
+# points, and without them for the moved and new cells it left a net unrouted (GRT-0076), so they are computed
+# again first.
 if {$::env(FINISH_REPAIR) eq "extracted"} {
   set before [net_signatures]
   remove_fillers
   # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
-  buffer_long_wires
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.10 -hold -hold_margin 0.03
   # Setup repair can undo hold repair in the same call, which left -0.035 ns at sign-off on the lane.
@@ -54,13 +54,14 @@ if {$::env(FINISH_REPAIR) eq "extracted"} {
     }
   }
   utl::info FLW 170 "Repair touched $touched routed nets."
+  pin_access
   global_route -use_cugr -allow_congestion
 
   # Fill and detailed routing of the touched nets
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $build/finish_drc.rpt -verbose 1
+  detailed_route -output_drc $build/finish_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 
   # Antennas of the rerouted nets
   repair_routed_antennas $build/finish_drc.rpt
