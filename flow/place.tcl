@@ -4,6 +4,40 @@ source flow/load.tcl
 source flow/scan.tcl
 load_checkpoint pdn
 
+# Buffer chains of timing repair
+# Each buffer that repair named rebuffer* and that drives or is driven by another such buffer is removed. The list
+# is never empty when remove_buffers is called, since without arguments it removes every buffer.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} {
+      continue
+    }
+    set chained 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [[$other getInst] getName]
+        if {$neighbour ne $name && [string match rebuffer* $neighbour]} {
+          set chained 1
+        }
+      }
+    }
+    if {$chained} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 173 "Removed [llength $names] chained repair buffers."
+}
+
 set_routing_layers -signal Metal2-$::env(TOP_ROUTING_LAYER) -clock Metal2-$::env(TOP_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2-$::env(TOP_ROUTING_LAYER) 0.30
 
@@ -38,9 +72,14 @@ detailed_placement
 
 # Timing repair
 # Repair is slow on global-route parasitics, so most of it is done here on placement parasitics, with a margin for
-# the longer routed wires.
-repair_timing -setup -setup_margin 0.15
-detailed_placement
+# the longer routed wires. Repair strings chains of small buffers on some side paths and then fails on them, so
+# the chains are removed after each pass; legalization moves the repaired cells, so a second pass follows it.
+foreach pass {1 2} {
+  repair_timing -setup -setup_margin 0.15
+  remove_buffer_chains
+  detailed_placement
+  estimate_parasitics -placement
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
