@@ -51,7 +51,9 @@ build/top/%: export SCAN_CHAINS := clk_core {24 25 26 27 28 29 30 31 32 33}
 build/top/%: export ROUTE_ITERATIONS := 3
 build/top/%: export ANTENNA_ROUNDS := 0
 build/top/%: export ROUTE_REPAIR := none
-build/top/%: export FINISH_REPAIR := extracted
+# The top's finish-stage repair on extracted parasitics adds about 45 minutes before its views; this pass leaves it
+# out, so that the whole sign-off run measures the routed layout the same day.
+build/top/%: export FINISH_REPAIR := none
 
 # Stage runner: log, run time, and the log's tail on a failure
 define run_stage
