@@ -1,15 +1,29 @@
 name,figure,value
 dptrg_lane,bench_throughput_permille,1000
-dptrg_lane,cell_area_um2,230823
+dptrg_lane,cell_area_um2,230514
 dptrg_lane,core_area_um2,719411
 dptrg_lane,die_area_um2,749044
 dptrg_lane,excepted_endpoints,112
 dptrg_lane,exceptions,17
-dptrg_lane,hold_slack_ns,-0.034695
+dptrg_lane,hold_slack_ns,0.029436
 dptrg_lane,max_delays_ns,7
 dptrg_lane,period_ns,7.14
-dptrg_lane,power_mw,22.8829
-dptrg_lane,setup_slack_ns,-1.50031
+dptrg_lane,power_mw,23.0436
+dptrg_lane,setup_slack_ns,-1.48972
 dptrg_lane,synth_cells,11221
 dptrg_lane,timed_endpoints,8544
-dptrg_lane,wire_length_um,904545
+dptrg_lane,wire_length_um,920363
+dptrg_top,bench_throughput_permille,1000
+dptrg_top,cell_area_um2,775805
+dptrg_top,core_area_um2,4.71659e+06
+dptrg_top,die_area_um2,4.79506e+06
+dptrg_top,excepted_endpoints,60
+dptrg_top,exceptions,11
+dptrg_top,hold_slack_ns,-0.966184
+dptrg_top,max_delays_ns,7
+dptrg_top,period_ns,7.14
+dptrg_top,power_mw,151.205
+dptrg_top,setup_slack_ns,-18.2555
+dptrg_top,synth_cells,35320
+dptrg_top,timed_endpoints,27607
+dptrg_top,wire_length_um,5.272e+06

@@ -11,12 +11,12 @@ header correction, runs an eight-stage trigger sequencer, captures packet bytes
 around a trigger, decodes the AUX channel and talks to the host over two 32-bit
 streams.
 
-![Top routed with its four lane partitions (run top-routed-first)](runs/top_final.png)
+![Top routed with its four lane partitions (run top-routed-second)](runs/top_final.png)
 
-The design is **not signed off**. Both levels have been taken to GDS. The
-lane partition has had a full sign-off run (OPEN: 28 checks pass, its misses
-listed); the top's sign-off ran as parallel groups of checks on its first
-routed layout, which is still far from closure. Every miss is listed in
+The design is **not signed off**. Both levels have been taken to GDS and have
+each had a whole `signoff run`: the lane partition's ends OPEN (27 checks
+pass, its misses listed), the top's ends FAIL (its result is under Status).
+The top's layout is still far from closure. Every miss is listed in
 `signoff/pending` with its figure and cause, and `runs/` records the runs. The
 RTL is frozen (below).
 
@@ -27,22 +27,22 @@ Sign-off figures are from `signoff run` on that run's layout.
 
 | target | requirement | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane -1.500 ns (`clk_lane`, 3 endpoints; `clk_core` -0.215 ns in the flow); top -19.677 ns (1,297 endpoints, routed wires not yet repaired); flat across levels -19.677 ns | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane -0.035 ns (func and shift, fast); top -0.364 ns (fast), recovery -3.878 ns | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.266 / +1.157 ns at global route; top -1.369 / +2.934 ns after repair at global route (open; -0.332 ns on the RTL of commit df668d3) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| `clk_core` skew across partitions and top | <= 0.7 ns | 1.812 ns at the slow corner, 0.928 ns at the fast one, across top and partitions (`make check-clock-skew`); lane alone 0.661 ns (sign-off) | top-routed-first | 80a2313 |
-| `clk_core` insertion delay | <= 5.1 ns | 4.501 ns at the slow corner, 2.145 ns at the fast one (`make check-clock-skew`) | top-routed-first | 80a2313 |
-| deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check | 80a2313 |
-| throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench | 7ea5b17 |
-| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.146% (1.75 mV, VDD); top 0.763% (9.16 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.731%, lane 3's 0.753%, the merge 0.727% (`make ir-maps-top`); power 149.0 mW at the top, 22.9 mW a lane | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 58.8% routed; 1:1.12 (open) | lane-routed-second | 4733e22 |
-| top utilization and aspect | 54%, about 2.4:1 | 49.1% at the floorplan, 53.4% placed; 2.49:1 | top-routed-first | 80a2313 |
-| placed instances, SRAMs | about 78,000, 11 | lane 13,329 routed (sign-off); top 35,589 placed with four partitions; 88,901 in all; 11 SRAMs | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 531 to 534 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| global-route overflow | 0 | lane 0, top 4,554 (open) | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| DRC, LVS, antennas, router violations | none | lane: DRC, LVS and antenna pass, router 0; top: router 4,918 after three rounds, antennas 611 nets, LVS 202 shorts, DRC 680 markers | lane-routed-second, top-routed-first | 4733e22, 80a2313 |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | CI | 7ea5b17 |
-| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.1% and 97.9% | CI | 7ea5b17 |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane -1.490 ns (`clk_lane`, 3 endpoints; `clk_core` passes); top -18.255 ns (769 endpoints, routed wires without repair); flat across levels -18.255 ns at the top, -5.567 ns partition to top | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane passes (+0.029 ns, fast); top -0.966 ns (slow) and -0.895 ns (fast) on scan data pins, recovery -0.225 ns; flat -0.733 ns partition to top (fast) | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.619 / +1.545 ns placed, +0.318 / +1.157 ns at global route; top -1.265 / +2.946 ns placed, -2.412 / +2.930 ns after repair at global route (open) | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| `clk_core` skew across partitions and top | <= 0.7 ns | 2.270 ns at the slow corner, 1.366 ns at the fast one, across top and partitions (`make check-clock-skew`); lane alone 0.581 ns (sign-off) | top-routed-second, lane-routed-third | 562eded and 267b9f9 |
+| `clk_core` insertion delay | <= 5.1 ns | 5.019 ns at the slow corner, 2.595 ns at the fast one (`make check-clock-skew`) | top-routed-second | 562eded and 267b9f9 |
+| deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check | 562eded |
+| throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench | 562eded |
+| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.147% (1.77 mV, VDD); top 0.771% (9.26 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.735%, lane 3's 0.761%, the merge 0.735% (`make ir-maps-top`); power 151.2 mW at the top, 23.04 mW a lane | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 58.8% routed; 1:1.12 (open) | lane-routed-third | 4733e22 and f13acbb |
+| top utilization and aspect | 54%, about 2.4:1 | 49.1% at the floorplan, 53.1% placed; 2.49:1 | top-routed-second | 562eded and 267b9f9 |
+| placed instances, SRAMs | about 78,000, 11 | lane 13,306 routed (sign-off); top 41,346 routed, the four partitions among them; 94,566 in all; 11 SRAMs | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 522 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| global-route overflow | 0 | lane 10 at global route, 155 at the routing stage's route; top 3,035 and 5,650 (open) | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| DRC, LVS, antennas, router violations | none | lane: DRC and antenna pass, one short of a net to VDD under the SRAM straps (router and LVS); top: router 1,567 after four rounds, antennas 563 nets, LVS 52 shorts and 8 wires on the partition's edge, DRC 222 markers on 7 rules | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | lane-routed-third, top-routed-second (sign-off) | 4733e22, 562eded |
+| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.1% and 97.9% | lane-routed-third, top-routed-second (sign-off) | 4733e22, 562eded |
 
 ## Status
 
@@ -50,34 +50,50 @@ Sign-off figures are from `signoff run` on that run's layout.
 | --- | --- |
 | interface specification, design specification, design review | written (doc/) |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
-| reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs of the lane pass, 24 of 24 |
-| own checks | pass: deskew latency (7 cycles, rotations 0 to 3), four-state reset check, floorplan and scan checks of both levels (utilization lane 51.8%, top 53.4%), scan shift through all 34 chains of the routed top and six of the lane, drop maps; fail: clock skew across levels (1.812 ns against 0.7 ns) and flat timing (listed in signoff/pending) |
+| reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs pass at both levels, 24 of 24 |
+| own checks | pass: deskew latency (7 cycles, rotations 0 to 3), four-state reset check, floorplan and scan checks of both levels (utilization lane 51.8%, top 53.1%), scan shift through all 34 chains of the routed top and six of the lane, drop maps; fail: clock skew across levels (2.270 ns against 0.7 ns) and flat timing (listed in signoff/pending) |
 | constraints by level and mode | written; early sign-off checks pass on both levels |
-| lane: placement, clock tree, routing, GDS, views | done; full sign-off ends OPEN, 28 checks pass (LVS, DRC, antenna, IR, power, gate-level simulation, crossings, mutants, coverage), and setup, hold, slew, capacitance and the scan outputs' port buffers are listed (runs/lane-routed-second.rst) |
-| top: placement, clock trees, routing, GDS, timing views | done on the routed lane's views; three rounds of detailed routing, no repair on extracted parasitics yet (runs/top-routed-first.rst) |
-| top: sign-off | run as parallel groups of checks (`--only` function, logic, timing, layout, drc, lvs, project): design, bench, coverage, gate-level simulation (24 of 24), mutants, size, equivalence, structure, crossings, placement, grid, macros, power, IR (0.763%), corners, parasitics, SDC, exceptions and faults pass; slack, electrical, clock slew, the shift-mode scan outputs, routing and antennas fail and are listed; levels is open on the lane; LVS fails on 202 shorts and DRC on 680 spacing and width markers, both where the router's violations remain; the netlist-to-RTL check had run over 40 minutes without a result when this pass landed, and is listed as not finished |
+| lane: placement, clock tree, routing, GDS, views | done; whole sign-off run ends OPEN, 27 checks pass (DRC, antenna, IR, power, gate-level simulation, crossings, mutants, coverage, hold in both modes, the scan outputs' port buffers), and setup, slew, capacitance and one short to VDD (routing, LVS) are listed (runs/lane-routed-third.rst) |
+| top: placement, clock trees, routing, GDS, timing views | done on the routed lane's views, written for both modes; four rounds of detailed routing; no repair on extracted parasitics in this pass (runs/top-routed-second.rst) |
+| top: sign-off | one whole run (`signoff run signoff/dptrg_top.toml --record`, 85 minutes, DRC the longest) ended FAIL with 19 checks passing: lock, design, size, placement, grid, structure, bench, crossings, equivalence, parasitics, corners, exceptions, SDC, coverage, gate-level simulation (24 of 24), power (151.2 mW), IR (0.771%), mutants and faults; the netlist-to-RTL check passed its items in 3,808 s; slack, electrical, clock slew, antennas, routing (1,567), DRC (222 markers) and levels were open on listed misses. It failed on the partition's changed LEF (macros) and LVS (52 shorts, 8 wires on the partition's edge, the partition's own unclean run), which were then listed, and on four rows of the pending list that no longer failed (netlist-to-RTL, shift-mode constraints, goals, record), which were removed. `--only macros,lvs,constrained,goals,record,levels` on the updated list: macros, LVS and levels OPEN, constrained and record pass; goals cannot be judged without the whole run's figures |
 
 ## RTL freeze
 
-The RTL is frozen at commit 4733e22, its last change (the top's last is 80a2313). From here on coverage runs in CI,
-and an RTL change needs a reason from a report, a review finding or a failing
-test. At the freeze:
+The RTL was frozen at commit 4733e22 (the top's last change then was 80a2313). Since then one change was made,
+with its reason from a report: commit 562eded registers the top's register read-back in two steps and selects
+each lane's read data into a register beside its partition, because the placed and globally routed reports of
+run top-routed-first had their worst `clk_core` paths there (stage configuration registers through 3 ns of wire
+to the read-back multiplexer, and the lane select register to the lane read data across the die). The bench,
+coverage, mutants, four-state and latency checks pass on it. Coverage runs in CI, and an RTL change needs a
+reason from a report, a review finding or a failing test. At the last runs:
 
 | level | die (um) | core (um) | utilization, the plan's definition |
 | --- | --- | --- | --- |
 | `dptrg_lane` | 822.24 x 910.98 | 803.04 x 895.86 (1:1.12) | 51.8% at the floorplan, 58.8% routed (sign-off, cells and macros over the core) |
-| `dptrg_top` | 3437.76 x 1387.26 | 3418.56 x 1372.14 (2.49:1) | 49.1% at the floorplan, 53.4% placed (the top's own cells and macros over the core less partitions, channels and keep-out) |
+| `dptrg_top` | 3437.76 x 1387.26 | 3418.56 x 1372.14 (2.49:1) | 49.1% at the floorplan, 53.1% placed (the top's own cells and macros over the core less partitions, channels and keep-out) |
 
 ## Known weaknesses
 
 - The lane's setup and slew misses come from nets that cross the macro band: the descrambler's output registers
   sit north of it and their XOR gates south, and the router detours such nets through the west channel. The
   global routes that timing repair sees do not show the detour.
-- The top's worst paths after repair at global route run from the stage configuration registers, which spread
-  over the strip, to the register read-back multiplexer, and through the cycle counter's carry; a registered
-  read-back stage and a region for the register file are the fixes to try.
-- The top's `clk_core` register tree is 17 to 18 buffers deep over 3.4 mm, and its leaf slew reaches 0.86 ns at
-  the slow corner; the partitions' pins arrive about 0.3 ns earlier than the balance asks.
+- The lane keeps one short of a net to VDD on Metal5 under the SRAM straps, which 64 rounds of detailed routing
+  did not remove. Because the lane's own run is therefore not clean, the top's LVS cannot take the partition's
+  inside as checked.
+- The top's worst placed paths start at the merge's registered lane levels and run through the in-flight count
+  and the strobe and hunt decision to about a hundred condition-hit registers, the hunt timer and the merge's
+  clock gate enables; the stage configuration registers to the sequencer's match registers follow. A hunt
+  decision computed a cycle earlier, or the merge's registers kept together, are the fixes to try.
+- The top's detailed router detours nets in the congested centre of the strip far beyond their global routes
+  (up to 2.35 pF on one register output). The finish stage's repair on extracted parasitics, run on the routed
+  top outside the recorded run (same flow with `FINISH_REPAIR = extracted`), took setup from -18.255 to
+  -6.671 ns and hold from -0.895 to -0.020 ns on the flow's extraction, and left 2,635 router violations after
+  three more rounds; it is the next step, with lower congestion at placement.
+- The top's `clk_core` tree spreads its registers' arrivals over 1.71 ns at the slow corner, latest at the
+  merge's level registers, whose scan data pins then miss hold by up to 0.966 ns.
+- The top was laid out on the abstract of the lane's second pass, whose obstructions begin 1.92 um further from
+  the west edge than those of the lane measured here; sign-off's macro check finds the difference and LVS finds
+  8 top wires on the partition's Metal4. The top's next layout starts from the current abstract.
 - Synthesis merges the four lane strobe registers into one flop that drives all four partitions and the merge's
   own in-flight count (runs/top-trial-tree.rst).
 - Mutant survivors with no test: the lane's deskew write enable without reset (one write to address 0 that the
@@ -85,12 +101,13 @@ test. At the freeze:
   enable into one clock gate's test pin, one bit of the record FIFO's room count that only four records
   arriving in one cycle reach, and the merge's enable term, whose effect while locked the specification did not
   define until this pass.
-- The lane layout predates two committed flow fixes (scan output port buffers, a hold-only repair after setup);
-  its figures are those of the layout, and a clean `make signoff` builds with both.
-- `make signoff` and the view targets have not yet run end to end: in this pass the top's stages after the clock
-  tree, its GDS and timing views were run by their scripts with the Makefile's settings, because make's content
-  stamps asked to rebuild the lane after flow edits. The top's sign-off ran as parallel groups of checks, not as
-  one whole run, and its netlist-to-RTL check did not finish.
+- The lane was placed with the placement script of commit e4b1b67, one repair pass; it had nothing to repair
+  there (+0.619 ns against a margin of 0.15 ns), so the second pass and chain removal of commit 267b9f9 would
+  find nothing either. That is read from the run's log; the lane was not placed again with 267b9f9.
+- `make signoff` and the view targets have not yet run end to end: the top's stages of this pass, its GDS and
+  views were run by their scripts with the Makefile's settings, and the lane's finish stage and views by make
+  with its earlier stages held (`make -o`), because make's content stamps asked to rebuild from the flow
+  edits made during the pass.
 - The scan shift benches of the two levels repeat most of their lines; the SRAM port stubs of the scan check
   repeat their common pins.
 
