@@ -170,10 +170,17 @@ proc stitch_scan_chains {chains max_length band} {
     }
 
     # Strips of equal flop count along x
+    # A unit that would take a strip past the chain limit starts the next strip.
     set strips {}
     set strip {}
     set filled 0
     foreach unit $domain_units {
+      set size [llength [lindex $unit 1]]
+      if {$filled > 0 && $filled + $size > $max_length && [llength $strips] < $chain_count - 1} {
+        lappend strips $strip
+        set strip {}
+        set filled 0
+      }
       lappend strip $unit
       incr filled [llength [lindex $unit 1]]
       if {$filled >= $target && [llength $strips] < $chain_count - 1} {
