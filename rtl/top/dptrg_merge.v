@@ -67,6 +67,7 @@ module dptrg_merge #(
     reg [63:0]      stamp_q;
     reg [7:0]       slot_q;
     reg [35:0]      level_q;
+    reg [3:0]       high_level;
     reg [3:0]       valid_q;
     reg [3:0]       discard_q;
     reg [175:0]     symbols_q;
@@ -86,6 +87,7 @@ module dptrg_merge #(
             stamp_q <= 64'd0;
             slot_q <= 8'd0;
             level_q <= 36'd0;
+            high_level <= 4'd0;
             valid_q <= 4'd0;
             discard_q <= 4'd0;
             symbols_q <= 176'd0;
@@ -100,6 +102,9 @@ module dptrg_merge #(
             stamp_q <= lane_stamp;
             slot_q <= lane_bs_slot;
             level_q <= lane_level;
+            // High water is decoded here from the lane levels, so that the lock end does not wait for it
+            for (lane = 0; lane < 4; lane = lane + 1)
+                high_level[lane] <= lane_level[9*lane + 8] | (lane_level[9*lane + 7] & lane_level[9*lane + 6]);
             valid_q <= lane_word_valid;
             discard_q <= lane_word_discard;
             for (lane = 0; lane < 4; lane = lane + 1) begin
@@ -146,15 +151,6 @@ module dptrg_merge #(
     end
 
     // Lock end
-    reg [3:0] high_level;
-
-    always @* begin : check_level
-        integer lane;
-
-        for (lane = 0; lane < 4; lane = lane + 1)
-            high_level[lane] = level_q[9*lane + 8] | (level_q[9*lane + 7] & level_q[9*lane + 6]);
-    end
-
     wire [3:0] read_word = valid_q & ~discard_q;
     wire       all_read = &read_word;
     wire       any_read = |read_word;
