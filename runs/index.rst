@@ -22,7 +22,8 @@ run                    RTL      stage   WNS core  WNS lane  TNS    hold    overf
 ``top-trial-tree``     80a2313  cts     -0.957    +2.212    n/a    +0.025  3,858     n/a  n/a        4,677,821
 ``top-routed-first``   80a2313  route   -19.677   +1.968    -2342  -0.364  4,554     4918 40,816     4,690,743
 ``lane-routed-third``  4733e22  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
-``top-routed-second``  562eded  route   -18.255   +2.039    -3262  -0.895  5,650     1567 TOPCELLS   4,690,743
+``top-routed-second``  562eded  route   -18.255   +2.039    -3262  -0.895  5,650     1567 41,346     4,690,743
+``top-placed-third``   66e64d5  place   -1.092    +2.993    n/a    n/a     n/a       n/a  n/a        4,690,743
 ====================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -46,6 +47,8 @@ Records:
   sign-off run
 - ``top-routed-second.rst``: the top on the changed read-back RTL, with repair
   at placement, four rounds of detailed routing and its whole sign-off run
+- ``top-placed-third.rst``: the top placed on the merge's registered
+  high-water bits
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of the
 latest runs), ``lane_final.png`` (the routed lane), ``top_groute_congestion.png`` (routing congestion of the top's

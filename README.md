@@ -16,9 +16,10 @@ streams.
 The design is **not signed off**. Both levels have been taken to GDS and have
 each had a whole `signoff run`: the lane partition's ends OPEN (27 checks
 pass, its misses listed), the top's ends FAIL (its result is under Status).
-The top's layout is still far from closure. Every miss is listed in
-`signoff/pending` with its figure and cause, and `runs/` records the runs. The
-RTL is frozen (below).
+The top's layout is still far from closure, and it is of the RTL of commit
+562eded; one later RTL change (66e64d5) has so far been placed only. Every
+miss is listed in `signoff/pending` with its figure and cause, and `runs/`
+records the runs. The RTL is frozen (below).
 
 ## Targets
 
@@ -29,7 +30,7 @@ Sign-off figures are from `signoff run` on that run's layout.
 | --- | --- | --- | --- | --- |
 | setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane -1.490 ns (`clk_lane`, 3 endpoints; `clk_core` passes); top -18.255 ns (769 endpoints, routed wires without repair); flat across levels -18.255 ns at the top, -5.567 ns partition to top | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
 | hold WNS in every mode, every corner, sign-off | >= 0 ns | lane passes (+0.029 ns, fast); top -0.966 ns (slow) and -0.895 ns (fast) on scan data pins, recovery -0.225 ns; flat -0.733 ns partition to top (fast) | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
-| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.619 / +1.545 ns placed, +0.318 / +1.157 ns at global route; top -1.265 / +2.946 ns placed, -2.412 / +2.930 ns after repair at global route (open) | lane-routed-third, top-routed-second | 4733e22 and f13acbb, 562eded and 267b9f9 |
+| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.619 / +1.545 ns placed, +0.318 / +1.157 ns at global route; top -1.092 / +2.993 ns placed (open; -1.265 / +2.946 ns on the RTL of 562eded, -2.412 ns after repair at global route there) | lane-routed-third, top-placed-third, top-routed-second | 4733e22 and f13acbb, 66e64d5 and d887bc8, 562eded and 267b9f9 |
 | `clk_core` skew across partitions and top | <= 0.7 ns | 2.270 ns at the slow corner, 1.366 ns at the fast one, across top and partitions (`make check-clock-skew`); lane alone 0.581 ns (sign-off) | top-routed-second, lane-routed-third | 562eded and 267b9f9 |
 | `clk_core` insertion delay | <= 5.1 ns | 5.019 ns at the slow corner, 2.595 ns at the fast one (`make check-clock-skew`) | top-routed-second | 562eded and 267b9f9 |
 | deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check | 562eded |
@@ -59,12 +60,15 @@ Sign-off figures are from `signoff run` on that run's layout.
 
 ## RTL freeze
 
-The RTL was frozen at commit 4733e22 (the top's last change then was 80a2313). Since then one change was made,
-with its reason from a report: commit 562eded registers the top's register read-back in two steps and selects
-each lane's read data into a register beside its partition, because the placed and globally routed reports of
-run top-routed-first had their worst `clk_core` paths there (stage configuration registers through 3 ns of wire
-to the read-back multiplexer, and the lane select register to the lane read data across the die). The bench,
-coverage, mutants, four-state and latency checks pass on it. Coverage runs in CI, and an RTL change needs a
+The RTL was frozen at commit 4733e22 (the top's last change then was 80a2313). Since then two changes were made,
+each with its reason from a report: commit 562eded registers the top's register read-back in two steps and
+selects each lane's read data into a register beside its partition, because the placed and globally routed
+reports of run top-routed-first had their worst `clk_core` paths there (stage configuration registers through
+3 ns of wire to the read-back multiplexer, and the lane select register to the lane read data across the die);
+commit 66e64d5 registers the merge's high-water bits beside the lane levels they are decoded from, because the
+placed report of run top-routed-second had its worst paths through that decode. The bench, four-state and
+latency checks pass on both, and coverage and mutants on the first (on the second they run in CI). The routed
+top of run top-routed-second is of commit 562eded; only placement (run top-placed-third) has run on 66e64d5. Coverage runs in CI, and an RTL change needs a
 reason from a report, a review finding or a failing test. At the last runs:
 
 | level | die (um) | core (um) | utilization, the plan's definition |
@@ -80,10 +84,10 @@ reason from a report, a review finding or a failing test. At the last runs:
 - The lane keeps one short of a net to VDD on Metal5 under the SRAM straps, which 64 rounds of detailed routing
   did not remove. Because the lane's own run is therefore not clean, the top's LVS cannot take the partition's
   inside as checked.
-- The top's worst placed paths start at the merge's registered lane levels and run through the in-flight count
-  and the strobe and hunt decision to about a hundred condition-hit registers, the hunt timer and the merge's
-  clock gate enables; the stage configuration registers to the sequencer's match registers follow. A hunt
-  decision computed a cycle earlier, or the merge's registers kept together, are the fixes to try.
+- The top's worst placed paths (run top-placed-third) run from the merge's registered lane timestamps to its
+  skip decision and timestamp differences, then from the lane levels through the in-flight count and the strobe
+  decision; the lock-end and deliver decision still fans out to about a hundred condition-hit registers in the
+  cycle. Decisions computed a cycle earlier, or the merge's registers kept together, are the fixes to try.
 - The top's detailed router detours nets in the congested centre of the strip far beyond their global routes
   (up to 2.35 pF on one register output). The finish stage's repair on extracted parasitics, run on the routed
   top outside the recorded run (same flow with `FINISH_REPAIR = extracted`), took setup from -18.255 to
