@@ -46,8 +46,8 @@ build/top/%: export BLOCK_MODULES := dptrg_lane
 build/top/%: export TOP_ROUTING_LAYER := TopMetal1
 build/top/%: export PLACE_DENSITY := 0.62
 build/top/%: export SCAN_CHAINS := clk_core {24 25 26 27 28 29 30 31 32 33}
-# Detailed routing takes about 15 minutes a round on the top, so its route and finish stages each stop after three
-# rounds and sign-off measures what is left.
+# Detailed routing takes 10 to 15 minutes a round on the top, so its route and finish stages each stop after the
+# third optimization round (four rounds with the first) and sign-off measures what is left.
 build/top/%: export ROUTE_ITERATIONS := 3
 build/top/%: export ANTENNA_ROUNDS := 0
 build/top/%: export ROUTE_REPAIR := none

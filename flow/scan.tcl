@@ -182,7 +182,7 @@ proc stitch_scan_chains {chains max_length band} {
         set filled 0
       }
       lappend strip $unit
-      incr filled [llength [lindex $unit 1]]
+      incr filled $size
       if {$filled >= $target && [llength $strips] < $chain_count - 1} {
         lappend strips $strip
         set strip {}
