@@ -51,5 +51,5 @@ Records:
   high-water bits
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of the
-latest runs), ``lane_final.png`` (the routed lane), ``top_groute_congestion.png`` (routing congestion of the top's
+latest routed runs), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane), ``top_groute_congestion.png`` (routing congestion of the top's
 latest global route). Report excerpts are in ``excerpts/``.

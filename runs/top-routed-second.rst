@@ -66,7 +66,7 @@ The finish stage was run once more on a copy of the routed database with
 its own), while sign-off ran on the recorded layout. Repair touched 5,224
 routed nets (28 buffers and 82 resized cells for slew and capacitance, setup
 repair to -14.610 ns by its own estimate, 96 hold buffers); CUGR routed the
-design again and three rounds of detailed routing left 2,635 violations
+design again and four rounds of detailed routing left 2,635 violations
 (1,496 shorts on Metal5). On the flow's scaled extraction::
 
     [INFO FLW-0131] final, clk_core: setup slack -6.671 ns at the slow corner, hold slack -0.020 ns at the fast corner.

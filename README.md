@@ -92,7 +92,7 @@ reason from a report, a review finding or a failing test. At the last runs:
   (up to 2.35 pF on one register output). The finish stage's repair on extracted parasitics, run on the routed
   top outside the recorded run (same flow with `FINISH_REPAIR = extracted`), took setup from -18.255 to
   -6.671 ns and hold from -0.895 to -0.020 ns on the flow's extraction, and left 2,635 router violations after
-  three more rounds; it is the next step, with lower congestion at placement.
+  four more rounds; it is the next step, with lower congestion at placement.
 - The top's `clk_core` tree spreads its registers' arrivals over 1.71 ns at the slow corner, latest at the
   merge's level registers, whose scan data pins then miss hold by up to 0.966 ns.
 - The top was laid out on the abstract of the lane's second pass, whose obstructions begin 1.92 um further from
