@@ -9,7 +9,8 @@ export TMPDIR := /tmp
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) -exit
-SIGNOFF := signoff run
+# Sign-off uses as many cores as the flow, so that its runs repeat and leave room beside it.
+SIGNOFF := signoff run -j $(THREADS)
 
 LANE_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/lane/*.v))
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.v))
@@ -262,8 +263,8 @@ records:
 
 # Full build and sign-off
 # Outside CI, since it takes hours: both levels to GDS with their hand-off views, the project's own checks, each
-# listed with its result in build/own_checks.txt, and sign-off in full on the lane, then on the top. Every step runs
-# even after a failure, and the target fails if any did.
+# listed with its result in build/own_checks.txt, and sign-off in full on the lane, then on the top, each recorded
+# in runs/signoff.csv. Every step runs even after a failure, and the target fails if any did.
 OWN_CHECKS := check-latency check-xstate lane-check top-check check-scan-lane check-scan-top flat-timing \
   check-clock-skew
 
@@ -273,8 +274,8 @@ signoff: lane-views top-views
 	  if $(MAKE) --no-print-directory $$check > build/own_$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$check $$result (build/own_$$check.log)" | tee -a build/own_checks.txt; \
 	done; \
-	$(SIGNOFF) signoff/dptrg_lane.toml || status=1; \
-	$(SIGNOFF) signoff/dptrg_top.toml || status=1; \
+	$(SIGNOFF) signoff/dptrg_lane.toml --record || status=1; \
+	$(SIGNOFF) signoff/dptrg_top.toml --record || status=1; \
 	exit $$status
 
 clean-lane:
