@@ -75,6 +75,22 @@ foreach inst $lanes orient {R0 R0 MY MY} index {0 1 2 3} {
   place_fixed $inst $x $lane_y $orient
 }
 
+# Margins round the partition row
+# The 20 um margins south, west and east of the partitions carry the lane buses' port buffers and the clk_lane
+# tree. Global placement used them as spare room: in run top-placed-third it left 314 of the strip's gates there,
+# up to 1 mm from their drivers, and the worst setup paths ran down to the south margin and back. Soft blockages
+# keep global placement out, while legalization may still put port, tree and repair buffers there.
+set lane_top [expr {$lane_y + $lane_height}]
+set lane_east [expr {$margin_x + $lane_margin + 4 * $lane_width + 3 * $lane_channel}]
+foreach {x0 y0 x1 y1} [list \
+  $margin_x $margin_y $core_east $lane_y \
+  $margin_x $lane_y [expr {$margin_x + $lane_margin}] $lane_top \
+  $lane_east $lane_y $core_east $lane_top] {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setSoft
+}
+
 # Macros along the north edge
 # The AUX log sits in the north-west corner. The capture halves, the low one west, face south into the strip and
 # sit either side of a centre region that holds the clock root, the merge and the parser. Each half is pushed
