@@ -33,6 +33,8 @@ build/lane/%: export ROUTE_ITERATIONS := 64
 build/lane/%: export ANTENNA_ROUNDS := 3
 build/lane/%: export ROUTE_REPAIR := global_routing
 build/lane/%: export FINISH_REPAIR := extracted
+# Slow-corner wire capacitance estimates against sign-off's extraction (flow/load.tcl)
+build/lane/%: export ESTIMATE_CAP_SCALE := 1.00
 
 # Top
 # The deskew macro's view is read too, because elaboration checks the partition's RTL behind its black box.
@@ -55,6 +57,7 @@ build/top/%: export ROUTE_REPAIR := none
 # The top's finish-stage repair on extracted parasitics adds about 45 minutes before its views; this pass leaves it
 # out, so that the whole sign-off run measures the routed layout the same day.
 build/top/%: export FINISH_REPAIR := none
+build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 
 # Stage runner: log, run time, and the log's tail on a failure
 define run_stage
@@ -80,9 +83,9 @@ settings_floorplan = LEVEL DESIGN SRAMS BLOCKS
 inputs_pdn = flow/pdn.tcl flow/$(LEVEL)_pdn.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_pdn = LEVEL SRAMS BLOCKS
 inputs_place = flow/place.tcl constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
-settings_place = TOP_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS
+settings_place = TOP_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
 inputs_groute = flow/groute.tcl flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_groute = LEVEL TOP_ROUTING_LAYER
+settings_groute = LEVEL TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
 inputs_image = flow/image.tcl flow/load.tcl
 settings_image =
 inputs_check = flow/check_floorplan.tcl flow/load.tcl flow/domains.tcl signoff/$(DESIGN).limits.toml
@@ -90,13 +93,13 @@ settings_check = LEVEL TOP_ROUTING_LAYER SCAN_CHAINS
 inputs_abstract = flow/abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_abstract = ABSTRACT_SOURCE
 inputs_cts = flow/cts.tcl $(wildcard flow/$(LEVEL)_cts.tcl) flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_cts = TOP_ROUTING_LAYER
+settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
-settings_scan_hold =
+settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS
+settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
 inputs_finish = flow/finish.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_finish = SRAMS FINISH_REPAIR ROUTE_ITERATIONS ANTENNA_ROUNDS
+settings_finish = SRAMS FINISH_REPAIR ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =
 

@@ -54,7 +54,41 @@ proc load_checkpoint {stage {corners {slow fast}} {mode func}} {
   read_db $::build/$stage.odb
   read_constraints $mode
   source $::platform/setRC.tcl
+  scale_slow_capacitance $corners
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+}
+
+# Estimated wire capacitance at the slow corner
+# The platform's layer values come from small designs. On the routed lane of run lane-full-first, nets estimated
+# above 0.05 pF from their global routes had 1.37 to 1.44 times that capacitance once extracted and scaled as
+# sign-off scales the slow corner (the nets that cross the macro band by the west channel among them), while short
+# nets were overestimated. The slow corner's estimates are scaled by ESTIMATE_CAP_SCALE, so that repair at
+# placement and global route sees the long nets' slew and delay; the fast corner keeps the platform's values,
+# which leave its hold estimates on the pessimistic side for the short nets. Both levels leave it at 1.00 for now:
+# at 1.40 the lane of run lane-routed-fourth met setup once routed (+0.154 and +1.546 ns against -1.101 and
+# -2.047 ns), but its finish stage lost that again (-0.422 ns) and stopped in antenna repair (GRT-0232).
+proc scale_slow_capacitance {corners} {
+  set scale [expr {[info exists ::env(ESTIMATE_CAP_SCALE)] ? $::env(ESTIMATE_CAP_SCALE) : 1.0}]
+  if {$scale == 1.0 || "slow" ni $corners} {
+    return
+  }
+  set file [open $::platform/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set count 0
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+      set_layer_rc -corner slow -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+      incr count
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+      set_wire_rc -corner slow -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+      incr count
+    }
+  }
+  if {$count != 7} {
+    utl::error FLW 106 "Expected five layers and two wire kinds in the platform's setRC.tcl, found $count."
+  }
+  utl::info FLW 107 "Slow-corner wire capacitance estimates scaled by $scale."
 }
 
 proc write_checkpoint {stage} {
