@@ -58,6 +58,8 @@ build/top/%: export ROUTE_REPAIR := none
 # out, so that the whole sign-off run measures the routed layout the same day.
 build/top/%: export FINISH_REPAIR := none
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
+# Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
+build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
 
 # Stage runner: log, run time, and the log's tail on a failure
 define run_stage
@@ -93,7 +95,7 @@ settings_check = LEVEL TOP_ROUTING_LAYER SCAN_CHAINS
 inputs_abstract = flow/abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_abstract = ABSTRACT_SOURCE
 inputs_cts = flow/cts.tcl $(wildcard flow/$(LEVEL)_cts.tcl) flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
+settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc

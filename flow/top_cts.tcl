@@ -81,3 +81,52 @@ foreach side {west east} pair [list [lrange $sinks 0 1] [lrange $sinks 2 3]] {
   }
 }
 utl::info FLW 191 "Replaced the clk_lane tree of [llength $tree_buffers] buffers by a trunk of 13 along the south margin."
+
+# clk_core at the partitions' pins
+# The tree builder balances the partitions' clk_core pins with the top's registers by the insertion delay that it
+# takes from their timing views, but flat timing of run top-full-first put the partitions' registers 0.45 to 0.6 ns
+# earlier than the top's at the slow corner (lanes 2.68 to 3.39 ns, top 3.22 to 3.89 ns), which gave 1.21 ns of skew
+# and thousands of hold buffers on the paths from the partitions' read ports into the merge. Each partition pin
+# gets a chain of buffers beside it, until its clock arrives LANE_CORE_CLOCK_DELAY later than the latest of the four
+# did, so that the four partitions arrive together and centred on the top's registers.
+set lane_delay [expr {[info exists ::env(LANE_CORE_CLOCK_DELAY)] ? $::env(LANE_CORE_CLOCK_DELAY) : 0.0}]
+if {$lane_delay > 0.0} {
+  estimate_parasitics -placement
+  set core_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dptrg_lane"} {
+      lappend core_pins [$inst findITerm clk_core]
+    }
+  }
+  proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap iterm $core_pins {pin_arrival $iterm}]]
+  set target [expr {$latest + $lane_delay}]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set added 0
+  foreach iterm $core_pins {
+    set lane [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    set before [pin_arrival $iterm]
+    set count 0
+    while {[pin_arrival $iterm] < $target && $count < 16} {
+      set net_in [$iterm getNet]
+      $iterm disconnect
+      set name ${lane}_core_delay_$count
+      set inst [odb::dbInst_create $block $delay_master $name]
+      $inst setLocation [expr {int($x)}] [expr {int($y) + [ord::microns_to_dbu 5.0]}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net_in
+      set net_out [odb::dbNet_create $block ${name}_net]
+      $net_out setSigType CLOCK
+      [$inst findITerm X] connect $net_out
+      $iterm connect $net_out
+      estimate_parasitics -placement
+      incr count
+      incr added
+    }
+    utl::info FLW 192 [format "%s clk_core: %d delay buffers, arrival %.3f to %.3f ns (target %.3f ns)." \
+      $lane $count $before [pin_arrival $iterm] $target]
+  }
+}
