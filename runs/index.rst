@@ -28,6 +28,7 @@ run                        RTL      stage   WNS core  WNS lane  TNS    hold    o
 ``top-full-first``         66e64d5  route   -15.831   +2.129    -488   -0.007  3,806     1123 40,835     4,716,590
 ``lane-routed-fourth``     66e64d5  finish  -0.422    +1.550    n/a    +0.045  n/a       1    n/a        719,411
 ``top-trial-lane-delay``   66e64d5  cts     -1.259    +2.232    n/a    +0.025  3,998     n/a  n/a        4,716,590
+``lane-trial-fence``       66e64d5  groute  -0.052    +0.857    n/a    n/a     7,134     n/a  n/a        719,411
 ========================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -61,6 +62,8 @@ Records:
   trial not taken as the hand-off
 - ``top-trial-lane-delay.rst``: delayed partition clocks at the clock-tree
   stage, and a lower placement density, as trials
+- ``lane-trial-fence.rst``: the lane side, then the descrambler's registers
+  alone, fenced into the south band; both raised the global-route overflow
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-full-first and top-full-first), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane), ``top_groute_congestion.png`` (routing congestion of the top's
