@@ -49,8 +49,9 @@ repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 # Port buffers
 # The scan enable reaches every flop, and the port buffers and electrical repair skip a net under case analysis.
 # Its case analysis is lifted until the electrical repair after scan stitching has built its buffer tree within
-# the fanout and slew limits.
-unset_case_analysis [get_ports scan_en]
+# the fanout and slew limits. The scan inputs' case analysis is lifted too, so that each gets its port buffer:
+# sign-off of run top-full-first found 16 scan_in ports meeting logic with no buffer between.
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
 buffer_ports
 
 # Global placement
@@ -65,7 +66,7 @@ close $report
 # Electrical repair
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
 
 # Detailed placement
 detailed_placement

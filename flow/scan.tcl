@@ -211,12 +211,29 @@ proc stitch_scan_chains {chains max_length band} {
         utl::error FLW 105 "Chain $index has [llength $flops] flops, more than $max_length."
       }
 
-      # Chain input
+      # Chain input, through a port buffer as at every other input
+      # The port buffers leave a port without loads alone, so the chain's own buffer is added where there is none.
       set scan_in [$block findBTerm "scan_in\[$index\]"]
-      set net [$scan_in getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in_$index"]
-        $scan_in connect $net
+      set port_net [$scan_in getNet]
+      if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$index"]
+        $scan_in connect $port_net
+      }
+      set net ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set net [[[$iterm getInst] findITerm X] getNet]
+          break
+        }
+      }
+      if {$net eq ""} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+        [$buffer findITerm A] connect $port_net
+        set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+        [$buffer findITerm X] connect $net
+        set pin_box [lindex [[lindex [$scan_in getBPins] 0] getBoxes] 0]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
       }
       foreach name $flops {
         set inst [$block findInst $name]
