@@ -33,6 +33,8 @@ build/lane/%: export ROUTE_ITERATIONS := 64
 build/lane/%: export ANTENNA_ROUNDS := 3
 build/lane/%: export ROUTE_REPAIR := global_routing
 build/lane/%: export FINISH_REPAIR := extracted
+# Clock tree: a buffer every so many um along long clock wires (flow/cts.tcl)
+build/lane/%: export CTS_BUFFER_DISTANCE := 100
 # Slow-corner wire capacitance estimates against sign-off's extraction (flow/load.tcl)
 build/lane/%: export ESTIMATE_CAP_SCALE := 1.00
 
@@ -60,6 +62,7 @@ build/top/%: export FINISH_REPAIR := none
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
 build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
+build/top/%: export CTS_BUFFER_DISTANCE := 100
 
 # Stage runner: log, run time, and the log's tail on a failure
 define run_stage
@@ -95,7 +98,7 @@ settings_check = LEVEL TOP_ROUTING_LAYER SCAN_CHAINS
 inputs_abstract = flow/abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_abstract = ABSTRACT_SOURCE
 inputs_cts = flow/cts.tcl $(wildcard flow/$(LEVEL)_cts.tcl) flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY
+settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BUFFER_DISTANCE
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc

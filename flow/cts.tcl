@@ -37,10 +37,10 @@ proc report_clock_tree {when} {
 
 # Tree
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold at most 8 sinks and long trunks get
-# a buffer every 100 um. The clock gates are sinks of the top tree and each drives a small tree of its own. Macro
-# and partition clock pins are clustered only within 100 um: the default joins the top's partitions, 800 um apart,
-# under one buffer, whose wires gave 1.7 ns of slew at a partition's clk_lane pin. The macro tree is balanced
-# against the partitions' insertion delay, which their timing views give.
+# a buffer every CTS_BUFFER_DISTANCE um, which each level sets. The clock gates are sinks of the top tree and each
+# drives a small tree of its own. Macro and partition clock pins are clustered only within 100 um: the default
+# joins the top's partitions, 800 um apart, under one buffer, whose wires gave 1.7 ns of slew at a partition's
+# clk_lane pin. The macro tree is balanced against the partitions' insertion delay, which their timing views give.
 set_routing_layers -signal Metal2-$::env(TOP_ROUTING_LAYER) -clock Metal2-$::env(TOP_ROUTING_LAYER)
 repair_clock_inverters
 clock_tree_synthesis \
@@ -51,7 +51,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 \
   -macro_clustering_max_diameter 100 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
 report_cts
 detailed_placement

@@ -10,26 +10,27 @@ nominal up to lane-routed-first and scaled as sign-off's from
 lane-routed-second on; a run's record gives sign-off's figures beside them.
 DRC after lane-routed-second is sign-off's router check.
 
-========================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
-run                        RTL      stage   WNS core  WNS lane  TNS    hold    overflow  DRC  instances  core area (um2)
-========================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
-``lane-c12-first``         6b4b2ee  groute  -2.25     n/a       n/a    -0.09   551       n/a  14,624     not recorded
-``top-c12-first``          6b4b2ee  place   -6.77     n/a       -313   n/a     53,506    n/a  41,778     4,910,419
-``lane-c8``                8dbe444  groute  +0.519    +1.457    0      -0.266  0         n/a  11,983     719,411
-``top-c8-strip``           df668d3  groute  -0.332    +1.595    -0.36  -0.718  3,358     n/a  34,044     4,677,821
-``lane-routed-first``      27addc8  finish  -0.174    +0.231    n/a    +0.032  345       0    13,124     719,411
-``lane-routed-second``     4733e22  finish  -0.215    -1.500    n/a    -0.035  0         0    13,329     719,411
-``top-trial-tree``         80a2313  cts     -0.957    +2.212    n/a    +0.025  3,858     n/a  n/a        4,677,821
-``top-routed-first``       80a2313  route   -19.677   +1.968    -2342  -0.364  4,554     4918 40,816     4,690,743
-``lane-routed-third``      4733e22  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
-``top-routed-second``      562eded  route   -18.255   +2.039    -3262  -0.895  5,650     1567 41,346     4,690,743
-``top-placed-third``       66e64d5  place   -1.092    +2.993    n/a    n/a     n/a       n/a  n/a        4,690,743
-``lane-full-first``        66e64d5  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
-``top-full-first``         66e64d5  route   -15.831   +2.129    -488   -0.007  3,806     1123 40,835     4,716,590
-``lane-routed-fourth``     66e64d5  finish  -0.422    +1.550    n/a    +0.045  n/a       1    n/a        719,411
-``top-trial-lane-delay``   66e64d5  cts     -1.259    +2.232    n/a    +0.025  3,998     n/a  n/a        4,716,590
-``lane-trial-fence``       66e64d5  groute  -0.052    +0.857    n/a    n/a     7,134     n/a  n/a        719,411
-========================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
+============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
+run                            RTL      stage   WNS core  WNS lane  TNS    hold    overflow  DRC  instances  core area (um2)
+============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
+``lane-c12-first``             6b4b2ee  groute  -2.25     n/a       n/a    -0.09   551       n/a  14,624     not recorded
+``top-c12-first``              6b4b2ee  place   -6.77     n/a       -313   n/a     53,506    n/a  41,778     4,910,419
+``lane-c8``                    8dbe444  groute  +0.519    +1.457    0      -0.266  0         n/a  11,983     719,411
+``top-c8-strip``               df668d3  groute  -0.332    +1.595    -0.36  -0.718  3,358     n/a  34,044     4,677,821
+``lane-routed-first``          27addc8  finish  -0.174    +0.231    n/a    +0.032  345       0    13,124     719,411
+``lane-routed-second``         4733e22  finish  -0.215    -1.500    n/a    -0.035  0         0    13,329     719,411
+``top-trial-tree``             80a2313  cts     -0.957    +2.212    n/a    +0.025  3,858     n/a  n/a        4,677,821
+``top-routed-first``           80a2313  route   -19.677   +1.968    -2342  -0.364  4,554     4918 40,816     4,690,743
+``lane-routed-third``          4733e22  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
+``top-routed-second``          562eded  route   -18.255   +2.039    -3262  -0.895  5,650     1567 41,346     4,690,743
+``top-placed-third``           66e64d5  place   -1.092    +2.993    n/a    n/a     n/a       n/a  n/a        4,690,743
+``lane-full-first``            66e64d5  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
+``top-full-first``             66e64d5  route   -15.831   +2.129    -488   -0.007  3,806     1123 40,835     4,716,590
+``lane-routed-fourth``         66e64d5  finish  -0.422    +1.550    n/a    +0.045  n/a       1    n/a        719,411
+``top-trial-lane-delay``       66e64d5  cts     -1.259    +2.232    n/a    +0.025  3,998     n/a  n/a        4,716,590
+``lane-trial-fence``           66e64d5  groute  -0.052    +0.857    n/a    n/a     7,134     n/a  n/a        719,411
+``top-trial-tree-distance``    66e64d5  cts     -1.216    +2.232    n/a    +0.030  n/a       n/a  n/a        4,716,590
+============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
 
@@ -64,6 +65,8 @@ Records:
   stage, and a lower placement density, as trials
 - ``lane-trial-fence.rst``: the lane side, then the descrambler's registers
   alone, fenced into the south band; both raised the global-route overflow
+- ``top-trial-tree-distance.rst``: the top's clock tree with a buffer every
+  200 um
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-full-first and top-full-first), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane), ``top_groute_congestion.png`` (routing congestion of the top's
