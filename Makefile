@@ -32,11 +32,14 @@ build/lane/%: export ABSTRACT_SOURCE := place
 build/lane/%: export ROUTE_ITERATIONS := 64
 build/lane/%: export ANTENNA_ROUNDS := 3
 build/lane/%: export ROUTE_REPAIR := global_routing
-build/lane/%: export FINISH_REPAIR := extracted
+# Repair on extracted parasitics: hold only, since setup and slew are met before detailed routing with the scaled
+# estimates below, and a full repair's rerouted nets lost 0.58 ns of setup (run lane-routed-fourth)
+build/lane/%: export FINISH_REPAIR := hold
 # Clock tree: a buffer every so many um along long clock wires (flow/cts.tcl)
 build/lane/%: export CTS_BUFFER_DISTANCE := 100
-# Slow-corner wire capacitance estimates against sign-off's extraction (flow/load.tcl)
-build/lane/%: export ESTIMATE_CAP_SCALE := 1.00
+# Slow-corner wire capacitance estimates against sign-off's extraction (flow/load.tcl): the nets that cross the
+# macro band extract 1.37 to 1.44 times their estimate (run lane-full-first)
+build/lane/%: export ESTIMATE_CAP_SCALE := 1.40
 
 # Top
 # The deskew macro's view is read too, because elaboration checks the partition's RTL behind its black box.

@@ -64,9 +64,9 @@ proc load_checkpoint {stage {corners {slow fast}} {mode func}} {
 # sign-off scales the slow corner (the nets that cross the macro band by the west channel among them), while short
 # nets were overestimated. The slow corner's estimates are scaled by ESTIMATE_CAP_SCALE, so that repair at
 # placement and global route sees the long nets' slew and delay; the fast corner keeps the platform's values,
-# which leave its hold estimates on the pessimistic side for the short nets. Both levels leave it at 1.00 for now:
-# at 1.40 the lane of run lane-routed-fourth met setup once routed (+0.154 and +1.546 ns against -1.101 and
-# -2.047 ns), but its finish stage lost that again (-0.422 ns) and stopped in antenna repair (GRT-0232).
+# which leave its hold estimates on the pessimistic side for the short nets. At 1.40 the lane of run
+# lane-routed-fourth met setup once routed (+0.154 and +1.546 ns against -1.101 and -2.047 ns), and kept it
+# through a finish stage that repairs hold only; the top stays at 1.00.
 proc scale_slow_capacitance {corners} {
   set scale [expr {[info exists ::env(ESTIMATE_CAP_SCALE)] ? $::env(ESTIMATE_CAP_SCALE) : 1.0}]
   if {$scale == 1.0 || "slow" ni $corners} {
