@@ -56,6 +56,61 @@ clock_tree_synthesis \
 report_cts
 detailed_placement
 
+# Registers far from their clock buffer
+# The tree builder hangs some registers on branch nets far from the branch's buffer (a trial lane with scaled
+# estimates had read data registers 515 to 649 um from theirs and 287 ps of clock slew at the typical corner), and
+# legalization leaves some leaf buffers 150 to 250 um from their registers (489 such registers on the top of run
+# top-full-second). The registers that a tree net reaches farther than 150 um from its driver get a buffer of their
+# own at their centre.
+proc buffer_far_registers {limit_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set tree_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend tree_buffers $inst
+    }
+  }
+  set groups 0
+  set registers 0
+  foreach inst $tree_buffers {
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    lassign [$output getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [$load findITerm CLK] eq "NULL" || [$load findITerm Q] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+    set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $centre \
+      -buffer_name clkbuf_far_$groups -net_name clknet_far_$groups
+    incr groups
+    incr registers [llength $far]
+  }
+  utl::info FLW 162 "Buffered $registers registers far from their clock buffers in $groups groups."
+}
+buffer_far_registers 150.0
+detailed_placement
+
 # Changes of the level's own
 source flow/${level}_cts.tcl
 detailed_placement
