@@ -37,6 +37,10 @@ build/lane/%: export ROUTE_REPAIR := global_routing
 build/lane/%: export FINISH_REPAIR := hold
 # Clock tree: a buffer every so many um along long clock wires (flow/cts.tcl)
 build/lane/%: export CTS_BUFFER_DISTANCE := 100
+# The top's partition clock delay does not apply here. It is set empty, because make gives a prerequisite the
+# target-specific settings of the target that needs it: without this, the lane's clock-tree stamp took the top's
+# value whenever the top's stages asked for the lane, and the whole lane was built again.
+build/lane/%: export LANE_CORE_CLOCK_DELAY :=
 # Slow-corner wire capacitance estimates against sign-off's extraction (flow/load.tcl): the nets that cross the
 # macro band extract 1.37 to 1.44 times their estimate (run lane-full-first)
 build/lane/%: export ESTIMATE_CAP_SCALE := 1.40
