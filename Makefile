@@ -32,9 +32,9 @@ build/lane/%: export ABSTRACT_SOURCE := place
 build/lane/%: export ROUTE_ITERATIONS := 64
 build/lane/%: export ANTENNA_ROUNDS := 3
 build/lane/%: export ROUTE_REPAIR := global_routing
-# Repair on extracted parasitics: hold only, since setup and slew are met before detailed routing with the scaled
-# estimates below, and a full repair's rerouted nets lost 0.58 ns of setup (run lane-routed-fourth)
-build/lane/%: export FINISH_REPAIR := hold
+# Repair on extracted parasitics in full: with the scaled estimates below, a hold-only repair left -0.764 ns of
+# setup on clk_core and -0.056 ns of hold (run lane-routed-fifth), which the full repair closed
+build/lane/%: export FINISH_REPAIR := extracted
 # Clock tree: a buffer every so many um along long clock wires (flow/cts.tcl)
 build/lane/%: export CTS_BUFFER_DISTANCE := 100
 # The top's partition clock delay does not apply here. It is set empty, because make gives a prerequisite the
