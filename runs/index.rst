@@ -30,6 +30,7 @@ run                            RTL      stage   WNS core  WNS lane  TNS    hold 
 ``top-trial-lane-delay``       66e64d5  cts     -1.259    +2.232    n/a    +0.025  3,998     n/a  n/a        4,716,590
 ``lane-trial-fence``           66e64d5  groute  -0.052    +0.857    n/a    n/a     7,134     n/a  n/a        719,411
 ``top-trial-tree-distance``    66e64d5  cts     -1.216    +2.232    n/a    +0.030  n/a       n/a  n/a        4,716,590
+``lane-routed-fifth``          66e64d5  finish  +0.198    +0.391    n/a    +0.055  142       0    13,476     719,411
 ============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -67,7 +68,10 @@ Records:
   alone, fenced into the south band; both raised the global-route overflow
 - ``top-trial-tree-distance.rst``: the top's clock tree with a buffer every
   200 um
+- ``lane-routed-fifth.rst``: the lane with scaled estimates, scan input
+  buffers and far-register clock buffers; setup, hold, routing and LVS met
+  at sign-off, electrical open
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
-lane-full-first and top-full-first), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane), ``top_groute_congestion.png`` (routing congestion of the top's
+lane-routed-fifth and top-full-first), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_groute_congestion.png`` (routing congestion of the top's
 latest global route). Report excerpts are in ``excerpts/``.
