@@ -31,6 +31,7 @@ run                            RTL      stage   WNS core  WNS lane  TNS    hold 
 ``lane-trial-fence``           66e64d5  groute  -0.052    +0.857    n/a    n/a     7,134     n/a  n/a        719,411
 ``top-trial-tree-distance``    66e64d5  cts     -1.216    +2.232    n/a    +0.030  n/a       n/a  n/a        4,716,590
 ``lane-routed-fifth``          66e64d5  finish  +0.198    +0.391    n/a    +0.055  142       0    13,476     719,411
+``top-full-second``            66e64d5  route   -10.385   +2.145    -667   -0.010  3,998     1086 40,328     4,716,590
 ============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -71,7 +72,11 @@ Records:
 - ``lane-routed-fifth.rst``: the lane with scaled estimates, scan input
   buffers and far-register clock buffers; setup, hold, routing and LVS met
   at sign-off, electrical open
+- ``top-full-second.rst``: the second full pass, with the partitions' clock
+  pins delayed; skew across levels 0.703 ns, and its whole sign-off run
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
-lane-routed-fifth and top-full-first), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_groute_congestion.png`` (routing congestion of the top's
-latest global route). Report excerpts are in ``excerpts/``.
+lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
+global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
+lane-routed-fifth and top-full-second). Report excerpts are in ``excerpts/``, made by
+``make records`` (flow/excerpt.sh) from the logs of runs lane-routed-fifth and top-full-second.
