@@ -11,43 +11,46 @@ header correction, runs an eight-stage trigger sequencer, captures packet bytes
 around a trigger, decodes the AUX channel and talks to the host over two 32-bit
 streams.
 
-![Top routed with its four lane partitions (run top-full-first)](runs/top_final.png)
+![Top routed with its four lane partitions (run top-full-second)](runs/top_final.png)
 
-The design is **not signed off**. `make signoff` has run end to end (runs
-lane-full-first and top-full-first, commit d43044b): both levels were built
-from a clean clone to GDS and their views, the project's own checks ran, and
-`signoff run` ran in full on each level. The lane partition's run ends OPEN
-(25 checks pass, its misses listed); the top's ends FAIL only on a pending row
-that no longer failed (the partition LEF row, now removed; `--only macros`
-then passes), with its other misses OPEN and listed. Both levels' placements
-are within 5% of the period at the slow corner. Every miss is listed in
-`signoff/pending` with its figure and cause, and `runs/` records the runs.
-The RTL is frozen (below).
+The design is **not signed off**. `make signoff` has run end to end twice
+(runs lane-full-first with top-full-first, commit d43044b, and top-full-second,
+commit 469ce67): both levels were built from a clean clone to GDS and their
+views, the project's own checks ran, and `signoff run` ran in full on each
+level. Since then the lane partition has been built again with scaled
+estimates and the full repair on extracted parasitics (run
+lane-routed-fifth, commit 214e61b): its sign-off ends OPEN with 29 checks
+passing and only electrical open. The top's sign-off of run top-full-second
+ended FAIL with 23 checks passing: levels failed because the partition's sign-off report beside it said FAIL (a run spoiled by a dry run, see the run's record), and routing, antennas, DRC, LVS, slack, clock slew and electrical are open, each on a listed row. No top has yet been laid out on the lane-routed-fifth views.
+Both levels' placements are within 5% of the period at the slow corner.
+Every miss is listed in `signoff/pending` with its figure and cause, and
+`runs/` records the runs. The RTL is frozen (below).
 
 ## Targets
 
 Figures name the run in runs/ and the commit of the RTL and flow that made it.
-Sign-off figures are from `signoff run` on that run's layout. The lane of run
-lane-full-first is, figure for figure, the lane of run lane-routed-third.
+Sign-off figures are from `signoff run` on that run's layout. The top of run
+top-full-second was laid out on the views of run lane-full-first, so its
+hierarchy figures (flat timing, skew) include that lane, not lane-routed-fifth.
 
 | target | requirement | measured | run | commit (RTL, flow) |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane -1.490 ns (`clk_lane`, 3 endpoints; `clk_core` passes); top -15.831 ns (669 endpoints, routed wires without repair); flat across levels -15.831 ns at the top, -2.367 ns top to partition, +2.371 ns partition to top | lane-full-first, top-full-first | 66e64d5, d43044b |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane passes (+0.029 ns, fast); top -0.060 ns (slow, capture macro data pins) and -0.007 ns (fast); flat -0.040 ns partition to top (fast) | lane-full-first, top-full-first | 66e64d5, d43044b |
-| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.619 / +1.545 ns placed, +0.318 / +1.157 ns at global route; top +0.217 / +2.996 ns placed (met), -1.508 / +2.978 ns after repair at global route | lane-full-first, top-full-first | 66e64d5, d43044b |
-| `clk_core` skew across partitions and top | <= 0.7 ns | 1.212 ns at the slow corner (top 3.222 to 3.890 ns, partitions 2.678 to 3.385 ns), 0.520 ns at the fast one (`make check-clock-skew`); lane alone 0.581 ns (sign-off) | top-full-first | 66e64d5, d43044b |
-| `clk_core` insertion delay | <= 5.1 ns | 3.890 ns at the slow corner, 1.716 ns at the fast one (`make check-clock-skew`) | top-full-first | 66e64d5, d43044b |
-| deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check in top-full-first | 66e64d5 |
-| throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench in top-full-first | 66e64d5 |
-| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.147% (1.77 mV, VDD); top 0.759% (9.11 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.722%, lane 3's 0.750%, the merge 0.679% (`make ir-maps-top`); power 148.5 mW at the top, 23.04 mW a lane | lane-full-first, top-full-first | 66e64d5, d43044b |
-| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 54.5% placed; 1:1.12 (open) | lane-full-first | 66e64d5, d43044b |
-| top utilization and aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.8% placed; 2.48:1; centre region 52.2% placed | top-full-first | 66e64d5, d43044b |
-| placed instances, SRAMs | about 78,000, 11 | lane 13,306 routed; top 40,835 routed, the four partitions among them; 94,055 in all; 11 SRAMs | lane-full-first, top-full-first | 66e64d5, d43044b |
-| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | lane-full-first, top-full-first | 66e64d5, d43044b |
-| global-route overflow | 0 | lane 10 at global route, 155 at the routing stage's route; top 1,732 and 3,806 (open) | lane-full-first, top-full-first | 66e64d5, d43044b |
-| DRC, LVS, antennas, router violations | none | lane: DRC and antenna pass, one short of a net to VDD under the SRAM straps (routing and LVS); top: router 1,123 after four rounds (sign-off: 606 shorts), antennas 525 nets, LVS 57 shorts, DRC 125 markers on 6 rules | lane-full-first, top-full-first | 66e64d5, d43044b |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | lane-full-first, top-full-first (sign-off) | 66e64d5 |
-| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.1% and 97.9% | lane-full-first, top-full-first (sign-off) | 66e64d5 |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.198 ns (met); top -10.385 ns (784 endpoints, routed wires without repair); flat across levels -10.385 ns at the top, -10.992 ns top to partition, -4.563 ns partition to top, -1.490 ns inside the lane-full-first partition | lane-routed-fifth, top-full-second | 66e64d5, 214e61b; 66e64d5, 469ce67 |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.055 ns (met); top -0.025 ns (slow, a capture macro data pin) and -0.010 ns (fast, one capture macro data pin); flat +0.008 ns partition to top (fast) | lane-routed-fifth, top-full-second | as above |
+| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.524 / +1.280 ns placed, +0.101 / +0.551 ns at global route; top +0.217 / +2.996 ns placed (met), -1.508 / +2.978 ns after repair at global route | lane-routed-fifth, top-full-second | as above |
+| `clk_core` skew across partitions and top | <= 0.7 ns | 0.703 ns at the slow corner (top 3.243 to 3.923 ns, partitions 3.288 to 3.946 ns), 0.340 ns at the fast one (`make check-clock-skew`); lane alone 0.706 ns (sign-off, lane-routed-fifth) | top-full-second | 66e64d5, 469ce67 |
+| `clk_core` insertion delay | <= 5.1 ns | 3.946 ns at the slow corner, 1.774 ns at the fast one (`make check-clock-skew`) | top-full-second | 66e64d5, 469ce67 |
+| deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check in top-full-second | 66e64d5 |
+| throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench in lane-routed-fifth, top-full-second | 66e64d5 |
+| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.133% (1.59 mV, VDD); top 0.759% (9.10 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.721%, lane 3's 0.749%, the merge 0.679% (`make ir-maps-top`); power 148.3 mW at the top, 22.99 mW a lane | lane-routed-fifth, top-full-second | as above |
+| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 54.6% placed; 1:1.12 (open) | lane-routed-fifth | 66e64d5, 214e61b |
+| top utilization and aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.8% placed; 2.48:1; centre region 52.2% placed | top-full-first (the same placement in top-full-second) | 66e64d5, d43044b |
+| placed instances, SRAMs | about 78,000, 11 | lane 13,476 routed (lane-routed-fifth); top 40,328 routed, the four partitions among them, with partitions of 13,306 (lane-full-first): 93,548 in all; 11 SRAMs | lane-routed-fifth, top-full-second | as above |
+| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-second | 66e64d5, 469ce67 |
+| global-route overflow | 0 | lane 63 at global route, 17 at the routing stage's route; top 1,732 and 3,998 (open) | lane-routed-fifth, top-full-second | as above |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: router 1,086 after four rounds, antennas 483 nets, LVS 57 shorts, DRC 113 markers on 7 rules | lane-routed-fifth, top-full-second | as above |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | lane-routed-fifth, top-full-second (sign-off) | 66e64d5 |
+| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.1% and 97.9% | lane-routed-fifth, top-full-second (sign-off) | 66e64d5 |
 
 ## Status
 
@@ -56,12 +59,12 @@ lane-full-first is, figure for figure, the lane of run lane-routed-third.
 | interface specification, design specification, design review | written (doc/) |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
 | reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs pass at both levels, 24 of 24 |
-| `make signoff` | ran end to end in a clean clone (runs lane-full-first and top-full-first): 40 minutes for the lane, then 152 minutes for the top's flow, the own checks and both sign-off runs, at eight threads; it ends in failure while any check is open, as it should |
-| own checks | pass: deskew latency (7 cycles, rotations 0 to 3), four-state reset check, floorplan and scan checks of both levels (utilization lane 54.5%, top 52.8% placed), scan shift through all 34 chains of the routed top and six of the lane; fail: clock skew across levels (1.212 ns against 0.7 ns) and flat timing (listed in signoff/pending) |
+| `make signoff` | ran end to end in clean clones (runs lane-full-first and top-full-first; then top-full-second, whose own checks and top sign-off were run by their make targets and the Makefile's command after a Makefile fault, since fixed, made make rebuild the lane; runs/top-full-second.rst); it ends in failure while any check is open, as it should |
+| own checks | pass: deskew latency (7 cycles, rotations 0 to 3), four-state reset check, floorplan and scan checks of both levels (utilization lane 54.6%, top 52.8% placed), scan shift through all 34 chains of the routed top and six of the lane; fail: clock skew across levels (0.703 ns against 0.7 ns) and flat timing (listed in signoff/pending) |
 | constraints by level and mode | written; early sign-off checks pass on both levels |
-| lane: placement, clock tree, routing, GDS, views | done; sign-off ends OPEN, 25 checks pass, and setup (-1.490 ns), slew, capacitance and one short to VDD (routing, LVS) are listed (runs/lane-full-first.rst); a trial with scaled estimates met setup once routed, but not after its finish stage (runs/lane-routed-fourth.rst) |
-| top: placement, clock trees, routing, GDS, timing views | done on the routed lane's views; placement within the trial bound (+0.217 ns); four rounds of detailed routing; no repair on extracted parasitics in this pass (runs/top-full-first.rst) |
-| top: sign-off | whole run ended FAIL with 21 checks passing (lock not applicable in the clone); open: slack, electrical, clock slew, antennas, routing, DRC, LVS and levels, each on a listed row; it failed only on the partition LEF row of the pending list, which no longer failed and was removed (`--only macros` then passes 15 of 15) |
+| lane: placement, clock tree, routing, GDS, views | done; sign-off ends OPEN with 29 checks passing, setup, hold, clocks, routing, LVS and DRC met, electrical (21 slew and 10 capacitance pins) listed (runs/lane-routed-fifth.rst) |
+| top: placement, clock trees, routing, GDS, timing views | done on the views of run lane-full-first; placement within the trial bound (+0.217 ns); partition clocks delayed to the top's; four rounds of detailed routing; no repair on extracted parasitics (runs/top-full-second.rst); not yet laid out on the lane-routed-fifth views or with the scan input buffers |
+| top: sign-off | run top-full-second ended FAIL with 23 checks passing, lock included; open: slack, electrical, clock slew, antennas, routing, DRC, LVS, each on a listed row; levels failed, since the partition report beside it was that of a lane sign-off spoiled by a dry run (its fault check ran make under the dry-run flag); the partition's own recorded run (lane-routed-fifth) ends OPEN, so levels stays open in any case |
 
 ## RTL freeze
 
@@ -73,36 +76,40 @@ reports of run top-routed-first had their worst `clk_core` paths there (stage co
 commit 66e64d5 registers the merge's high-water bits beside the lane levels they are decoded from, because the
 placed report of run top-routed-second had its worst paths through that decode. The bench, four-state and
 latency checks, coverage (98.1% lines, 97.9% branches) and mutants (27 of 30, control 19 of 20) pass on both.
-The RTL has not changed since 66e64d5, and the runs lane-full-first and top-full-first are of it. Coverage runs
+The RTL has not changed since 66e64d5, and the runs lane-full-first, top-full-first, top-full-second and
+lane-routed-fifth are of it. Coverage runs
 in CI, and an RTL change needs a reason from a report, a review finding or a failing test. At the last runs:
 
 | level | die (um) | core (um) | utilization, the plan's definition |
 | --- | --- | --- | --- |
-| `dptrg_lane` | 822.24 x 910.98 | 803.04 x 895.86 (1:1.12) | 51.8% at the floorplan, 54.5% placed (cells and macros over the core) |
+| `dptrg_lane` | 822.24 x 910.98 | 803.04 x 895.86 (1:1.12) | 51.8% at the floorplan, 54.6% placed in run lane-routed-fifth (cells and macros over the core) |
 | `dptrg_top` | 3437.76 x 1394.82 | 3418.56 x 1379.70 (2.48:1) | 49.0% at the floorplan, 52.8% placed (the top's own cells and macros over the core less partitions, channels and keep-out) |
 
 ## Known weaknesses
 
-- The lane's setup and slew misses come from nets that cross the macro band: the descrambler's output registers
-  sit north of it and their XOR gates south, and the router detours such nets through the west channel. The
-  global routes' own parasitics gave such a net 0.19 pF where extraction gives 0.34 pF. Scaled slow-corner
-  estimates (`ESTIMATE_CAP_SCALE`, run lane-routed-fourth) met setup once routed, but the finish stage's repair
-  and reroute lost it on `clk_core` and its antenna round stopped (GRT-0232); the scale stays at 1.00.
-- The lane keeps one short of a net to VDD on Metal5 under the SRAM straps, which 64 rounds of detailed routing
-  did not remove. Because the lane's own run is therefore not clean, the top's LVS cannot take the partition's
-  inside as checked.
+- The lane's open electrical items are the macros' address and BIST address pins, whose Liberty limit is
+  0.595 ns at the slow corner (1.097 ns on BIST address bit 3 of both macros), and registers or buffers that
+  drive the nets across the macro band (up to 412 fF against 300 fF). The band crossing is inherent to the
+  floorplan (each macro has both ports on one edge); fencing the lane side into the south band raised the
+  global-route overflow from 10 to 7,134 (run lane-trial-fence).
+- The lane's result depends on the thread count: the same settings with a hold-only finish met setup at four
+  threads and missed by 0.764 ns at eight (run lane-routed-fifth). The Makefile pins eight threads and keeps the
+  full repair on extracted parasitics, which met setup and hold at eight.
+- No top has yet been laid out on the lane-routed-fifth views, with the scan input port buffers (commit bf96f13)
+  or with the far-register clock buffers (commit adaca3d); the top's figures here are from the flow of commit
+  469ce67 on the lane-full-first views, whose partition still has its setup miss (-1.490 ns inside).
 - The top's routing is the top's first problem: global-route overflow rises from 1,732 before the clock tree to
-  3,806 after it, when 2,273 clock nets and 3,296 hold buffers join the strip, and single nets detour to over
-  1 pF (a nand2 in the register read-back drives 1.47 pF). The top has no timing or electrical repair between
-  that global route and sign-off. The finish stage's repair on extracted parasitics, tried on the routed top of
-  run top-routed-second, took setup from -18.255 to -6.671 ns and left 2,635 router violations.
-- The partitions' registers get `clk_core` 0.45 to 0.6 ns before the top's at the slow corner, which gives the
-  1.212 ns of skew and many of the hold buffers. Buffers at the partitions' clock pins
-  (`LANE_CORE_CLOCK_DELAY`, run top-trial-lane-delay) took 16% of the hold buffers out at the clock-tree stage;
-  their effect on skew across levels has not yet been measured on a routed top.
+  3,998 after it, when the clock nets and 2,782 hold buffers join the strip, and single nets detour far (a
+  register-file output drives 2.4 pF at sign-off). The top has no timing or electrical repair between that
+  global route and sign-off. The finish stage's repair on extracted parasitics, tried on the routed top of run
+  top-routed-second, took setup from -18.255 to -6.671 ns and left 2,635 router violations.
+- With the partitions' clock pins delayed (run top-full-second), skew across levels is 0.703 ns, set by the top's
+  own tree (0.68 ns between its gated register-file branches and its free ones) and the partition's (0.58 ns);
+  a longer buffer distance in the top's tree did not narrow it (run top-trial-tree-distance). Paths from the
+  partitions into the merge lost their setup margin with the later partition clock (-4.563 ns, over detoured
+  routed wires).
 - The top's placement still leaves the congestion hottest at the high capture macro's pin edge and in the east
-  of the strip; a lower placement density (0.56) lowered the overflow before the tree
-  and raised it after.
+  of the strip; a lower placement density (0.56) lowered the overflow before the tree and raised it after.
 - Synthesis merges the four lane strobe registers into one flop that drives all four partitions and the merge's
   own in-flight count (runs/top-trial-tree.rst).
 - Mutant survivors with no test: the lane's deskew write enable without reset (one write to address 0 that the
@@ -110,10 +117,8 @@ in CI, and an RTL change needs a reason from a report, a review finding or a fai
   enable into one clock gate's test pin, one bit of the record FIFO's room count that only four records
   arriving in one cycle reach, and the merge's enable term, whose effect while locked the specification did not
   define until this pass.
-- In the clone where `make signoff` ran, sign-off's lock check was not applicable, since the locked limits are
-  not beside that clone; the limits files in signoff/ are the committed copies, compared wherever the locked
-  limits stand beside the checkout.
-- The top's sign-off finds 16 `scan_in` ports that meet logic with no buffer between (listed under electrical).
+- A dry run of the sign-off target (`make -n signoff`) runs its recipe, because the recipe calls make; it is not
+  a safe way to preview a full pass.
 - The scan shift benches of the two levels repeat most of their lines; the SRAM port stubs of the scan check
   repeat their common pins.
 
