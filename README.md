@@ -14,17 +14,20 @@ streams.
 ![Top routed with its four lane partitions (run top-full-second)](runs/top_final.png)
 
 The design is **not signed off**. `make signoff` has run end to end twice
-(runs lane-full-first with top-full-first, commit d43044b, and top-full-second,
-commit 469ce67): both levels were built from a clean clone to GDS and their
-views, the project's own checks ran, and `signoff run` ran in full on each
-level. Since then the lane partition has been built again with scaled
-estimates and the full repair on extracted parasitics (run
+(runs lane-full-first with top-full-first, commit d43044b, and
+top-full-second, commit 469ce67): both levels were built from a clean clone to
+GDS and their views, the project's own checks ran, and `signoff run` ran in
+full on each level. Since then the lane partition has been built again with
+scaled estimates and the full repair on extracted parasitics (run
 lane-routed-fifth, commit 214e61b): its sign-off ends OPEN with 29 checks
 passing and only electrical open. The top's sign-off of run top-full-second
-ended FAIL with 23 checks passing: levels failed because the partition's sign-off report beside it said FAIL (a run spoiled by a dry run, see the run's record), and routing, antennas, DRC, LVS, slack, clock slew and electrical are open, each on a listed row. No top has yet been laid out on the lane-routed-fifth views.
-Both levels' placements are within 5% of the period at the slow corner.
-Every miss is listed in `signoff/pending` with its figure and cause, and
-`runs/` records the runs. The RTL is frozen (below).
+ended FAIL with 23 checks passing: levels failed because the partition's
+sign-off report beside it said FAIL (a run spoiled by a dry run, see the run's
+record), and routing, antennas, DRC, LVS, slack, clock slew and electrical are
+open, each on a listed row. No top has yet been laid out on the
+lane-routed-fifth views. Both levels' placements are within 5% of the period
+at the slow corner. Every miss is listed in `signoff/pending` with its figure
+and cause, and `runs/` records the runs. The RTL is frozen (below).
 
 ## Targets
 
