@@ -32,7 +32,7 @@ run                            RTL      stage   WNS core  WNS lane  TNS    hold 
 ``top-trial-tree-distance``    66e64d5  cts     -1.216    +2.232    n/a    +0.030  n/a       n/a  n/a        4,716,590
 ``lane-routed-fifth``          66e64d5  finish  +0.198    +0.391    n/a    +0.055  142       0    13,476     719,411
 ``top-full-second``            66e64d5  route   -10.385   +2.145    -667   -0.010  3,998     1086 40,328     4,716,590
-``top-trial-new-lane``         66e64d5  cts     -2.805    +2.323    n/a    +0.028  2,407     n/a  n/a        4,716,590
+``top-trial-new-lane``         66e64d5  route   -4.642    +2.268    n/a    -0.143  6,088     n/a  n/a        4,716,590
 ============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -76,7 +76,7 @@ Records:
 - ``top-full-second.rst``: the second full pass, with the partitions' clock
   pins delayed; skew across levels 0.703 ns, and its whole sign-off run
 - ``top-trial-new-lane.rst``: the top on the lane-routed-fifth views with
-  the scan input and far-register buffers, through the clock tree
+  the scan input and far-register buffers, stopped in routing
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's

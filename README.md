@@ -66,7 +66,7 @@ hierarchy figures (flat timing, skew) include that lane, not lane-routed-fifth.
 | own checks | pass: deskew latency (7 cycles, rotations 0 to 3), four-state reset check, floorplan and scan checks of both levels (utilization lane 54.6%, top 52.8% placed), scan shift through all 34 chains of the routed top and six of the lane; fail: clock skew across levels (0.703 ns against 0.7 ns) and flat timing (listed in signoff/pending) |
 | constraints by level and mode | written; early sign-off checks pass on both levels |
 | lane: placement, clock tree, routing, GDS, views | done; sign-off ends OPEN with 29 checks passing, setup, hold, clocks, routing, LVS and DRC met, electrical (21 slew and 10 capacitance pins) listed (runs/lane-routed-fifth.rst) |
-| top: placement, clock trees, routing, GDS, timing views | done on the views of run lane-full-first; placement within the trial bound (+0.217 ns); partition clocks delayed to the top's; four rounds of detailed routing; no repair on extracted parasitics (runs/top-full-second.rst); not yet routed on the lane-routed-fifth views or with the scan input buffers (a trial reached the clock tree, runs/top-trial-new-lane.rst) |
+| top: placement, clock trees, routing, GDS, timing views | done on the views of run lane-full-first; placement within the trial bound (+0.217 ns); partition clocks delayed to the top's; four rounds of detailed routing; no repair on extracted parasitics (runs/top-full-second.rst); not yet routed on the lane-routed-fifth views or with the scan input buffers (a trial was stopped in routing, runs/top-trial-new-lane.rst) |
 | top: sign-off | run top-full-second ended FAIL with 23 checks passing, lock included; open: slack, electrical, clock slew, antennas, routing, DRC, LVS, each on a listed row; levels failed, since the partition report beside it was that of a lane sign-off spoiled by a dry run (its fault check ran make under the dry-run flag); the partition's own recorded run (lane-routed-fifth) ends OPEN, so levels stays open in any case |
 
 ## RTL freeze
@@ -101,8 +101,8 @@ in CI, and an RTL change needs a reason from a report, a review finding or a fai
 - No top has yet been routed on the lane-routed-fifth views, with the scan input port buffers (commit bf96f13)
   or with the far-register clock buffers (commit adaca3d); the top's figures here are from the flow of commit
   469ce67 on the lane-full-first views, whose partition still has its setup miss (-1.490 ns inside). A top
-  with all of these reached the clock tree (run top-trial-new-lane): placed +0.158 ns, but global-route
-  overflow 2,407 and -2.805 ns after the tree's repair, both worse than in run top-full-second.
+  with all of these (run top-trial-new-lane, stopped in routing) placed at +0.158 ns, but overflowed 2,407
+  times at global route and 6,088 times after the tree, against 1,732 and 3,998 in run top-full-second.
 - The top's routing is the top's first problem: global-route overflow rises from 1,732 before the clock tree to
   3,998 after it, when the clock nets and 2,782 hold buffers join the strip, and single nets detour far (a
   register-file output drives 2.4 pF at sign-off). The top has no timing or electrical repair between that
