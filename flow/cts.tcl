@@ -56,6 +56,18 @@ clock_tree_synthesis \
 report_cts
 detailed_placement
 
+# Mean position of a list of pins, in database units; the level's own changes use it too.
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # Registers far from their clock buffer
 # The tree builder hangs some registers on branch nets far from the branch's buffer (a trial lane with scaled
 # estimates had read data registers 515 to 649 um from theirs and 287 ps of clock slew at the typical corner), and
@@ -91,17 +103,10 @@ proc buffer_far_registers {limit_um} {
     if {[llength $far] == 0} {
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
-      [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+    lassign [centre $far] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $centre \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
       -buffer_name clkbuf_far_$groups -net_name clknet_far_$groups
     incr groups
     incr registers [llength $far]

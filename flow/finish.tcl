@@ -37,17 +37,12 @@ proc net_signatures {} {
 # shorts to the grid; nets that keep their wires are not routed again in detail. CUGR routes only to pin access
 # points, and without them for the moved and new cells it left a net unrouted (GRT-0076), so they are computed
 # again first.
-# With FINISH_REPAIR = hold, only hold is repaired, for a level whose setup and slew were met before routing in
-# detail: each repair buffer's net is routed again, and on run lane-routed-fourth the full repair's rerouted nets
-# lost 0.58 ns of setup.
-if {$::env(FINISH_REPAIR) in {extracted hold}} {
+if {$::env(FINISH_REPAIR) eq "extracted"} {
   set before [net_signatures]
   remove_fillers
-  if {$::env(FINISH_REPAIR) eq "extracted"} {
-    # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.10 -hold -hold_margin 0.03
-  }
+  # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.10 -hold -hold_margin 0.03
   # Setup repair can undo hold repair in the same call, which left -0.035 ns at sign-off on the lane.
   repair_timing -hold -hold_margin 0.05
   detailed_placement

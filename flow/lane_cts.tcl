@@ -44,17 +44,6 @@ proc tree_branches {} {
   return $branches
 }
 
-proc centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
 set moved 0
 foreach branch [tree_branches] {
   lassign $branch inst side sides
