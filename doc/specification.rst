@@ -578,12 +578,49 @@ We plan with 20 um2 per placed cell. A scan flop is 64 um2 and about one cell
 in five is a flop. All figures below are first estimates, and the outlines
 are set again from the real cell area after the first synthesis.
 
+Partition outline and aspect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script sizes the partition from its synthesized area. The cells
+take 180,117 um2 with their scan flops and the two macros 192,533 um2
+(floorplan of run lane-routed-fifth), so 52% utilization needs a core of
+716,635 um2. The script asks for 1:1.4, but it never makes the core narrower
+than a macro (702.83 um) plus the 100 um west channel. At this area that
+floor wins, and the core is 803.04 x 895.86 um, 1:1.12 at 51.8%. The aspect of
+about 1:1.4 in the requirements is not met and stays an open item.
+
+The macros' width is not what stops a 1:1.4 partition. At 1:1.4 and 52% the
+core would be 715.68 x 1,001.70 um. A deskew macro turned by 90 degrees is
+136.97 um wide and 702.83 um tall, and the two side by side with their halos
+take about 297 x 723 um of that core, so the partition alone could be drawn
+at 1:1.4. The conflict is with the top, whose width is the row of partitions.
+
+==================================== ===================== =====================
+figure                               partition at 1:1.4    as built, 1:1.12
+==================================== ===================== =====================
+partition die (um)                   734.88 x 1,016.82     822.24 x 910.98
+partition row with margins (um)      3,069.12              3,418.56
+top core at 54% (um)                 3,069.12 x 1,538.46   3,418.56 x 1,379.70
+top aspect                           2.0:1                 2.48:1
+==================================== ===================== =====================
+
+The row is 2 x 20.16 um of margin, four partitions and three channels of
+29.76 um, so 40.32 + 4 x 734.88 + 89.28 = 3,069.12 um. The top's height then
+follows from its own area at 54%, as flow/top_floorplan.tcl computes it. The
+top's cells take 551,498 um2 at its floorplan, the script allows 14% more for
+what placement adds, and its three macros take 235,850 um2 (run
+top-full-second). At 54% this needs 1,601,033 um2.
+The partitions, the channels between them and the 180 x 180 um keep-out add
+3,112,144 um2 with the narrow partition. The core is then 4,713,177 um2, or
+1,536 um tall on a width of 3,069 um, and the top comes to 2.0:1 instead of
+about 2.4:1. Kept at 2.4:1 on that row, the top would be 1,279 um tall and
+leave 812,646 um2 for 864,558 um2 of placed cells and macros, which is 106%.
+
+The top's outline is what chip integration sees, so the top keeps its 2.4:1
+outline (2.48:1 as built) and the partition stays at 1:1.12.
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
-
-The partition's 16,000 cells need about 320,000 um2 and its two macros
-192,533 um2. At 52% utilization this is 985,600 um2, and at 1:1.4 the core is
-840 um wide and 1,176 um tall, which gives 51.9%.
 
 The lane bus pins are on the south edge, and the lane side fills the south
 240 um. Its 4,400 planned cells take about 88,000 um2 of the 201,600 um2 of
