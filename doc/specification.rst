@@ -61,19 +61,39 @@ registers and the memory BIST controller. Only the data in the macros, the two
 pointers and the resets cross between the clocks. The lane side has no
 configuration registers, because a setting there would need another crossing.
 
-=============================================== ===== =============
-unit                                            clock planned cells
-=============================================== ===== =============
-comma alignment                                 lane  1,500
-8b/10b decode, disparity and code checks        lane  1,200
-descrambler                                     lane  1,000
-deskew write side                               lane  700
-deskew read side, hunt, port registers          core  1,200
-comparators, 8 of about 1,000 cells             core  8,000
-counters and configuration registers            core  1,200
-memory BIST                                     core  500
-total                                                 about 15,300
-=============================================== ===== =============
+=============================================== ===== ======== ============ ======
+unit                                            clock planned  synthesized  flops
+=============================================== ===== ======== ============ ======
+comma alignment                                 lane  1,500    1,188        241
+8b/10b decode, disparity and code checks        lane  1,200    1,561        112
+descrambler                                     lane  1,000    494          75
+deskew write side                               lane  700      293          135
+deskew read side, hunt, port registers          core  1,200    673          269
+comparators, 8                                  core  8,000    4,376        0
+counters and configuration registers            core  1,200    2,762        804
+memory BIST                                     core  500      318          43
+reset synchronizers, macro wrappers             both           42           6
+total                                                 15,300   11,707       1,685
+=============================================== ===== ======== ============ ======
+
+The planned counts are those of the plan before the first synthesis. The
+synthesized counts are cells without the synthesis buffers, which the
+floorplan removes, from a synthesis of the frozen RTL (commit 66e64d5) that
+keeps the module hierarchy: flow/synth.tcl with ``read_slang
+--keep-hierarchy`` and ``synth`` without ``-flatten``. The module boundaries
+keep that run from optimizing across units, so its total is higher than that
+of the flow's flat synthesis, which has 9,608 cells without buffers (11,223
+with its 1,613 buffers and the two macros, run lane-routed-fifth). The flop
+counts are the same in both.
+
+Two units differ from the plan by more than a few hundred cells. A comparator
+is 547 cells here and about 340 in the flat synthesis (run lane-c12-first),
+against the 1,000 planned, because its pattern and mask registers are counted
+with the configuration registers. Those registers are 584 flops (8
+comparators of four 18-bit symbol patterns with masks, and 8 enables), which
+is why the counters and configuration registers take 2,762 cells instead of
+1,200. The descrambler and both sides of the deskew buffer came out at about
+half of the plan.
 
 Comma alignment
 ~~~~~~~~~~~~~~~
@@ -180,8 +200,9 @@ data symbols followed by BS is still found across that boundary.
 
 The comparators are evaluated in the same cycle as the partition's output
 register, which the deskew latency needs. ``COMPARATORS`` is 8 (6 to 12 are
-allowed), which gives 32 symbol conditions across the four lanes. At about
-1,000 cells each, the comparators set most of the partition's size.
+allowed), which gives 32 symbol conditions across the four lanes. The eight
+comparators and their pattern registers are about half of the partition's
+cells.
 
 Counters and configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,21 +229,58 @@ Resets.
 Top
 ---
 
-=================== ====================================================================== =============
-unit                function                                                               planned cells
-=================== ====================================================================== =============
-merge               hunt and lock, lockstep reads, rotation, 16-symbol merged word and      2,500
-                    its hits, realignment
-parser              transfer-unit and secondary-data-packet framing, RS(15,13) header       3,000
-                    correction in two stages, packet events
-sequencer           8 stages judged per symbol time, occurrence counters and timeouts      3,000
-capture             ring of 256 words of 128 bits over two 256x64 macros, read-back        600
-AUX                 synchronizer, Manchester decode, framing, log in a 256x32 macro        1,000
-configuration       host command decode, register file, lane register bus, responses       2,500
-trigger records     8-entry record FIFO at the west edge                                   800
-memory BIST         one controller for the three top macros                                600
-total                                                                                      about 14,000
-=================== ====================================================================== =============
+=================== ==================================================== ======== ============ ======
+unit                function                                             planned  synthesized  flops
+=================== ==================================================== ======== ============ ======
+merge               hunt and lock, lockstep reads, rotation, 16-symbol   2,500    5,316        1,410
+                    merged word and its hits, realignment
+parser              transfer-unit and secondary-data-packet framing,     3,000    871          207
+                    RS(15,13) header correction in two stages
+sequencer           8 stages judged per symbol time, occurrence          3,000    9,837        528
+                    counters and timeouts
+capture             ring of 256 words of 128 bits over two 256x64        600      1,306        363
+                    macros, read-back
+AUX                 synchronizer, Manchester decode, framing, log in a   1,000    1,130        274
+                    256x32 macro
+configuration       host command decode, lane register bus, responses    2,500    1,842        461
+register file       top registers, sequencer stage settings, counters,            5,888        1,734
+                    read-back
+trigger records     8-entry record FIFO at the west edge                 800      3,054        525
+memory BIST         one controller for the three top macros              600      245          38
+other               reset synchronizer, connections at the top                    58           2
+total                                                                    14,000   29,547       5,542
+=================== ==================================================== ======== ============ ======
+
+The counts are taken as for the lane partition, from the same synthesis with
+the module hierarchy kept, without the synthesis buffers, the four partitions
+and the three macros. The plan counted the register file with the
+configuration unit. The flow's flat synthesis has 27,804 cells without
+buffers (35,272 with its 7,461 buffers, the macros and the partitions) and
+5,498 flops, 44 fewer than here, because it merges registers that always hold
+the same value, such as the four lane strobe registers (run top-trial-tree).
+
+The top is about twice the plan, and four units account for it.
+
+- The register file holds the eight sequencer stages' settings, 1,352 flops
+  (four 32-bit mask words, a mode bit, a 16-bit count and a 24-bit timeout per
+  stage), which the plan did not count. With the event and cycle counters and
+  a read-back registered in three steps, it comes to 5,888 cells.
+- The sequencer judges its stages at each symbol time in order (review
+  finding R5). To fit the period it registers the match of every stage at all
+  four symbol times, and for every stage and symbol time at which that stage
+  could be met it resolves the rest of the word in parallel. The current
+  stage then only selects one outcome. This gives 9,837 cells against the
+  3,000 planned for a sequencer that steps once per word.
+- The record FIFO takes up to four records in one cycle, so every bit of each
+  of its seven entries selects among four records, with the rank and room
+  logic that decides which records enter (3,054 cells).
+- The merge registers each lane's word and hits on entry, keeps the previous
+  word and hits of every lane for the rotation, and registers the merged word,
+  its hits, the sequencer's condition hits and the six pairwise timestamp
+  differences (run top-c8-strip), which gives 1,410 flops.
+
+The parser came out smaller than planned. Its RS(15,13) decoder over GF(16) is
+431 cells with 90 flops.
 
 Merge
 ~~~~~
@@ -574,9 +632,37 @@ be taken from an earlier point of the tree.
 Floorplans
 ----------
 
-We plan with 20 um2 per placed cell. A scan flop is 64 um2 and about one cell
-in five is a flop. All figures below are first estimates, and the outlines
-are set again from the real cell area after the first synthesis.
+Size
+~~~~
+
+The plan counted about 16,000 cells for a partition and 14,000 for the top at
+20 um2 per placed cell. We corrected it from the first synthesis. At
+``COMPARATORS`` = 8 the partition came to 8,307 cells (run lane-c12-first),
+and the top's own logic to 31,580 cells at 12 comparators (run
+top-c12-first). We tried 12 comparators and went back to 8, since the whole
+design would have been about 100,000 placed instances. The flow sizes both
+outlines from the synthesized cell area, so nothing is padded to reach the
+planned size and no function was cut to meet it. At the frozen RTL (commit
+66e64d5) the levels are:
+
+=================================== ======================= =======================
+figure                              ``dptrg_lane``          ``dptrg_top``
+=================================== ======================= =======================
+synthesized cells                   11,223                  35,272
+of which synthesis buffers          1,613                   7,461
+of which macros and partitions      2                       7
+cells at the floorplan              9,608                   27,804
+scan flops                          1,685                   5,498
+cell area at the floorplan          180,117 um2             551,498 um2
+macro area                          192,533 um2             235,850 um2
+placed instances, routed            13,476                  40,328
+run                                 lane-routed-fifth       top-full-second
+=================================== ======================= =======================
+
+The top's placed instances include the four partitions. With partitions of
+13,306 instances (run lane-full-first, whose views that top uses) the whole
+design has 93,548 placed instances and 11 SRAMs, against the estimate of
+about 78,000 in the requirements.
 
 Partition outline and aspect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,9 +708,9 @@ outline (2.48:1 as built) and the partition stays at 1:1.12.
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The lane bus pins are on the south edge, and the lane side fills the south
-240 um. Its 4,400 planned cells take about 88,000 um2 of the 201,600 um2 of
-that band. The two macros sit back to back against the east edge, between
+The lane bus pins are on the south edge, and the lane side fills a south band
+of 192 um, sized to the lane clock's share of the cell area (57,930 of
+180,117 um2, run lane-routed-fifth). The two macros sit back to back against the east edge, between
 about y = 250 and 530 um (two macros of 136.97 um and their spacing). The
 lower macro is placed as is, with its pins on the south side facing the lane
 logic that writes it. The upper one is mirrored about its horizontal axis, so
@@ -654,8 +740,8 @@ Top floorplan
 The four partitions sit in a row along the south edge with plain channels of
 30 um between them and margins of 20 um. Lanes 0 and 1 are placed as is and
 lanes 2 and 3 are mirrored about the vertical axis, so all read ports face
-the centre. The width is 4 x 840 + 3 x 30 + 2 x 20 = 3,490 um, and 2.4:1
-gives a height of 1,454 um, which leaves a strip of about 250 um above the
+the centre. The core is 2 x 20.16 + 4 x 822.24 + 3 x 29.76 = 3,418.56 um
+wide and 1,379.70 um tall (2.48:1), which leaves a strip of 446 um above the
 partitions. The read ports of lanes 0 and 3 are then about 0.9 mm from the
 centre, and those of lanes 1 and 2 at the centre channel.
 
@@ -688,12 +774,12 @@ process monitor. It holds no cells and no signal routing, and only TopMetal2
 straps cross it. The channels between partitions hold no cells.
 
 Top utilization is the top's own cells and macros over the core less the
-partitions, channels and keep-out. That area is 5,074,460 um2 less
-3,951,360, 105,840 and 32,400 um2, or 984,860 um2. The top's cells need
-280,000 um2 and its macros 235,850 um2, which gives 52.4% against the 54% of
-the requirements. At the planned cell area, 54% would take about 8 um off the
-height. The height is set once the real cell area is known, and the strip
-height is kept where the centre region needs it.
+partitions, channels and keep-out. That area is 4,716,587 um2 less
+2,996,180, 81,331 and 32,400 um2, or 1,606,678 um2. The top's cells take
+551,498 um2 at the floorplan and its macros 235,850 um2, which gives 49.0%
+(run top-full-second). The script sets the height for 54% with 14% more cell
+area for what placement adds, and the placed top is at 52.8% (floorplan check
+of run top-full-first, whose placement run top-full-second repeats).
 
 Pins
 ~~~~
