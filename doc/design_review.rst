@@ -6,11 +6,13 @@ it and who had only the requirements and the plan. They worked concrete cases
 through it step by step, recomputed its budgets and reported only faults that
 they could show with a failing case. The plan was then fixed. R1 to R11 come
 from that review. S1 to S5 are cases found by a second review of the fixed
-plan, and they were fixed in the same way. The design specification and the
+plan, and they were fixed in the same way. F4 and F5 are findings of a review
+of the design specification against the design as built. The design specification and the
 interface specification describe the design with all fixes in.
 
 The recomputed budgets that held were the partition's utilization of 51.9% on
-840 x 1,176 um, the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
+the planned outline of 840 x 1,176 um (since replaced by the as-built outline,
+F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
 6.93 ns, about 190 signals crossing the partition's side channel against about
 400 tracks, and the IR split of 0.96% + 0.64% = 2% / 1.25.
 
@@ -244,3 +246,36 @@ The recomputed budgets that held were the partition's utilization of 51.9% on
        position 0, 1 or 2 of the first word after a hunt hits. After a drop
        and after each reset it does not hit there.
      - passes (compare run, first word after a hunt)
+   * - F4
+     - The specification and the pending list kept the partition's aspect
+       (1:1.12 against about 1:1.4) open because the macros' 703 um width
+       sets the partition's width. Turned by 90 degrees, the two macros fit
+       a 1:1.4 core of 716 x 1,002 um, so that reason does not hold, and the
+       conflict that does hold was not shown.
+     - low
+     - The specification (section Floorplans, Partition outline and aspect)
+       derives the conflict with the top from the measured areas. A 1:1.4
+       partition at 52% is 735 x 1,017 um, the row of four is 3,069 um wide,
+       and the top at 54% then comes to 2.0:1 against 2.4:1. The top keeps
+       its 2.4:1 outline, which chip integration sees, and the partition
+       stays at 1:1.12.
+     - Cell and macro areas of the floorplans of runs lane-routed-fifth and
+       top-full-second, and the sizing in the two floorplan scripts.
+     - derivation written; the aspect stays an open item with this reason
+   * - F5
+     - The specification still planned 16,000 cells a partition, 14,000 at
+       the top and an 840 x 1,176 um partition. The frozen RTL synthesizes to
+       9,608 and 27,804 cells without synthesis buffers and the partition is
+       822 x 911 um, so area and utilization could not be checked against it.
+     - low
+     - The specification gives the as-built sizes and, per unit, the planned
+       against the synthesized cells with the reason for each large
+       difference (the register file with its 1,352 stage configuration
+       flops, the sequencer, the record FIFO, the merge). It states that the
+       plan was corrected from the first synthesis, with nothing padded and
+       no function cut.
+     - Synthesis and floorplan of runs lane-routed-fifth and top-full-second.
+       Per-unit counts from a synthesis of RTL 66e64d5 that keeps the
+       hierarchy (the flow's synthesis script with ``read_slang
+       --keep-hierarchy`` and no ``-flatten``).
+     - done
