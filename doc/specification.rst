@@ -587,24 +587,50 @@ Lane BIST.
 Scan and clock gating
 ---------------------
 
-Scan replaces every flop and stitches chains by placement, one clock domain
-per chain, with at most 600 flops per chain. We plan for 550 to leave room for
-later fixes. At the planning figure of one flop for five cells, a partition
-has about 880 flops on ``clk_lane`` and about 2,180 on ``clk_core``, which
-gives two and four chains, so ``SCAN_CHAINS`` is 6. The top's own logic has
-about 2,800 flops, all on ``clk_core``, in ten chains (``TOP_SCAN_CHAINS``).
-Partition chains go to top ports one for one, so the top has 34 scan inputs
-and 34 scan outputs.
+Scan replaces every flop by its scan twin at the floorplan and stitches the
+chains after global placement, one clock domain per chain. The requirements
+allow 600 flops a chain, and the flow stops at 550 to leave room for later
+fixes. Within a domain the flops are cut into strips of equal count along x,
+and each strip is walked in bands 18.9 um tall, in alternating directions. A
+flop whose output feeds only the data input of a flop on the same clock (a
+synchronizer or shift stage) keeps that flop as its successor. Each chain
+holds one clock, so no chain needs a lockup latch.
+
+======================= ======== =========== ======================= ===================
+level                   chains   clock       flops a chain           run
+======================= ======== =========== ======================= ===================
+``dptrg_lane``          0, 1     lane        284, 281                lane-routed-fifth
+``dptrg_lane``          2 to 5   core        280 each                lane-routed-fifth
+``dptrg_top``, own      24 to 33 core        550 (nine), 548         top-full-second
+======================= ======== =========== ======================= ===================
+
+The partition has 1,685 scan flops, 565 on ``clk_lane`` in two chains and
+1,120 on ``clk_core`` in four, so ``SCAN_CHAINS`` is 6. The partitions in the
+top of run top-full-second are those of run lane-full-first, whose lane
+chains hold 283 and 282 flops. The top's own 5,498 flops are all on
+``clk_core``, in ten chains (``TOP_SCAN_CHAINS``). Partition chains go to top
+ports one for one, so lane ``l`` has ``scan_in`` and ``scan_out`` bits
+``6l`` to ``6l + 5`` (its lane chains are the first two), the top's chains
+bits 24 to 33, 34 ports each way. The scan shift simulation passes through
+all 34 chains of the routed top and the six of the partition (own checks of
+run top-full-second).
+
+Each chain input passes a port buffer. Each chain output passes an AND gate
+with ``scan_en`` and then a port buffer, so ``scan_out`` is 0 outside shift.
+``scan_en`` reaches every scan flop through a buffer tree that the flow
+builds after stitching.
 
 In ``shift`` both clocks come from the tester at 20 MHz, ``scan_en`` and
 ``scan_mode`` are 1, clock gates pass the clock, reset synchronizer outputs
-are held inactive and memory enables are held low.
+are held inactive and memory enables are held low. Only the functional and
+shift modes are timed. A capture cycle with ``scan_en`` at 0 and
+``scan_mode`` at 1 has no mode of its own in the constraints.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``dptrg_clock_gate``. They are
-placed on the register groups that have an enable, which are the comparator
-patterns and masks, the counters, the configuration registers, and the
-capture and AUX paths. Their test enable is 1 while ``scan_en`` or
-``scan_mode`` is 1.
+Clock gates are ``sg13g2_slgcp_1`` behind ``dptrg_clock_gate``, 41 in a
+partition and 100 at the top. They are placed on the register groups that
+have an enable, which are the comparator patterns and masks, the counters,
+the configuration registers, and the capture and AUX paths. Their test
+enable is 1 while ``scan_en`` or ``scan_mode`` is 1.
 
 Memories
 --------
@@ -708,123 +734,218 @@ outline (2.48:1 as built) and the partition stays at 1:1.12.
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
+The figures are those of run lane-routed-fifth. Its floorplan is the same in
+every lane run since RTL freeze. The die is 822.24 x 910.98 um and the core
+803.04 x 895.86 um, 9.60 um in from the west and east edges and 7.56 um from
+the south and north ones.
+
 The lane bus pins are on the south edge, and the lane side fills a south band
 of 192 um, sized to the lane clock's share of the cell area (57,930 of
-180,117 um2, run lane-routed-fifth). The two macros sit back to back against the east edge, between
-about y = 250 and 530 um (two macros of 136.97 um and their spacing). The
-lower macro is placed as is, with its pins on the south side facing the lane
-logic that writes it. The upper one is mirrored about its horizontal axis, so
-its pins face north onto the core logic that reads it. Each pin edge thus
-opens onto logic, and no pin edge faces the other macro.
+180,117 um2). The two macros sit back to back against the east edge of the
+core, at x = 109.81 um, with a halo of 10 um. The lower one
+(``u_deskew_hi``, word bits 63:32) is placed as is at y = 211.68 um, with its
+pins on the south side facing the lane logic that writes it. The upper one
+(``u_deskew_lo``, bits 31:0) is mirrored about its horizontal axis at
+y = 351.54 um, so its pins face north onto the core logic that reads it. They
+are 2.89 um apart and fill the band from y = 211.68 to 488.51 um. Each pin
+edge opens onto logic, and no pin edge faces the other macro.
 
-The macros are 702.83 um wide and leave 137 um on the west side. After the
-halo and the margin about 100 um remain as a channel. It carries the write
+The west channel beside the macros is 100.2 um wide. It carries the write
 data of the upper macro north from the lane logic and the registered read
 data of the lower macro north to the core logic, about 190 signals. Metal2
 and Metal4 at 0.48 um pitch give about 400 vertical tracks in 100 um. The
+rows are cut over the whole band, the channel included, so the channel has no
+rails and no via stacks to TopMetal1 and all of its tracks carry signals. The
 macros block Metal1 to Metal4, so only Metal5 crosses them.
 
-The core side fills the north 640 um. The read port, configuration, clock,
-reset and test pins are on the north edge near the east corner, about 220
-pins with ``COMPARATORS`` at 8, which fit along the east 450 um of the edge
-at a pitch of about 2 um. The east edge faces the top's centre for lanes 0 and 1,
-and lanes 2 and 3 are mirrored, so the read port is always at the corner
-nearest the merge. The macros draw about a third of the partition's power.
-Placing them on the side facing the centre keeps the largest loads away from
-the outer ends of lanes 0 and 3, which are the farthest points from the
-supply taps. Signals route on Metal1 to Metal5.
+The core side fills the core north of the band. The read port,
+configuration, clock, reset and test pins (218 with ``COMPARATORS`` at 8) are
+on the north edge at a pitch of 1.44 um, from ``clk_core`` at the north-east
+corner (x = 803.04 um) west to x = 490.56 um. The east edge faces the top's
+centre for lanes 0 and 1, and lanes 2 and 3 are mirrored, so the read port is
+always at the corner nearest the merge. The macros draw about a third of the
+partition's power. Placing them on the side facing the centre keeps the
+largest loads away from the outer ends of lanes 0 and 3, which are the
+farthest points from the supply taps. Signals route on Metal1 to Metal5.
+Utilization is 51.8% at the floorplan and 54.6% placed (200,422 um2 of cells
+and 192,533 um2 of macros over 719,411 um2).
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The four partitions sit in a row along the south edge with plain channels of
-30 um between them and margins of 20 um. Lanes 0 and 1 are placed as is and
-lanes 2 and 3 are mirrored about the vertical axis, so all read ports face
-the centre. The core is 2 x 20.16 + 4 x 822.24 + 3 x 29.76 = 3,418.56 um
-wide and 1,379.70 um tall (2.48:1), which leaves a strip of 446 um above the
-partitions. The read ports of lanes 0 and 3 are then about 0.9 mm from the
-centre, and those of lanes 1 and 2 at the centre channel.
+The figures are those of run top-full-second, whose floorplan and placement
+repeat those of run top-full-first. The die is 3,437.76 x 1,394.82 um and the
+core 3,418.56 x 1,379.70 um, 9.60 and 7.56 um in from the edges. The four
+partitions sit in a row along the south edge at y = 30.24 um, with their west
+edges at x = 29.76, 881.76, 1,733.76 and 2,585.76 um. Lanes 0 and 1 are
+placed as is and lanes 2 and 3 are mirrored about the vertical axis, so all
+read ports face the centre. The channels between them are 29.76 um wide and
+hold no cells, and the margins west and east of the row are 20.16 um. The
+core is 2 x 20.16 + 4 x 822.24 + 3 x 29.76 = 3,418.56 um wide and
+1,379.70 um tall (2.48:1), which leaves a strip of 446 um above the
+partitions, from y = 941.22 to 1,387.26 um. The read ports of lanes 0 and 3
+are about 0.87 mm from the centre, and those of lanes 1 and 2 at the centre
+channel. Soft blockages over the margins round the row keep global placement
+out of them, while legalization may still put port, tree and repair buffers
+there.
 
-Along the north edge, from west to east, are the AUX log macro in the
-north-west corner, the low half of the capture buffer, a centre region at the
-full height of the strip, the high half of the capture buffer and the
-keep-out. The capture macros face south and together form one 128-bit word.
-The band under a capture macro is about 130 um tall and already carries the
-692 pins of the two capture macros and the buses of lanes 0 and 3, which
-leaves no room for the merge and parser. The centre region is up
-to about 1,280 um wide and holds the clock root, the merge and the parser,
-whose 110,000 um2 take about 35% of it. The capture write data is registered
-once on its way out of the centre. The sequencer sits east of the centre, and
-the configuration, AUX and record FIFO near the west edge. Cell density is
-judged per region as well as on average.
+Along the north edge, at y = 1,268.48 um and all facing south, are the AUX
+log macro in the north-west corner (x = 9.60 um), the low half of the capture
+buffer (x = 446.40 um), a centre region at the full height of the strip, the
+high half of the capture buffer (x = 2,453.28 um) and the keep-out. The
+capture macros together form one 128-bit word, and each is pushed outwards to
+the halo of the AUX log or of the keep-out. The band under a capture macro is
+327 um tall. The centre region is 1,222 um wide, from x = 1,231 to 2,453 um,
+and holds the clock root, the merge and the parser. Placed, it is 52.2% dense
+(284,596 um2 of cells in 1,222 x 446 um), against 52.8% for the top as a
+whole. The capture write data is registered once on its way out of the
+centre. The sequencer sits east of the centre, and the configuration, AUX and
+record FIFO near the west edge.
 
 The north macros' pins all lie on their south edges. A soft placement
-blockage 30 um deep under each of them keeps global placement out of the band
-where those pins' wires leave, which the high capture macro's east half, next
-to the keep-out, can only do westwards.
+blockage 30 um deep under the halo of each keeps global placement out of the
+band where those pins' wires leave, which the high capture macro's east half,
+next to the keep-out, can only do westwards.
 
-The top's ``clk_lane`` tree is a symmetric trunk in the rows of the south
-margin, under the partitions: a root buffer at the port, a branch point
-between lanes 0 and 1 and one between lanes 2 and 3, and a buffer halfway
-along every segment, so each partition's ``clk_lane`` pin is five buffers and
-the same length of wire from the port.
-
-The keep-out of 180 x 180 um is at the die's north-east corner for the chip's
-process monitor. It holds no cells and no signal routing, and only TopMetal2
-straps cross it. The channels between partitions hold no cells.
+The keep-out of 180 x 180 um is at the die's north-east corner (x = 3,257.76
+to 3,437.76 um, y = 1,214.82 to 1,394.82 um) for the chip's process monitor.
+It has a placement blockage and routing obstructions on Metal1 to TopMetal1,
+and the rows stop at its west edge, so it holds no cells and no signal
+routing. Only TopMetal2 straps cross it.
 
 Top utilization is the top's own cells and macros over the core less the
 partitions, channels and keep-out. That area is 4,716,587 um2 less
 2,996,180, 81,331 and 32,400 um2, or 1,606,678 um2. The top's cells take
-551,498 um2 at the floorplan and its macros 235,850 um2, which gives 49.0%
-(run top-full-second). The script sets the height for 54% with 14% more cell
-area for what placement adds, and the placed top is at 52.8% (floorplan check
-of run top-full-first, whose placement run top-full-second repeats).
+551,498 um2 at the floorplan and its macros 235,850 um2, which gives 49.0%.
+The script sets the height for 54% with 14% more cell area for what placement
+adds, and the placed top is at 52.8% (floorplan check of run top-full-first).
 
 Pins
 ~~~~
 
-=================================== ======== ==============================================
-interface                           level    edge
-=================================== ======== ==============================================
-lane bus, ``clk_lane``              lane     south
-read port, configuration, clock,    lane     north, near the corner facing the top's
-resets, test                                 centre
-``clk_core``                        top      north, centre
-``clk_lane``                        top      south, centre channel
-lane buses                          top      south, under each partition
-resets, host streams, trigger       top      west (about 210 pins)
-records, AUX, test
-=================================== ======== ==============================================
+=================================== ======== ======= ===================================================
+interface                           level    edge    place
+=================================== ======== ======= ===================================================
+lane bus                            lane     south   41 pins on Metal4 at 4.80 um pitch, x = 315.36 to
+                                                     507.36 um
+``clk_lane``                        lane     south   x = 803.04 um, south-east corner
+read port, configuration,           lane     north   218 pins on Metal4 at 1.44 um pitch, x = 490.56 to
+``clk_core``, resets, test                           803.04 um
+``clk_core``                        top      north   x = 1,718.88 um, Metal4, the clock root
+``clk_lane``                        top      south   x = 1,718.88 um, Metal4, centre channel
+lane buses                          top      south   164 pins on Metal4, each under its partition pin
+resets, host streams, trigger       top      west    207 pins on Metal3 and Metal5 in turn, y = 997.92
+records, AUX, test                                   to 1,257.48 um, beside the strip only
+=================================== ======== ======= ===================================================
 
 The host streams and trigger records are on the west edge next to the
-configuration unit and the record FIFO. Every partition output is driven by a
-register, and every input except the clocks and resets is registered in the
-partition before any logic. The top follows the same rule, except for
-``trig_ready`` and ``host_out_ready`` (see Record FIFO).
+configuration unit and the record FIFO. The west pins stay between the
+partition row and the AUX log's halo, because wires from pins beside lane 0
+had only the die margin to reach the strip and overflowed there. Every
+partition output is driven by a register, and every input except the clocks
+and resets is registered in the partition before any logic. The top follows
+the same rule, except for ``trig_ready`` and ``host_out_ready`` (see Record
+FIFO). The pin order of each level is written with its views (integration
+notes, section Views).
+
+Clock trees
+-----------
+
+Both levels build their trees with OpenROAD's clock tree builder from a
+``sg13g2_buf_16`` root, with ``sg13g2_buf_4``, ``_8`` and ``_16`` buffers,
+leaf clusters of at most 8 sinks within 60 um and a buffer every 100 um along
+long clock wires. Clock gates are sinks of the tree above them and each
+drives a small tree of its own. Macro and partition clock pins are clustered
+only in groups of up to 4 within 100 um, because the default joined the top's
+partitions, 800 um apart, under one buffer. Registers that a tree net reaches
+farther than 150 um from its driver get a buffer of their own at their
+centre (5 registers in 5 groups in run lane-routed-fifth). That step came
+after the top of run top-full-second was laid out.
+
+In the partition the macro band splits both clocks' sinks into a group south
+and a group north of it. A tree buffer that sits across the band from all
+its loads is moved to their centre, and the far group of loads on a net that
+spans the band gets a buffer of its own.
+
+The top's ``clk_core`` tree starts at the port at the north edge centre. Its
+registers sit 17 to 18 buffers deep over the 3.4 mm strip. The partitions'
+``clk_core`` pins are balanced against the registers by the insertion delay in
+the partitions' timing views, but flat timing of run top-full-first showed the
+partitions' registers 0.45 to 0.6 ns earlier than the top's. Each partition
+pin therefore gets a chain of ``sg13g2_buf_4`` beside it, 3 or 4 buffers, until
+its clock arrives 0.45 ns after the latest of the four did
+(``LANE_CORE_CLOCK_DELAY``).
+
+The top's ``clk_lane`` tree is a symmetric trunk of 13 buffers in the rows of
+the south margin, under the partitions: a root buffer at the port, a branch
+point between lanes 0 and 1 and one between lanes 2 and 3, and a buffer
+halfway along every segment, so each partition's ``clk_lane`` pin is five
+buffers and the same length of wire from the port. ``clk_lane`` has no paths
+between partitions.
+
+The figures below are from the routed netlists and extracted parasitics of
+run top-full-second with its partitions of run lane-full-first (``make
+check-clock-skew``). Arrivals are from the clock port without OCV, as the
+mean of the early and late arrival. The partition pin arrivals were read in
+the same session at the output of the buffer that drives each pin.
+
+============================================== =================== ===================
+figure                                         slow corner         fast corner
+============================================== =================== ===================
+``clk_core`` at the top's registers            3.243 to 3.923 ns   1.441 to 1.774 ns
+``clk_core`` at the partitions' registers      3.288 to 3.946 ns   1.434 to 1.767 ns
+``clk_core`` insertion delay (limit 5.1 ns)    3.946 ns            1.774 ns
+``clk_core`` skew across levels (limit 0.7 ns) 0.703 ns            0.340 ns
+``clk_core`` at the partition pins             2.197 to 2.275 ns   0.947 to 0.971 ns
+partition pin to its registers                 1.09 to 1.67 ns     0.49 to 0.80 ns
+``clk_lane`` at the partition pins             0.748 to 0.766 ns   0.297 to 0.303 ns
+============================================== =================== ===================
+
+The skew at the slow corner misses its limit by 3 ps. It is the top's own
+spread of 0.680 ns, between its gated register-file branches and its free
+ones, with the partition's spread of 0.581 ns on top. The partition of run
+lane-routed-fifth has a skew of 0.706 ns alone at its sign-off. Sign-off of
+run top-full-second found clock pin slew of 478.59 ps at the typical corner
+on 56 of the top's 5,498 register clock pins, against 150 ps. The partition's
+clock checks pass (run lane-routed-fifth).
 
 Power grid and IR drop
 ----------------------
 
-A partition has Metal1 rails, Metal5 straps that also cross the SRAM supply
-pins on Metal4, and TopMetal1 straps that are its supply pins. The top adds
-Metal5 and TopMetal1 straps over the strip and TopMetal2 straps over the
-whole die. These join the partitions' TopMetal1 pins and are the only metal
-over the keep-out.
+A partition has Metal1 rails (0.44 um) and TopMetal1 straps 2.20 um wide at a
+pitch of 37.80 um, which are its supply pins. TopMetal1 is twice as dense as
+the platform's grid, so the rails' via stacks take about 6% of the vertical
+tracks. Metal5 straps (2.20 um at 18.90 um) run only over the deskew macros,
+where they join the macros' Metal4 supply pins to TopMetal1. Over the logic
+they would cut the rails' via stacks.
+
+The top has the same Metal1 rails and TopMetal1 straps over the strip, Metal5
+straps over its three macros, and TopMetal2 straps 4.00 um wide at a pitch of
+18.90 um for each rail over the whole die, the keep-out included. The
+TopMetal2 straps run east to west and join the partitions' TopMetal1 pins.
+They are the only metal over the keep-out, and they are the top's supply pins
+in its views. TopMetal2 is four times as dense as the platform's grid,
+because the drop at the outer partitions' macros sets its pitch.
 
 The supply enters on TopMetal2 at five taps per rail from the chip's core
-ring, and sign-off feeds the grid only there.
+ring, three on the north edge at one sixth, one half and five sixths of the
+die width and two on the south edge at one quarter and three quarters.
+Sign-off feeds the grid only there. ``make top-power-taps`` reads the tap
+points off the grid (flow/power_taps.tcl), on the rail's northmost or
+southmost strap. On the grid of run top-full-second it gives:
 
-=========== ============== ===========================================
-edge        fraction       position (um from the west core edge)
-=========== ============== ===========================================
-north       1/6, 1/2, 5/6  about 580, 1,745 and 2,910
-south       1/4, 3/4       about 870 and 2,620
-=========== ============== ===========================================
+=========== ===================================== =========== ===========
+edge        x (um from the die's west edge)        y, VDD      y, VSS
+=========== ===================================== =========== ===========
+north       572.96, 1,718.88, 2,864.80             1,381.81    1,372.36
+south       859.44, 2,578.32                       21.01       11.56
+=========== ===================================== =========== ===========
 
-The south taps fall on the channels between lanes 0 and 1 and between lanes 2
+The south taps fall in the channels between lanes 0 and 1 and between lanes 2
 and 3, and the centre north tap is over the clock root, the merge and the
-parser.
+parser. The sign-off configuration still holds the north VDD taps at
+y = 1,362.91 um, one VDD strap further south, as the script wrote them for an
+earlier outline.
 
 The requirement is at most 2% static drop at 1.25 times the power-virus
 power. Static drop is linear in current, so this is 1.6% at the power-virus
@@ -834,13 +955,30 @@ larger share because its current travels from the die edge along the whole
 row, while a partition only carries its own from its TopMetal1 pins to the
 rails.
 
-The whole block draws about 210 mW under the power-virus load, and the eight
-deskew macros about 8 mW each. The outer partitions are therefore as much at
-risk as the merge, parser and clock root under the centre tap. A first
+The plan estimated about 210 mW under the power-virus load, with the eight
+deskew macros at about 8 mW each. The outer partitions are therefore as much
+at risk as the merge, parser and clock root under the centre tap. A first
 estimate with the platform's default straps gave 2.9% at the west end of lane
 0, and straps four times as dense everywhere gave about 0.7%. The TopMetal2
 and TopMetal1 straps are sized over the whole die, and the drop is judged at
 the macros of lanes 0 and 3 as well as at the centre.
+
+Sign-off measures 148.3 mW for the whole block at the power-virus workload
+(run top-full-second, the four partitions of run lane-full-first at 23.04 mW
+each among it) and 22.99 mW for the partition of run lane-routed-fifth. The
+drops are of the 1.20 V supply, with the top fed only at its ten taps (``make
+ir-maps-top`` and ``make ir-maps-lane``).
+
+=============================================== ================== ======== ===================
+spot                                            drop               limit    run
+=============================================== ================== ======== ===================
+partition alone, worst, VDD                     0.133% (1.59 mV)   0.64%    lane-routed-fifth
+top, worst, VDD (at lane 2)                     0.759% (9.10 mV)   0.96%    top-full-second
+top, worst, VSS (at lane 2)                     0.741% (8.89 mV)   0.96%    top-full-second
+lane 0 macros, with the partition's own drop    0.721%                      top-full-second
+lane 3 macros, with the partition's own drop    0.749%                      top-full-second
+merge, VDD                                      0.679%                      top-full-second
+=============================================== ================== ======== ===================
 
 Timing budgets
 --------------
