@@ -1,0 +1,278 @@
+Integration notes
+=================
+
+``dptrg_top`` is a hard block of 3,437.76 x 1,394.82 um in IHP SG13G2 that
+holds the four-lane DisplayPort protocol trigger: four lane partitions
+(``u_lane0`` to ``u_lane3``), the top's own logic and three SRAMs. It runs on
+``clk_core`` at 140 MHz and ``clk_lane`` up to 135 MHz from one 1.20 V supply.
+The block is not signed off (see Known weaknesses and open items). The ports
+and registers are specified in the interface specification, and the design in
+the design specification.
+
+Outline and pins
+----------------
+
+The origin is the die's south-west corner. Inside the block, signals route on
+Metal1 to TopMetal1, and TopMetal2 carries the supply straps. The block's LEF
+obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the
+chip routes nothing across it and meets it only at its pins.
+
+========= ====== ================ ============================================================
+edge      pins   layer            ports
+========= ====== ================ ============================================================
+north     1      Metal4           ``clk_core`` at x = 1,718.88 um
+south     165    Metal4           ``clk_lane`` at x = 1,718.88 um, and each lane bus under its
+                                  partition: ``lane0_*`` from x = 345.12 um, ``lane3_*`` up
+                                  to x = 3,092.64 um
+west      207    Metal3, Metal5   from y = 1,257.48 um down to 997.92 um at 1.26 um, layers
+                                  in turn: ``host_in_*``, ``host_out_*``, ``trig_*``,
+                                  ``aux_in``, ``rst_core_n``, ``rst_lane_n``, ``scan_en``,
+                                  ``scan_mode``, ``scan_in[0:33]``, ``scan_out[0:33]``
+east      0
+========= ====== ================ ============================================================
+
+The pin order with every pin's edge, layer and centre is written with the
+views as ``build/views/top/dptrg_top.pins.csv`` by ``make top-views``, and the
+partition's as ``build/views/lane/dptrg_lane.pins.csv`` by ``make
+lane-views`` (columns port, direction, edge, layer, x_um, y_um). The figures
+above are from the file of run top-full-second.
+
+Keep-out
+--------
+
+The 180 x 180 um square at the die's north-east corner (x = 3,257.76 to
+3,437.76 um, y = 1,214.82 to 1,394.82 um) is kept for the chip's process
+monitor. It holds no cells and no signal wires, and Metal1 to TopMetal1 are
+obstructed over it inside the block. The block's TopMetal2 supply straps
+cross it, 4.00 um wide at 9.45 um from strap to strap, so the monitor must
+live under them.
+
+Supply
+------
+
+The supply enters on TopMetal2 at five taps a rail from the chip's core ring.
+The straps run east to west over the whole die and reach all four edges.
+``make top-power-taps`` reads the tap points off the top's grid
+(``build/top/power_taps.toml``). On the grid of run top-full-second they are:
+
+====== ====== ================================= ==========
+rail   edge   x (um)                            y (um)
+====== ====== ================================= ==========
+VDD    north  572.96, 1,718.88, 2,864.80        1,381.81
+VSS    north  572.96, 1,718.88, 2,864.80        1,372.36
+VDD    south  859.44, 2,578.32                  21.01
+VSS    south  859.44, 2,578.32                  11.56
+====== ====== ================================= ==========
+
+The block draws 148.3 mW at the power-virus workload (sign-off of run
+top-full-second, partitions of run lane-full-first included), about 124 mA at
+1.20 V. The current through each tap has not been reported. The requirement
+allows a static drop of 2% at 1.25 times that power, so 1.6% at it, shared
+between the levels because their drops add.
+
+=============== ======== ============================================ ==================
+level           allowed  measured                                     run
+=============== ======== ============================================ ==================
+top             0.96%    0.759% VDD (9.10 mV), 0.741% VSS, at lane 2  top-full-second
+each partition  0.64%    0.133% VDD (1.59 mV)                         lane-routed-fifth
+=============== ======== ============================================ ==================
+
+Sign-off holds the ten taps at the supply, so any drop in the chip's ring up
+to the taps adds to these figures and is not budgeted here.
+
+Clocks
+------
+
+==================== ============== ============ ======================================
+clock                frequency      SDC period   port
+==================== ============== ============ ======================================
+``clk_core``         140 MHz        7.140 ns     north edge centre, the clock root
+``clk_lane``         up to 135 MHz  7.400 ns     south edge, centre channel
+both, ``shift``      20 MHz         50 ns        from the tester
+==================== ============== ============ ======================================
+
+``clk_lane`` runs at 40.5, 67.5 or 135 MHz with the link rate and is
+asynchronous to ``clk_core``. Arrivals from the clock port, without OCV, on
+the routed netlists and extracted parasitics of run top-full-second (``make
+check-clock-skew``, and the partition pins read in the same session):
+
+============================================ =================== ===================
+point                                        slow corner         fast corner
+============================================ =================== ===================
+``clk_core`` at the top's registers          3.243 to 3.923 ns   1.441 to 1.774 ns
+``clk_core`` at the partitions' registers    3.288 to 3.946 ns   1.434 to 1.767 ns
+``clk_core`` at each partition's pin         2.197 to 2.275 ns   0.947 to 0.971 ns
+``clk_lane`` at each partition's pin         0.748 to 0.766 ns   0.297 to 0.303 ns
+============================================ =================== ===================
+
+The ``clk_core`` insertion delay is 3.946 ns (limit 5.1 ns) and the skew
+across both levels 0.703 ns (limit 0.7 ns, open). The arrival of ``clk_lane``
+at the partitions' own registers has not been reported at the top. The
+timing views hold the insertion delay in their arcs.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each level synchronizes them
+itself. Each must be held low for at least 100 ns with both clocks running,
+which is four cycles of the slowest lane clock (40.5 MHz) and fourteen of
+``clk_core``.
+
+=============== ============================================================================
+reset alone     effect
+=============== ============================================================================
+``rst_core_n``  clears the whole block. ``host_in_ready``, ``host_out_valid`` and
+                ``trig_valid`` are 0 during the reset and for two cycles after it.
+``rst_lane_n``  clears the lane side of all four partitions and their deskew buffers.
+                Registers and counters keep their values and host accesses are served. A
+                locked merge loses its lock and hunts again, and no hit or packet event
+                reaches the sequencer before each lane's first scrambler reset.
+=============== ============================================================================
+
+Scan
+----
+
+Every flop is on a chain, one clock a chain, at most 550 flops. The chains
+need no lockup latches.
+
+=================================== =================== ============= ==========================
+ports                               chains              clock         flops a chain
+=================================== =================== ============= ==========================
+``scan_in``/``scan_out`` ``6l``,    lane ``l`` 0 and 1  ``clk_lane``  283 and 282
+``6l + 1``
+``6l + 2`` to ``6l + 5``            lane ``l`` 2 to 5   ``clk_core``  280 each
+24 to 33                            top's own           ``clk_core``  550 (nine), 548
+=================================== =================== ============= ==========================
+
+The lengths are those of the top of run top-full-second, whose partitions
+are of run lane-full-first. The partition of run lane-routed-fifth has 284
+and 281 flops on its lane chains. The scan shift simulation passes through
+all 34 chains of that top (``make check-scan-top``).
+
+=============== ================================================================================
+control         use
+=============== ================================================================================
+``scan_en``     1 in shift: every flop takes its scan input and every clock gate passes the
+                clock. ``scan_out`` is gated with it, so it is 0 outside shift.
+``scan_mode``   1 in test: reset synchronizer outputs held inactive, memory enables held low,
+                clock gates transparent. 0 in functional mode.
+``scan_in``     held at 0 outside shift, as the functional constraints assume
+=============== ================================================================================
+
+Only the functional and shift modes are timed. A capture cycle with
+``scan_en`` at 0 and ``scan_mode`` at 1 has no constraints of its own, and no
+test patterns are generated in this project.
+
+Memory BIST
+-----------
+
+March C- controllers test every macro, one in each partition for its two
+deskew macros and one at the top for its three. They run at speed on
+``clk_core`` in functional mode and are started and read over the host stream
+with the host commands of the interface specification (header word, then the
+data word).
+
+========================= ============================ ==================== ================================
+macros                    start                        status               condition
+========================= ============================ ==================== ================================
+deskew, both of lane      write 1 to LANE_BIST         LANE_STATUS (00h):   only while ``rst_lane_n`` is
+``l``                     (target ``l``, 06h), e.g.    12 busy, 13 done,    low, shown by LANE_STATUS
+                          ``12000006h``, ``00000001h`` 14 fail, 15 refused  bit 16. Otherwise refused.
+                          for lane 2
+capture and AUX log       write 1 to TOP_BIST (target  STATUS (0002h):      any time. Capture and AUX
+                          8, 0080h): ``18000080h``,    15 busy, 16 done,    logging are held off, and the
+                          ``00000001h``                17 fail              contents are lost.
+========================= ============================ ==================== ================================
+
+For the deskew macros the chip holds ``rst_lane_n`` low with both clocks
+running, waits until LANE_STATUS bit 16 reads 1, starts BIST on each lane,
+waits for done and releases the lane reset. The release clears the deskew
+buffers, and a lane reset released during BIST writes nothing until BIST has
+ended. The testbench's bist run covers both kinds of controller.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers, not
+from the clock port. Drivers are taken as ``sg13g2_buf_4``.
+
+=================================== ============== =========================== ===========================
+ports                               clock          ``func``                    ``shift``
+=================================== ============== =========================== ===========================
+``lane*_sym``, ``lane*_valid``      ``clk_lane``   input 3.3 ns                input 3.3 ns
+``host_in_data``, ``host_in_valid`` ``clk_core``   input 2.9 ns                input 2.9 ns
+``host_in_ready``                   ``clk_core``   output 2.9 ns, 10 fF        output 2.9 ns
+``host_out_data``,                  ``clk_core``   output 2.9 ns, 10 fF        output 2.9 ns
+``host_out_valid``
+``host_out_ready``                  ``clk_core``   input 2.9 ns                input 2.9 ns
+``trig_data``, ``trig_valid``       ``clk_core``   output 3.6 ns, 20 fF        output 3.6 ns
+``trig_ready``                      ``clk_core``   input 3.6 ns                input 3.6 ns
+``rst_core_n``, ``rst_lane_n``,     none           7.0 ns at most to the       7.0 ns
+``aux_in``                                         synchronizers, no hold
+``scan_in``, ``scan_out``           both           held at 0                   10 ns in and out, 10 fF out
+``scan_en``, ``scan_mode``          static         0                           1
+=================================== ============== =========================== ===========================
+
+``host_out_ready`` and ``trig_ready`` drive the load enable of their output
+register directly, so the word is delivered exactly once however ready
+toggles.
+
+Views
+-----
+
+``make top-views`` and ``make lane-views`` copy each level's views into
+``build/views/LEVEL/`` under the design's name.
+
+=============================== ============================================== ============================
+view                            content                                        corner
+=============================== ============================================== ============================
+``NAME.gds``                    layout, partitions and SRAMs included           none
+``NAME.lef``                    abstract with pins and obstructions             none
+``NAME.v``                      routed netlist with scan                        none
+``NAME.slow.lib``               timing model on extracted parasitics, both      slow, 1.08 V, 125 C
+                                modes in one view
+``NAME.typ.lib``                as above                                        typical, 1.20 V, 25 C
+``NAME.fast.lib``               as above                                        fast, 1.32 V, -40 C (SRAM
+                                                                                -55 C)
+``NAME.slow.spef`` and others   extracted parasitics, scaled as sign-off        one file a corner
+                                scales them
+``NAME.func.sdc``,              constraints of the two modes                    none
+``NAME.shift.sdc``
+``NAME.pins.csv``               pin order                                       none
+=============================== ============================================== ============================
+
+The top's views come from run top-full-second, which was laid out on the
+partition of run lane-full-first and has no repair on extracted parasitics.
+The partition's views come from run lane-routed-fifth. No top has been
+routed on those partition views yet.
+
+Known weaknesses and open items
+-------------------------------
+
+================================ ================================================================ ==========================
+item                             figure                                                           run
+================================ ================================================================ ==========================
+sign-off                         top FAIL with 23 checks passing, partition OPEN with 29          top-full-second,
+                                                                                                  lane-routed-fifth
+top setup                        -10.385 ns slow, -3.720 ns typical, -0.156 ns fast, on single    top-full-second
+                                 detoured routed nets
+top hold                         -0.025 ns slow, -0.010 ns fast, one capture macro data pin each  top-full-second
+flat timing                      -10.992 ns top to partition, -4.563 ns partition to top           top-full-second
+``clk_core`` skew across levels  0.703 ns against 0.7 ns                                          top-full-second
+top routing                      1,086 router violations, DRC 113 markers, LVS 57 shorts,         top-full-second
+                                 antennas 483 nets, global-route overflow 3,998
+top electrical                   slew on 274 pins, capacitance on 116, clock pin slew 478.59 ps   top-full-second
+                                 on 56 pins
+partition electrical             slew on 21 pins (macro address pins up to 1.097 ns against       lane-routed-fifth
+                                 0.595 ns), capacitance on 10 pins up to 412 fF
+partition aspect                 1:1.12 against about 1:1.4, kept so that the top stays 2.4:1     lane-routed-fifth
+top on the newest partition      not laid out, a trial stopped in routing                         top-trial-new-lane
+sign-off taps                    the sign-off configuration holds the north VDD taps at
+                                 y = 1,362.91 um, one strap south of the points above
+capture cycle                    no timing mode of its own
+``clk_lane`` in the partitions   arrival at the partitions' registers not reported at the top
+tap currents                     not reported
+================================ ================================================================ ==========================
+
+Each miss stands in the pending list with its figure and cause. The
+README's known weaknesses give the causes in more detail.
