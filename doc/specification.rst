@@ -86,10 +86,10 @@ of the flow's flat synthesis, which has 9,608 cells without buffers (11,223
 with its 1,613 buffers and the two macros, run lane-routed-fifth). The flop
 counts are the same in both.
 
-Two units differ from the plan by more than a few hundred cells. A comparator
-is 547 cells here and about 340 in the flat synthesis (run lane-c12-first),
-against the 1,000 planned, because its pattern and mask registers are counted
-with the configuration registers. Those registers are 584 flops (8
+The largest differences are in two units. A comparator is 547 cells here and
+about 340 in the flat synthesis (run lane-c12-first), against the 1,000
+planned, partly because its pattern and mask registers are counted with the
+configuration registers. Those registers are 584 flops (8
 comparators of four 18-bit symbol patterns with masks, and 8 enables), which
 is why the counters and configuration registers take 2,762 cells instead of
 1,200. The descrambler and both sides of the deskew buffer came out at about
