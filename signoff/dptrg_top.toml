@@ -39,7 +39,7 @@ lib = { slow = "$lane_views/dptrg_lane.slow.lib", typical = "$lane_views/dptrg_l
 # Supply taps: five a rail on TopMetal2, three on the north edge and two on the south, as in the specification,
 # section Power grid. The points are written by flow/power_taps.tcl from the top's grid ('make top-power-taps').
 [power]
-sources.VDD = [["TopMetal2", 572.96, 1362.91], ["TopMetal2", 1718.88, 1362.91], ["TopMetal2", 2864.80, 1362.91], ["TopMetal2", 859.44, 21.01], ["TopMetal2", 2578.32, 21.01]]
+sources.VDD = [["TopMetal2", 572.96, 1381.81], ["TopMetal2", 1718.88, 1381.81], ["TopMetal2", 2864.80, 1381.81], ["TopMetal2", 859.44, 21.01], ["TopMetal2", 2578.32, 21.01]]
 sources.VSS = [["TopMetal2", 572.96, 1372.36], ["TopMetal2", 1718.88, 1372.36], ["TopMetal2", 2864.80, 1372.36], ["TopMetal2", 859.44, 11.56], ["TopMetal2", 2578.32, 11.56]]
 
 # Shift-mode budgets of the functional ports, as in functional mode
