@@ -91,6 +91,18 @@ proc scale_slow_capacitance {corners} {
   utl::info FLW 107 "Slow-corner wire capacitance estimates scaled by $scale."
 }
 
+# Mean position of a list of pins, in database units
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 proc write_checkpoint {stage} {
   write_db $::build/$stage.odb
 }

@@ -63,6 +63,11 @@ set report [open $build/scan_chains.txt w]
 puts $report [join $chains "\n"]
 close $report
 
+# Nets round the lane's macro band
+if {$level eq "lane"} {
+  source flow/lane_band.tcl
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
