@@ -41,11 +41,15 @@ proc report_clock_tree {when} {
 # drives a small tree of its own. Macro and partition clock pins are clustered only within 100 um: the default
 # joins the top's partitions, 800 um apart, under one buffer, whose wires gave 1.7 ns of slew at a partition's
 # clk_lane pin. The macro tree is balanced against the partitions' insertion delay, which their timing views give.
+# Left to choose, the builder took the root's sg13g2_buf_16 for every branch and leaf: 1,757 of them on the top,
+# 80,000 um2 in its densest strip. Branches take sg13g2_buf_8 and leaves of eight sinks sg13g2_buf_4.
 set_routing_layers -signal Metal2-$::env(TOP_ROUTING_LAYER) -clock Metal2-$::env(TOP_ROUTING_LAYER)
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -55,18 +59,6 @@ clock_tree_synthesis \
   -repair_clock_nets
 report_cts
 detailed_placement
-
-# Mean position of a list of pins, in database units; the level's own changes use it too.
-proc centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
 
 # Registers far from their clock buffer
 # The tree builder hangs some registers on branch nets far from the branch's buffer (a trial lane with scaled
@@ -118,6 +110,12 @@ detailed_placement
 
 # Changes of the level's own
 source flow/${level}_cts.tcl
+detailed_placement
+
+# Scan chains along the tree
+source flow/scan.tcl
+source flow/scan_reorder.tcl
+reorder_scan_chains $::env(SCAN_CHAINS)
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree "tree built"
