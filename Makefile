@@ -182,14 +182,16 @@ build/%/final.gds: build/%/final.def build/%/final.lyt
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/final.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
-# Abstract of a routed level, one corner per session, with the LEF and the pin order
+# Abstract of a routed level, one corner per session, with the LEF, both netlists and the pin order
 build/lane/routed/dptrg_lane.%.lib: build/lane/final.odb build/lane/finish_abstract.stamp
 	$(call run_stage,abstract_$*,CORNER=$* $(OPENROAD) flow/finish_abstract.tcl)
-build/lane/routed/dptrg_lane.lef build/lane/routed/dptrg_lane.pins.csv: build/lane/routed/dptrg_lane.slow.lib ;
+build/lane/routed/dptrg_lane.lef build/lane/routed/dptrg_lane.pins.csv build/lane/routed/dptrg_lane.v \
+  build/lane/routed/dptrg_lane.pg.v: build/lane/routed/dptrg_lane.slow.lib ;
 
 build/top/routed/dptrg_top.%.lib: build/top/final.odb build/top/finish_abstract.stamp
 	$(call run_stage,abstract_$*,CORNER=$* $(OPENROAD) flow/finish_abstract.tcl)
-build/top/routed/dptrg_top.lef build/top/routed/dptrg_top.pins.csv: build/top/routed/dptrg_top.slow.lib ;
+build/top/routed/dptrg_top.lef build/top/routed/dptrg_top.pins.csv build/top/routed/dptrg_top.v \
+  build/top/routed/dptrg_top.pg.v: build/top/routed/dptrg_top.slow.lib ;
 
 # Supply taps of the top, for its sign-off configuration's [power] sources
 build/top/power_taps.toml: build/top/pdn.odb flow/power_taps.tcl
