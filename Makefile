@@ -193,6 +193,23 @@ build/top/routed/dptrg_top.%.lib: build/top/final.odb build/top/finish_abstract.
 build/top/routed/dptrg_top.lef build/top/routed/dptrg_top.pins.csv build/top/routed/dptrg_top.v \
   build/top/routed/dptrg_top.pg.v: build/top/routed/dptrg_top.slow.lib ;
 
+# Constraints of a routed level for each mode and corner (MODE.CORNER), with sign-off's port budgets written out
+# as figures. Each file is checked in plain OpenSTA on the netlist and parasitics views against the source
+# constraints, read on the routed database as sign-off reads them, and a file that fails the check is deleted.
+inputs_view_sdc = flow/view_sdc.tcl flow/check_view_sdc.tcl flow/port_timing.tcl flow/load.tcl \
+  constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc /opt/signoff/sdc.tcl
+settings_view_sdc = BLOCKS
+VIEW_STA := sta -no_init -no_splash -threads $(THREADS) -exit
+view_sdc_settings = VIEW_MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*))
+
+build/lane/routed/dptrg_lane.%.sdc: build/lane/final.odb build/lane/routed/dptrg_lane.v build/lane/view_sdc.stamp
+	$(call run_stage,sdc_$*,$(view_sdc_settings) $(OPENROAD) flow/view_sdc.tcl)
+	$(call run_stage,sdc_check_$*,$(view_sdc_settings) $(VIEW_STA) flow/check_view_sdc.tcl)
+
+build/top/routed/dptrg_top.%.sdc: build/top/final.odb build/top/routed/dptrg_top.v build/top/view_sdc.stamp
+	$(call run_stage,sdc_$*,$(view_sdc_settings) $(OPENROAD) flow/view_sdc.tcl)
+	$(call run_stage,sdc_check_$*,$(view_sdc_settings) $(VIEW_STA) flow/check_view_sdc.tcl)
+
 # Supply taps of the top, for its sign-off configuration's [power] sources
 build/top/power_taps.toml: build/top/pdn.odb flow/power_taps.tcl
 	$(call run_stage,power_taps,$(OPENROAD) flow/power_taps.tcl)
