@@ -52,8 +52,8 @@ build/top/%: export DESIGN := dptrg_top
 build/top/%: export BUILD := build/top
 build/top/%: export RTL := $(TOP_RTL)
 build/top/%: export SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-build/top/%: export BLOCKS := build/lane/routed/dptrg_lane
-build/top/%: export BLOCK_GDS := build/lane/final.gds
+build/top/%: export BLOCKS := build/views/lane/dptrg_lane
+build/top/%: export BLOCK_GDS := build/views/lane/dptrg_lane.gds
 build/top/%: export BLOCK_MODULES := dptrg_lane
 build/top/%: export TOP_ROUTING_LAYER := TopMetal1
 build/top/%: export PLACE_DENSITY := 0.62
@@ -126,8 +126,8 @@ FORCE:
 build/%/synth.v: build/%/synth.stamp
 	$(call run_stage,synth,$(YOSYS) -l $(@D)/synth.yosys.log -c flow/synth.tcl)
 
-build/top/floorplan.odb: build/lane/routed/dptrg_lane.lef build/lane/routed/dptrg_lane.slow.lib \
-  build/lane/routed/dptrg_lane.typ.lib build/lane/routed/dptrg_lane.fast.lib
+build/top/floorplan.odb: build/views/lane/dptrg_lane.lef build/views/lane/dptrg_lane.slow.lib \
+  build/views/lane/dptrg_lane.typ.lib build/views/lane/dptrg_lane.fast.lib
 build/%/floorplan.odb: build/%/synth.v build/%/floorplan.stamp
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
@@ -174,7 +174,7 @@ build/%/final.lyt: build/%/final.def
 	  $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef) $(foreach block,$(BLOCKS),$(block).lef) \
 	  --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-build/top/final.gds: build/lane/final.gds
+build/top/final.gds: build/views/lane/dptrg_lane.gds
 build/%/final.gds: build/%/final.def build/%/final.lyt
 	$(call run_stage,gds,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/final.def \
@@ -218,20 +218,37 @@ top-power-taps: build/top/power_taps.toml
 	@cat $<
 
 # Hand-off views of a level
-# GDS, LEF, Liberty and parasitics for each corner, netlist, constraints for each mode and the pin order, copied
-# under build/views/LEVEL with the design's name.
+# GDS, LEF, Liberty and parasitics for each corner, the netlists without and with supply pins, constraints for
+# each mode and corner and the pin order, under build/views/LEVEL with the design's name.
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+
+# Each view as NAME:SOURCE
+view_sources = $(2).gds:build/$(1)/final.gds \
+  $(foreach name,lef pins.csv v pg.v,$(2).$(name):build/$(1)/routed/$(2).$(name)) \
+  $(foreach corner,$(VIEW_CORNERS),$(2).$(corner).lib:build/$(1)/routed/$(2).$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(2).$(corner).spef:build/$(1)/final.$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(2).$(mode).$(corner).sdc:build/$(1)/routed/$(2).$(mode).$(corner).sdc))
+view_name = $(firstword $(subst :, ,$(1)))
+view_source = $(lastword $(subst :, ,$(1)))
+
+# One view: level, name and source
+# The top is built from the partition's views and follows their dates, so a view is rewritten only when its
+# content changes. A marker under build/LEVEL/views records each comparison, so that a second make runs nothing.
+# A missing view is copied again.
+define view
+build/views/$(1)/$(2): build/$(1)/views/$(2).checked ;
+build/$(1)/views/$(2).checked: $(3) $(if $(wildcard build/views/$(1)/$(2)),,FORCE)
+	@mkdir -p $$(@D) build/views/$(1)
+	@cmp -s $$< build/views/$(1)/$(2) || { cp $$< build/views/$(1)/$(2) && echo "build/views/$(1)/$(2) written"; }
+	@touch $$@
+endef
+
 define level_views
-$(1)-views: build/$(1)/final.gds build/$(1)/routed/$(2).lef build/$(1)/routed/$(2).pins.csv \
-  $(foreach corner,$(VIEW_CORNERS),build/$(1)/routed/$(2).$(corner).lib)
-	@rm -rf build/views/$(1)
-	@mkdir -p build/views/$(1)
-	cp build/$(1)/final.gds build/views/$(1)/$(2).gds
-	cp build/$(1)/final.v build/views/$(1)/$(2).v
-	cp build/$(1)/routed/$(2).lef build/$(1)/routed/$(2).pins.csv build/views/$(1)/
-	$(foreach corner,$(VIEW_CORNERS),cp build/$(1)/routed/$(2).$(corner).lib build/$(1)/final.$(corner).spef build/views/$(1)/ &&) true
-	$(foreach corner,$(VIEW_CORNERS),mv build/views/$(1)/final.$(corner).spef build/views/$(1)/$(2).$(corner).spef &&) true
-	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc build/views/$(1)/
+$(1)-views: $(foreach entry,$(call view_sources,$(1),$(2)),build/views/$(1)/$(call view_name,$(entry)))
+$(foreach entry,$(call view_sources,$(1),$(2)),\
+  $(eval $(call view,$(1),$(call view_name,$(entry)),$(call view_source,$(entry)))))
 endef
 $(eval $(call level_views,lane,dptrg_lane))
 $(eval $(call level_views,top,dptrg_top))
