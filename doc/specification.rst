@@ -789,23 +789,29 @@ channel. Soft blockages over the margins round the row keep global placement
 out of them, while legalization may still put port, tree and repair buffers
 there.
 
-Along the north edge, at y = 1,268.48 um and all facing south, are the AUX
-log macro in the north-west corner (x = 9.60 um), the low half of the capture
-buffer (x = 446.40 um), a centre region at the full height of the strip, the
-high half of the capture buffer (x = 2,453.28 um) and the keep-out. The
-capture macros together form one 128-bit word, and each is pushed outwards to
-the halo of the AUX log or of the keep-out. The band under a capture macro is
-327 um tall. The centre region is 1,222 um wide, from x = 1,231 to 2,453 um,
-and holds the clock root, the merge and the parser. Placed, it is 52.2% dense
-(284,596 um2 of cells in 1,222 x 446 um), against 52.8% for the top as a
-whole. The capture write data is registered once on its way out of the
-centre. The sequencer sits east of the centre, and the configuration, AUX and
-record FIFO near the west edge.
+Along the north edge, at y = 1,268.48 um and all facing south, are the low
+half of the capture buffer in the north-west corner (x = 9.60 um), the high
+half next to it (x = 814.08 um), a centre region at the full height of the
+strip, the AUX log macro (x = 2,820.96 um) and the keep-out. The capture
+macros together form one 128-bit word. The band under a north macro is
+327 um tall. The centre region is 1,222 um wide, from x = 1,599 to 2,821 um,
+and holds the clock root, the merge, the register file's stage registers and
+the sequencer. The capture write data is registered once on its way out of
+the centre. The configuration, AUX decoder and record FIFO sit near the west
+edge.
+
+The plan had the AUX log in the north-west corner and the capture halves
+either side of the centre. The merge, the stage registers and the sequencer
+gather east of the die centre, and on that plan their nets filled every
+routing layer under the high capture macro's pin edge. With both capture
+halves west and the AUX log east, the region where that logic gathers keeps
+the full strip height and every layer. On the same partition views the
+global-route overflow fell from 2,407 to 992 before the clock trees and from
+6,088 to 2,851 after them (runs top-trial-new-lane and top-trial-floorplan).
 
 The north macros' pins all lie on their south edges. A soft placement
 blockage 30 um deep under the halo of each keeps global placement out of the
-band where those pins' wires leave, which the high capture macro's east half,
-next to the keep-out, can only do westwards.
+band where those pins' wires leave.
 
 The keep-out of 180 x 180 um is at the die's north-east corner (x = 3,257.76
 to 3,437.76 um, y = 1,214.82 to 1,394.82 um) for the chip's process monitor.
@@ -840,7 +846,7 @@ records, AUX, test                                   to 1,257.48 um, beside the 
 
 The host streams and trigger records are on the west edge next to the
 configuration unit and the record FIFO. The west pins stay between the
-partition row and the AUX log's halo, because wires from pins beside lane 0
+partition row and the low capture macro's halo, because wires from pins beside lane 0
 had only the die margin to reach the strip and overflowed there. Every
 partition output is driven by a register, and every input except the clocks
 and resets is registered in the partition before any logic. The top follows

@@ -236,26 +236,28 @@ if {$level eq "top"} {
     set previous $inst
   }
 
-  # Top macros: AUX log at the north-west corner, capture halves facing south either side of the centre
+  # Top macros: capture halves together at the north-west corner, the low half west, and the AUX log at the
+  # north-east beside the keep-out
   set aux [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
   set capture [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
   check [expr {[llength $aux] == 1 && [llength $capture] == 2}] "one AUX log and two capture macros"
   set aux_box [[lindex $aux 0] getBBox]
-  check [expr {[$aux_box xMin] - [$core xMin] < [ord::microns_to_dbu 50] && [$core yMax] - [$aux_box yMax] < [ord::microns_to_dbu 50]}] \
-    "AUX log macro at the north-west corner"
   set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  check [expr {[$aux_box xMin] > $centre && $keep_x1 - [$aux_box xMax] < [ord::microns_to_dbu 50] \
+    && [$core yMax] - [$aux_box yMax] < [ord::microns_to_dbu 50]}] "AUX log macro at the north-east, beside the keep-out"
   set capture_names [lmap inst $capture {$inst getName}]
   set low [lindex $capture [lsearch -glob $capture_names *_lo*]]
   set high [lindex $capture [lsearch -not -glob $capture_names *_lo*]]
-  check [expr {$low ne "" && $high ne "" && [[$low getBBox] xMax] < $centre && [[$high getBBox] xMin] > $centre}] \
-    "capture macros either side of the centre, the low half west"
+  check [expr {$low ne "" && $high ne "" && [[$low getBBox] xMin] - [$core xMin] < [ord::microns_to_dbu 50] \
+    && [[$high getBBox] xMin] > [[$low getBBox] xMax] && [[$high getBBox] xMax] < $centre}] \
+    "capture macros together west of the centre, the low half at the north-west corner"
 
   # Centre region density
-  # The merge and parser live between the capture halves, over the full strip height, so their density is
-  # judged there and not only as the level's average.
-  if {$low ne "" && $high ne ""} {
-    set region_x0 [[$low getBBox] xMax]
-    set region_x1 [[$high getBBox] xMin]
+  # The merge, parser and sequencer live between the high capture half and the AUX log, over the full strip height,
+  # so their density is judged there and not only as the level's average.
+  if {$high ne ""} {
+    set region_x0 [[$high getBBox] xMax]
+    set region_x1 [$aux_box xMin]
     set region_y0 [[[lindex $lanes 0] getBBox] yMax]
     set region_y1 [$core yMax]
     set region_cells 0.0

@@ -92,15 +92,16 @@ foreach {x0 y0 x1 y1} [list \
 }
 
 # Macros along the north edge
-# The AUX log sits in the north-west corner. The capture halves, the low one west, face south into the strip and
-# sit either side of a centre region that holds the clock root, the merge and the parser. Each half is pushed
-# outwards to the halo of the AUX log or of the keep-out, because the logic of the merge, the parser, the sequencer
-# and its registers gathers east of the die centre and needs every routing layer there.
+# The capture halves stand together at the north-west corner, the low one west, and the AUX log at the north-east
+# beside the keep-out's halo, all facing south. The merge, the register file's stage registers and the sequencer
+# gather east of the die centre, and their nets filled every layer under the high capture macro's pin edge (run
+# top-trial-new-lane), so the region between the high capture half and the AUX log keeps the full strip height.
+# On the same partition views, global-route overflow fell from 2,407 to 992 before the trees and from 6,088 to
+# 2,851 after them (runs top-trial-new-lane and top-trial-floorplan).
 set centre [expr {$die_width / 2}]
 set aux [lindex [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
 lassign [master_size $aux] aux_width aux_height
 set north_y [expr {$core_north - $aux_height}]
-place_fixed $aux $margin_x $north_y R0
 set capture [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 set capture_names [lmap inst $capture {$inst getName}]
 set capture_low [lindex $capture [lsearch -glob $capture_names *_lo*]]
@@ -109,13 +110,16 @@ if {[llength $capture] != 2 || $capture_low eq "" || $capture_high eq ""} {
   utl::error FLW 144 "Expected the low and high capture macros."
 }
 lassign [master_size $capture_low] capture_width capture_height
-set low_x [snap [expr {$margin_x + $aux_width + 2 * $macro_halo}] $site_width]
-set high_x [expr {floor(($die_width - $keepout - 2 * $macro_halo - $capture_width) / $site_width) * $site_width}]
 if {$capture_height != $aux_height} {
   utl::error FLW 146 "The north macros differ in height."
 }
+set low_x $margin_x
+set high_x [snap [expr {$low_x + $capture_width + 2 * $macro_halo}] $site_width]
+set aux_x [expr {floor(($die_width - $keepout - 2 * $macro_halo - $aux_width) / $site_width) * $site_width}]
 place_fixed $capture_low $low_x $north_y R0
 place_fixed $capture_high $high_x $north_y R0
+place_fixed $aux $aux_x $north_y R0
+
 # Pin escape under the north macros
 # Their pins all lie on the south edge, and the first global routes overflowed just under the high capture macro,
 # where the placer had packed the capture and strip logic up to the halo. A soft blockage 30 um deep under each
@@ -131,7 +135,7 @@ foreach inst [list $aux $capture_low $capture_high] {
 }
 
 utl::info FLW 142 [format "Centre region %.0f um wide, from %.0f to %.0f um." \
-  [expr {$high_x - $low_x - $capture_width}] [expr {$low_x + $capture_width}] $high_x]
+  [expr {$aux_x - $high_x - $capture_width}] [expr {$high_x + $capture_width}] $aux_x]
 
 # Keep-out for the process monitor
 # No cells and no signal routing in the 180 um square at the die's north-east corner. Only TopMetal2 of the grid
@@ -179,9 +183,9 @@ proc bus_ports {base} {
 }
 
 # Host streams, trigger records, AUX, resets and test on the west edge, from the north down
-# They sit only beside the strip, between the partition row and the AUX log's halo. Beside lane 0 and the AUX log
-# their wires would have only the die margin to reach the strip, which overflowed. Pins alternate between Metal3 and
-# Metal5 to halve their density on each layer.
+# They sit only beside the strip, between the partition row and the low capture macro's halo. Beside lane 0 and the
+# macro their wires would have only the die margin to reach the strip, which overflowed. Pins alternate between
+# Metal3 and Metal5 to halve their density on each layer.
 set west_pins {}
 foreach base {host_in_data host_in_valid host_in_ready host_out_data host_out_valid host_out_ready
     trig_data trig_valid trig_ready aux_in rst_core_n rst_lane_n scan_en scan_mode scan_in scan_out} {
