@@ -98,8 +98,8 @@ inputs_place = flow/place.tcl $(wildcard flow/$(LEVEL)_band.tcl) constraints/$(D
 settings_place = TOP_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
 inputs_groute = flow/groute.tcl flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_groute = LEVEL TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
-inputs_image = flow/image.tcl flow/load.tcl
-settings_image =
+inputs_image = flow/image.tcl flow/load.tcl flow/layout_image.py flow/drop_map.py
+settings_image = SRAMS BLOCKS BLOCK_MODULES
 inputs_check = flow/check_floorplan.tcl flow/load.tcl flow/domains.tcl signoff/$(DESIGN).limits.toml
 settings_check = LEVEL TOP_ROUTING_LAYER SCAN_CHAINS
 inputs_abstract = flow/abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
@@ -141,11 +141,15 @@ build/%/place.odb: build/%/pdn.odb build/%/place.stamp
 build/%/groute.odb: build/%/place.odb build/%/groute.stamp
 	$(call run_stage,groute,$(OPENROAD_GUI) flow/groute.tcl)
 
+# Pictures: cells by unit at placement, the router's congestion at global route, and wires by layer when routed
 build/%/place.png: build/%/place.odb build/%/image.stamp
-	$(call run_stage,image,IMAGE_STAGE=place $(OPENROAD_GUI) flow/image.tcl)
+	$(call run_stage,image,IMAGE_STAGE=place $(OPENROAD) flow/image.tcl)
 
-build/%/final.png: build/%/final.odb build/%/image.stamp
-	$(call run_stage,image_final,IMAGE_STAGE=final $(OPENROAD_GUI) flow/image.tcl)
+build/%/groute.png: build/%/groute.odb build/%/image.stamp
+	$(call run_stage,image_groute,IMAGE_STAGE=groute $(OPENROAD) flow/image.tcl)
+
+build/%/final.png: build/%/final.odb build/%/final.def build/%/image.stamp
+	$(call run_stage,image_final,IMAGE_STAGE=final $(OPENROAD) flow/image.tcl)
 
 build/%/floorplan_check.txt: build/%/place.odb build/%/check.stamp
 	$(call run_stage,floorplan_check,CHECK_STAGE=place $(OPENROAD) flow/check_floorplan.tcl)
@@ -270,8 +274,8 @@ top-pdn: build/top/pdn.odb
 top-place: build/top/place.odb
 top-groute: build/top/groute.odb
 lane-abstract: build/lane/dptrg_lane.lef build/lane/dptrg_lane.typ.lib build/lane/dptrg_lane.fast.lib
-lane-image: build/lane/place.png
-top-image: build/top/place.png
+lane-image: build/lane/place.png build/lane/groute.png
+top-image: build/top/place.png build/top/groute.png
 lane-check: build/lane/floorplan_check.txt
 top-check: build/top/floorplan_check.txt
 lane-cts: build/lane/cts.odb
@@ -295,6 +299,7 @@ ci: ci-lane lane-abstract top-synth check-latency check-xstate
 
 # Run records: placed and routed layouts, the top's congestion at global route, the drop maps and excerpts of
 # the reports, each picture under about 300 kB
+# The layout pictures keep 256 colours without dithering, so that every unit and layer keeps its own colour.
 records:
 	@mkdir -p runs/excerpts
 	@for level in lane top; do \
@@ -303,11 +308,11 @@ records:
 	  done; \
 	  for stage in place final; do \
 	    if [ -f build/$$level/$$stage.png ]; then \
-	      convert build/$$level/$$stage.png -resize 900x -colors 32 runs/$${level}_$$stage.png; \
+	      convert build/$$level/$$stage.png -resize 900x +dither -colors 256 runs/$${level}_$$stage.png; \
 	    fi; \
 	  done; \
 	done
-	@convert build/top/groute_congestion.png -resize 900x -colors 64 runs/top_groute_congestion.png
+	@convert build/top/groute.png -resize 900x +dither -colors 256 runs/top_groute_congestion.png
 	@for map in build/ir/*_V*.png; do \
 	  [ -f $$map ] && convert $$map -resize 900x -colors 64 runs/ir_$$(basename $$map); \
 	done; true
