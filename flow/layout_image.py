@@ -9,7 +9,9 @@ import os
 import re
 import sys
 
-from drop_map import FONT, INK, PAGE, Canvas
+# The drop maps' font and canvas, with no bytecode cache left in flow/
+sys.dont_write_bytecode = True
+from drop_map import FONT, INK, PAGE, Canvas  # noqa: E402
 
 IMAGE_WIDTH = 900
 MARGIN = 10
