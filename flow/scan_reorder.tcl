@@ -1,9 +1,9 @@
 # Scan chains ordered along the clock tree
 
 # Chains are stitched by location before the tree exists, so neighbours in a chain often hang on different leaf
-# nets, and every such link is a short path between two clock arrivals that can differ by a few hundred ps. On the
-# top of run top-trial-new-lane, 466 of the 1,445 functional hold buffers sat at scan data pins, and shift mode
-# added 1,360 more. Once the tree is built, each chain keeps its flops and its ends, and is walked again leaf net
+# nets, and every such link is a short path between two clock arrivals that can differ by a few hundred ps. On a
+# tree of the top, 466 of the 1,445 functional hold buffers sat at scan data pins, and shift mode added 1,386 more
+# (run top-trial-tree-order). Once the tree is built, each chain keeps its flops and its ends, and is walked again leaf net
 # by leaf net: the leaf groups in nearest-neighbour order from the chain's input, and the flops of a group likewise.
 # Flops that the stitching kept together (a synchronizer and its next stage) stay together.
 
