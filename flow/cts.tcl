@@ -41,9 +41,9 @@ proc report_clock_tree {when} {
 # drives a small tree of its own. Macro and partition clock pins are clustered only within 100 um: the default
 # joins the top's partitions, 800 um apart, under one buffer, whose wires gave 1.7 ns of slew at a partition's
 # clk_lane pin. The macro tree is balanced against the partitions' insertion delay, which their timing views give.
-# Left to choose, the builder took the root's sg13g2_buf_16 for every branch and leaf: 1,757 of them on the top,
-# 80,000 um2 in its densest strip (run top-trial-floorplan). Branches take sg13g2_buf_8 and leaves of eight sinks
-# sg13g2_buf_4, which gave 56,000 um2 (run top-trial-tree-order).
+# Left to choose, the builder took the root's sg13g2_buf_16 for every branch and leaf: 1,803 of them on the top,
+# 87,000 um2 in its densest strip. Branches take sg13g2_buf_8 and leaves of eight sinks sg13g2_buf_4, which gave
+# 56,000 um2 on the same placement (run top-trial-tree-order).
 set_routing_layers -signal Metal2-$::env(TOP_ROUTING_LAYER) -clock Metal2-$::env(TOP_ROUTING_LAYER)
 repair_clock_inverters
 clock_tree_synthesis \
