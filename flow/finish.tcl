@@ -40,9 +40,11 @@ proc net_signatures {} {
 if {$::env(FINISH_REPAIR) eq "extracted"} {
   set before [net_signatures]
   remove_fillers
-  # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again.
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.10 -hold -hold_margin 0.03
+  # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again. With
+  # 10% and 0.10 ns the rerouted nets of a lane took four drivers to 327 fF and the worst path to -0.130 ns, and with
+  # 20% and 0.25 ns two drivers to 319 fF and the worst path to +0.071 ns (run lane-trial-band).
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.25 -hold -hold_margin 0.03
   # Setup repair can undo hold repair in the same call, which left -0.035 ns at sign-off on the lane.
   repair_timing -hold -hold_margin 0.05
   detailed_placement
