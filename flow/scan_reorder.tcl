@@ -65,6 +65,38 @@ proc nearest {items x y} {
   return $best
 }
 
+# Buffers left with no loads, and then any that drove only those, by the resizer's own removal, which keeps the
+# timer's view of the netlist whole: deleting them in the database left a stale pin for the repair that follows
+# (ORD-2018).
+proc remove_unloaded_buffers {} {
+  set removed 0
+  while 1 {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0 && $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        lappend names [$driver getName]
+      }
+    }
+    if {[llength $names] == 0} {
+      return $removed
+    }
+    remove_buffers {*}$names
+    incr removed [llength $names]
+  }
+}
+
 proc reorder_scan_chains {chains} {
   set block [ord::get_db_block]
   set domain_of {}
@@ -75,7 +107,6 @@ proc reorder_scan_chains {chains} {
   }
   set crossings_before 0
   set crossings_after 0
-  set removed 0
   dict for {domain indices} $chains {
     foreach index $indices {
       lassign [scan_chain_flops $index] flops head_net
@@ -132,10 +163,7 @@ proc reorder_scan_chains {chains} {
       }
 
       # Restitching
-      # Buffers that carried only scan data are left without loads and removed.
-      set old_nets {}
       foreach flop $flops {
-        lappend old_nets [[$flop findITerm SCD] getNet]
         [$flop findITerm SCD] disconnect
       }
       set net $head_net
@@ -145,32 +173,10 @@ proc reorder_scan_chains {chains} {
       }
       set gate [$block findInst scan_out_gate_$index]
       set gate_input [$gate findITerm A]
-      lappend old_nets [$gate_input getNet]
       $gate_input disconnect
       $gate_input connect $net
       lassign [inst_center [lindex $order end]] x y
       $gate setLocation $x $y
-      foreach old_net $old_nets {
-        while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-          set loads 0
-          set driver ""
-          foreach iterm [$old_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-              set driver [$iterm getInst]
-            } else {
-              incr loads
-            }
-          }
-          if {$loads > 0 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            break
-          }
-          set upstream [[$driver findITerm A] getNet]
-          odb::dbInst_destroy $driver
-          odb::dbNet_destroy $old_net
-          incr removed
-          set old_net $upstream
-        }
-      }
       foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
         if {[leaf_net $flop] ne [leaf_net $previous]} {
           incr crossings_after
@@ -178,6 +184,8 @@ proc reorder_scan_chains {chains} {
       }
     }
   }
+  # Buffers that carried only scan data are left without loads.
+  set removed [remove_unloaded_buffers]
   utl::info FLW 195 "Scan links between leaf nets: $crossings_before before reordering, $crossings_after after;\
     removed $removed scan-only buffers."
 }
