@@ -44,6 +44,8 @@ build/lane/%: export LANE_CORE_CLOCK_DELAY :=
 # Slow-corner wire capacitance estimates against sign-off's extraction (flow/load.tcl): the nets that cross the
 # macro band extract 1.37 to 1.44 times their estimate (run lane-full-first)
 build/lane/%: export ESTIMATE_CAP_SCALE := 1.40
+build/lane/%: export PLACE_MAX_DENSITY :=
+build/lane/%: export ROUTE_START := scan_hold
 
 # Top
 # The deskew macro's view is read too, because elaboration checks the partition's RTL behind its black box.
@@ -70,6 +72,10 @@ build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
 build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
 build/top/%: export CTS_BUFFER_DISTANCE := 100
+# Cap on global placement's own density target (flow/place.tcl)
+build/top/%: export PLACE_MAX_DENSITY := 0.66
+# The top is globally routed and repaired once more on its built trees before routing (flow/groute.tcl).
+build/top/%: export ROUTE_START := tree_groute
 
 # Stage runner: log, run time, and the log's tail on a failure
 define run_stage
@@ -94,10 +100,12 @@ inputs_floorplan = flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl constraints/$(
 settings_floorplan = LEVEL DESIGN SRAMS BLOCKS
 inputs_pdn = flow/pdn.tcl flow/$(LEVEL)_pdn.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_pdn = LEVEL SRAMS BLOCKS
-inputs_place = flow/place.tcl $(wildcard flow/$(LEVEL)_band.tcl) constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
-settings_place = TOP_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
+inputs_place = flow/place.tcl flow/$(LEVEL)_place.tcl constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
+settings_place = TOP_ROUTING_LAYER PLACE_DENSITY PLACE_MAX_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
 inputs_groute = flow/groute.tcl flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_groute = LEVEL TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
+inputs_tree_groute = $(inputs_groute)
+settings_tree_groute = $(settings_groute)
 inputs_image = flow/image.tcl flow/load.tcl flow/layout_image.py flow/drop_map.py
 settings_image = SRAMS BLOCKS BLOCK_MODULES
 inputs_check = flow/check_floorplan.tcl flow/load.tcl flow/domains.tcl signoff/$(DESIGN).limits.toml
@@ -109,7 +117,7 @@ settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BU
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
+settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START
 inputs_finish = flow/finish.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish = SRAMS FINISH_REPAIR ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
@@ -161,6 +169,11 @@ build/%/cts.odb: build/%/groute.odb build/%/cts.stamp
 build/%/scan_hold.odb: build/%/cts.odb build/%/scan_hold.stamp
 	$(call run_stage,scan_hold,$(OPENROAD) flow/scan_hold.tcl)
 
+# Global routing again on the built trees, with repair: the top only
+build/%/tree_groute.odb: build/%/scan_hold.odb build/%/tree_groute.stamp
+	$(call run_stage,tree_groute,GROUTE_STAGE=tree_groute $(OPENROAD_GUI) flow/groute.tcl)
+
+build/top/route.odb: build/top/tree_groute.odb
 build/%/route.odb: build/%/scan_hold.odb build/%/route.stamp
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
@@ -281,6 +294,7 @@ top-check: build/top/floorplan_check.txt
 lane-cts: build/lane/cts.odb
 lane-route: build/lane/route.odb
 top-cts: build/top/cts.odb
+top-tree-groute: build/top/tree_groute.odb
 top-route: build/top/route.odb
 top-finish: build/top/final.odb build/top/final.v build/top/final.gds build/top/routed/dptrg_top.lef \
   build/top/routed/dptrg_top.typ.lib build/top/routed/dptrg_top.fast.lib
@@ -343,7 +357,7 @@ clean-top:
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-groute lane-abstract
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute lane-image top-image lane-check top-check
 .PHONY: ci-lane ci records signoff clean-lane clean-top FORCE
-.PHONY: lane-cts lane-route lane-finish top-cts top-route top-finish lane-views top-views top-power-taps
+.PHONY: lane-cts lane-route lane-finish top-cts top-tree-groute top-route top-finish lane-views top-views top-power-taps
 .PRECIOUS: build/%.stamp
 # Checkpoints between named stages are kept, so that a later run restarts from the stage that changed.
 .SECONDARY:

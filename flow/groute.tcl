@@ -1,8 +1,14 @@
-# Global routing with timing repair
+# Global routing with timing repair, before the clock trees or after them
 
 source flow/load.tcl
 source flow/routing.tcl
-load_checkpoint place
+set stage [expr {[info exists ::env(GROUTE_STAGE)] ? $::env(GROUTE_STAGE) : "groute"}]
+if {$stage eq "tree_groute"} {
+  set ::clock_tree_built 1
+  load_checkpoint scan_hold
+} else {
+  load_checkpoint place
+}
 
 # Layers and capacity
 set_routing_capacity
@@ -18,8 +24,8 @@ global_route -allow_congestion -use_cugr -verbose
 if {[gui::enabled]} {
   gui::set_heatmap Routing GridX 10
   gui::set_heatmap Routing GridY 10
-  gui::dump_heatmap Routing $build/groute_congestion.csv
-  report_hot_gcells $build/groute_congestion.csv
+  gui::dump_heatmap Routing $build/${stage}_congestion.csv
+  report_hot_gcells $build/${stage}_congestion.csv
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
@@ -27,7 +33,7 @@ if {[gui::enabled]} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   set die [[ord::get_db_block] getDieArea]
   save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 900 \
-    [file normalize $build/groute_congestion.png]
+    [file normalize $build/${stage}_congestion.png]
 }
 
 # Timing before repair
@@ -52,16 +58,22 @@ legalize_and_reroute
 repair_timing -setup -setup_margin 0.10
 legalize_and_reroute
 
+# Hold on the built tree, which setup repair can undo
+if {$stage eq "tree_groute"} {
+  repair_timing -hold -hold_margin 0.03
+  legalize_and_reroute
+}
+
 # Supplies of the cells added by repair
 global_connect
 
 # Reports
-report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/groute_timing.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 >> $build/groute_timing.rpt
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/${stage}_timing.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 >> $build/${stage}_timing.rpt
 report_worst_slack -max
 report_tns -max
 report_design_area
 report_clock_slack "after repair"
 report_wire_length -global_route -summary
 
-write_checkpoint groute
+write_checkpoint $stage

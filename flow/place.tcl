@@ -55,7 +55,14 @@ unset_case_analysis [get_ports {scan_en scan_in[*]}]
 buffer_ports
 
 # Global placement
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+# Timing-driven placement raises its own target density to make room for its virtual repair, which took the top's
+# from 0.62 to 0.714. PLACE_MAX_DENSITY caps that where a level sets it: at 0.66 the top's overflow after the
+# trees fell from 2,965 to 2,090 (run top-trial-floorplan).
+set density_options {}
+if {[info exists ::env(PLACE_MAX_DENSITY)] && $::env(PLACE_MAX_DENSITY) ne ""} {
+  set density_options [list -routability_max_density $::env(PLACE_MAX_DENSITY) -routability_target_rc_metric 1.10]
+}
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven {*}$density_options
 
 # Scan chains
 set chains [stitch_scan_chains $::env(SCAN_CHAINS) 550 18.9]
@@ -63,10 +70,8 @@ set report [open $build/scan_chains.txt w]
 puts $report [join $chains "\n"]
 close $report
 
-# Nets round the lane's macro band
-if {$level eq "lane"} {
-  source flow/lane_band.tcl
-}
+# Changes of the level's own
+source flow/${level}_place.tcl
 
 # Electrical repair
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ source flow/load.tcl
 source flow/routing.tcl
 source flow/routed.tcl
 set ::clock_tree_built 1
-load_checkpoint scan_hold
+load_checkpoint $::env(ROUTE_START)
 
 # Layers and capacity
 # TopMetal1 holds only the supply straps, so signals end on Metal5.
