@@ -220,15 +220,21 @@ toggles.
 Views
 -----
 
-``make top-views`` and ``make lane-views`` copy each level's views into
-``build/views/LEVEL/`` under the design's name.
+``make top-views`` and ``make lane-views`` write each level's views into
+``build/views/LEVEL/`` under the design's name, each file only when its
+content changes. The top is built from the partition's views in that
+folder and from nothing else of the partition.
 
 =============================== ============================================== ============================
 view                            content                                        corner
 =============================== ============================================== ============================
 ``NAME.gds``                    layout, partitions and SRAMs included           none
-``NAME.lef``                    abstract with pins and obstructions             none
-``NAME.v``                      routed netlist with scan                        none
+``NAME.lef``                    abstract with pins, obstructions on the         none
+                                layers the level uses, and the supply pins
+                                (TopMetal1 on the partition, TopMetal2 on
+                                the top)
+``NAME.v``                      routed netlist with scan, without supply pins   none
+``NAME.pg.v``                   the same with supply pins                       none
 ``NAME.slow.lib``               timing model on extracted parasitics, both      slow, 1.08 V, 125 C
                                 modes in one view
 ``NAME.typ.lib``                as above                                        typical, 1.20 V, 25 C
@@ -236,10 +242,19 @@ view                            content                                        c
                                                                                 -55 C)
 ``NAME.slow.spef`` and others   extracted parasitics, scaled as sign-off        one file a corner
                                 scales them
-``NAME.func.sdc``,              constraints of the two modes                    none
-``NAME.shift.sdc``
-``NAME.pins.csv``               pin order                                       none
+``NAME.func.slow.sdc`` and      constraints of each mode at each corner, with   one file a mode and corner
+others                          the port budgets written out as figures
+``NAME.pins.csv``               pin order: port, direction, side, layer and     none
+                                position, supply straps included
 =============================== ============================================== ============================
+
+The constraints in ``constraints/`` count the port budgets from the mean
+clock arrival at the registers, which a procedure of the sign-off
+installation computes on the built tree. The hand-off files carry the
+figures that this gives on the final layout at each corner instead, so
+they read in any timing tool; every clock, budget and exception and its
+written reason is kept. Each file is checked in plain OpenSTA on the views
+against the source constraints, port by port.
 
 The top's views come from run top-full-second, which was laid out on the
 partition of run lane-full-first and has no repair on extracted parasitics.
