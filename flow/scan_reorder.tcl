@@ -92,6 +92,9 @@ proc remove_unloaded_buffers {} {
     if {[llength $names] == 0} {
       return $removed
     }
+    # The top's tree stage has estimated parasitics before legalization moved cells, and the resizer refuses to
+    # work on that state (EST-0104).
+    estimate_parasitics -placement
     remove_buffers {*}$names
     incr removed [llength $names]
   }
