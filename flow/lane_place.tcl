@@ -6,6 +6,12 @@
 # and registers driving 412 fF (run lane-routed-fifth), which repair after routing did not mend. Before electrical
 # repair, every macro input whose driver is far gets a buffer at the macro's pin edge, and every net that crosses
 # the band gets a repeater at the channel's far mouth, so that no stage drives the whole detour.
+# The lower macro's read data leaves it at its south edge 5.6 ns after its clock at the slow corner, and its
+# registers sat north of the band, where the data goes on to the comparators; with a repeater on the way the path
+# missed setup by 0.058 ns (run lane-routed-sixth). They are moved to the pins first, so that the nets that cross
+# the band start at a register.
+move_read_registers 150.0
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu 10.0]

@@ -38,6 +38,49 @@ proc remove_buffer_chains {} {
   utl::info FLW 173 "Removed [llength $names] chained repair buffers."
 }
 
+# Registers at macro read pins
+# Each register whose data input a macro output drives, and that lies farther than the limit from that pin, is
+# moved just outside the macro's halo at the pin, on the side of the macro edge that the pin lies on.
+# Legalization follows.
+proc move_read_registers {limit_um} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu 10.0]
+  set limit [ord::microns_to_dbu $limit_um]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach output [$macro getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      foreach iterm [$net getITerms] {
+        set register [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "D" || [$register findITerm CLK] eq "NULL"} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found register_x register_y
+        if {abs($register_x - $x) + abs($register_y - $y) <= $limit} {
+          continue
+        }
+        set master [$register getMaster]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+          set target_y [expr {[$box yMin] - $halo - 2 * [$master getHeight]}]
+        } else {
+          set target_y [expr {[$box yMax] + $halo + [$master getHeight]}]
+        }
+        $register setLocation [expr {$x - [$master getWidth] / 2}] $target_y
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 148 "Moved $moved registers to the read pins of their macros."
+}
+
 set_routing_layers -signal Metal2-$::env(TOP_ROUTING_LAYER) -clock Metal2-$::env(TOP_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2-$::env(TOP_ROUTING_LAYER) 0.30
 
