@@ -45,6 +45,8 @@ build/lane/%: export LANE_CORE_CLOCK_DELAY :=
 # macro band extract 1.37 to 1.44 times their estimate (run lane-full-first)
 build/lane/%: export ESTIMATE_CAP_SCALE := 1.40
 build/lane/%: export PLACE_MAX_DENSITY :=
+build/lane/%: export CTS_TREE_BUFFER :=
+build/lane/%: export CTS_LEAF_BUFFER :=
 build/lane/%: export ROUTE_START := scan_hold
 
 # Top
@@ -74,6 +76,9 @@ build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
 build/top/%: export CTS_BUFFER_DISTANCE := 100
 # Cap on global placement's own density target (flow/place.tcl)
 build/top/%: export PLACE_MAX_DENSITY := 0.66
+# Clock tree buffers of branches and leaves (flow/cts.tcl)
+build/top/%: export CTS_TREE_BUFFER := sg13g2_buf_8
+build/top/%: export CTS_LEAF_BUFFER := sg13g2_buf_4
 # The top is globally routed and repaired once more on its built trees before routing (flow/groute.tcl).
 build/top/%: export ROUTE_START := tree_groute
 
@@ -113,7 +118,7 @@ settings_check = LEVEL TOP_ROUTING_LAYER SCAN_CHAINS
 inputs_abstract = flow/abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_abstract = ABSTRACT_SOURCE
 inputs_cts = flow/cts.tcl $(wildcard flow/$(LEVEL)_cts.tcl) flow/scan_reorder.tcl $(FLOW_COMMON) constraints/$(DESIGN).func.sdc
-settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BUFFER_DISTANCE SCAN_CHAINS
+settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BUFFER_DISTANCE CTS_TREE_BUFFER CTS_LEAF_BUFFER SCAN_CHAINS
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc

@@ -42,15 +42,22 @@ proc report_clock_tree {when} {
 # joins the top's partitions, 800 um apart, under one buffer, whose wires gave 1.7 ns of slew at a partition's
 # clk_lane pin. The macro tree is balanced against the partitions' insertion delay, which their timing views give.
 # Left to choose, the builder took the root's sg13g2_buf_16 for every branch and leaf: 1,803 of them on the top,
-# 87,000 um2 in its densest strip. Branches take sg13g2_buf_8 and leaves of eight sinks sg13g2_buf_4, which gave
-# 56,000 um2 on the same placement (run top-trial-tree-order).
+# 87,000 um2 in its densest strip. There, CTS_TREE_BUFFER and CTS_LEAF_BUFFER set sg13g2_buf_8 branches and
+# sg13g2_buf_4 leaves of eight sinks, which gave 56,000 um2 on the same placement (run top-trial-tree-order). The
+# lane keeps the builder's choice: its sg13g2_buf_4 leaves left a register at 206 ps of clock slew at the typical
+# corner, against 150 ps (run lane-routed-sixth).
 set_routing_layers -signal Metal2-$::env(TOP_ROUTING_LAYER) -clock Metal2-$::env(TOP_ROUTING_LAYER)
 repair_clock_inverters
-clock_tree_synthesis \
+set buffer_options {}
+if {$::env(CTS_TREE_BUFFER) ne ""} {
+  lappend buffer_options -tree_buf $::env(CTS_TREE_BUFFER)
+}
+if {$::env(CTS_LEAF_BUFFER) ne ""} {
+  lappend buffer_options -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
+}
+clock_tree_synthesis {*}$buffer_options \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -tree_buf sg13g2_buf_8 \
-  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
