@@ -33,6 +33,11 @@ run                            RTL      stage   WNS core  WNS lane  TNS    hold 
 ``lane-routed-fifth``          66e64d5  finish  +0.198    +0.391    n/a    +0.055  142       0    13,476     719,411
 ``top-full-second``            66e64d5  route   -10.385   +2.145    -667   -0.010  3,998     1086 40,328     4,716,590
 ``top-trial-new-lane``         66e64d5  route   -4.642    +2.268    n/a    -0.143  6,088     n/a  n/a        4,716,590
+``lane-trial-band``            66e64d5  finish  +0.071    +1.047    n/a    +0.060  n/a       0    n/a        719,411
+``top-trial-tree-order``       66e64d5  cts     -1.243    +2.232    n/a    +0.025  n/a       n/a  n/a        4,716,590
+``top-trial-floorplan``        66e64d5  groute  -9.440    +2.283    n/a    -0.139  2,090     n/a  n/a        4,716,590
+``top-trial-tree-groute``      66e64d5  groute  -0.046    +2.243    n/a    -0.140  2,708     n/a  n/a        4,716,590
+``lane-routed-sixth``          66e64d5  finish  -0.058    +1.111    n/a    +0.045  n/a       0    13,706     719,411
 ============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -77,6 +82,18 @@ Records:
   pins delayed; skew across levels 0.703 ns, and its whole sign-off run
 - ``top-trial-new-lane.rst``: the top on the lane-routed-fifth views with
   the scan input and far-register buffers, stopped in routing
+- ``lane-trial-band.rst``: the lane with buffers at its macros' pins and
+  repeaters across the macro band, and five variants of the finish
+  stage's repair
+- ``top-trial-tree-order.rst``: the top's clock tree with smaller buffers,
+  scan chains reordered along it, and a leaf balancing that crashed
+- ``top-trial-floorplan.rst``: the top with both capture halves west and the
+  AUX log east, and global placement's density capped; judged at the global
+  route after the trees
+- ``top-trial-tree-groute.rst``: a repair on a global route after the trees,
+  and registers moved to the macros' read pins
+- ``lane-routed-sixth.rst``: the lane's clean build with the band buffering,
+  reordered scan and smaller clock buffers, and its whole sign-off run
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
