@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop maps of one level, and the worst drop at the deskew macros and the merge."""
+"""Static IR drop maps of one level, and the worst drop at the deskew macros, the merge, the parser and the clock root."""
 
 import argparse
 import csv
@@ -232,27 +232,40 @@ def inside(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
-def worst_in(points, boxes, where):
-    """Worst point within any of the boxes; a spot that holds no point stops the run."""
-    chosen = [point for point in points if any(inside(box, point[1], point[2]) for box in boxes)]
+def worst_in(points, boxes, where, names=None):
+    """Worst point within any of the boxes, or on any of the named instances; a spot that holds no point stops the
+    run."""
+    if names is not None:
+        chosen = [point for point in points if point[0] in names]
+    else:
+        chosen = [point for point in points if any(inside(box, point[1], point[2]) for box in boxes)]
     if not chosen:
         fail(f"no point of the voltage file lies within {where}")
     return max(chosen, key=lambda point: point[3]), len(chosen)
 
 
 def partition_spots(layout):
-    return [(key, label, [layout.placement(name)[1]]) for key, label, name in PARTITION_MACROS]
+    return [(key, label, [layout.placement(name)[1]], None) for key, label, name in PARTITION_MACROS]
+
+
+def unit_spot(layout, key, label, match):
+    """A spot of the top's own logic: the instances that match, and the box round them for the map."""
+    names = {name for name in layout.instances if match(name)}
+    if not names:
+        fail(f"no instance of the layout belongs to spot {key}")
+    boxes = [layout.instances[name][1] for name in names]
+    box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    return (key, label, [box], names)
 
 
 def top_spots(layout, partition):
-    """Both deskew macros of lanes 0 and 3, and the centre region that holds the merge.
+    """Both deskew macros of lanes 0 and 3, the merge, the parser and the clock root.
 
     The top's analysis takes each partition as one load, with one voltage at the centre of its supply pins. That
     point lies within the low deskew macro, so a lane's spot holds it alone, and the partition's own drop is added.
 
-    Synthesis flattens the merge into the top's logic, and its flops spread along the strip towards each lane's
-    read port, so the merge is taken as the centre region: between the capture macros, from the partitions' north
-    edge to the capture macros' north edge.
+    Synthesis flattens the merge and the parser into the top's logic, and their cells are found by the names that
+    synthesis kept, their registers and clock buffers. The clock root is the root buffer of clk_core's tree.
     """
     spots = []
     partition_x0, partition_y0, partition_x1, partition_y1 = partition.die
@@ -270,14 +283,11 @@ def top_spots(layout, partition):
             x0, y0, x1, y1 = partition.placement(name)[1]
             local = (x0 - partition_x0, y0 - partition_y0, x1 - partition_x0, y1 - partition_y0)
             boxes.append(place_box(local, partition_width, partition_height, orient, placed))
-        spots.append((key, label, boxes))
+        spots.append((key, label, boxes, None))
 
-    lanes = [box for name, (_, box) in layout.instances.items() if re.fullmatch(r"u_lane[0-9]+", name)]
-    low, high = (layout.placement(name)[1] for name in CAPTURE_MACROS)
-    centre = (low[2], max(box[3] for box in lanes), high[0], max(low[3], high[3]))
-    if centre[0] >= centre[2] or centre[1] >= centre[3]:
-        fail(f"the centre region {centre} is empty")
-    spots.append(("merge", "MERGE", [centre]))
+    spots.append(unit_spot(layout, "merge", "MERGE", lambda name: name.startswith("u_core.u_merge.")))
+    spots.append(unit_spot(layout, "parser", "PARSER", lambda name: name.startswith("u_core.u_parser.")))
+    spots.append(unit_spot(layout, "clock_root", "CLOCK ROOT", lambda name: name == "clkbuf_0_clk_core"))
     return spots
 
 
@@ -332,8 +342,9 @@ def text_width(string):
     return 6 * TEXT_SCALE * len(string)
 
 
-def draw_map(path, net, points, worst, supply, layout, spots):
-    """Each instance's box in the colour of its drop, the worse one where boxes share a pixel."""
+def draw_map(path, net, points, worst, supply, layout, spots, worst_points):
+    """Each instance's box in the colour of its drop, the worse one where boxes share a pixel. A spot of named
+    instances is marked at its worst point, since its cells spread along the strip."""
     die_x0, die_y0, die_x1, die_y1 = layout.die
     map_width = IMAGE_WIDTH - 2 * IMAGE_MARGIN
     scale = map_width / (die_x1 - die_x0)
@@ -373,13 +384,17 @@ def draw_map(path, net, points, worst, supply, layout, spots):
 
     # Die outline and spots
     canvas.frame(IMAGE_MARGIN - 1, IMAGE_MARGIN - 1, IMAGE_MARGIN + map_width + 1, IMAGE_MARGIN + map_height + 1, INK)
-    for _, label, boxes in spots:
+    for key, label, boxes, names in spots:
+        if names is not None:
+            x, y = worst_points[key]
+            boxes = [(x - 4 / scale, y - 4 / scale, x + 4 / scale, y + 4 / scale)]
         for x0, y0, x1, y1 in boxes:
             canvas.frame(column(x0) - 1, row(y1) - 1, column(x1) + 1, row(y0) + 1, INK)
             canvas.frame(column(x0), row(y1), column(x1), row(y0), PAGE)
         x0, y1 = boxes[0][0], max(box[3] for box in boxes)
-        canvas.fill(column(x0) + 2, row(y1) + 2, column(x0) + 6 + text_width(label), row(y1) + 6 + 7 * TEXT_SCALE, INK)
-        canvas.text(column(x0) + 4, row(y1) + 4, label, PAGE)
+        left = min(column(x0), IMAGE_WIDTH - IMAGE_MARGIN - 8 - text_width(label))
+        canvas.fill(left + 2, row(y1) + 2, left + 6 + text_width(label), row(y1) + 6 + 7 * TEXT_SCALE, INK)
+        canvas.text(left + 4, row(y1) + 4, label, PAGE)
 
     # Colour scale
     legend_y = IMAGE_MARGIN + map_height + 12
@@ -424,7 +439,7 @@ def main():
         partition_drops, partition_supply = read_level(arguments.partition_ir)
         if abs(partition_supply - supply) > 1e-6:
             fail(f"the partition ran at {partition_supply} V and the top at {supply} V")
-        partition_macros = [box for _, _, boxes in partition_spots(partition) for box in boxes]
+        partition_macros = [box for _, _, boxes, _ in partition_spots(partition) for box in boxes]
         partition_worst = {net: worst_in(points, partition_macros, "the partition's deskew macros")[0][3]
                            for net, points in partition_drops.items()}
 
@@ -444,18 +459,20 @@ def main():
         lines.append(f"{net}  {1000 * worst:.3f}  {100 * worst / supply:.4f}  {name}  {x:.2f}  {y:.2f}")
 
     lines += ["", "# spot  box_um (x0 y0 x1 y1, one per macro)"]
-    for key, _, boxes in spots:
+    for key, _, boxes, _ in spots:
         lines.append(f"{key}  " + "  ".join(" ".join(f"{value:.2f}" for value in box) for box in boxes))
 
     if arguments.level == "lane":
         lines += ["", "# spot  net  points  worst_mv  worst_pct  instance"]
     else:
         lines += ["", "# spot  net  points  worst_mv  worst_pct  instance  with_partition_mv  with_partition_pct"]
-    for key, _, boxes in spots:
+    worst_points = {}
+    for key, _, boxes, names in spots:
         for net, points in drops.items():
-            (name, _, _, worst), count = worst_in(points, boxes, f"spot {key} of net {net}")
+            (name, x, y, worst), count = worst_in(points, boxes, f"spot {key} of net {net}", names)
+            worst_points[(key, net)] = (x, y)
             line = f"{key}  {net}  {count}  {1000 * worst:.3f}  {100 * worst / supply:.4f}  {name}"
-            if arguments.level == "top" and key != "merge":
+            if arguments.level == "top" and key.startswith("lane"):
                 if net not in partition_worst:
                     fail(f"the partition has no voltage file of net {net}")
                 total = worst + partition_worst[net]
@@ -464,7 +481,7 @@ def main():
 
     for net, points in drops.items():
         draw_map(os.path.join(arguments.out, f"{arguments.level}_{net}.png"), net, points, worst_of_net[net], supply,
-                 layout, spots)
+                 layout, spots, {key: point for (key, point_net), point in worst_points.items() if point_net == net})
     with open(os.path.join(arguments.out, f"{arguments.level}_figures.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
