@@ -246,6 +246,76 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        position 0, 1 or 2 of the first word after a hunt hits. After a drop
        and after each reset it does not hit there.
      - passes (compare run, first word after a hunt)
+   * - F1
+     - Nearly every top miss follows from routing congestion. Before the
+       clock trees the global route overflowed 1,732 times and after them
+       3,998 (6,088 on the lane-routed-fifth views), hottest at the high
+       capture macro's pin edge and in the centre-east of the strip, where
+       the horizontal layers carried the load.
+     - high
+     - The nets through the full gcells were traced to their units: the
+       register file's stage registers and the sequencer's mask reduction
+       (about half), the merge (a quarter) and the capture. Both capture
+       halves now stand at the north-west corner and the AUX log at the
+       north-east, so the centre region where that logic gathers keeps the
+       full strip height and every layer. Global placement's own density
+       target, which its timing-driven mode raised from 0.62 to 0.714, is
+       capped at 0.66. Registers that a macro's read data feeds move to
+       the macro's pins.
+     - Runs top-trial-floorplan and top-trial-tree-groute: overflow before
+       the trees 2,407 to 655, after them 6,088 to 2,090 (2,708 with the
+       registers moved), at four threads against eight. Pictures of the
+       cells by unit and of the congestion after the trees are in runs/.
+     - open: the overflow after the trees is not near zero, so no top has
+       been routed in detail on these changes; the strip is about 69% full
+       on average and 75 to 90% in its middle rows
+   * - F2
+     - The top carried 2,782 hold buffers in its most congested strip,
+       caused by its tree's spread between gated and free branches and by
+       scan chains stitched without regard to clock branches.
+     - high
+     - Scan chains are reordered along the built tree's leaf nets before
+       any hold buffer is added (links between leaf nets 4,369 to 1,466 on
+       the top, 1,074 to 385 on the lane). The top's tree takes
+       sg13g2_buf_8 branches and sg13g2_buf_4 leaves instead of
+       sg13g2_buf_16 everywhere. No lockup latch was added: the links that
+       still cross leaf nets get hold buffers as before. A balancing of early leaves narrowed the leaves'
+       arrivals from 0.88 to 0.62 ns with 947 buffers, but the stage then
+       crashed in the electrical repair, so it is not in the flow.
+     - Run top-trial-tree-order: hold buffers 1,445 and 1,386 to 1,200 and
+       968 on one placement, clock cells 87,362 to 56,246 um2. Run
+       lane-routed-sixth for the lane.
+     - partly done: the top tree's own spread (about 1 ns by the stage's
+       estimate, 0.68 ns at sign-off in run top-full-second) and the skew
+       across levels (0.703 ns) stay open
+   * - F3
+     - The top had no repair between its routing stage's global route and
+       sign-off, so detoured nets reached sign-off as they were.
+     - high
+     - A stage after the shift-mode hold repair routes the top globally
+       again on its built trees and repairs slew, capacitance, setup and
+       hold on those parasitics, with legalization and incremental routes
+       (``tree_groute``). The finish stage's repair on extracted parasitics
+       now runs with 20% slew and capacitance margins and 0.25 ns of setup
+       margin, on the lane; the top's is still left out, and no ECO stage
+       exists yet.
+     - Run top-trial-tree-groute: setup at the global route after the
+       trees -8.378 to -0.046 ns. Run lane-trial-band for the finish
+       stage's margins.
+     - partly done: the top's repair after detailed routing and the ECO
+       stage wait for a routable top
+   * - F7
+     - The routed top in the README was a uniform wash of one colour.
+     - low
+     - The flow draws its own pictures from the database: at placement the
+       cells coloured by unit with a legend and the partitions, macros and
+       keep-out marked; at global route the router's congestion per gcell
+       with the macros and partitions outlined; once routed the signal
+       wires layer by layer and the supply straps.
+     - Pictures of runs top-full-second and lane-routed-fifth (cells by unit,
+       routed top by layer) and of run top-trial-floorplan (cells by unit,
+       congestion after the trees) in runs/.
+     - done
    * - F4
      - The specification and the pending list kept the partition's aspect
        (1:1.12 against about 1:1.4) open because the macros' 703 um width
