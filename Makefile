@@ -218,7 +218,7 @@ build/top/routed/dptrg_top.lef build/top/routed/dptrg_top.pins.csv build/top/rou
 # Constraints of a routed level for each mode and corner (MODE.CORNER), with sign-off's port budgets written out
 # as figures. Each file is checked in plain OpenSTA on the netlist and parasitics views against the source
 # constraints, read on the routed database as sign-off reads them, and a file that fails the check is deleted.
-inputs_view_sdc = flow/view_sdc.tcl flow/check_view_sdc.tcl flow/port_timing.tcl flow/load.tcl \
+inputs_view_sdc = flow/view_sdc.tcl flow/check_view_sdc.tcl flow/sta_read.tcl flow/port_timing.tcl flow/load.tcl \
   constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc /opt/signoff/sdc.tcl
 settings_view_sdc = BLOCKS
 VIEW_STA := sta -no_init -no_splash -threads $(THREADS) -exit

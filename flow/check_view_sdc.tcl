@@ -7,30 +7,7 @@ set corner $::env(CORNER)
 set constraints $build/routed/$design.$mode.$corner.sdc
 set reference_table $build/routed/$design.$mode.$corner.port_timing
 
-# Reading with checks
-# A message from any reader, such as a name that matches nothing, ends the session.
-proc read_checked {what script} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel 1 $script} message]
-  set report [sta::redirect_string_end]
-  if {$failed} {
-    puts $report
-    error "$what: $message"
-  }
-  foreach line [split $report "\n"] {
-    if {[regexp {Warning|Error} $line]} {
-      puts $report
-      error "$what: $line"
-    }
-  }
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    error "missing input $path"
-  }
-  return $path
-}
+source flow/sta_read.tcl
 
 # Views
 set stdcell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}

@@ -5,15 +5,7 @@
 # leaf buffers by half a nanosecond. A buffer across the band from all its loads is moved to their centre, so that
 # only its input crosses, and the far group of loads on a net that spans the band gets a buffer of its own.
 set block [ord::get_db_block]
-set band_bottom ""
-set band_top ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set band_bottom [expr {$band_bottom eq "" ? [$box yMin] : min($band_bottom, [$box yMin])}]
-    set band_top [expr {$band_top eq "" ? [$box yMax] : max($band_top, [$box yMax])}]
-  }
-}
+lassign [macro_extent] band_bottom band_top
 
 proc band_side {iterm} {
   lassign [$iterm getAvgXY] found x y

@@ -19,17 +19,7 @@ set margin [ord::microns_to_dbu 2.0]
 set far_distance [ord::microns_to_dbu 40.0]
 
 # Band and channel
-set band_bottom ""
-set band_top ""
-set macro_west ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set band_bottom [expr {$band_bottom eq "" ? [$box yMin] : min($band_bottom, [$box yMin])}]
-    set band_top [expr {$band_top eq "" ? [$box yMax] : max($band_top, [$box yMax])}]
-    set macro_west [expr {$macro_west eq "" ? [$box xMin] : min($macro_west, [$box xMin])}]
-  }
-}
+lassign [macro_extent] band_bottom band_top macro_west
 set channel_x [expr {([$core xMin] + $macro_west - $halo) / 2}]
 set mouth_y [dict create \
   south [expr {$band_bottom - $halo - $margin}] \

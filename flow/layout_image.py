@@ -227,18 +227,13 @@ def frame_outline(canvas, frame):
 def draw_blocks(canvas, frame, layout, outline, fills=None, label_colour=INK, label_background=None):
     """Partitions, macros and keep-outs: outlined, optionally filled, and labelled."""
     fills = fills or {}
-    for name, box in sorted(layout.partitions.items()):
-        left, top, right, bottom = frame.box(box)
-        if name in fills:
-            canvas.fill(left, top, right, bottom, fills[name])
-        canvas.frame(left, top, right, bottom, outline)
-        draw_label(canvas, (left, top, right, bottom), partition_label(name), label_colour, label_background)
-    for name, box in sorted(layout.macros.items()):
-        left, top, right, bottom = frame.box(box)
-        if name in fills:
-            canvas.fill(left, top, right, bottom, fills[name])
-        canvas.frame(left, top, right, bottom, outline)
-        draw_label(canvas, (left, top, right, bottom), macro_label(name), label_colour, label_background)
+    for blocks, label in ((layout.partitions, partition_label), (layout.macros, macro_label)):
+        for name, box in sorted(blocks.items()):
+            left, top, right, bottom = frame.box(box)
+            if name in fills:
+                canvas.fill(left, top, right, bottom, fills[name])
+            canvas.frame(left, top, right, bottom, outline)
+            draw_label(canvas, (left, top, right, bottom), label(name), label_colour, label_background)
     for box in layout.keepouts:
         left, top, right, bottom = frame.box(box)
         for row in range(top, bottom):

@@ -103,6 +103,22 @@ proc centre {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
+# Lowest, highest and westmost edges of the level's macros, in database units
+proc macro_extent {} {
+  set bottom ""
+  set top ""
+  set west ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
+      set top [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
+      set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+    }
+  }
+  return [list $bottom $top $west]
+}
+
 proc write_checkpoint {stage} {
   write_db $::build/$stage.odb
 }
