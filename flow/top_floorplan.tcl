@@ -122,10 +122,12 @@ place_fixed $aux $aux_x $north_y R0
 
 # Pin escape under the north macros
 # Their pins all lie on the south edge, and the first global routes overflowed just under the high capture macro,
-# where the placer had packed the capture and strip logic up to the halo. A soft blockage 30 um deep under each
-# north macro keeps global placement out of that band; legalization may still use it. It took the overflow from
-# 7,194 to 3,858; 60 um gave 5,125, since what remains lies in the gcells at the macros' pin edge.
-set escape_depth 30.0
+# where the placer had packed the capture and strip logic up to the halo. A soft blockage under each north macro
+# keeps global placement out of that band; legalization may still use it. At 30 um it took the overflow from 7,194
+# to 3,858 on the first floorplan, and 60 um gave 5,125. With the capture halves west and the registers of the
+# macros' read data at their pins, 15 um gave 825 and 2,240 before and after the trees, against 1,114 and 2,708 at
+# 30 um (run top-trial-tree-groute).
+set escape_depth 15.0
 foreach inst [list $aux $capture_low $capture_high] {
   set box [$inst getBBox]
   set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $macro_halo]}] \

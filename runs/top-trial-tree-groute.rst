@@ -63,6 +63,12 @@ before removing its buffers (the tree stage had stopped there with
 ``[ERROR EST-0104] inconsistent parasitics state``); the cause of that
 fall has not been traced.
 
+A fourth run, on the flow of commit 1c1bb61 (the same changes, the tree's
+buffers set by level) with the pin-escape band under the north macros cut
+from 30 to 15 um, overflowed 825 times at the global route and 2,240 times
+after the trees, and its repair there met setup (+0.008 ns) and left hold
+at -0.061 ns at the fast corner. The 15 um band is in the flow since.
+
 Setup is now nearly met at the global route after the trees, but the
 overflow there (2,090 to 2,708) is far from zero, so none of these was
 routed in detail (see run top-trial-floorplan for where it comes from).
