@@ -63,7 +63,7 @@ before removing its buffers (the tree stage had stopped there with
 ``[ERROR EST-0104] inconsistent parasitics state``); the cause of that
 fall has not been traced.
 
-A fourth run, on the flow of commit 1c1bb61 (the same changes, the tree's
+A fourth run, on the flow of commit 8222ec1 (the same changes, the tree's
 buffers set by level) with the pin-escape band under the north macros cut
 from 30 to 15 um, overflowed 825 times at the global route and 2,240 times
 after the trees, and its repair there met setup (+0.008 ns) and left hold
