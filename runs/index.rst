@@ -36,7 +36,7 @@ run                            RTL      stage   WNS core  WNS lane  TNS    hold 
 ``lane-trial-band``            66e64d5  finish  +0.071    +1.047    n/a    +0.060  n/a       0    n/a        719,411
 ``top-trial-tree-order``       66e64d5  cts     -1.243    +2.232    n/a    +0.025  n/a       n/a  n/a        4,716,590
 ``top-trial-floorplan``        66e64d5  groute  -9.440    +2.283    n/a    -0.139  2,090     n/a  n/a        4,716,590
-``top-trial-tree-groute``      66e64d5  groute  -0.046    +2.243    n/a    -0.140  2,708     n/a  n/a        4,716,590
+``top-trial-tree-groute``      66e64d5  groute  +0.008    +2.300    n/a    -0.061  2,240     n/a  n/a        4,716,590
 ``lane-routed-sixth``          66e64d5  finish  -0.058    +1.111    n/a    +0.045  n/a       0    13,706     719,411
 ============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
