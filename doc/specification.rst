@@ -596,6 +596,14 @@ flop whose output feeds only the data input of a flop on the same clock (a
 synchronizer or shift stage) keeps that flop as its successor. Each chain
 holds one clock, so no chain needs a lockup latch.
 
+Once the clock tree is built, each chain keeps its flops and its ends and
+is walked again leaf net by leaf net, the leaf groups in nearest-neighbour
+order from the chain's input and the flops of a group likewise, so that few
+links join flops on different leaf buffers. On the lane of run
+lane-routed-seventh that took such links from 1,084 to 386, and on a tree
+of the top from 4,369 to 1,466, with 17% fewer functional and 30% fewer
+shift-mode hold buffers (run top-trial-tree-order).
+
 ======================= ======== =========== ======================= ===================
 level                   chains   clock       flops a chain           run
 ======================= ======== =========== ======================= ===================
@@ -758,6 +766,15 @@ rows are cut over the whole band, the channel included, so the channel has no
 rails and no via stacks to TopMetal1 and all of its tracks carry signals. The
 macros block Metal1 to Metal4, so only Metal5 crosses them.
 
+Nets that reach a macro pin round the band are long, so after global
+placement every macro input whose driver lies more than 40 um away gets a
+``sg13g2_buf_2`` under the macro's pin edge (84 groups), every signal net
+that crosses the band gets a ``sg13g2_buf_4`` at the channel's far mouth for
+its far loads (131 nets), and the registers that take the lower macro's read
+data are moved to its pins first. With these, no pin of the routed
+partition breaks a slew limit, where run lane-routed-fifth had the macros'
+address pins at 1.097 ns against their 0.595 ns (run lane-routed-seventh).
+
 The core side fills the core north of the band. The read port,
 configuration, clock, reset and test pins (218 with ``COMPARATORS`` at 8) are
 on the north edge at a pitch of 1.44 um, from ``clk_core`` at the north-east
@@ -810,8 +827,12 @@ global-route overflow fell from 2,407 to 992 before the clock trees and from
 6,088 to 2,851 after them (runs top-trial-new-lane and top-trial-floorplan).
 
 The north macros' pins all lie on their south edges. A soft placement
-blockage 30 um deep under the halo of each keeps global placement out of the
-band where those pins' wires leave.
+blockage 15 um deep under the halo of each keeps global placement out of the
+band where those pins' wires leave. The registers that a macro's read data
+feeds are moved to the macro's pins after global placement when they lie
+more than 150 um away, because the data is valid only 5.5 ns after the
+macro's clock at the slow corner. Global placement may not raise its own
+density target above 0.66 on the top (run top-trial-floorplan).
 
 The keep-out of 180 x 180 um is at the die's north-east corner (x = 3,257.76
 to 3,437.76 um, y = 1,214.82 to 1,394.82 um) for the chip's process monitor.
@@ -860,7 +881,12 @@ Clock trees
 Both levels build their trees with OpenROAD's clock tree builder from a
 ``sg13g2_buf_16`` root, with ``sg13g2_buf_4``, ``_8`` and ``_16`` buffers,
 leaf clusters of at most 8 sinks within 60 um and a buffer every 100 um along
-long clock wires. Clock gates are sinks of the tree above them and each
+long clock wires. On the top the branches are ``sg13g2_buf_8`` and the leaves
+``sg13g2_buf_4``; left to choose, the builder used ``sg13g2_buf_16``
+everywhere, 87,362 um2 of clock cells against 56,246 um2 (run
+top-trial-tree-order). The lane keeps the builder's choice, since smaller
+leaves left one of its registers at 206 ps of clock slew at the typical
+corner (run lane-routed-sixth). Clock gates are sinks of the tree above them and each
 drives a small tree of its own. Macro and partition clock pins are clustered
 only in groups of up to 4 within 100 um, because the default joined the top's
 partitions, 800 um apart, under one buffer. Registers that a tree net reaches
