@@ -975,9 +975,10 @@ south       859.44, 2,578.32                       21.01       11.56
 
 The south taps fall in the channels between lanes 0 and 1 and between lanes 2
 and 3, and the centre north tap is over the clock root, the merge and the
-parser. The sign-off configuration still holds the north VDD taps at
-y = 1,362.91 um, one VDD strap further south, as the script wrote them for an
-earlier outline.
+parser. The sign-off configuration holds the taps at these points. Until
+commit c7c74ab it held the north VDD taps at y = 1,362.91 um, one VDD strap
+further south, as the script wrote them for an earlier outline, and the
+top's drop figures of run top-full-second were solved with those.
 
 The requirement is at most 2% static drop at 1.25 times the power-virus
 power. Static drop is linear in current, so this is 1.6% at the power-virus
