@@ -2,10 +2,10 @@ include = "signoff/dptrg_top.limits.toml"
 design = "designs/dptrg_top.json"
 patience = 4
 
-# The partition's views: the routed ones by default, and those of the placed partition where CI has no routed one
-# (-D lane_views=build/lane)
+# The partition's views: its hand-off views by default, as the top's flow reads them, and those of the placed
+# partition where CI has no routed one (-D lane_views=build/lane)
 [vars]
-lane_views = "build/lane/routed"
+lane_views = "build/views/lane"
 
 [files]
 synth = "build/top/synth.v"
@@ -33,7 +33,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "dptrg_lane"
 lef = "$lane_views/dptrg_lane.lef"
-gds = "build/lane/final.gds"
+gds = "$lane_views/dptrg_lane.gds"
 lib = { slow = "$lane_views/dptrg_lane.slow.lib", typical = "$lane_views/dptrg_lane.typ.lib", fast = "$lane_views/dptrg_lane.fast.lib" }
 
 # Supply taps: five a rail on TopMetal2, three on the north edge and two on the south, as in the specification,
