@@ -52,8 +52,8 @@ threads and were not routed in detail.
 | scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-second | 66e64d5, 469ce67 |
 | global-route overflow | 0 | lane 2 at the routing stage's route; top 3,998 after the trees (open); 2,240 in the trial | lane-routed-seventh, top-full-second, top-trial-tree-groute | as above |
 | DRC, LVS, antennas, router violations | none | lane: DRC, LVS and routing pass, 3 antenna nets (listed); top: router 1,086 after four rounds, antennas 483 nets, LVS 57 shorts, DRC 113 markers on 7 rules | lane-routed-seventh, top-full-second | as above |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20 (sign-off, lane-routed-seventh); top 29 of 30 and 20 of 20 (sign-off's mutants check on the bench of commit 010fb33) | lane-routed-seventh | 66e64d5 |
-| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | 66e64d5 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 before the bench's three new checks) | lane-routed-seventh (lane), sign-off's CI checks at commit e7fd6f7 (top) | 66e64d5, bench 010fb33 |
+| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | as above |
 
 ## Status
 
