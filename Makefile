@@ -35,6 +35,10 @@ build/lane/%: export ROUTE_REPAIR := global_routing
 # Repair on extracted parasitics in full: with the scaled estimates below, a hold-only repair left -0.764 ns of
 # setup on clk_core and -0.056 ns of hold (run lane-routed-fifth), which the full repair closed
 build/lane/%: export FINISH_REPAIR := extracted
+# A resizing round on the finished database, which adds no net (flow/eco.tcl): on the database of run
+# lane-routed-seventh it met setup and the antenna rule, which the finish stage's repair had missed (run
+# lane-trial-eco)
+build/lane/%: export FINISH_ECO := sizing
 # Clock tree: a buffer every so many um along long clock wires (flow/cts.tcl)
 build/lane/%: export CTS_BUFFER_DISTANCE := 100
 # The top's partition clock delay does not apply here. It is set empty, because make gives a prerequisite the
@@ -70,6 +74,7 @@ build/top/%: export ROUTE_REPAIR := none
 # The top's finish-stage repair on extracted parasitics adds about 45 minutes before its views; this pass leaves it
 # out, so that the whole sign-off run measures the routed layout the same day.
 build/top/%: export FINISH_REPAIR := none
+build/top/%: export FINISH_ECO := none
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
 build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
@@ -123,8 +128,8 @@ inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START
-inputs_finish = flow/finish.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_finish = SRAMS FINISH_REPAIR ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
+inputs_finish = flow/finish.tcl flow/eco.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
+settings_finish = SRAMS FINISH_REPAIR FINISH_ECO ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =
 
@@ -184,6 +189,7 @@ build/%/route.odb: build/%/scan_hold.odb build/%/route.stamp
 
 build/%/final.odb: build/%/route.odb build/%/finish.stamp
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 build/%/final.def build/%/final.v build/%/final.slow.spef build/%/final.typ.spef build/%/final.fast.spef: build/%/final.odb ;
 
 # Layout

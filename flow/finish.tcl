@@ -12,31 +12,9 @@ report_clock_slack "routed"
 
 set_routing_capacity
 
-# Pins and places of each routed net, to find the nets that a repair touched
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # Repair
 # Some nets detour far beyond their global route, so slew and timing are repaired once more on the extracted
-# parasitics. The nets whose pins changed, moved or were resized lose their wires and are routed again. CUGR
-# routes the whole design globally once the repair is legalized, since its incremental route crashed on the top
-# as the legalizer moved cells, and FastRoute's guides cross the SRAMs on Metal5, where the detailed router left
-# shorts to the grid; nets that keep their wires are not routed again in detail. CUGR routes only to pin access
-# points, and without them for the moved and new cells it left a net unrouted (GRT-0076), so they are computed
-# again first.
+# parasitics, and the nets that the repair touched are routed again.
 if {$::env(FINISH_REPAIR) eq "extracted"} {
   set before [net_signatures]
   remove_fillers
@@ -48,25 +26,7 @@ if {$::env(FINISH_REPAIR) eq "extracted"} {
   # Setup repair can undo hold repair in the same call, which left -0.035 ns at sign-off on the lane.
   repair_timing -hold -hold_margin 0.05
   detailed_placement
-  set touched 0
-  dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] ne $pins} {
-      odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
-      incr touched
-    }
-  }
-  utl::info FLW 170 "Repair touched $touched routed nets."
-  pin_access
-  global_route -use_cugr -allow_congestion
-
-  # Fill and detailed routing of the touched nets
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  detailed_route -output_drc $build/finish_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
-
-  # Antennas of the rerouted nets
-  repair_routed_antennas $build/finish_drc.rpt
+  reroute_touched $before $build/finish_drc.rpt
   report_wire_length -detailed_route -summary
   report_design_area
 }

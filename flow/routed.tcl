@@ -35,6 +35,48 @@ proc clear_guide_congestion {} {
   utl::info FLW 172 "Cleared the congestion mark of $cleared route guides."
 }
 
+# Pins and places of each routed net, to find the nets that a repair touched
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Routing again of the nets that a repair touched
+# The nets whose pins changed, moved or were resized since the signatures were taken lose their wires. CUGR routes
+# the whole design globally, since its incremental route crashed on the top as the legalizer moved cells, and
+# FastRoute's guides cross the SRAMs on Metal5, where the detailed router left shorts to the grid; nets that keep
+# their wires are not routed again in detail. CUGR routes only to pin access points, and without them for the
+# moved and new cells it left a net unrouted (GRT-0076), so they are computed again first. Fill, detailed routing
+# and the antenna rounds follow.
+proc reroute_touched {before drc_report} {
+  set touched 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] ne $pins} {
+      odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+      incr touched
+    }
+  }
+  utl::info FLW 170 "Repair touched $touched routed nets."
+  pin_access
+  global_route -use_cugr -allow_congestion
+  filler_placement $::fill_cells
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+  repair_routed_antennas $drc_report
+}
+
 # Parasitics and timing reports
 # The kit's reference rules are nominal. Sign-off scales the extracted capacitance by 1.12 at the slow corner and
 # 0.88 at the fast one, so each corner gets its own scaled file, and the typical corner the nominal one.

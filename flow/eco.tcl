@@ -1,0 +1,82 @@
+# ECO on the finished database: resizing only, then the touched nets routed again
+
+# The finish stage's repair on extracted parasitics adds buffers whose nets it cannot estimate (EST-0027), and in
+# run lane-routed-seventh one of them, a sg13g2_buf_1 with 331 fF, made the worst path miss by 0.229 ns; the band
+# repeaters' long input wires broke the antenna rule on three nets that the flow's own check did not see. This
+# round adds no net: the band repeaters and macro pin buffers go one size up, so that their larger inputs meet the
+# antenna ratio, drivers over 270 fF go one size up, and setup is repaired by sizing and pin swaps alone.
+source flow/load.tcl
+source flow/routing.tcl
+source flow/routed.tcl
+if {$::env(FINISH_ECO) ne "sizing"} {
+  exit
+}
+set ::clock_tree_built 1
+load_checkpoint final
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.$corner.spef
+}
+report_clock_slack "finished"
+set_routing_capacity
+
+# Next drive strength of a cell's family in the library, or nothing
+proc next_size {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger > $size && [llength [get_lib_cells -quiet */$stem$bigger]] > 0} {
+      return $stem$bigger
+    }
+  }
+  return ""
+}
+
+proc size_up {inst} {
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set bigger [next_size [[$inst getMaster] getName]]
+  if {$bigger eq ""} {
+    return 0
+  }
+  replace_cell [$inst getName] $bigger
+  return 1
+}
+
+set before [net_signatures]
+remove_fillers
+
+# Band repeaters and macro pin buffers
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match band_repeater_* [$inst getName]] || [string match macro_pin_buffer_* [$inst getName]]} {
+    incr resized [size_up $inst]
+  }
+}
+
+# Drivers near their capacitance limit
+# A limit of the design's own never loosens Liberty's, so a large one afterwards leaves Liberty's in force again.
+set_max_capacitance 0.27 [current_design]
+utl::teeStringBegin
+report_check_types -max_capacitance -violators
+set report [utl::teeStringEnd]
+set_max_capacitance 1000 [current_design]
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    incr resized [size_up [[ord::get_db_block] findInst $name]]
+  }
+}
+utl::info FLW 175 "Resized $resized cells."
+
+# Setup by sizing and pin swaps
+repair_timing -setup -setup_margin 0.10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_clock_slack "resized"
+detailed_placement
+reroute_touched $before $build/eco_drc.rpt
+
+# Views for sign-off and the top, as the finish stage writes them
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+extract_and_report final "after the ECO"
