@@ -40,6 +40,7 @@ run                            RTL      stage   WNS core  WNS lane  TNS    hold 
 ``lane-routed-sixth``          66e64d5  finish  -0.058    +1.111    n/a    +0.045  n/a       0    13,706     719,411
 ``lane-routed-seventh``        66e64d5  finish  -0.229    +1.126    n/a    +0.052  2         0    13,692     719,411
 ``lane-trial-eco``             66e64d5  finish  +0.334    +0.835    n/a    +0.052  n/a       0    n/a        719,411
+``lane-routed-eighth``         66e64d5  finish  +0.334    +0.835    n/a    +0.052  2         0    13,700     719,411
 ============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -100,6 +101,8 @@ Records:
   pins and the tree builder's own buffers, and its whole sign-off run
 - ``lane-trial-eco.rst``: two resizing ECO rounds on the finished lane of run
   lane-routed-seventh
+- ``lane-routed-eighth.rst``: the lane's clean build with the resizing ECO in
+  its finish stage, and its whole sign-off run; open on one net
 
 Pictures: ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
