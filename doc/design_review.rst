@@ -304,6 +304,22 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        stage's margins.
      - partly done: the top's repair after detailed routing and the ECO
        stage wait for a routable top
+   * - F6
+     - The deskew macros' address and BIST address pins exceeded the macro's
+       own 0.595 ns transition limit (1.097 ns), and the nets across the
+       macro band exceeded 300 fF (run lane-routed-fifth).
+     - medium
+     - Every macro input whose driver is more than 40 um away gets a buffer
+       at the macro's pin edge, every net across the band a repeater at the
+       west channel's far mouth, and registers that a macro's read data
+       feeds move to its pins. The finish stage ends with an ECO round that
+       resizes those buffers and repairs setup by sizing alone.
+     - Runs lane-trial-band, lane-routed-sixth, lane-routed-seventh,
+       lane-trial-eco and lane-routed-eighth: slew pins 21 to 3 and
+       capacitance pins 10 to 1, all on one write-data net; setup +0.334 ns,
+       hold, antennas, clocks, DRC and LVS met.
+     - open on one net, whose register drives the whole band crossing to
+       its repeater at the far mouth
    * - F7
      - The routed top in the README was a uniform wash of one colour.
      - low
