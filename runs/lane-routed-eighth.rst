@@ -43,3 +43,8 @@ wire; that change to the band buffering has not been built. The bench,
 coverage and mutants of this run: 12 runs pass, lines 99.2% and branches
 99.0%, 29 of 30 mutants and 20 of 20 of the control logic caught. The
 record row is in ``signoff.csv``.
+
+Pictures: ``lane_routed_eighth_units.png`` (placed cells by unit; the band
+repeaters stand at the two mouths of the west channel) and
+``lane_routed_eighth_final.png`` (routed wires by layer), made by the flow's
+picture rules on this build.
