@@ -291,13 +291,14 @@ def top_spots(layout, partition):
     return spots
 
 
-def colour(fraction):
+def ramp(stops, fraction):
+    """Colour at a fraction of a scale given by (fraction, colour) stops."""
     fraction = min(max(fraction, 0.0), 1.0)
-    for (start, low), (end, high) in zip(COLOUR_STOPS, COLOUR_STOPS[1:]):
+    for (start, low), (end, high) in zip(stops, stops[1:]):
         if fraction <= end:
             weight = (fraction - start) / (end - start)
             return tuple(round(a + (b - a) * weight) for a, b in zip(low, high))
-    return COLOUR_STOPS[-1][1]
+    return stops[-1][1]
 
 
 class Canvas:
@@ -375,7 +376,7 @@ def draw_map(path, net, points, worst, supply, layout, spots, worst_points):
 
     # Colours
     canvas = Canvas(IMAGE_WIDTH, map_height + 2 * IMAGE_MARGIN + LEGEND_HEIGHT)
-    palette = [bytes(colour(step / 255)) for step in range(256)]
+    palette = [bytes(ramp(COLOUR_STOPS, step / 255)) for step in range(256)]
     for index, line in enumerate(drop_at):
         pixels = bytearray()
         for drop in line:
@@ -402,7 +403,8 @@ def draw_map(path, net, points, worst, supply, layout, spots, worst_points):
     bar_y = legend_y + 7 * TEXT_SCALE + 8
     bar_width = 400
     for step in range(bar_width):
-        canvas.fill(IMAGE_MARGIN + step, bar_y, IMAGE_MARGIN + step + 1, bar_y + 14, colour(step / (bar_width - 1)))
+        canvas.fill(IMAGE_MARGIN + step, bar_y, IMAGE_MARGIN + step + 1, bar_y + 14,
+                    ramp(COLOUR_STOPS, step / (bar_width - 1)))
     canvas.frame(IMAGE_MARGIN - 1, bar_y - 1, IMAGE_MARGIN + bar_width + 1, bar_y + 15, INK)
     canvas.text(IMAGE_MARGIN + bar_width + 10, bar_y, f"0 TO {1000 * worst:.2f} mV", INK)
     canvas.write_png(path)

@@ -11,7 +11,7 @@ import sys
 
 # The drop maps' font and canvas, with no bytecode cache left in flow/
 sys.dont_write_bytecode = True
-from drop_map import FONT, INK, PAGE, Canvas  # noqa: E402
+from drop_map import FONT, INK, PAGE, Canvas, ramp  # noqa: E402
 
 IMAGE_WIDTH = 900
 MARGIN = 10
@@ -99,14 +99,6 @@ def fail(message):
 def mix(colour, weight, base=PAGE):
     weight = min(max(weight, 0.0), 1.0)
     return tuple(round(b + (c - b) * weight) for c, b in zip(colour, base))
-
-
-def ramp(stops, fraction):
-    fraction = min(max(fraction, 0.0), 1.0)
-    for (start, low), (end, high) in zip(stops, stops[1:]):
-        if fraction <= end:
-            return mix(high, (fraction - start) / (end - start), low)
-    return stops[-1][1]
 
 
 def text_width(string, scale):
