@@ -72,6 +72,17 @@ proc forced_successor {inst domain_of} {
   return [$next getName]
 }
 
+# Clock port of each scan flop, by flop name
+proc scan_domains {} {
+  set domain_of {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop $inst]} {
+      dict set domain_of [$inst getName] [clock_root [$inst findITerm CLK]]
+    }
+  }
+  return $domain_of
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -112,12 +123,7 @@ proc stitch_scan_chains {chains max_length band} {
   set buffer_master [$db findMaster sg13g2_buf_2]
   set band_dbu [ord::microns_to_dbu $band]
 
-  set domain_of {}
-  foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
-      dict set domain_of [$inst getName] [clock_root [$inst findITerm CLK]]
-    }
-  }
+  set domain_of [scan_domains]
   set unknown [dict keys [dict filter $domain_of value {}]]
   if {[llength $unknown] > 0} {
     utl::error FLW 102 "No clock port found for [llength $unknown] flops, such as [lindex $unknown 0]."

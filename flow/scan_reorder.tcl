@@ -3,9 +3,9 @@
 # Chains are stitched by location before the tree exists, so neighbours in a chain often hang on different leaf
 # nets, and every such link is a short path between two clock arrivals that can differ by a few hundred ps. On a
 # tree of the top, 466 of the 1,445 functional hold buffers sat at scan data pins, and shift mode added 1,386 more
-# (run top-trial-tree-order). Once the tree is built, each chain keeps its flops and its ends, and is walked again leaf net
-# by leaf net: the leaf groups in nearest-neighbour order from the chain's input, and the flops of a group likewise.
-# Flops that the stitching kept together (a synchronizer and its next stage) stay together.
+# (run top-trial-tree-order). Once the tree is built, each chain keeps its flops and its ends, and is walked
+# again leaf net by leaf net: the leaf groups in nearest-neighbour order from the chain's input, and the flops of
+# a group likewise. Flops that the stitching kept together (a synchronizer and its next stage) stay together.
 
 # Flop whose output reaches a net through plain buffers, or nothing at a port or any other driver
 proc scan_source {net} {
@@ -49,6 +49,17 @@ proc scan_chain_flops {index} {
 
 proc leaf_net {flop} {
   return [[[$flop findITerm CLK] getNet] getName]
+}
+
+# Links of a chain between flops on different leaf nets
+proc leaf_crossings {flops} {
+  set crossings 0
+  foreach flop [lrange $flops 1 end] previous [lrange $flops 0 end-1] {
+    if {[leaf_net $flop] ne [leaf_net $previous]} {
+      incr crossings
+    }
+  }
+  return $crossings
 }
 
 proc nearest {items x y} {
@@ -102,12 +113,7 @@ proc remove_unloaded_buffers {} {
 
 proc reorder_scan_chains {chains} {
   set block [ord::get_db_block]
-  set domain_of {}
-  foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
-      dict set domain_of [$inst getName] [clock_root [$inst findITerm CLK]]
-    }
-  }
+  set domain_of [scan_domains]
   set crossings_before 0
   set crossings_after 0
   dict for {domain indices} $chains {
@@ -126,11 +132,7 @@ proc reorder_scan_chains {chains} {
         lappend units [list [inst_center [lindex $unit 0]] [leaf_net [lindex $unit 0]] $unit]
         set unit {}
       }
-      foreach flop [lrange $flops 1 end] previous [lrange $flops 0 end-1] {
-        if {[leaf_net $flop] ne [leaf_net $previous]} {
-          incr crossings_before
-        }
-      }
+      incr crossings_before [leaf_crossings $flops]
 
       # Leaf groups in nearest-neighbour order, then their units likewise
       set groups {}
@@ -180,11 +182,7 @@ proc reorder_scan_chains {chains} {
       $gate_input connect $net
       lassign [inst_center [lindex $order end]] x y
       $gate setLocation $x $y
-      foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
-        if {[leaf_net $flop] ne [leaf_net $previous]} {
-          incr crossings_after
-        }
-      }
+      incr crossings_after [leaf_crossings $order]
     }
   }
   # Buffers that carried only scan data are left without loads.
