@@ -124,6 +124,16 @@ detailed_placement
 source flow/scan.tcl
 source flow/scan_reorder.tcl
 reorder_scan_chains $::env(SCAN_CHAINS)
+
+# Scan links across the lane's macro band
+# The placement stage buffers the nets that cross the band, but the reordered chains make new links, and a link
+# across it is estimated straight over the macros while it is routed round them. In run lane-routed-eighth seven
+# links crossed the band, and one (u_write.write_data[21] to u_descramble.descrambled[21]) drove 406.9 fF against
+# 300 fF at the slow corner once routed. They get the placement stage's repeaters, before the repair below.
+if {[file exists flow/${level}_band.tcl]} {
+  source flow/${level}_band.tcl
+  utl::info FLW 224 "Buffered [buffer_band_crossings scan_band] scan links across the macro band."
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree "tree built"

@@ -47,10 +47,10 @@ proc size_up {inst} {
 set before [net_signatures]
 remove_fillers
 
-# Band repeaters and macro pin buffers
+# Band repeaters, those of the scan links too, and macro pin buffers
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match band_repeater_* [$inst getName]] || [string match macro_pin_buffer_* [$inst getName]]} {
+  if {[string match *band_repeater_* [$inst getName]] || [string match macro_pin_buffer_* [$inst getName]]} {
     incr resized [size_up $inst]
   }
 }
