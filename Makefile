@@ -66,15 +66,17 @@ build/top/%: export BLOCK_MODULES := dptrg_lane
 build/top/%: export TOP_ROUTING_LAYER := TopMetal1
 build/top/%: export PLACE_DENSITY := 0.62
 build/top/%: export SCAN_CHAINS := clk_core {24 25 26 27 28 29 30 31 32 33}
-# Detailed routing takes 10 to 15 minutes a round on the top, so its route and finish stages each stop after the
-# third optimization round (four rounds with the first) and sign-off measures what is left.
-build/top/%: export ROUTE_ITERATIONS := 3
-build/top/%: export ANTENNA_ROUNDS := 0
+# With the floorplan, density cap and repair on the global route after the trees, the top's detailed routing
+# converges: 38,491 violations after the first round, 429 after the fourth and none after the 22nd, in 50 minutes
+# at eight threads, and the first antenna round took the antenna nets from 318 to 15 (run top-trial-route). The
+# top routes to the router's end and has the lane's antenna rounds.
+build/top/%: export ROUTE_ITERATIONS := 64
+build/top/%: export ANTENNA_ROUNDS := 3
 build/top/%: export ROUTE_REPAIR := none
-# The top's finish-stage repair on extracted parasitics adds about 45 minutes before its views; this pass leaves it
-# out, so that the whole sign-off run measures the routed layout the same day.
-build/top/%: export FINISH_REPAIR := none
-build/top/%: export FINISH_ECO := none
+# Repair on extracted parasitics and the resizing round, as in the lane: no repair has seen the routed top's
+# detoured nets before (run top-full-second).
+build/top/%: export FINISH_REPAIR := extracted
+build/top/%: export FINISH_ECO := sizing
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
 build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
