@@ -8,6 +8,7 @@
 source flow/load.tcl
 source flow/routing.tcl
 source flow/routed.tcl
+source flow/eco_place.tcl
 if {$::env(FINISH_ECO) ne "sizing"} {
   exit
 }
@@ -46,6 +47,7 @@ proc size_up {inst} {
 
 set before [net_signatures]
 remove_fillers
+set places [cell_places]
 
 # Band repeaters, those of the scan links too, and macro pin buffers
 set resized 0
@@ -72,7 +74,7 @@ utl::info FLW 175 "Resized $resized cells."
 # Setup by sizing and pin swaps
 repair_timing -setup -setup_margin 0.10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_clock_slack "resized"
-detailed_placement
+legalize_changed $places
 reroute_touched $before $build/eco_drc.rpt
 
 # Views for sign-off and the top, as the finish stage writes them
