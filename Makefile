@@ -72,7 +72,9 @@ build/top/%: export SCAN_CHAINS := clk_core {24 25 26 27 28 29 30 31 32 33}
 # top routes to the router's end and has the lane's antenna rounds.
 build/top/%: export ROUTE_ITERATIONS := 64
 build/top/%: export ANTENNA_ROUNDS := 3
-build/top/%: export ROUTE_REPAIR := none
+# Full repair on the routing stage's own global route, which detours again some of the nets that the tree_groute
+# stage repaired (flow/route.tcl)
+build/top/%: export ROUTE_REPAIR := full
 # Repair on extracted parasitics and the resizing round, as in the lane: no repair has seen the routed top's
 # detoured nets before (run top-full-second).
 build/top/%: export FINISH_REPAIR := extracted

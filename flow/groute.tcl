@@ -40,29 +40,8 @@ if {[gui::enabled]} {
 estimate_parasitics -global_routing
 report_clock_slack "before repair"
 
-# Legalization of repaired cells and rerouting of the nets they touch
-# Every call of the router sets its options afresh, so the incremental ones repeat them.
-proc legalize_and_reroute {} {
-  global_route -start_incremental -use_cugr -allow_congestion
-  detailed_placement
-  global_route -end_incremental -use_cugr -allow_congestion
-  estimate_parasitics -global_routing
-}
-
-# Electrical repair on global-route parasitics
-repair_design
-legalize_and_reroute
-
-# Timing repair
-# The margin covers part of the difference between global-route and extracted parasitics.
-repair_timing -setup -setup_margin 0.10
-legalize_and_reroute
-
-# Hold on the built tree, which setup repair can undo
-if {$stage eq "tree_groute"} {
-  repair_timing -hold -hold_margin 0.03
-  legalize_and_reroute
-}
+# Repair: electrical, setup, and hold on the built tree (flow/routing.tcl)
+repair_global_route [expr {$stage eq "tree_groute"}]
 
 # Supplies of the cells added by repair
 global_connect

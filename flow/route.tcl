@@ -18,19 +18,18 @@ report_clock_slack "global route"
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/route_groute_timing.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build/route_groute_timing.rpt
 
-# Timing repair on routed clock nets
-# The routed clock wires cross the lane's macro band with detours that the tree's estimate did not see, so hold is
-# repaired again at both corners. Every call of the router sets its options afresh, so the incremental ones
-# repeat them. On the top the repair is left to the finish stage, on extracted parasitics: rebuffering from the
-# global routes stopped there with RSZ-0074 (a route that reached one of a net's two pins), CUGR's incremental
-# route then crashed as the legalizer moved cells (grt::GlobalRouter::addDirtyNet), and a second global route in
-# the session lost the guides of new nets (GRT-0076).
+# Timing repair on the global routes
+# The routed clock wires cross the lane's macro band with detours that the tree's estimate did not see, so the lane
+# repairs setup and hold again at both corners. The top's nets were repaired on a global route after the trees (the
+# tree_groute stage, +0.008 ns of setup after its repair), but this stage's own global route detoured some of them
+# again, up to 1.37 pF on one sg13g2_buf_1, and setup read -9.887 ns here and -9.729 ns once routed and extracted
+# (run top-trial-route). The top therefore repairs in full on this route, which the detailed router then follows.
 if {$::env(ROUTE_REPAIR) eq "global_routing"} {
   repair_timing -setup -setup_margin 0.05 -hold -hold_margin 0.03
-  global_route -start_incremental -use_cugr -allow_congestion
-  detailed_placement
-  global_route -end_incremental -use_cugr -allow_congestion
-  estimate_parasitics -global_routing
+  legalize_and_reroute
+  report_clock_slack "global route, repaired"
+} elseif {$::env(ROUTE_REPAIR) eq "full"} {
+  repair_global_route 1
   report_clock_slack "global route, repaired"
 }
 

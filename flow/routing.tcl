@@ -14,3 +14,27 @@ proc set_routing_capacity {} {
   set_global_routing_layer_adjustment Metal3 [expr {$::level eq "top" ? 0.30 : 0.50}]
   set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 }
+
+# Legalization of repaired cells and rerouting of the nets they touch
+# Every call of the router sets its options afresh, so the incremental ones repeat them.
+proc legalize_and_reroute {} {
+  global_route -start_incremental -use_cugr -allow_congestion
+  detailed_placement
+  global_route -end_incremental -use_cugr -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# Electrical, setup and, on a built tree, hold repair on global-route parasitics, each followed by legalization
+# and an incremental route
+proc repair_global_route {hold} {
+  repair_design
+  legalize_and_reroute
+  # The margin covers part of the difference between global-route and extracted parasitics.
+  repair_timing -setup -setup_margin 0.10
+  legalize_and_reroute
+  # Setup repair can undo hold repair, so hold comes last.
+  if {$hold} {
+    repair_timing -hold -hold_margin 0.03
+    legalize_and_reroute
+  }
+}
