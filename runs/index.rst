@@ -41,6 +41,7 @@ run                            RTL      stage   WNS core  WNS lane  TNS    hold 
 ``lane-routed-seventh``        66e64d5  finish  -0.229    +1.126    n/a    +0.052  2         0    13,692     719,411
 ``lane-trial-eco``             66e64d5  finish  +0.334    +0.835    n/a    +0.052  n/a       0    n/a        719,411
 ``lane-routed-eighth``         66e64d5  finish  +0.334    +0.835    n/a    +0.052  2         0    13,700     719,411
+``lane-routed-ninth``          66e64d5  finish  +0.356    +0.737    n/a    +0.026  7         0    13,672     719,411
 ============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -103,6 +104,9 @@ Records:
   lane-routed-seventh
 - ``lane-routed-eighth.rst``: the lane's clean build with the resizing ECO in
   its finish stage, and its whole sign-off run; open on one net
+- ``lane-routed-ninth.rst``: the lane with repeaters on the scan links across
+  the macro band and the repairs' legalization held to the changed cells, and
+  its whole sign-off run; every check met once the stale rows went
 
 Pictures: ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
