@@ -313,13 +313,19 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        at the macro's pin edge, every net across the band a repeater at the
        west channel's far mouth, and registers that a macro's read data
        feeds move to its pins. The finish stage ends with an ECO round that
-       resizes those buffers and repairs setup by sizing alone.
+       resizes those buffers and repairs setup by sizing alone. The scan
+       links that the reordering along the clock tree leads across the
+       band get the same repeaters, and the repairs after routing legalize
+       only the cells that they change.
      - Runs lane-trial-band, lane-routed-sixth, lane-routed-seventh,
        lane-trial-eco and lane-routed-eighth: slew pins 21 to 3 and
-       capacitance pins 10 to 1, all on one write-data net; setup +0.334 ns,
-       hold, antennas, clocks, DRC and LVS met.
-     - open on one net, whose register drives the whole band crossing to
-       its repeater at the far mouth
+       capacitance pins 10 to 1, all on one write-data net, which was a
+       scan link across the band. Run lane-routed-ninth: no slew or
+       capacitance pin over, setup +0.356 ns, hold +0.026 ns; every
+       sign-off check met, the full run ending FAIL only on the two pending
+       rows that it asked to remove (electrical passes without them).
+     - done; the full sign-off run with the rows removed comes with the
+       next full pass
    * - F7
      - The routed top in the README was a uniform wash of one colour.
      - low

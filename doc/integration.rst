@@ -74,7 +74,7 @@ between the levels because their drops add.
 level           allowed  measured                                     run
 =============== ======== ============================================ ==================
 top             0.96%    0.759% VDD (9.10 mV), 0.741% VSS, at lane 2  top-full-second
-each partition  0.64%    0.125% (1.50 mV)                             lane-routed-eighth
+each partition  0.64%    0.124% (1.48 mV)                             lane-routed-ninth 
 =============== ======== ============================================ ==================
 
 Sign-off holds the ten taps at the supply, so any drop in the chip's ring up
@@ -258,7 +258,7 @@ against the source constraints, port by port.
 
 The top's views come from run top-full-second, which was laid out on the
 partition of run lane-full-first and has no repair on extracted parasitics.
-The partition's views come from run lane-routed-eighth. No top has been
+The partition's views come from run lane-routed-ninth. No top has been
 routed on those partition views yet.
 
 Known weaknesses and open items
@@ -267,8 +267,8 @@ Known weaknesses and open items
 ================================ ================================================================ ==========================
 item                             figure                                                           run
 ================================ ================================================================ ==========================
-sign-off                         top FAIL with 23 checks passing, partition OPEN on one net       top-full-second,
-                                                                                                  lane-routed-eighth
+sign-off                         top FAIL with 23 checks passing; partition: every check met,     top-full-second,
+                                 the full run ended FAIL on two stale pending rows only           lane-routed-ninth
 top setup                        -10.385 ns slow, -3.720 ns typical, -0.156 ns fast, on single    top-full-second
                                  detoured routed nets
 top hold                         -0.025 ns slow, -0.010 ns fast, one capture macro data pin each  top-full-second
@@ -279,9 +279,7 @@ top routing                      1,086 router violations, DRC 113 markers, LVS 5
 top on the current flow          overflow 2,240 after the trees, not routed in detail             top-trial-tree-groute
 top electrical                   slew on 274 pins, capacitance on 116, clock pin slew 478.59 ps   top-full-second
                                  on 56 pins
-partition electrical             one write-data net: 406.9 fF against 300 fF, and 2.59 ns of      lane-routed-eighth
-                                 slew at the scan data pin that it also drives
-partition aspect                 1:1.12 against about 1:1.4, kept so that the top stays 2.4:1     lane-routed-eighth
+partition aspect                 1:1.12 against about 1:1.4, kept so that the top stays 2.4:1     lane-routed-ninth
 capture cycle                    no timing mode of its own
 ``clk_lane`` in the partitions   arrival at the partitions' registers not reported at the top
 tap currents                     not reported

@@ -771,10 +771,13 @@ placement every macro input whose driver lies more than 40 um away gets a
 ``sg13g2_buf_2`` under the macro's pin edge (84 groups), every signal net
 that crosses the band gets a ``sg13g2_buf_4`` at the channel's far mouth for
 its far loads (131 nets), and the registers that take the lower macro's read
-data are moved to its pins first. With these, no macro pin of the routed
-partition breaks its slew limit, where run lane-routed-fifth had the macros'
-address pins at 1.097 ns against their 0.595 ns; one write-data register
-still drives the whole crossing to its repeater (run lane-routed-eighth).
+data are moved to its pins first. The scan chains are ordered again along
+the clock tree after that, and a reordered link can cross the band: the
+clock-tree stage gives each such link the same repeater (nine links). With
+these, no pin of the routed partition breaks its slew or capacitance limit
+(run lane-routed-ninth), where run lane-routed-fifth had the macros' address
+pins at 1.097 ns against their 0.595 ns and run lane-routed-eighth a scan
+link across the band at 406.9 fF.
 
 The core side fills the core north of the band. The read port,
 configuration, clock, reset and test pins (218 with ``COMPARATORS`` at 8) are
