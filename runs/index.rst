@@ -108,7 +108,7 @@ Records:
   the macro band and the repairs' legalization held to the changed cells, and
   its whole sign-off run; every check met once the stale rows went
 
-Pictures: ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
+Pictures: ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
 global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
 lane-routed-fifth and top-full-second). Report excerpts are in ``excerpts/``, made by

@@ -80,3 +80,8 @@ against at most 750,000), the bench, coverage (lines 99.2%, branches
 99.0%) and mutants (29 of 30, control 20 of 20). A full sign-off run with
 the rows removed has not been made on this layout; the next full pass
 makes it.
+
+Picture: ``lane_routed_ninth_final.png`` (routed wires by layer), drawn by
+the picture rule's script (``IMAGE_STAGE=final flow/image.tcl``) on this
+build's final database, called directly with the rule's settings, since at
+the later commits the make target would first build the lane again.
