@@ -1,0 +1,60 @@
+Top: detailed routing to the router's end (trial)
+=================================================
+
+The top of run top-trial-tree-groute (RTL 66e64d5, flow d332fe9, on the
+partition views of its time, at four threads up to the tree_groute stage)
+went on from its ``tree_groute`` database through the routing stage at
+eight threads, with the router's round limit raised from 3 to 64 and three
+antenna rounds (``ROUTE_ITERATIONS = 64``, ``ANTENNA_ROUNDS = 3``), in a
+build folder of its own.
+
+Why: the top's detailed routing had always been stopped after four rounds,
+with 1,086 violations left in run top-full-second, so it was not known
+whether the router converges on the current floorplan at all.
+
+Routing stage
+-------------
+
+======================================== ======================================
+step                                     figure
+======================================== ======================================
+global route of the stage                overflow 2,352; setup -9.887 ns at the
+                                         slow corner, hold -0.074 ns fast
+detailed routing, violations by round    38,491, 6,397, 5,929, 429, 208, 168,
+                                         154, 136, 128, 59, 9, 4, 4, 2, ... 1,
+                                         0 after the 22nd round (52 minutes)
+antenna nets after routing               318
+first antenna round                      18,209 violations at its first round,
+                                         0 after its sixth (17 minutes);
+                                         antenna nets 318 to 15
+second and third antenna rounds          15 to 3, then 3 to 2 antenna nets
+                                         (about 20 and 11 minutes)
+whole stage                              1 h 57 min wall time, 6.9 GB
+wire                                     4.24 m: Metal2 0.36, Metal3 1.20,
+                                         Metal4 0.98, Metal5 1.68, TopMetal1
+                                         0.02 m; 381,856 vias
+extracted, slow corner setup             -9.729 ns (``clk_core``), +2.232 ns
+                                         (``clk_lane``)
+extracted, fast corner hold              -0.032 ns (``clk_core``), +0.092 ns
+======================================== ======================================
+
+The router converges on this floorplan: no violation is left, where four
+rounds had left 1,086 on the earlier one. Each antenna round starts the
+router's first passes again on the whole top.
+
+Timing is not met. The tree_groute stage had met setup (+0.008 ns) after
+its repair on its own global routes, but the routing stage routes the whole
+top globally again, and that route detoured some nets once more: setup read
+-9.887 ns at it, before any detailed routing. The worst path runs from the
+merge's ``high_level[0]`` register through one ``sg13g2_buf_1`` that drives
+1.37 pF (8.44 ns of slew) to the merge's condition registers::
+
+     7    1.37    8.44    4.67   11.08 ^ place13978/X (sg13g2_buf_1)
+     3    0.09    3.16    7.63   18.71 v _52831_/Y (sg13g2_nand2_1)
+                                 -9.73   slack (VIOLATED)
+
+Nothing repairs between that global route and detailed routing on the
+top, so the flow (commit 2ae26e9) now runs the tree_groute stage's repair
+(electrical, setup, then hold, each with legalization and an incremental
+route) on the routing stage's own global route as well, for the top
+(``ROUTE_REPAIR = full``).

@@ -14,18 +14,18 @@ streams.
 ![The top on its current floorplan, placed, cells coloured by unit (run top-trial-floorplan)](runs/top_trial_floorplan_units.png)
 
 The design is **not signed off**. The lane partition's latest clean build
-(run lane-routed-eighth, flow of commit b32098d) meets setup (+0.334 ns) and
-hold, and passes antennas, clocks, DRC and LVS; one write-data net stays over
-its slew and capacitance limits, so with the pending rows updated its
-sign-off is OPEN on electrical alone (the run itself ended FAIL on two stale
-rows, see its record). The top's
+(run lane-routed-ninth, flow of commit 405a8b1) meets every sign-off check:
+setup +0.356 ns, hold +0.026 ns, electrical, antennas, clocks, DRC, LVS and
+IR; its full run ended FAIL only on two pending rows that no longer matched
+anything, and sign-off's electrical check passes with them removed. The top's
 last full pass is run top-full-second (flow of commit 469ce67), which ended
 FAIL with 23 checks passing. Since then the top's floorplan, placement
 density, clock tree, scan order and a repair on a global route after the
 trees have been judged at global route (runs top-trial-floorplan,
-top-trial-tree-order and top-trial-tree-groute): overflow after the trees
-fell from 6,088 to 2,240 and setup is met there, but the overflow is not
-near zero, so no top has been routed in detail on these changes. Every miss
+top-trial-tree-order and top-trial-tree-groute), and a trial routed that top
+in detail to no router violations (run top-trial-route), but setup there is
+-9.729 ns on nets that the routing stage's own global route detoured again;
+the flow now repairs on that route before detailed routing. Every miss
 is listed in `signoff/pending` with its figure and cause, and `runs/`
 records the runs. The RTL is frozen (below).
 
