@@ -321,11 +321,9 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        lane-trial-eco and lane-routed-eighth: slew pins 21 to 3 and
        capacitance pins 10 to 1, all on one write-data net, which was a
        scan link across the band. Run lane-routed-ninth: no slew or
-       capacitance pin over, setup +0.356 ns, hold +0.026 ns; every
-       sign-off check met, the full run ending FAIL only on the two pending
-       rows that it asked to remove (electrical passes without them).
-     - done; the full sign-off run with the rows removed comes with the
-       next full pass
+       capacitance pin over, setup +0.356 ns, hold +0.026 ns; SIGNOFF PASS
+       with all 30 checks once the two stale pending rows went.
+     - done
    * - F7
      - The routed top in the README was a uniform wash of one colour.
      - low

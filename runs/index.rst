@@ -107,12 +107,12 @@ Records:
   its finish stage, and its whole sign-off run; open on one net
 - ``lane-routed-ninth.rst``: the lane with repeaters on the scan links across
   the macro band and the repairs' legalization held to the changed cells, and
-  its whole sign-off run; every check met once the stale rows went
+  its whole sign-off run; SIGNOFF PASS once the stale rows went
 - ``top-trial-route.rst``: the top of run top-trial-tree-groute routed in
   detail to the router's end, with three antenna rounds; no violation left,
   setup missed on nets that the routing stage's global route detoured again
 
-Pictures: ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
+Pictures: ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
 global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
 lane-routed-fifth and top-full-second). Report excerpts are in ``excerpts/``, made by

@@ -1,5 +1,5 @@
-Lane with repeaters on the scan links across the macro band
-===========================================================
+Lane with repeaters on the scan links across the macro band: SIGNOFF PASS
+=========================================================================
 
 The lane built by ``make THREADS=8 lane-views`` in a clone of commit
 ac2d14f with the files of commit 405a8b1 (the same content as that
@@ -77,9 +77,19 @@ passed in the full run: antenna 0 nets, DRC and LVS clean, routing with no
 open or short, clocks (skew 0.614 ns, clock-pin slew 122.9 ps against
 150 ps), IR 0.124% at VDD and 0.109% at VSS, goals (die 749,044 um2
 against at most 750,000), the bench, coverage (lines 99.2%, branches
-99.0%) and mutants (29 of 30, control 20 of 20). A full sign-off run with
-the rows removed has not been made on this layout; the next full pass
-makes it.
+99.0%) and mutants (29 of 30, control 20 of 20).
+
+Sign-off again in full on the same layout, with the rows removed, in the
+same clone moved to commit 469803a (whose flow builds the lane through
+other procedures, so the layout was not rebuilt; ``signoff run -j 3
+signoff/dptrg_lane.toml --record``): **SIGNOFF PASS**, 30 checks passing,
+not applicable: frozen, rebuilt, levels and record. The figures it wrote to
+``signoff.csv`` are the first run's, unchanged.
+
+Drop maps of this sign-off (``make ir-maps-lane``): ``ir_lane_routed_ninth_VDD.png``
+and ``ir_lane_routed_ninth_VSS.png``; worst 1.483 mV (0.124%) on VDD at
+(475.4, 502.7) um, just north of the macro band, and 1.313 mV (0.109%) on
+VSS at a clock buffer beside it; at the macros 0.04 mV or less.
 
 Picture: ``lane_routed_ninth_final.png`` (routed wires by layer), drawn by
 the picture rule's script (``IMAGE_STAGE=final flow/image.tcl``) on this

@@ -14,10 +14,10 @@ streams.
 ![The top on its current floorplan, placed, cells coloured by unit (run top-trial-floorplan)](runs/top_trial_floorplan_units.png)
 
 The design is **not signed off**. The lane partition's latest clean build
-(run lane-routed-ninth, flow of commit 405a8b1) meets every sign-off check:
-setup +0.356 ns, hold +0.026 ns, electrical, antennas, clocks, DRC, LVS and
-IR; its full run ended FAIL only on two pending rows that no longer matched
-anything, and sign-off's electrical check passes with them removed. The top's
+(run lane-routed-ninth, flow of commit 405a8b1) is **SIGNOFF PASS** (all 30
+checks, in a full `signoff run` at commit 469803a with its two stale pending
+rows removed): setup +0.356 ns, hold +0.026 ns, electrical, antennas,
+clocks, DRC, LVS and IR met. The top's
 last full pass is run top-full-second (flow of commit 469ce67), which ended
 FAIL with 23 checks passing. Since then the top's floorplan, placement
 density, clock tree, scan order and a repair on a global route after the
@@ -67,7 +67,7 @@ threads and were not routed in detail.
 | `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second); not run since, because the top is not yet routable; it ends in failure while any check is open, as it should |
 | own checks | pass: deskew latency, four-state reset check, floorplan and scan checks of both levels, scan shift through all 34 chains of the routed top of run top-full-second; fail: clock skew across levels (0.703 ns against 0.7 ns) and flat timing (listed) |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
-| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth meets every sign-off check: its full run ended FAIL only on two pending rows that no longer matched anything, and the electrical check passes with them removed; a full run without them comes with the next full pass |
+| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), in a full sign-off run at commit 469803a once the two stale pending rows went |
 | top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees) judged at global route in runs top-trial-floorplan and top-trial-tree-groute; overflow after the trees 2,240 |
 | top: detailed routing, GDS, sign-off | last done in run top-full-second on the earlier flow: FAIL with 23 checks passing; not redone, since the overflow after the trees is not near zero |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
