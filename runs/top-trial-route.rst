@@ -58,3 +58,47 @@ top, so the flow (commit 2ae26e9) now runs the tree_groute stage's repair
 (electrical, setup, then hold, each with legalization and an incremental
 route) on the routing stage's own global route as well, for the top
 (``ROUTE_REPAIR = full``).
+
+Finish stage on that route (trial)
+----------------------------------
+
+The finish stage then ran at four threads on this routed top with
+``FINISH_REPAIR = extracted``, with the finish script of commit 0802aa3
+(whole-layout legalization, before commit 405a8b1 held it to the changed
+cells):
+
+======================================== ======================================
+step                                     figure
+======================================== ======================================
+electrical repair on extracted            97 slew and 136 capacitance
+parasitics                               violations; 75 buffers in 217 nets,
+                                         50 cells resized
+setup repair (sizing and pin swaps; it   -4.906 to -1.232 ns on its own
+buffered nothing)                        estimate, 467 cells resized, 156 pin
+                                         swaps
+hold repair                              16 hold buffers, +0.050 ns
+nets routed again                        2,313; the whole top globally, then
+                                         in detail: 25,509 violations at the
+                                         first round, none after the eighth
+antenna rounds                           28, then 4, then 0 antenna nets
+extracted, slow corner setup             -7.302 ns (``clk_core``), +2.232 ns
+                                         (``clk_lane``)
+extracted, fast corner hold              +0.047 ns (``clk_core``), +0.092 ns
+======================================== ======================================
+
+The repair mended the nets that the routing stage's global route had
+detoured, but the finish stage routes the touched nets again after a fresh
+global route of the whole top, and that route detoured others: the worst
+path now runs from the host configuration's ``request_address[2]`` through
+one ``sg13g2_buf_2`` that drives 1.54 pF to a register-file clock gate::
+
+     8    1.54    4.01    1.78    9.71 ^ place14095/X (sg13g2_buf_2)
+     1    0.06    2.19    7.08   16.79 v _44914_/Y (sg13g2_nor2_1)
+                                 -7.30   slack (VIOLATED)
+
+On this top, each fresh global route leaves a few nets with detours of
+several millimetres, and a repair only holds if the detailed routing
+follows the route that the repair saw. The flow's own timing on the routed
+trial (typical corner, the flow's extraction) shows no register clock pin
+over 150 ps of slew; 37 data pins break their slew limits, on the detoured
+nets.
