@@ -266,9 +266,12 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        the trees 2,407 to 655, after them 6,088 to 2,090 (2,708 with the
        registers moved), at four threads against eight. Pictures of the
        cells by unit and of the congestion after the trees are in runs/.
-     - open: the overflow after the trees is not near zero, so no top has
-       been routed in detail on these changes; the strip is about 69% full
-       on average and 75 to 90% in its middle rows
+       Run top-trial-route: on this floorplan the top routes in detail to
+       no violation in 22 rounds (the old limit of four rounds had left
+       1,086), from 2,352 overflows at the routing stage's global route.
+     - partly done: the top routes clean, but its global routes still
+       overflow and detour single nets by several millimetres; the strip is
+       about 69% full on average and 75 to 90% in its middle rows
    * - F2
      - The top carried 2,782 hold buffers in its most congested strip,
        caused by its tree's spread between gated and free branches and by
@@ -297,13 +300,21 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        hold on those parasitics, with legalization and incremental routes
        (``tree_groute``). The finish stage's repair on extracted parasitics
        now runs with 20% slew and capacitance margins and 0.25 ns of setup
-       margin, on the lane; the top's is still left out, and no ECO stage
-       exists yet.
+       margin, and the top runs it too, followed by the resizing ECO round
+       (commit 0802aa3). The routing stage repairs on its own global route
+       before detailed routing (commit 2ae26e9), since that route detoured
+       again nets that the tree_groute stage had repaired.
      - Run top-trial-tree-groute: setup at the global route after the
        trees -8.378 to -0.046 ns. Run lane-trial-band for the finish
-       stage's margins.
-     - partly done: the top's repair after detailed routing and the ECO
-       stage wait for a routable top
+       stage's margins. Run top-trial-route: routed and extracted -9.729
+       ns without the routing stage's repair; its finish stage's repair
+       reached -7.302 ns, because the stage's fresh global reroute of the
+       touched nets detoured others. Run top-trial-route-repair: with the
+       routing stage's repair, -1.916 ns routed and extracted, and no
+       detoured net on the worst paths.
+     - partly done: the finish stage's and the ECO round's reroute start
+       from a fresh global route of the whole top, which detours nets
+       again; not yet judged on the repaired route
    * - F6
      - The deskew macros' address and BIST address pins exceeded the macro's
        own 0.595 ns transition limit (1.097 ns), and the nets across the

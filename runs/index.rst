@@ -43,6 +43,7 @@ run                            RTL      stage   WNS core  WNS lane  TNS    hold 
 ``lane-routed-eighth``         66e64d5  finish  +0.334    +0.835    n/a    +0.052  2         0    13,700     719,411
 ``lane-routed-ninth``          66e64d5  finish  +0.356    +0.737    n/a    +0.026  7         0    13,672     719,411
 ``top-trial-route``            66e64d5  route   -9.729    +2.232    n/a    -0.032  2,352     0    n/a        4,716,590
+``top-trial-route-repair``     66e64d5  route   -1.916    +2.228    n/a    -0.037  2,352     0    n/a        4,716,590
 ============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -111,6 +112,9 @@ Records:
 - ``top-trial-route.rst``: the top of run top-trial-tree-groute routed in
   detail to the router's end, with three antenna rounds; no violation left,
   setup missed on nets that the routing stage's global route detoured again
+- ``top-trial-route-repair.rst``: the same top routed with a repair on the
+  routing stage's own global route; setup -1.916 ns once routed, no
+  detoured net left on the worst paths
 
 Pictures: ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's

@@ -24,8 +24,11 @@ density, clock tree, scan order and a repair on a global route after the
 trees have been judged at global route (runs top-trial-floorplan,
 top-trial-tree-order and top-trial-tree-groute), and a trial routed that top
 in detail to no router violations (run top-trial-route), but setup there is
--9.729 ns on nets that the routing stage's own global route detoured again;
-the flow now repairs on that route before detailed routing. Every miss
+-9.729 ns on nets that the routing stage's own global route detoured again.
+With the flow's repair on that route before detailed routing, the same top
+routes clean to -1.916 ns of setup once extracted (run
+top-trial-route-repair); its finish stage has not been judged on that
+route yet. Every miss
 is listed in `signoff/pending` with its figure and cause, and `runs/`
 records the runs. The RTL is frozen (below).
 
@@ -68,8 +71,8 @@ threads and were not routed in detail.
 | own checks | pass: deskew latency, four-state reset check, floorplan and scan checks of both levels, scan shift through all 34 chains of the routed top of run top-full-second; fail: clock skew across levels (0.703 ns against 0.7 ns) and flat timing (listed) |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
 | lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), in a full sign-off run at commit 469803a once the two stale pending rows went |
-| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees) judged at global route in runs top-trial-floorplan and top-trial-tree-groute; overflow after the trees 2,240 |
-| top: detailed routing, GDS, sign-off | last done in run top-full-second on the earlier flow: FAIL with 23 checks passing; not redone, since the overflow after the trees is not near zero |
+| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees and on the routing stage's own) judged in runs top-trial-floorplan, top-trial-tree-groute and top-trial-route-repair; overflow after the trees 2,240, 2,352 at the routing stage |
+| top: detailed routing, GDS, sign-off | last full pass and sign-off in run top-full-second on the earlier flow: FAIL with 23 checks passing. On the current flow, trials route the top clean in detail (runs top-trial-route and top-trial-route-repair: no router violation, setup -1.916 ns and hold -0.037 ns extracted, one antenna net); no full pass or sign-off on it yet |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
 | release 1.0 | not made: it follows closure |
 
@@ -93,12 +96,17 @@ finding or a failing test. At the last runs:
 
 ## Known weaknesses
 
-- The top is not routable yet. Global placement reports a free area of about 1,120,000 um2 in the strip for
-  601,509 um2 of cells, which repair, the trees and the hold buffers take to about 740,000 um2: the strip ends
-  near 69% full on average and 75 to 90% in its middle rows. The register file's stage registers and the
-  sequencer's mask reduction (each of eight stages' 128-bit masks against four slots of 128 conditions) carry
-  about half of the nets through the full gcells (run top-trial-floorplan). Overflow after the trees is 2,240
-  in the best trial.
+- The top routes clean in detail (no router violation after 22 rounds, run top-trial-route), but its global
+  routes still overflow (2,352 at the routing stage): the strip ends near 69% full on average and 75 to 90% in
+  its middle rows (about 740,000 um2 of cells, repair, trees and hold buffers in about 1,120,000 um2 of free
+  area), and the register file's stage registers and the sequencer's mask reduction carry about half of the nets
+  through the full gcells (run top-trial-floorplan). Each fresh global route of the whole top leaves a few nets
+  with detours of several millimetres (1.37 and 1.54 pF on one `sg13g2_buf_1` and one `sg13g2_buf_2`), which
+  cost 7 to 10 ns of setup. A repair holds only where the detailed router then follows the route that the repair
+  saw: the routing stage now repairs on its own global route, but the finish stage's and the ECO round's reroute
+  of the touched nets still starts from a fresh global route of the whole top, which took the finish trial to
+  -7.302 ns (run top-trial-route). With the routing stage's repair the routed top reads -1.916 ns, on an
+  ordinary read-back path whose capture clock is 0.59 ns early (run top-trial-route-repair).
 - The lane's finish stage repairs on extracted parasitics, but the resizer cannot estimate the nets it creates
   there (EST-0027) and buffers none of the capacitance misses it finds: in runs lane-trial-band,
   lane-routed-sixth and lane-routed-seventh that repair moved the worst setup path by up to 0.25 ns either way.
