@@ -75,10 +75,12 @@ build/top/%: export ANTENNA_ROUNDS := 3
 # Full repair on the routing stage's own global route, which detours again some of the nets that the tree_groute
 # stage repaired (flow/route.tcl)
 build/top/%: export ROUTE_REPAIR := full
-# Repair on extracted parasitics and the resizing round, as in the lane: no repair has seen the routed top's
-# detoured nets before (run top-full-second).
+# Repair on extracted parasitics, as in the lane: no repair has seen the routed top's detoured nets before (run
+# top-full-second). The lane's resizing round is left out: on the routed top its session stopped at the first move
+# of its setup repair (signal 11 in GlobalRouter::addDirtyNet, from a pin swap and, with pin swaps off, from a
+# resize; run top-trial-route).
 build/top/%: export FINISH_REPAIR := extracted
-build/top/%: export FINISH_ECO := sizing
+build/top/%: export FINISH_ECO := none
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
 build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
