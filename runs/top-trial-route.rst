@@ -102,3 +102,24 @@ follows the route that the repair saw. The flow's own timing on the routed
 trial (typical corner, the flow's extraction) shows no register clock pin
 over 150 ps of slew; 37 data pins break their slew limits, on the detoured
 nets.
+
+Resizing ECO round on the finished trial
+----------------------------------------
+
+The lane's resizing ECO round (``flow/eco.tcl``) then ran on this finished
+top at four threads. It resized 295 cells (the drivers over 270 fF) and
+stopped at the first move of its setup repair (258 endpoints, -4.646 ns
+on its own view), with signal 11 in the global router's dirty-net
+callback::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::disconnect()
+    4# rsz::SwapPinsMove::swapPins(...)
+
+With pin swaps left out (``-skip_pin_swap``) it stopped the same way at
+the first resize (``GRouteDbCbk::instItermsDirty`` from
+``dbInst::swapMaster`` in ``SizeUpMove``), although the 295 resizes by
+``replace_cell`` before it had passed through the same callback. On the
+lane the round's setup repair finds nothing to do, so it never moves a
+cell there. The cause was not found; the top's finish stage leaves the
+round out (commit a4e5b8d), so that a full pass reaches the top's views.

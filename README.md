@@ -107,6 +107,10 @@ finding or a failing test. At the last runs:
   of the touched nets still starts from a fresh global route of the whole top, which took the finish trial to
   -7.302 ns (run top-trial-route). With the routing stage's repair the routed top reads -1.916 ns, on an
   ordinary read-back path whose capture clock is 0.59 ns early (run top-trial-route-repair).
+- The lane's resizing ECO round stops on the routed top at the first move of its setup repair (signal 11 in
+  OpenROAD's global-router callback `GlobalRouter::addDirtyNet`, from a pin swap and, with pin swaps off, from
+  a resize; run top-trial-route). On the lane the round's repair has nothing to do. The top's finish stage
+  leaves the round out; the cause has not been found.
 - The lane's finish stage repairs on extracted parasitics, but the resizer cannot estimate the nets it creates
   there (EST-0027) and buffers none of the capacitance misses it finds: in runs lane-trial-band,
   lane-routed-sixth and lane-routed-seventh that repair moved the worst setup path by up to 0.25 ns either way.
