@@ -300,8 +300,9 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        hold on those parasitics, with legalization and incremental routes
        (``tree_groute``). The finish stage's repair on extracted parasitics
        now runs with 20% slew and capacitance margins and 0.25 ns of setup
-       margin, and the top runs it too, followed by the resizing ECO round
-       (commit 0802aa3). The routing stage repairs on its own global route
+       margin, and the top runs it too (commit 0802aa3); the lane's resizing
+       ECO round is left out on the top, where its session crashed at its
+       first move (commit a4e5b8d). The routing stage repairs on its own global route
        before detailed routing (commit 2ae26e9), since that route detoured
        again nets that the tree_groute stage had repaired.
      - Run top-trial-tree-groute: setup at the global route after the
