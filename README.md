@@ -67,14 +67,14 @@ threads and were not routed in detail.
 | interface specification, design specification, design review, integration notes | written (doc/); the specification describes the floorplans, trees, grid and scan as built |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
 | reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs pass at both levels; three new checks catch the mutant survivors of the merge's enable, port A's memory enable and the record FIFO's room count |
-| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second); not run since, because the top is not yet routable; it ends in failure while any check is open, as it should |
+| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second); not run since: the lane was signed off by `make lane-views` and `signoff run` in a clone (run lane-routed-ninth), and the top's current flow was judged in trials; it ends in failure while any check is open, as it should |
 | own checks | pass: deskew latency, four-state reset check, floorplan and scan checks of both levels, scan shift through all 34 chains of the routed top of run top-full-second; fail: clock skew across levels (0.703 ns against 0.7 ns) and flat timing (listed) |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
 | lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), in a full sign-off run at commit 469803a once the two stale pending rows went |
 | top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees and on the routing stage's own) judged in runs top-trial-floorplan, top-trial-tree-groute and top-trial-route-repair; overflow after the trees 2,240, 2,352 at the routing stage |
 | top: detailed routing, GDS, sign-off | last full pass and sign-off in run top-full-second on the earlier flow: FAIL with 23 checks passing. On the current flow, trials route the top clean in detail (runs top-trial-route and top-trial-route-repair: no router violation, setup -1.916 ns and hold -0.037 ns extracted, one antenna net); no full pass or sign-off on it yet |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
-| release 1.0 | not made: it follows closure |
+| release 1.0 | not made: it follows closure. By the stage times of this session's runs a full `make signoff` at eight threads takes about nine hours (the top's routing stage about 2 h with its three antenna rounds, its finish repair with the reroute about 1 h, its sign-off about 100 minutes, the lane with its sign-off about 1.5 h) |
 
 ## RTL freeze
 
