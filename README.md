@@ -131,7 +131,9 @@ finding or a failing test. At the last runs:
 - The hold-buffer count of the top's tree stage fell from about 1,200 to 500 in one trial once the scan
   reordering estimated parasitics before removing its buffers; the cause has not been traced (run
   top-trial-tree-groute).
-- The lane's result depends on the thread count; the Makefile pins eight threads. Trials of the top ran at four.
+- The lane's result depends on the thread count; the Makefile pins eight threads. Trials of the top ran at four
+  threads up to the tree_groute stage; the routing trials (runs top-trial-route and top-trial-route-repair) went
+  on from there at eight, and the finish-stage trial at four.
 - Two mutant survivors have no test, because no test through the ports can see them. Without its reset, the
   lane's deskew write enable stays high until the first `clk_lane` edge of a reset, so the word registered just
   before the reset is written once more at address 0, where the reset has put the write address. Either reset
