@@ -42,8 +42,8 @@ threads and were not routed in detail.
 
 | target | requirement | measured | run | commit (RTL, flow) |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top -10.385 ns (784 endpoints); flat across levels -10.992 ns top to partition, -4.563 ns partition to top | lane-routed-ninth, top-full-second | 66e64d5, 405a8b1; 66e64d5, 469ce67 |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top -0.025 ns (slow) and -0.010 ns (fast), one capture macro data pin each; flat +0.008 ns partition to top (fast) | lane-routed-ninth, top-full-second | as above |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top -10.385 ns (784 endpoints); flat across levels -10.992 ns top to partition, -4.563 ns partition to top; the top on the current flow -1.916 ns routed, by the flow's own extraction, not signed off | lane-routed-ninth, top-full-second, top-trial-route-repair | 66e64d5, 405a8b1; 66e64d5, 469ce67; 66e64d5, 2ae26e9 |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top -0.025 ns (slow) and -0.010 ns (fast), one capture macro data pin each; flat +0.008 ns partition to top (fast); the top on the current flow -0.037 ns routed (flow's figure, a capture macro data pin) | lane-routed-ninth, top-full-second, top-trial-route-repair | as above |
 | placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.053 / +0.355 ns placed; top +0.231 / +2.248 ns placed, +0.102 ns after repair at global route, +0.008 ns after repair on the global route after the trees | lane-routed-ninth (its placement is byte-identical to lane-routed-eighth's), top-trial-tree-groute | 66e64d5, 405a8b1; 66e64d5, d332fe9 |
 | `clk_core` skew across partitions and top | <= 0.7 ns | 0.703 ns at the slow corner, 0.340 ns at the fast one (`make check-clock-skew`); lane alone 0.614 ns (sign-off, lane-routed-ninth) | top-full-second | 66e64d5, 469ce67 |
 | `clk_core` insertion delay | <= 5.1 ns | 3.946 ns at the slow corner, 1.774 ns at the fast one (`make check-clock-skew`) | top-full-second | 66e64d5, 469ce67 |
@@ -55,8 +55,8 @@ threads and were not routed in detail.
 | outline at RTL freeze | lane at most 750,000 um2, top at most 4,800,000 um2 | lane 749,044 um2; top 4,795,056 um2 | lane-routed-ninth, top-full-second | as above |
 | placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,328 routed in top-full-second, the four partitions among them: 95,016 in all with this lane; 11 SRAMs | lane-routed-ninth, top-full-second | as above |
 | scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-second | 66e64d5, 469ce67 |
-| global-route overflow | 0 | lane 7 at the routing stage's route; top 3,998 after the trees (open); 2,240 in the trial | lane-routed-ninth, top-full-second, top-trial-tree-groute | as above |
-| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: router 1,086 after four rounds, antennas 483 nets, LVS 57 shorts, DRC 113 markers on 7 rules | lane-routed-ninth, top-full-second | as above |
+| global-route overflow | 0 | lane 7 at the routing stage's route; top 3,998 after the trees (open); 2,240 after the trees and 2,352 at the routing stage in the trials, which the detailed router resolves | lane-routed-ninth, top-full-second, top-trial-tree-groute, top-trial-route | as above |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: router 1,086 after four rounds, antennas 483 nets, LVS 57 shorts, DRC 113 markers on 7 rules; the top on the current flow: router 0 violations, 1 antenna net by the flow's check, no DRC or LVS run | lane-routed-ninth, top-full-second, top-trial-route-repair | as above |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 before the bench's three new checks) | lane-routed-ninth (lane), sign-off's CI checks at commit e7fd6f7 (top) | 66e64d5, bench 010fb33 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | as above |
 
