@@ -59,3 +59,17 @@ global reroute of the touched nets detouring others (-7.302 ns), so that
 stage's reroute is the next change to judge. Figures are the flow's own,
 on its extraction scaled as sign-off scales it; no sign-off run was made
 on this trial.
+
+Finish stage on this route (trial, not ended at this record)
+------------------------------------------------------------
+
+The finish stage (``FINISH_REPAIR = extracted``, with the legalization
+held to the changed cells of commit 405a8b1) then started on this routed
+top at eight threads. Its repair on extracted parasitics found 601 setup
+endpoints and reached -0.422 ns on its own view (375 cells resized, 113 pin
+swaps, 88 buffers in 204 nets for slew and capacitance, 9 hold buffers,
+hold +0.051 ns); legalizing moved 468 added or resized cells with 39,944
+locked, and 1,161 nets were routed again from a fresh global route, to no
+router violation; the first antenna round took 32 antenna nets to 1. The
+stage's extraction had not been reached when this record was written, so
+the figure that decides whether its reroute keeps the repair is not known.
