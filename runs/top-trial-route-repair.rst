@@ -60,16 +60,26 @@ stage's reroute is the next change to judge. Figures are the flow's own,
 on its extraction scaled as sign-off scales it; no sign-off run was made
 on this trial.
 
-Finish stage on this route (trial, not ended at this record)
-------------------------------------------------------------
+Finish stage on this route (trial)
+----------------------------------
 
 The finish stage (``FINISH_REPAIR = extracted``, with the legalization
-held to the changed cells of commit 405a8b1) then started on this routed
-top at eight threads. Its repair on extracted parasitics found 601 setup
+held to the changed cells of commit 405a8b1) then ran on this routed top
+at eight threads. Its repair on extracted parasitics found 601 setup
 endpoints and reached -0.422 ns on its own view (375 cells resized, 113 pin
 swaps, 88 buffers in 204 nets for slew and capacitance, 9 hold buffers,
 hold +0.051 ns); legalizing moved 468 added or resized cells with 39,944
 locked, and 1,161 nets were routed again from a fresh global route, to no
-router violation; the first antenna round took 32 antenna nets to 1. The
-stage's extraction had not been reached when this record was written, so
-the figure that decides whether its reroute keeps the repair is not known.
+router violation, with antenna nets 32, then 1, then 0. Extracted at the
+end: setup **-2.648 ns** (worse than the -1.916 ns it started from), hold
++0.049 ns. The fresh global route of the reroute detoured a net again: the
+worst path starts at a stage mask register,
+``u_top_regs.gen_stage[3].gen_mask[1].mask[16]``, whose output now carries
+1.45 pF (3.75 ns of slew) into the register read-back::
+
+     7    1.45    3.75    1.63    5.50 ^ ...gen_mask[1].mask[16]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+     1    0.00    0.85    4.95   10.45 v _29886_/Y (sg13g2_nand2_1)
+
+So on the top the finish stage's repair is undone by its own reroute; the
+reroute has to keep the routes that the repair saw (an incremental route of
+the touched nets only) before that stage helps the top.

@@ -27,8 +27,9 @@ in detail to no router violations (run top-trial-route), but setup there is
 -9.729 ns on nets that the routing stage's own global route detoured again.
 With the flow's repair on that route before detailed routing, the same top
 routes clean to -1.916 ns of setup once extracted (run
-top-trial-route-repair); its finish stage has not been judged on that
-route yet. Every miss
+top-trial-route-repair); its finish stage's repair then ends at -2.648 ns,
+because that stage's reroute starts from a fresh global route and detours
+nets again. Every miss
 is listed in `signoff/pending` with its figure and cause, and `runs/`
 records the runs. The RTL is frozen (below).
 
@@ -106,7 +107,8 @@ finding or a failing test. At the last runs:
   saw: the routing stage now repairs on its own global route, but the finish stage's and the ECO round's reroute
   of the touched nets still starts from a fresh global route of the whole top, which took the finish trial to
   -7.302 ns (run top-trial-route). With the routing stage's repair the routed top reads -1.916 ns, on an
-  ordinary read-back path whose capture clock is 0.59 ns early (run top-trial-route-repair).
+  ordinary read-back path whose capture clock is 0.59 ns early, and the finish stage's repair on that top ends at
+  -2.648 ns, since its reroute detoured a stage mask register's net to 1.45 pF (run top-trial-route-repair).
 - The lane's resizing ECO round stops on the routed top at the first move of its setup repair (signal 11 in
   OpenROAD's global-router callback `GlobalRouter::addDirtyNet`, from a pin swap and, with pin swaps off, from
   a resize; run top-trial-route). On the lane the round's repair has nothing to do. The top's finish stage
