@@ -75,11 +75,12 @@ build/top/%: export ANTENNA_ROUNDS := 3
 # Full repair on the routing stage's own global route, which detours again some of the nets that the tree_groute
 # stage repaired (flow/route.tcl)
 build/top/%: export ROUTE_REPAIR := full
-# Repair on extracted parasitics, as in the lane: no repair has seen the routed top's detoured nets before (run
-# top-full-second). The lane's resizing round is left out: on the routed top its session stopped at the first move
-# of its setup repair (signal 11 in GlobalRouter::addDirtyNet, from a pin swap and, with pin swaps off, from a
-# resize; run top-trial-route).
-build/top/%: export FINISH_REPAIR := extracted
+# No repair in the finish stage: on the top its reroute of the touched nets starts from a fresh global route, which
+# detours nets again, and it took the routed top from -1.916 to -2.648 ns (run top-trial-route-repair). The lane's
+# resizing round is left out too: on the routed top its session stopped at the first move of its setup repair
+# (signal 11 in GlobalRouter::addDirtyNet, from a pin swap and, with pin swaps off, from a resize; run
+# top-trial-route).
+build/top/%: export FINISH_REPAIR := none
 build/top/%: export FINISH_ECO := none
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)

@@ -300,9 +300,10 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        hold on those parasitics, with legalization and incremental routes
        (``tree_groute``). The finish stage's repair on extracted parasitics
        now runs with 20% slew and capacitance margins and 0.25 ns of setup
-       margin, and the top runs it too (commit 0802aa3); the lane's resizing
-       ECO round is left out on the top, where its session crashed at its
-       first move (commit a4e5b8d). The routing stage repairs on its own global route
+       margin. On the top neither it nor the lane's resizing ECO round
+       runs: the finish repair's fresh global reroute undid it
+       (-1.916 to -2.648 ns, run top-trial-route-repair), and the ECO
+       round's session crashed at its first move. The routing stage repairs on its own global route
        before detailed routing (commit 2ae26e9), since that route detoured
        again nets that the tree_groute stage had repaired.
      - Run top-trial-tree-groute: setup at the global route after the
@@ -313,9 +314,8 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        touched nets detoured others. Run top-trial-route-repair: with the
        routing stage's repair, -1.916 ns routed and extracted, and no
        detoured net on the worst paths.
-     - partly done: the finish stage's and the ECO round's reroute start
-       from a fresh global route of the whole top, which detours nets
-       again; not yet judged on the repaired route
+     - partly done: the repair after detailed routing needs a reroute
+       that keeps the routes the repair saw, before it can run on the top
    * - F6
      - The deskew macros' address and BIST address pins exceeded the macro's
        own 0.595 ns transition limit (1.097 ns), and the nets across the

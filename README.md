@@ -108,7 +108,8 @@ finding or a failing test. At the last runs:
   of the touched nets still starts from a fresh global route of the whole top, which took the finish trial to
   -7.302 ns (run top-trial-route). With the routing stage's repair the routed top reads -1.916 ns, on an
   ordinary read-back path whose capture clock is 0.59 ns early, and the finish stage's repair on that top ends at
-  -2.648 ns, since its reroute detoured a stage mask register's net to 1.45 pF (run top-trial-route-repair).
+  -2.648 ns, since its reroute detoured a stage mask register's net to 1.45 pF (run top-trial-route-repair); the
+  top's finish stage therefore does no repair.
 - The lane's resizing ECO round stops on the routed top at the first move of its setup repair (signal 11 in
   OpenROAD's global-router callback `GlobalRouter::addDirtyNet`, from a pin swap and, with pin swaps off, from
   a resize; run top-trial-route). On the lane the round's repair has nothing to do. The top's finish stage
