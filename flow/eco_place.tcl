@@ -15,18 +15,22 @@ proc cell_places {} {
 # LOCKED while the legalizer runs and PLACED again after it.
 proc legalize_changed {before} {
   set locked {}
+  set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+    if {[dict exists $before $name] && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      incr changed
     }
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  utl::info FLW 225 "Legalized [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] added or\
-    resized cells with [llength $locked] locked."
+  utl::info FLW 225 "Legalized $changed added or resized cells with [llength $locked] locked."
 }

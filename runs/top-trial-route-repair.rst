@@ -68,8 +68,9 @@ held to the changed cells of commit 405a8b1) then ran on this routed top
 at eight threads. Its repair on extracted parasitics found 601 setup
 endpoints and reached -0.422 ns on its own view (375 cells resized, 113 pin
 swaps, 88 buffers in 204 nets for slew and capacitance, 9 hold buffers,
-hold +0.051 ns); legalizing moved 468 added or resized cells with 39,944
-locked, and 1,161 nets were routed again from a fresh global route, to no
+hold +0.051 ns); legalizing left 468 cells free with 39,944 locked (the
+stage's message counted the seven fixed macros and partitions among the
+468, so 461 added or resized cells), and 1,161 nets were routed again from a fresh global route, to no
 router violation, with antenna nets 32, then 1, then 0. Extracted at the
 end: setup **-2.648 ns** (worse than the -1.916 ns it started from), hold
 +0.049 ns. The fresh global route of the reroute detoured a net again: the
