@@ -39,6 +39,9 @@ build/lane/%: export FINISH_REPAIR := extracted
 # lane-routed-seventh it met setup and the antenna rule, which the finish stage's repair had missed (run
 # lane-trial-eco)
 build/lane/%: export FINISH_ECO := sizing
+# The nets that these repairs touch are routed again after a fresh global route of the whole lane
+# (flow/eco_route.tcl).
+build/lane/%: export FINISH_REROUTE := full
 # Clock tree: a buffer every so many um along long clock wires (flow/cts.tcl)
 build/lane/%: export CTS_BUFFER_DISTANCE := 100
 # The top's partition clock delay does not apply here. It is set empty, because make gives a prerequisite the
@@ -82,6 +85,8 @@ build/top/%: export ROUTE_REPAIR := full
 # top-trial-route).
 build/top/%: export FINISH_REPAIR := none
 build/top/%: export FINISH_ECO := none
+# A repair here would route the touched nets incrementally, keeping every other net's route (flow/eco_route.tcl).
+build/top/%: export FINISH_REROUTE := incremental
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
 build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
@@ -135,8 +140,8 @@ inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START
-inputs_finish = flow/finish.tcl flow/eco.tcl flow/eco_place.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_finish = SRAMS FINISH_REPAIR FINISH_ECO ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
+inputs_finish = flow/finish.tcl flow/eco.tcl flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
+settings_finish = SRAMS FINISH_REPAIR FINISH_ECO FINISH_REROUTE ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =
 

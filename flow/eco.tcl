@@ -9,6 +9,7 @@ source flow/load.tcl
 source flow/routing.tcl
 source flow/routed.tcl
 source flow/eco_place.tcl
+source flow/eco_route.tcl
 if {$::env(FINISH_ECO) ne "sizing"} {
   exit
 }
@@ -48,6 +49,7 @@ proc size_up {inst} {
 set before [net_signatures]
 remove_fillers
 set places [cell_places]
+start_repair_route
 
 # Band repeaters, those of the scan links too, and macro pin buffers
 set resized 0
@@ -75,7 +77,7 @@ utl::info FLW 175 "Resized $resized cells."
 repair_timing -setup -setup_margin 0.10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_clock_slack "resized"
 legalize_changed $places
-reroute_touched $before $build/eco_drc.rpt
+reroute_repaired $before $build/eco_drc.rpt
 
 # Views for sign-off and the top, as the finish stage writes them
 write_db $build/final.odb

@@ -4,6 +4,7 @@ source flow/load.tcl
 source flow/routing.tcl
 source flow/routed.tcl
 source flow/eco_place.tcl
+source flow/eco_route.tcl
 set ::clock_tree_built 1
 load_checkpoint route
 foreach corner {slow fast} {
@@ -20,6 +21,7 @@ if {$::env(FINISH_REPAIR) eq "extracted"} {
   set before [net_signatures]
   remove_fillers
   set places [cell_places]
+  start_repair_route
   # The parasitics are scaled as sign-off's, so the margins cover only the nets that the repair routes again. With
   # 10% and 0.10 ns the rerouted nets of a lane took four drivers to 327 fF and the worst path to -0.130 ns, and with
   # 20% and 0.25 ns two drivers to 319 fF and the worst path to +0.071 ns (run lane-trial-band).
@@ -28,7 +30,7 @@ if {$::env(FINISH_REPAIR) eq "extracted"} {
   # Setup repair can undo hold repair in the same call, which left -0.035 ns at sign-off on the lane.
   repair_timing -hold -hold_margin 0.05
   legalize_changed $places
-  reroute_touched $before $build/finish_drc.rpt
+  reroute_repaired $before $build/finish_drc.rpt
   report_wire_length -detailed_route -summary
   report_design_area
 }
