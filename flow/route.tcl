@@ -18,6 +18,53 @@ report_clock_slack "global route"
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/route_groute_timing.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build/route_groute_timing.rpt
 
+# Guides that miss a pin
+# CUGR's guides can leave a pin outside every guide of its net, where the pin lies a little above or to the right
+# of a gcell's lower or left edge: on the top's build at commit 6a7bc6f the guides of 33,156 of its 40,679 nets
+# missed a pin's centre, and the resizer's rebuffering stopped on one such net (RSZ-0074, a load pin one gcell
+# beyond the net's last guide; run top-trial-route-cover). Those nets are routed again by the incremental router,
+# whose routes reach their pins. On the same database the repair then ran to its end (-0.438 ns of setup and
+# +0.037 ns of hold).
+proc route_uncovered_pins {} {
+  set uncovered {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] \
+      [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    foreach pin $pins {
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set covered 0
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend uncovered $net
+        break
+      }
+    }
+  }
+  utl::info FLW 232 "Routing again [llength $uncovered] nets whose guides miss a pin."
+  # A pin taken off its net and put back marks the net for the incremental router.
+  global_route -start_incremental -allow_congestion -use_cugr
+  foreach net $uncovered {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -allow_congestion -use_cugr
+  estimate_parasitics -global_routing
+  report_clock_slack "global route, guides at every pin"
+}
+
 # Timing repair on the global routes
 # The routed clock wires cross the lane's macro band with detours that the tree's estimate did not see, so the lane
 # repairs setup and hold again at both corners. The top's nets were repaired on a global route after the trees (the
@@ -29,6 +76,7 @@ if {$::env(ROUTE_REPAIR) eq "global_routing"} {
   legalize_and_reroute
   report_clock_slack "global route, repaired"
 } elseif {$::env(ROUTE_REPAIR) eq "full"} {
+  route_uncovered_pins
   repair_global_route 1
   report_clock_slack "global route, repaired"
 }
