@@ -10,21 +10,14 @@ load_checkpoint $::env(ROUTE_START)
 # TopMetal1 holds only the supply straps, so signals end on Metal5.
 set_routing_capacity
 
-# Global routing
-pin_access
-global_route -allow_congestion -use_cugr -verbose
-estimate_parasitics -global_routing
-report_clock_slack "global route"
-report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/route_groute_timing.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build/route_groute_timing.rpt
-
 # Guides that miss a pin
 # CUGR's guides can leave a pin outside every guide of its net, where the pin lies a little above or to the right
 # of a gcell's lower or left edge: on the top's build at commit 6a7bc6f the guides of 33,156 of its 40,679 nets
 # missed a pin's centre, and the resizer's rebuffering stopped on one such net (RSZ-0074, a load pin one gcell
 # beyond the net's last guide; run top-trial-route-cover). Those nets are routed again by the incremental router,
-# whose routes reach their pins. On the same database the repair then ran to its end (-0.438 ns of setup and
-# +0.037 ns of hold).
+# whose routes reach their pins; this runs before the first parasitics estimate, since taking pins off nets after
+# it stopped the repair (EST-0104, inconsistent parasitics state). On the same database the repair then ran to its
+# end (-0.438 ns of setup and +0.037 ns of hold).
 proc route_uncovered_pins {} {
   set uncovered {}
   foreach net [[ord::get_db_block] getNets] {
@@ -61,9 +54,18 @@ proc route_uncovered_pins {} {
     }
   }
   global_route -end_incremental -allow_congestion -use_cugr
-  estimate_parasitics -global_routing
-  report_clock_slack "global route, guides at every pin"
 }
+
+# Global routing
+pin_access
+global_route -allow_congestion -use_cugr -verbose
+if {$::env(ROUTE_REPAIR) eq "full"} {
+  route_uncovered_pins
+}
+estimate_parasitics -global_routing
+report_clock_slack "global route"
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/route_groute_timing.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $build/route_groute_timing.rpt
 
 # Timing repair on the global routes
 # The routed clock wires cross the lane's macro band with detours that the tree's estimate did not see, so the lane
@@ -76,7 +78,6 @@ if {$::env(ROUTE_REPAIR) eq "global_routing"} {
   legalize_and_reroute
   report_clock_slack "global route, repaired"
 } elseif {$::env(ROUTE_REPAIR) eq "full"} {
-  route_uncovered_pins
   repair_global_route 1
   report_clock_slack "global route, repaired"
 }
