@@ -305,7 +305,13 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        (-1.916 to -2.648 ns, run top-trial-route-repair), and the ECO
        round's session crashed at its first move. The routing stage repairs on its own global route
        before detailed routing (commit 2ae26e9), since that route detoured
-       again nets that the tree_groute stage had repaired.
+       again nets that the tree_groute stage had repaired; before that repair
+       it routes again, by the incremental router, the nets whose CUGR guides
+       miss a pin, on which the repair had stopped (commits 96e4730 and
+       c92b71f). The finish stage and the ECO round can route the touched
+       nets incrementally, every other net keeping its route
+       (``FINISH_REROUTE``, commit 6a7bc6f); with that, the ECO round no
+       longer stops on the top.
      - Run top-trial-tree-groute: setup at the global route after the
        trees -8.378 to -0.046 ns. Run lane-trial-band for the finish
        stage's margins. Run top-trial-route: routed and extracted -9.729
@@ -313,9 +319,16 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        reached -7.302 ns, because the stage's fresh global reroute of the
        touched nets detoured others. Run top-trial-route-repair: with the
        routing stage's repair, -1.916 ns routed and extracted, and no
-       detoured net on the worst paths.
-     - partly done: the repair after detailed routing needs a reroute
-       that keeps the routes the repair saw, before it can run on the top
+       detoured net on the worst paths. Run top-trial-signoff: that top
+       signed off passes routing, DRC and its own LVS, with setup -1.916 ns,
+       slew on 116 pins and capacitance on 41. Run
+       top-trial-finish-incremental: the finish repair with an incremental
+       reroute reached -4.781 ns, and -9.317 ns without small buffers,
+       because the buffers it adds for nets it cannot estimate are sized for
+       no wire. Run top-trial-route-cover for the routing stage's fix.
+     - partly done: the repair after detailed routing still misses on the
+       top, now because its new nets have no parasitics; a repair by sizing
+       alone (the ECO round) is the next trial
    * - F6
      - The deskew macros' address and BIST address pins exceeded the macro's
        own 0.595 ns transition limit (1.097 ns), and the nets across the

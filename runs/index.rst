@@ -10,41 +10,44 @@ nominal up to lane-routed-first and scaled as sign-off's from
 lane-routed-second on; a run's record gives sign-off's figures beside them.
 DRC after lane-routed-second is sign-off's router check.
 
-============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
-run                            RTL      stage   WNS core  WNS lane  TNS    hold    overflow  DRC  instances  core area (um2)
-============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
-``lane-c12-first``             6b4b2ee  groute  -2.25     n/a       n/a    -0.09   551       n/a  14,624     not recorded
-``top-c12-first``              6b4b2ee  place   -6.77     n/a       -313   n/a     53,506    n/a  41,778     4,910,419
-``lane-c8``                    8dbe444  groute  +0.519    +1.457    0      -0.266  0         n/a  11,983     719,411
-``top-c8-strip``               df668d3  groute  -0.332    +1.595    -0.36  -0.718  3,358     n/a  34,044     4,677,821
-``lane-routed-first``          27addc8  finish  -0.174    +0.231    n/a    +0.032  345       0    13,124     719,411
-``lane-routed-second``         4733e22  finish  -0.215    -1.500    n/a    -0.035  0         0    13,329     719,411
-``top-trial-tree``             80a2313  cts     -0.957    +2.212    n/a    +0.025  3,858     n/a  n/a        4,677,821
-``top-routed-first``           80a2313  route   -19.677   +1.968    -2342  -0.364  4,554     4918 40,816     4,690,743
-``lane-routed-third``          4733e22  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
-``top-routed-second``          562eded  route   -18.255   +2.039    -3262  -0.895  5,650     1567 41,346     4,690,743
-``top-placed-third``           66e64d5  place   -1.092    +2.993    n/a    n/a     n/a       n/a  n/a        4,690,743
-``lane-full-first``            66e64d5  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
-``top-full-first``             66e64d5  route   -15.831   +2.129    -488   -0.007  3,806     1123 40,835     4,716,590
-``lane-routed-fourth``         66e64d5  finish  -0.422    +1.550    n/a    +0.045  n/a       1    n/a        719,411
-``top-trial-lane-delay``       66e64d5  cts     -1.259    +2.232    n/a    +0.025  3,998     n/a  n/a        4,716,590
-``lane-trial-fence``           66e64d5  groute  -0.052    +0.857    n/a    n/a     7,134     n/a  n/a        719,411
-``top-trial-tree-distance``    66e64d5  cts     -1.216    +2.232    n/a    +0.030  n/a       n/a  n/a        4,716,590
-``lane-routed-fifth``          66e64d5  finish  +0.198    +0.391    n/a    +0.055  142       0    13,476     719,411
-``top-full-second``            66e64d5  route   -10.385   +2.145    -667   -0.010  3,998     1086 40,328     4,716,590
-``top-trial-new-lane``         66e64d5  route   -4.642    +2.268    n/a    -0.143  6,088     n/a  n/a        4,716,590
-``lane-trial-band``            66e64d5  finish  +0.071    +1.047    n/a    +0.060  n/a       0    n/a        719,411
-``top-trial-tree-order``       66e64d5  cts     -1.243    +2.232    n/a    +0.025  n/a       n/a  n/a        4,716,590
-``top-trial-floorplan``        66e64d5  groute  -9.440    +2.283    n/a    -0.139  2,090     n/a  n/a        4,716,590
-``top-trial-tree-groute``      66e64d5  groute  +0.008    +2.300    n/a    -0.061  2,240     n/a  n/a        4,716,590
-``lane-routed-sixth``          66e64d5  finish  -0.058    +1.111    n/a    +0.045  n/a       0    13,706     719,411
-``lane-routed-seventh``        66e64d5  finish  -0.229    +1.126    n/a    +0.052  2         0    13,692     719,411
-``lane-trial-eco``             66e64d5  finish  +0.334    +0.835    n/a    +0.052  n/a       0    n/a        719,411
-``lane-routed-eighth``         66e64d5  finish  +0.334    +0.835    n/a    +0.052  2         0    13,700     719,411
-``lane-routed-ninth``          66e64d5  finish  +0.356    +0.737    n/a    +0.026  7         0    13,672     719,411
-``top-trial-route``            66e64d5  route   -9.729    +2.232    n/a    -0.032  2,352     0    n/a        4,716,590
-``top-trial-route-repair``     66e64d5  route   -1.916    +2.228    n/a    -0.037  2,352     0    n/a        4,716,590
-============================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
+================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
+run                                RTL      stage   WNS core  WNS lane  TNS    hold    overflow  DRC  instances  core area (um2)
+================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
+``lane-c12-first``                 6b4b2ee  groute  -2.25     n/a       n/a    -0.09   551       n/a  14,624     not recorded
+``top-c12-first``                  6b4b2ee  place   -6.77     n/a       -313   n/a     53,506    n/a  41,778     4,910,419
+``lane-c8``                        8dbe444  groute  +0.519    +1.457    0      -0.266  0         n/a  11,983     719,411
+``top-c8-strip``                   df668d3  groute  -0.332    +1.595    -0.36  -0.718  3,358     n/a  34,044     4,677,821
+``lane-routed-first``              27addc8  finish  -0.174    +0.231    n/a    +0.032  345       0    13,124     719,411
+``lane-routed-second``             4733e22  finish  -0.215    -1.500    n/a    -0.035  0         0    13,329     719,411
+``top-trial-tree``                 80a2313  cts     -0.957    +2.212    n/a    +0.025  3,858     n/a  n/a        4,677,821
+``top-routed-first``               80a2313  route   -19.677   +1.968    -2342  -0.364  4,554     4918 40,816     4,690,743
+``lane-routed-third``              4733e22  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
+``top-routed-second``              562eded  route   -18.255   +2.039    -3262  -0.895  5,650     1567 41,346     4,690,743
+``top-placed-third``               66e64d5  place   -1.092    +2.993    n/a    n/a     n/a       n/a  n/a        4,690,743
+``lane-full-first``                66e64d5  finish  +0.037    -1.490    n/a    +0.029  155       1    13,306     719,411
+``top-full-first``                 66e64d5  route   -15.831   +2.129    -488   -0.007  3,806     1123 40,835     4,716,590
+``lane-routed-fourth``             66e64d5  finish  -0.422    +1.550    n/a    +0.045  n/a       1    n/a        719,411
+``top-trial-lane-delay``           66e64d5  cts     -1.259    +2.232    n/a    +0.025  3,998     n/a  n/a        4,716,590
+``lane-trial-fence``               66e64d5  groute  -0.052    +0.857    n/a    n/a     7,134     n/a  n/a        719,411
+``top-trial-tree-distance``        66e64d5  cts     -1.216    +2.232    n/a    +0.030  n/a       n/a  n/a        4,716,590
+``lane-routed-fifth``              66e64d5  finish  +0.198    +0.391    n/a    +0.055  142       0    13,476     719,411
+``top-full-second``                66e64d5  route   -10.385   +2.145    -667   -0.010  3,998     1086 40,328     4,716,590
+``top-trial-new-lane``             66e64d5  route   -4.642    +2.268    n/a    -0.143  6,088     n/a  n/a        4,716,590
+``lane-trial-band``                66e64d5  finish  +0.071    +1.047    n/a    +0.060  n/a       0    n/a        719,411
+``top-trial-tree-order``           66e64d5  cts     -1.243    +2.232    n/a    +0.025  n/a       n/a  n/a        4,716,590
+``top-trial-floorplan``            66e64d5  groute  -9.440    +2.283    n/a    -0.139  2,090     n/a  n/a        4,716,590
+``top-trial-tree-groute``          66e64d5  groute  +0.008    +2.300    n/a    -0.061  2,240     n/a  n/a        4,716,590
+``lane-routed-sixth``              66e64d5  finish  -0.058    +1.111    n/a    +0.045  n/a       0    13,706     719,411
+``lane-routed-seventh``            66e64d5  finish  -0.229    +1.126    n/a    +0.052  2         0    13,692     719,411
+``lane-trial-eco``                 66e64d5  finish  +0.334    +0.835    n/a    +0.052  n/a       0    n/a        719,411
+``lane-routed-eighth``             66e64d5  finish  +0.334    +0.835    n/a    +0.052  2         0    13,700     719,411
+``lane-routed-ninth``              66e64d5  finish  +0.356    +0.737    n/a    +0.026  7         0    13,672     719,411
+``top-trial-route``                66e64d5  route   -9.729    +2.232    n/a    -0.032  2,352     0    n/a        4,716,590
+``top-trial-route-repair``         66e64d5  route   -1.916    +2.228    n/a    -0.037  2,352     0    n/a        4,716,590
+``top-trial-route-cover``          66e64d5  groute  -0.438    +2.123    n/a    +0.037  2,049     n/a  n/a        4,716,590
+``top-trial-finish-incremental``   66e64d5  finish  -4.781    +2.225    n/a    +0.047  2,352     0    n/a        4,716,590
+``top-trial-signoff``              66e64d5  finish  -1.916    +2.228    n/a    -0.037  2,352     0    40,308     4,716,590
+================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
 
@@ -115,8 +118,19 @@ Records:
 - ``top-trial-route-repair.rst``: the same top routed with a repair on the
   routing stage's own global route; setup -1.916 ns once routed, no
   detoured net left on the worst paths
+- ``top-trial-route-cover.rst``: a clean build at eight threads, whose
+  lane matched run lane-routed-ninth byte for byte and whose top stopped in
+  the routing stage's repair on CUGR guides that miss pins; the fix, tried
+  through that repair
+- ``top-trial-finish-incremental.rst``: the finish stage's repair and the
+  ECO round on the top with an incremental reroute of the touched nets;
+  the ECO no longer stops, but the repair's new nets, which it cannot
+  estimate, cost setup
+- ``top-trial-signoff.rst``: the routed top of run top-trial-route-repair
+  through the finish stage without repair, and its whole sign-off run;
+  routing, DRC and the top's own LVS pass
 
-Pictures: ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
+Pictures: ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
 global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
 lane-routed-fifth and top-full-second). Report excerpts are in ``excerpts/``, made by

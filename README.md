@@ -27,9 +27,17 @@ in detail to no router violations (run top-trial-route), but setup there is
 -9.729 ns on nets that the routing stage's own global route detoured again.
 With the flow's repair on that route before detailed routing, the same top
 routes clean to -1.916 ns of setup once extracted (run
-top-trial-route-repair); its finish stage's repair then ends at -2.648 ns,
-because that stage's reroute starts from a fresh global route and detours
-nets again. Every miss
+top-trial-route-repair). Signed off in full as a trial (run
+top-trial-signoff, on the partition views it was laid out on), that top
+passes routing, DRC and its own LVS, and stays open on setup (-1.916 ns),
+one hold pin (-0.037 ns), slew on 116 pins and capacitance on 41, one
+antenna net and 13 clock pins. The finish stage's repair on extracted
+parasitics makes the top worse (-2.648, -4.781 and -9.317 ns in three
+trials), so the top's finish stage does no repair. A clean `make signoff`
+at eight threads (run top-trial-route-cover) rebuilt the lane byte for
+byte as run lane-routed-ninth and stopped in the top's routing stage,
+whose repair met CUGR guides that miss pins; the fix is in, and that
+build had not ended when these figures were written. Every miss
 is listed in `signoff/pending` with its figure and cause, and `runs/`
 records the runs. The RTL is frozen (below).
 
@@ -43,8 +51,8 @@ threads and were not routed in detail.
 
 | target | requirement | measured | run | commit (RTL, flow) |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top -10.385 ns (784 endpoints); flat across levels -10.992 ns top to partition, -4.563 ns partition to top; the top on the current flow -1.916 ns routed, by the flow's own extraction, not signed off | lane-routed-ninth, top-full-second, top-trial-route-repair | 66e64d5, 405a8b1; 66e64d5, 469ce67; 66e64d5, 2ae26e9 |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top -0.025 ns (slow) and -0.010 ns (fast), one capture macro data pin each; flat +0.008 ns partition to top (fast); the top on the current flow -0.037 ns routed (flow's figure, a capture macro data pin) | lane-routed-ninth, top-full-second, top-trial-route-repair | as above |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top on the current flow -1.916 ns (437 endpoints), signed off as a trial on the earlier partition views; last full pass -10.385 ns (784 endpoints); flat across levels -10.992 ns top to partition, -4.563 ns partition to top (last full pass) | lane-routed-ninth, top-trial-signoff, top-full-second | 66e64d5, 405a8b1; 66e64d5, 2ae26e9 (routing) and 6a7bc6f (finish); 66e64d5, 469ce67 |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top on the current flow -0.037 ns (fast), one capture macro data pin; last full pass -0.025 ns (slow) and -0.010 ns (fast); flat +0.008 ns partition to top (fast) | lane-routed-ninth, top-trial-signoff, top-full-second | as above |
 | placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.053 / +0.355 ns placed; top +0.231 / +2.248 ns placed, +0.102 ns after repair at global route, +0.008 ns after repair on the global route after the trees | lane-routed-ninth (its placement is byte-identical to lane-routed-eighth's), top-trial-tree-groute | 66e64d5, 405a8b1; 66e64d5, d332fe9 |
 | `clk_core` skew across partitions and top | <= 0.7 ns | 0.703 ns at the slow corner, 0.340 ns at the fast one (`make check-clock-skew`); lane alone 0.614 ns (sign-off, lane-routed-ninth) | top-full-second | 66e64d5, 469ce67 |
 | `clk_core` insertion delay | <= 5.1 ns | 3.946 ns at the slow corner, 1.774 ns at the fast one (`make check-clock-skew`) | top-full-second | 66e64d5, 469ce67 |
@@ -57,7 +65,7 @@ threads and were not routed in detail.
 | placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,328 routed in top-full-second, the four partitions among them: 95,016 in all with this lane; 11 SRAMs | lane-routed-ninth, top-full-second | as above |
 | scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-second | 66e64d5, 469ce67 |
 | global-route overflow | 0 | lane 7 at the routing stage's route; top 3,998 after the trees (open); 2,240 after the trees and 2,352 at the routing stage in the trials, which the detailed router resolves | lane-routed-ninth, top-full-second, top-trial-tree-groute, top-trial-route | as above |
-| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: router 1,086 after four rounds, antennas 483 nets, LVS 57 shorts, DRC 113 markers on 7 rules; the top on the current flow: router 0 violations, 1 antenna net by the flow's check, no DRC or LVS run | lane-routed-ninth, top-full-second, top-trial-route-repair | as above |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top on the current flow: routing and DRC pass, its own LVS has no short (the partition's inside is open: the trial's partition GDS has no sign-off run of its own), 1 antenna net (ratio 217 against 200); last full pass: router 1,086, antennas 483 nets, LVS 57 shorts, DRC 113 markers | lane-routed-ninth, top-trial-signoff, top-full-second | as above |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 before the bench's three new checks) | lane-routed-ninth (lane), sign-off's CI checks at commit e7fd6f7 (top) | 66e64d5, bench 010fb33 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | as above |
 
@@ -68,12 +76,12 @@ threads and were not routed in detail.
 | interface specification, design specification, design review, integration notes | written (doc/); the specification describes the floorplans, trees, grid and scan as built |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
 | reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs pass at both levels; three new checks catch the mutant survivors of the merge's enable, port A's memory enable and the record FIFO's room count |
-| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second); not run since: the lane was signed off by `make lane-views` and `signoff run` in a clone (run lane-routed-ninth), and the top's current flow was judged in trials; it ends in failure while any check is open, as it should |
+| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second); a clean run at commit 6a7bc6f rebuilt the lane byte for byte as run lane-routed-ninth and stopped in the top's routing stage (run top-trial-route-cover); with the fix of commits 96e4730 and c92b71f it was started again and had not ended when these figures were written; it ends in failure while any check is open, as it should |
 | own checks | pass: deskew latency, four-state reset check, floorplan and scan checks of both levels, scan shift through all 34 chains of the routed top of run top-full-second; fail: clock skew across levels (0.703 ns against 0.7 ns) and flat timing (listed) |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
 | lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), in a full sign-off run at commit 469803a once the two stale pending rows went |
 | top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees and on the routing stage's own) judged in runs top-trial-floorplan, top-trial-tree-groute and top-trial-route-repair; overflow after the trees 2,240, 2,352 at the routing stage |
-| top: detailed routing, GDS, sign-off | last full pass and sign-off in run top-full-second on the earlier flow: FAIL with 23 checks passing. On the current flow, trials route the top clean in detail (runs top-trial-route and top-trial-route-repair: no router violation, setup -1.916 ns and hold -0.037 ns extracted, one antenna net); no full pass or sign-off on it yet |
+| top: detailed routing, GDS, sign-off | last full pass and sign-off in run top-full-second on the earlier flow: FAIL with 23 checks passing. On the current flow, the trials' routed top (run top-trial-route-repair) signed off as a trial: FAIL with 22 checks passing, routing, DRC and the top's own LVS among them; open on setup, hold, slew, capacitance, one antenna net and clock-pin slew, and on the checks that need the partition's own sign-off run (run top-trial-signoff) |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
 | release 1.0 | not made: it follows closure. By the stage times of this session's runs a full `make signoff` at eight threads takes about nine hours (the top's routing stage about 2 h with its three antenna rounds, its finish repair with the reroute about 1 h, its sign-off about 100 minutes, the lane with its sign-off about 1.5 h) |
 
@@ -108,12 +116,22 @@ finding or a failing test. At the last runs:
   of the touched nets still starts from a fresh global route of the whole top, which took the finish trial to
   -7.302 ns (run top-trial-route). With the routing stage's repair the routed top reads -1.916 ns, on an
   ordinary read-back path whose capture clock is 0.59 ns early, and the finish stage's repair on that top ends at
-  -2.648 ns, since its reroute detoured a stage mask register's net to 1.45 pF (run top-trial-route-repair); the
-  top's finish stage therefore does no repair.
-- The lane's resizing ECO round stops on the routed top at the first move of its setup repair (signal 11 in
-  OpenROAD's global-router callback `GlobalRouter::addDirtyNet`, from a pin swap and, with pin swaps off, from
-  a resize; run top-trial-route). On the lane the round's repair has nothing to do. The top's finish stage
-  leaves the round out; the cause has not been found.
+  -2.648 ns, since its reroute detoured a stage mask register's net to 1.45 pF (run top-trial-route-repair).
+  With an incremental reroute that keeps every untouched net it ends at -4.781 ns, and at -9.317 ns with the
+  small buffers forbidden (run top-trial-finish-incremental): on extracted parasitics the resizer has none for
+  the nets it creates (EST-0027) and sizes their buffers for no wire, and reading placement estimates under the
+  extracted ones stops it (EST-0104). The top's finish stage therefore does no repair.
+- The lane's resizing ECO round stopped on the routed top at the first move of its setup repair (signal 11 in
+  OpenROAD's global-router callback `GlobalRouter::addDirtyNet`; run top-trial-route): the callback met a
+  global router that had never been set up on that database. Started in incremental mode before the round
+  (`FINISH_REROUTE = incremental`), the router is set up and the round runs to its end on the top (run
+  top-trial-finish-incremental); whether it helps the top without the finish repair is being tried.
+- CUGR's guides leave some pins outside every guide of their net, a little above or to the right of a gcell's
+  lower or left edge (by a pin-centre test, 33,156 of the top's 40,679 nets). The detailed router copes, but the
+  resizer's rebuffering on the global route stopped on such a net (RSZ-0074) in the clean build at 6a7bc6f; the
+  top's routing stage now routes those nets again by the incremental router before its repair (run
+  top-trial-route-cover). The tree_groute stage and the lane's routing stage repair on CUGR routes without that
+  step and have not met the error; the offset itself was not traced in the router.
 - The lane's finish stage repairs on extracted parasitics, but the resizer cannot estimate the nets it creates
   there (EST-0027) and buffers none of the capacitance misses it finds: in runs lane-trial-band,
   lane-routed-sixth and lane-routed-seventh that repair moved the worst setup path by up to 0.25 ns either way.
