@@ -269,6 +269,10 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        Run top-trial-route: on this floorplan the top routes in detail to
        no violation in 22 rounds (the old limit of four rounds had left
        1,086), from 2,352 overflows at the routing stage's global route.
+       Run top-full-third, a clean build at eight threads: 1,977
+       overflows after the trees and 2,049 at the routing stage, no router
+       violation after 8 rounds, and sign-off's routing, antenna and LVS
+       checks pass (DRC on the trial top of run top-trial-signoff).
      - partly done: the top routes clean, but its global routes still
        overflow and detour single nets by several millimetres; the strip is
        about 69% full on average and 75 to 90% in its middle rows
@@ -289,8 +293,9 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        968 on one placement, clock cells 87,362 to 56,246 um2. Run
        lane-routed-sixth for the lane.
      - partly done: the top tree's own spread (about 1 ns by the stage's
-       estimate, 0.68 ns at sign-off in run top-full-second) and the skew
-       across levels (0.703 ns) stay open
+       estimate, 0.68 ns at sign-off in run top-full-second, 0.642 ns in
+       run top-full-third) and the skew across levels (0.703 ns, then
+       0.771 ns in run top-full-third) stay open
    * - F3
      - The top had no repair between its routing stage's global route and
        sign-off, so detoured nets reached sign-off as they were.

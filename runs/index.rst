@@ -47,6 +47,7 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``top-trial-route-cover``          66e64d5  groute  -0.438    +2.123    n/a    +0.037  2,049     n/a  n/a        4,716,590
 ``top-trial-finish-incremental``   66e64d5  finish  -4.781    +2.225    n/a    +0.047  2,352     0    n/a        4,716,590
 ``top-trial-signoff``              66e64d5  finish  -1.916    +2.228    n/a    -0.037  2,352     0    40,308     4,716,590
+``top-full-third``                 66e64d5  finish  -1.606    +1.874    -214   -0.038  2,049     0    40,102     4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -129,8 +130,11 @@ Records:
 - ``top-trial-signoff.rst``: the routed top of run top-trial-route-repair
   through the finish stage without repair, and its whole sign-off run;
   routing, DRC and the top's own LVS pass
+- ``top-full-third.rst``: the third full pass, a clean build on the current
+  flow with the lane rebuilt byte for byte, both sign-off runs, the own
+  checks and the top's drop maps; routing, antennas, LVS and IR pass
 
-Pictures: ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
+Pictures: ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
 global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
 lane-routed-fifth and top-full-second). Report excerpts are in ``excerpts/``, made by

@@ -11,35 +11,31 @@ header correction, runs an eight-stage trigger sequencer, captures packet bytes
 around a trigger, decodes the AUX channel and talks to the host over two 32-bit
 streams.
 
-![The top on its current floorplan, placed, cells coloured by unit (run top-trial-floorplan)](runs/top_trial_floorplan_units.png)
+![The top of run top-full-third, placed, cells coloured by unit](runs/top_full_third_units.png)
 
-The design is **not signed off**. The lane partition's latest clean build
-(run lane-routed-ninth, flow of commit 405a8b1) is **SIGNOFF PASS** (all 30
-checks, in a full `signoff run` at commit 469803a with its two stale pending
-rows removed): setup +0.356 ns, hold +0.026 ns, electrical, antennas,
-clocks, DRC, LVS and IR met. The top's
-last full pass is run top-full-second (flow of commit 469ce67), which ended
-FAIL with 23 checks passing. Since then the top's floorplan, placement
-density, clock tree, scan order and a repair on a global route after the
-trees have been judged at global route (runs top-trial-floorplan,
-top-trial-tree-order and top-trial-tree-groute), and a trial routed that top
-in detail to no router violations (run top-trial-route), but setup there is
--9.729 ns on nets that the routing stage's own global route detoured again.
-With the flow's repair on that route before detailed routing, the same top
-routes clean to -1.916 ns of setup once extracted (run
-top-trial-route-repair). Signed off in full as a trial (run
-top-trial-signoff, on the partition views it was laid out on), that top
-passes routing, DRC and its own LVS, and stays open on setup (-1.916 ns),
-one hold pin (-0.037 ns), slew on 116 pins and capacitance on 41, one
-antenna net and 13 clock pins. The finish stage's repair on extracted
+The design is **not signed off**. The lane partition is **SIGNOFF PASS**
+(all 30 checks): run lane-routed-ninth (flow of commit 405a8b1) was signed
+off in full, and the clean build of run top-full-third rebuilt it byte for
+byte at commit 6a7bc6f and passed sign-off again on its own GDS. Setup
++0.356 ns, hold +0.026 ns, electrical, antennas, clocks, DRC, LVS and IR
+met.
+
+The top's latest full pass is run top-full-third (a clean `make signoff`
+at eight threads, routing stage of commit c92b71f, on the lane of that
+build), signed off with `signoff run`: FAIL, with routing, antennas, LVS
+and IR (0.7245% against 0.96%) met, and open on setup (-1.606 ns, the
+register read-back, whose capture clock is 0.67 ns early), hold
+(-0.038 ns at two capture macro data pins), slew on 39 pins and
+capacitance on 17, clock-pin slew on 9 pins, `clk_core` skew across levels
+(0.771 ns against 0.7 ns) and flat timing (-1.606 ns at the top, -0.548 ns
+from top to partition). Against run top-full-second (-10.385 ns, 1,086
+router violations, 483 antenna nets, 57 LVS shorts) the floorplan, trees,
+repair on the global routes and routing to the router's end have closed
+routing, antennas and LVS. The finish stage's repair on extracted
 parasitics makes the top worse (-2.648, -4.781 and -9.317 ns in three
-trials), so the top's finish stage does no repair. A clean `make signoff`
-at eight threads (run top-trial-route-cover) rebuilt the lane byte for
-byte as run lane-routed-ninth and stopped in the top's routing stage,
-whose repair met CUGR guides that miss pins; the fix is in, and that
-build had not ended when these figures were written. Every miss
-is listed in `signoff/pending` with its figure and cause, and `runs/`
-records the runs. The RTL is frozen (below).
+trials, run top-trial-finish-incremental), so the top's finish stage does
+no repair. Every miss is listed in `signoff/pending` with its figure and
+cause, and `runs/` records the runs. The RTL is frozen (below).
 
 ## Targets
 
@@ -51,21 +47,21 @@ threads and were not routed in detail.
 
 | target | requirement | measured | run | commit (RTL, flow) |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top on the current flow -1.916 ns (437 endpoints), signed off as a trial on the earlier partition views; last full pass -10.385 ns (784 endpoints); flat across levels -10.992 ns top to partition, -4.563 ns partition to top (last full pass) | lane-routed-ninth, top-trial-signoff, top-full-second | 66e64d5, 405a8b1; 66e64d5, 2ae26e9 (routing) and 6a7bc6f (finish); 66e64d5, 469ce67 |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top on the current flow -0.037 ns (fast), one capture macro data pin; last full pass -0.025 ns (slow) and -0.010 ns (fast); flat +0.008 ns partition to top (fast) | lane-routed-ninth, top-trial-signoff, top-full-second | as above |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top -1.606 ns (306 endpoints, the register read-back); flat across levels -1.606 ns at the top, -0.548 ns from top to partition, +0.367 ns inside a partition | lane-routed-ninth (and its rebuild in top-full-third), top-full-third | 66e64d5, 405a8b1; 66e64d5, c92b71f |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top -0.038 ns (fast), two capture macro data pins; flat: the same pins, all else met | lane-routed-ninth, top-full-third | as above |
 | placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.053 / +0.355 ns placed; top +0.231 / +2.248 ns placed, +0.102 ns after repair at global route, +0.008 ns after repair on the global route after the trees | lane-routed-ninth (its placement is byte-identical to lane-routed-eighth's), top-trial-tree-groute | 66e64d5, 405a8b1; 66e64d5, d332fe9 |
-| `clk_core` skew across partitions and top | <= 0.7 ns | 0.703 ns at the slow corner, 0.340 ns at the fast one (`make check-clock-skew`); lane alone 0.614 ns (sign-off, lane-routed-ninth) | top-full-second | 66e64d5, 469ce67 |
-| `clk_core` insertion delay | <= 5.1 ns | 3.946 ns at the slow corner, 1.774 ns at the fast one (`make check-clock-skew`) | top-full-second | 66e64d5, 469ce67 |
+| `clk_core` skew across partitions and top | <= 0.7 ns | 0.771 ns at the slow corner (top 0.642 ns of its own, partition 0.614 ns), 0.418 ns at the fast one (`make check-clock-skew`); lane alone 0.614 ns | top-full-third | 66e64d5, c92b71f |
+| `clk_core` insertion delay | <= 5.1 ns | 4.331 ns at the slow corner, 1.918 ns at the fast one (`make check-clock-skew`) | top-full-third | 66e64d5, c92b71f |
 | deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check in top-full-second | 66e64d5 |
 | throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench in lane-routed-ninth | 66e64d5 |
-| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.759% (9.10 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.721%, lane 3's 0.749%; the merge 0.680%, the parser 0.652%, the clock root 0.598% (`make ir-maps-top`); power 148.3 mW at the top, 23.01 mW a lane | lane-routed-ninth, top-full-second | 66e64d5, 405a8b1; 66e64d5, 469ce67 |
+| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.7245% (8.69 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.691%, lane 3's 0.711%, the merge 0.692%, the parser 0.630%, the clock root 0.588% (`make ir-maps-top`); power 135.7 mW at the top, 23.01 mW a lane | lane-routed-ninth, top-full-third | 66e64d5, 405a8b1; 66e64d5, c92b71f |
 | partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 55.0% placed; 1:1.12 (open, derivation in the specification) | lane-routed-ninth | 66e64d5, 405a8b1 |
 | top utilization and aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.7% placed; 2.48:1; centre region 52.4% placed | top-trial-floorplan | 66e64d5, 6e1f901 |
 | outline at RTL freeze | lane at most 750,000 um2, top at most 4,800,000 um2 | lane 749,044 um2; top 4,795,056 um2 | lane-routed-ninth, top-full-second | as above |
-| placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,328 routed in top-full-second, the four partitions among them: 95,016 in all with this lane; 11 SRAMs | lane-routed-ninth, top-full-second | as above |
-| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-second | 66e64d5, 469ce67 |
-| global-route overflow | 0 | lane 7 at the routing stage's route; top 3,998 after the trees (open); 2,240 after the trees and 2,352 at the routing stage in the trials, which the detailed router resolves | lane-routed-ninth, top-full-second, top-trial-tree-groute, top-trial-route | as above |
-| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top on the current flow: routing and DRC pass, its own LVS has no short (the partition's inside is open: the trial's partition GDS has no sign-off run of its own), 1 antenna net (ratio 217 against 200); last full pass: router 1,086, antennas 483 nets, LVS 57 shorts, DRC 113 markers | lane-routed-ninth, top-trial-signoff, top-full-second | as above |
+| placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,102 routed in top-full-third, fill left out: 94,790 in all with the four partitions; 11 SRAMs | lane-routed-ninth, top-full-third | as above |
+| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-third | 66e64d5, c92b71f |
+| global-route overflow | 0 | lane 7 at the routing stage's route; top 1,977 after the trees and 2,049 at the routing stage (open), which the detailed router resolves (no violation after 8 rounds) | lane-routed-ninth, top-full-third | as above |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: routing, antennas and LVS pass (LVS once the partition's own run had ended); DRC of that top still running when these figures were written, and passing on the trial top of run top-trial-signoff | lane-routed-ninth, top-full-third, top-trial-signoff | as above |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 before the bench's three new checks) | lane-routed-ninth (lane), sign-off's CI checks at commit e7fd6f7 (top) | 66e64d5, bench 010fb33 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | as above |
 
@@ -76,14 +72,14 @@ threads and were not routed in detail.
 | interface specification, design specification, design review, integration notes | written (doc/); the specification describes the floorplans, trees, grid and scan as built |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
 | reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs pass at both levels; three new checks catch the mutant survivors of the merge's enable, port A's memory enable and the record FIFO's room count |
-| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second); a clean run at commit 6a7bc6f rebuilt the lane byte for byte as run lane-routed-ninth and stopped in the top's routing stage (run top-trial-route-cover); with the fix of commits 96e4730 and c92b71f it was started again and had not ended when these figures were written; it ends in failure while any check is open, as it should |
-| own checks | pass: deskew latency, four-state reset check, floorplan and scan checks of both levels, scan shift through all 34 chains of the routed top of run top-full-second; fail: clock skew across levels (0.703 ns against 0.7 ns) and flat timing (listed) |
+| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Run top-full-third is a clean build by `make signoff` at eight threads, restarted twice after the top's routing stage stopped (fixed in commits 96e4730 and c92b71f); its make was stopped after the views, and the two sign-off runs and the own checks were then run by hand so that they ended within the session. It ends in failure while any check is open, as it should |
+| own checks | pass: deskew latency, four-state reset check (both at the RTL), floorplan and scan checks of both levels (the top's floorplan check last in run top-full-second), `clk_core` insertion delay, scan shift through all 34 chains of the routed top of run top-full-third; fail: clock skew across levels (0.771 ns against 0.7 ns) and flat timing (3 of 16 checks negative), both listed |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
-| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), in a full sign-off run at commit 469803a once the two stale pending rows went |
+| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), and its byte-identical rebuild in run top-full-third passed its own sign-off run again |
 | top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees and on the routing stage's own) judged in runs top-trial-floorplan, top-trial-tree-groute and top-trial-route-repair; overflow after the trees 2,240, 2,352 at the routing stage |
-| top: detailed routing, GDS, sign-off | last full pass and sign-off in run top-full-second on the earlier flow: FAIL with 23 checks passing. On the current flow, the trials' routed top (run top-trial-route-repair) signed off as a trial: FAIL with 22 checks passing, routing, DRC and the top's own LVS among them; open on setup, hold, slew, capacitance, one antenna net and clock-pin slew, and on the checks that need the partition's own sign-off run (run top-trial-signoff) |
+| top: detailed routing, GDS, sign-off | run top-full-third: detailed routing to no violation in 8 rounds, three antenna rounds, GDS, views; sign-off FAIL, with routing, antennas, LVS and IR met and setup, hold, slew, capacitance and clock-pin slew open; DRC still running when this was written (it passed on the trial top of run top-trial-signoff) |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
-| release 1.0 | not made: it follows closure. By the stage times of this session's runs a full `make signoff` at eight threads takes about nine hours (the top's routing stage about 2 h with its three antenna rounds, its finish repair with the reroute about 1 h, its sign-off about 100 minutes, the lane with its sign-off about 1.5 h) |
+| release 1.0 | not made: it follows closure. On run top-full-third's stage times a clean `make signoff` at eight threads takes about four hours (the lane about 40 minutes to its views, the top's stages to its views about 1 h 05 min, the own checks about 20 minutes, the lane's sign-off about 25 minutes and the top's about 90 minutes, its DRC most of it) |
 
 ## RTL freeze
 
@@ -189,7 +185,7 @@ IHP platform under `$FLOW_HOME`.
 | `make lane-finish`, `make top-finish` | one level to its routed database, GDS and timing views, stage by stage under build/LEVEL/ |
 | `make lane-place`, `make top-groute`, `make top-tree-groute`, ... | one stage of one level, with its checkpoint |
 | `make lane-views`, `make top-views` | the hand-off views under build/views/LEVEL/: GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, constraints for each mode and corner, pin order; a view is rewritten only when its content changes |
-| `make signoff` | both levels from a clean checkout to their views, the project's own checks with each result in build/own_checks.txt, and sign-off in full on both levels; it takes hours and runs outside CI |
+| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Run top-full-third is a clean build by `make signoff` at eight threads, restarted twice after the top's routing stage stopped (fixed in commits 96e4730 and c92b71f); its make was stopped after the views, and the two sign-off runs and the own checks were then run by hand so that they ended within the session. It ends in failure while any check is open, as it should |
 | `make lane-check`, `make top-check` | the floorplan and scan check of the placed level |
 | `make check-latency`, `make check-xstate` | the deskew latency check (rotations 0 to 3 on every lane) and the four-state reset check |
 | `make check-scan-lane`, `make check-scan-top` | scan shift simulation through every chain of the routed netlists |
