@@ -78,14 +78,15 @@ build/top/%: export ANTENNA_ROUNDS := 3
 # Full repair on the routing stage's own global route, which detours again some of the nets that the tree_groute
 # stage repaired (flow/route.tcl)
 build/top/%: export ROUTE_REPAIR := full
-# No repair in the finish stage: on the top its reroute of the touched nets starts from a fresh global route, which
-# detours nets again, and it took the routed top from -1.916 to -2.648 ns (run top-trial-route-repair). The lane's
-# resizing round is left out too: on the routed top its session stopped at the first move of its setup repair
-# (signal 11 in GlobalRouter::addDirtyNet, from a pin swap and, with pin swaps off, from a resize; run
-# top-trial-route).
+# No repair in the finish stage: on extracted parasitics the repair has none for the nets it creates and sizes their
+# buffers for no wire, which took the routed top from -1.916 ns to -2.648 ns with a fresh global reroute (run
+# top-trial-route-repair) and to -4.781 ns with an incremental one (run top-trial-finish-incremental). The resizing
+# ECO round adds no net: with the global router started incrementally before it (its session had stopped in
+# GlobalRouter::addDirtyNet without), it took the same top from -1.916 to -0.740 ns (run top-trial-eco).
 build/top/%: export FINISH_REPAIR := none
-build/top/%: export FINISH_ECO := none
-# A repair here would route the touched nets incrementally, keeping every other net's route (flow/eco_route.tcl).
+build/top/%: export FINISH_ECO := sizing
+# The nets that the ECO round touches are routed incrementally, every other net keeping its route
+# (flow/eco_route.tcl).
 build/top/%: export FINISH_REROUTE := incremental
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)

@@ -331,9 +331,12 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        reroute reached -4.781 ns, and -9.317 ns without small buffers,
        because the buffers it adds for nets it cannot estimate are sized for
        no wire. Run top-trial-route-cover for the routing stage's fix.
-     - partly done: the repair after detailed routing still misses on the
-       top, now because its new nets have no parasitics; a repair by sizing
-       alone (the ECO round) is the next trial
+       Run top-trial-eco: the resizing ECO round alone, with the
+       incremental reroute, took that top from -1.916 to -0.740 ns (hold
+       -0.037 to -0.066 ns), so the top's finish stage runs it.
+     - partly done: the finish repair stays off on the top, since its new
+       nets have no parasitics; the ECO round by sizing leaves -0.740 ns on
+       the trials' top, not yet in a full pass
    * - F6
      - The deskew macros' address and BIST address pins exceeded the macro's
        own 0.595 ns transition limit (1.097 ns), and the nets across the

@@ -48,6 +48,7 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``top-trial-finish-incremental``   66e64d5  finish  -4.781    +2.225    n/a    +0.047  2,352     0    n/a        4,716,590
 ``top-trial-signoff``              66e64d5  finish  -1.916    +2.228    n/a    -0.037  2,352     0    40,308     4,716,590
 ``top-full-third``                 66e64d5  finish  -1.606    +1.874    -214   -0.038  2,049     0    40,102     4,716,590
+``top-trial-eco``                  66e64d5  finish  -0.740    +2.252    -3.43  -0.066  2,352     0    n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -130,6 +131,8 @@ Records:
 - ``top-trial-signoff.rst``: the routed top of run top-trial-route-repair
   through the finish stage without repair, and its whole sign-off run;
   routing, DRC and the top's own LVS pass
+- ``top-trial-eco.rst``: the resizing ECO round alone on the top of run
+  top-trial-signoff, with an incremental reroute; setup -1.916 to -0.740 ns
 - ``top-full-third.rst``: the third full pass, a clean build on the current
   flow with the lane rebuilt byte for byte, both sign-off runs, the own
   checks and the top's drop maps; routing, antennas, LVS and IR pass

@@ -34,7 +34,10 @@ repair on the global routes and routing to the router's end have closed
 routing, antennas and LVS. The finish stage's repair on extracted
 parasitics makes the top worse (-2.648, -4.781 and -9.317 ns in three
 trials, run top-trial-finish-incremental), so the top's finish stage does
-no repair. Every miss is listed in `signoff/pending` with its figure and
+no repair; the resizing ECO round alone, which adds no net, took the
+trials' routed top from -1.916 to -0.740 ns (run top-trial-eco), and the
+top's finish stage now runs it (after run top-full-third, whose top was
+finished without it). Every miss is listed in `signoff/pending` with its figure and
 cause, and `runs/` records the runs. The RTL is frozen (below).
 
 ## Targets
@@ -116,12 +119,14 @@ finding or a failing test. At the last runs:
   With an incremental reroute that keeps every untouched net it ends at -4.781 ns, and at -9.317 ns with the
   small buffers forbidden (run top-trial-finish-incremental): on extracted parasitics the resizer has none for
   the nets it creates (EST-0027) and sizes their buffers for no wire, and reading placement estimates under the
-  extracted ones stops it (EST-0104). The top's finish stage therefore does no repair.
+  extracted ones stops it (EST-0104). The top's finish stage therefore does no repair, and runs the resizing
+  ECO round instead, which adds no net (-1.916 to -0.740 ns on the trials' top, hold -0.037 to -0.066 ns at the
+  capture macro's data pins, which the round does not repair; run top-trial-eco).
 - The lane's resizing ECO round stopped on the routed top at the first move of its setup repair (signal 11 in
   OpenROAD's global-router callback `GlobalRouter::addDirtyNet`; run top-trial-route): the callback met a
   global router that had never been set up on that database. Started in incremental mode before the round
   (`FINISH_REROUTE = incremental`), the router is set up and the round runs to its end on the top (run
-  top-trial-finish-incremental); whether it helps the top without the finish repair is being tried.
+  top-trial-finish-incremental), and on its own it gains 1.18 ns of setup there (run top-trial-eco).
 - CUGR's guides leave some pins outside every guide of their net, a little above or to the right of a gcell's
   lower or left edge (by a pin-centre test, 33,156 of the top's 40,679 nets). The detailed router copes, but the
   resizer's rebuffering on the global route stopped on such a net (RSZ-0074) in the clean build at 6a7bc6f; the
