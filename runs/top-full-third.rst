@@ -127,3 +127,19 @@ floorplan check (top)    not run on this build: its make target asked   not run
 Pictures: ``top_full_third_units.png`` (placed, cells by unit),
 ``top_full_third_tree_congestion.png`` (congestion at the tree_groute
 stage's global route) and ``top_full_third_final.png`` (routed, by layer).
+
+ECO round on this top (flow figures)
+------------------------------------
+
+After the sign-off, the final database of this top was taken through the
+ECO round of commit d1a9949 (``FINISH_ECO = sizing``, ``FINISH_REROUTE =
+incremental``) at eight threads in a build folder of its own: 180 cells
+sized up by the round's rules, setup repaired by sizing and pin swaps to
+-0.339 ns on its own view (325 endpoints; 165 resized, 52 pin swaps), the
+touched nets routed again to no router violation, one antenna round (11
+nets), 18 minutes. Extracted: setup **-0.660 ns** (TNS -63.3 ns, from
+-1.606 ns and -213.9 ns; worst path now from the merge's ``rotation[0]`` to
+``condition_hits[75]``), hold -0.033 ns (from -0.038 ns). These are the
+flow's own figures; no sign-off run was made on this result, and the next
+full pass makes it as the top's finish stage.
+

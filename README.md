@@ -37,7 +37,9 @@ trials, run top-trial-finish-incremental), so the top's finish stage does
 no repair; the resizing ECO round alone, which adds no net, took the
 trials' routed top from -1.916 to -0.740 ns (run top-trial-eco), and the
 top's finish stage now runs it (after run top-full-third, whose top was
-finished without it). Every miss is listed in `signoff/pending` with its figure and
+finished without it; on that top's final database the round gives
+-0.660 ns and hold -0.033 ns by the flow's own extraction, not yet signed
+off). Every miss is listed in `signoff/pending` with its figure and
 cause, and `runs/` records the runs. The RTL is frozen (below).
 
 ## Targets
