@@ -271,8 +271,8 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        1,086), from 2,352 overflows at the routing stage's global route.
        Run top-full-third, a clean build at eight threads: 1,977
        overflows after the trees and 2,049 at the routing stage, no router
-       violation after 8 rounds, and sign-off's routing, antenna and LVS
-       checks pass (DRC on the trial top of run top-trial-signoff).
+       violation after 8 rounds, and sign-off's routing, antenna, DRC and
+       LVS checks pass.
      - partly done: the top routes clean, but its global routes still
        overflow and detour single nets by several millimetres; the strip is
        about 69% full on average and 75 to 90% in its middle rows

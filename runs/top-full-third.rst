@@ -52,6 +52,13 @@ Sign-off of the top (``signoff run --record``, eight jobs):
 =========================== ============================ =================================
 check                       run top-full-second          this run
 =========================== ============================ =================================
+verdict                     FAIL, 23 checks passing      FAIL, 23 checks passing; failed
+                                                         only on stale pending rows
+                                                         (routing, antenna, DRC) and on
+                                                         levels (below); open on slack,
+                                                         clocks, electrical and LVS
+drc (the kit's deck)        113 markers on 7 rules       passes (the pending row is stale),
+                                                         80 minutes
 routing                     604 shorts, 148 spacing      passes (the pending row is stale)
 antenna                     483 nets                     passes (the pending row is stale)
 lvs                         57 shorts                    no short; open only on the
@@ -76,8 +83,12 @@ inverter, a ``sg13g2_buf_1`` and five AND-OR and NAND gates at up to
 3.54 ns against a launch at 4.21 ns (0.67 ns early, the top tree's own
 spread).
 
-Checks run again once the partition's run had ended (``signoff run
---only lvs,power,ir``, four jobs, its own folder): **LVS passes**, the
+Its ``--record`` wrote this run's figures to runs/signoff.csv; its power
+figure there (43.66 mW) leaves the partitions out, for the order of the
+two runs. Checks run again once the partition's run had ended
+(``signoff run --only lvs,power,ir`` and ``--only levels``, each in its own
+folder): **levels passes** (the partition's own run judged this GDS), **LVS
+passes**, the
 partition taken as clean from its own run (the pending row is stale);
 power 135.7 mW at the typical corner on the workload, each partition with
 the 23.01 mW of its own run; static IR drop, fed only at the ten TopMetal2

@@ -22,8 +22,9 @@ met.
 
 The top's latest full pass is run top-full-third (a clean `make signoff`
 at eight threads, routing stage of commit c92b71f, on the lane of that
-build), signed off with `signoff run`: FAIL, with routing, antennas, LVS
-and IR (0.7245% against 0.96%) met, and open on setup (-1.606 ns, the
+build), signed off with `signoff run`: FAIL, with routing, antennas, DRC, LVS,
+levels and IR (0.7245% against 0.96%) met (LVS, levels and IR once the
+partition's own run had ended), and open on setup (-1.606 ns, the
 register read-back, whose capture clock is 0.67 ns early), hold
 (-0.038 ns at two capture macro data pins), slew on 39 pins and
 capacitance on 17, clock-pin slew on 9 pins, `clk_core` skew across levels
@@ -66,7 +67,7 @@ threads and were not routed in detail.
 | placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,102 routed in top-full-third, fill left out: 94,790 in all with the four partitions; 11 SRAMs | lane-routed-ninth, top-full-third | as above |
 | scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-third | 66e64d5, c92b71f |
 | global-route overflow | 0 | lane 7 at the routing stage's route; top 1,977 after the trees and 2,049 at the routing stage (open), which the detailed router resolves (no violation after 8 rounds) | lane-routed-ninth, top-full-third | as above |
-| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: routing, antennas and LVS pass (LVS once the partition's own run had ended); DRC of that top still running when these figures were written, and passing on the trial top of run top-trial-signoff | lane-routed-ninth, top-full-third, top-trial-signoff | as above |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: routing, antennas, DRC and LVS pass (LVS once the partition's own run had ended) | lane-routed-ninth, top-full-third | as above |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 before the bench's three new checks) | lane-routed-ninth (lane), sign-off's CI checks at commit e7fd6f7 (top) | 66e64d5, bench 010fb33 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | as above |
 
@@ -81,10 +82,10 @@ threads and were not routed in detail.
 | own checks | pass: deskew latency, four-state reset check (both at the RTL), floorplan and scan checks of both levels (the top's floorplan check last in run top-full-second), `clk_core` insertion delay, scan shift through all 34 chains of the routed top of run top-full-third; fail: clock skew across levels (0.771 ns against 0.7 ns) and flat timing (3 of 16 checks negative), both listed |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
 | lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), and its byte-identical rebuild in run top-full-third passed its own sign-off run again |
-| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees and on the routing stage's own) judged in runs top-trial-floorplan, top-trial-tree-groute and top-trial-route-repair; overflow after the trees 2,240, 2,352 at the routing stage |
-| top: detailed routing, GDS, sign-off | run top-full-third: detailed routing to no violation in 8 rounds, three antenna rounds, GDS, views; sign-off FAIL, with routing, antennas, LVS and IR met and setup, hold, slew, capacitance and clock-pin slew open; DRC still running when this was written (it passed on the trial top of run top-trial-signoff) |
+| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees and on the routing stage's own) judged in runs top-trial-floorplan, top-trial-tree-groute and top-trial-route-repair, and built in full in run top-full-third: overflow after the trees 1,977, 2,049 at the routing stage |
+| top: detailed routing, GDS, sign-off | run top-full-third: detailed routing to no violation in 8 rounds, three antenna rounds, GDS, views; sign-off FAIL, with routing, antennas, DRC, LVS, levels and IR met and setup, hold, slew, capacitance and clock-pin slew open |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
-| release 1.0 | not made: it follows closure. On run top-full-third's stage times a clean `make signoff` at eight threads takes about four hours (the lane about 40 minutes to its views, the top's stages to its views about 1 h 05 min, the own checks about 20 minutes, the lane's sign-off about 25 minutes and the top's about 90 minutes, its DRC most of it) |
+| release 1.0 | not made: it follows closure. On run top-full-third's stage times a clean `make signoff` at eight threads takes about four hours (the lane about 40 minutes to its views, the top's stages to its views about 1 h 05 min, the own checks about 20 minutes, the lane's sign-off about 15 minutes and the top's about 85 minutes at eight jobs, its DRC 80 of them) |
 
 ## RTL freeze
 
@@ -106,8 +107,8 @@ finding or a failing test. At the last runs:
 
 ## Known weaknesses
 
-- The top routes clean in detail (no router violation after 22 rounds, run top-trial-route), but its global
-  routes still overflow (2,352 at the routing stage): the strip ends near 69% full on average and 75 to 90% in
+- The top routes clean in detail (no router violation after 8 rounds, run top-full-third), but its global
+  routes still overflow (2,049 at the routing stage): the strip ends near 69% full on average and 75 to 90% in
   its middle rows (about 740,000 um2 of cells, repair, trees and hold buffers in about 1,120,000 um2 of free
   area), and the register file's stage registers and the sequencer's mask reduction carry about half of the nets
   through the full gcells (run top-trial-floorplan). Each fresh global route of the whole top leaves a few nets
