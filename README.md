@@ -47,9 +47,12 @@ cause, and `runs/` records the runs. The RTL is frozen (below).
 
 Figures name the run in runs/ and the commit of the RTL and of the flow that
 made it. Sign-off figures are from `signoff run` on that run's layout. The top
-of run top-full-second was laid out on the views of run lane-full-first, so its
-hierarchy figures (flat timing, skew) include that lane. Trial runs ran at four
-threads and were not routed in detail.
+of run top-full-third was laid out on the views of its own lane, the
+byte-identical rebuild of run lane-routed-ninth, so its hierarchy figures
+(flat timing, skew) include that lane. Trial runs ran their placement and
+trees at four threads; the routing and finish trials of the top ran on
+from there (runs top-trial-route, top-trial-route-repair,
+top-trial-finish-incremental, top-trial-eco).
 
 | target | requirement | measured | run | commit (RTL, flow) |
 | --- | --- | --- | --- | --- |
