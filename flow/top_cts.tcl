@@ -130,3 +130,166 @@ if {$lane_delay > 0.0} {
       $lane $count $before [pin_arrival $iterm] $target]
   }
 }
+
+# Far registers by neighbourhood
+# The tree stage gives all the registers that a tree net reaches far from its buffer one buffer at their centre,
+# even when they lie far apart: in run top-full-third one such buffer drove three AUX decoder registers at 1,700 um
+# and one at 3,124 um over 1.56 mm of wire, and nine registers took 239 ps of clock slew at the typical corner
+# against 150 ps. The registers of each such net that lie farther than 100 um from its buffer are grouped by
+# neighbourhood, each group within 100 um of its first register, and each group gets a buffer at its centre.
+proc split_far_groups {limit_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set groups 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_far_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    set far [lsort -integer -index 0 $far]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first_x first_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry x y iterm
+        if {abs($x - $first_x) + abs($y - $first_y) <= $limit} {
+          lappend group $iterm
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      lassign [centre $group] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
+        -buffer_name clkbuf_near_$groups -net_name clknet_near_$groups
+      incr groups
+    }
+  }
+  utl::info FLW 244 "Buffered far groups of registers on far-register clock nets in $groups groups."
+}
+split_far_groups 100.0
+
+# Gated branches at the free registers' insertion delay
+# The tree builder takes each clock gate as a sink of the branch that also reaches the macros and the partitions,
+# with the gate's own tree as its insertion delay, and its registers came out earlier than the free ones: in run
+# top-full-third the register read-back's capture registers (u_top_regs.u_read_gate) took their clock 0.67 ns
+# before the registers that launch into them, and the top's registers spread over 0.642 ns, which was the worst
+# setup path and most of clk_core's skew across levels. Each gate whose registers arrive on average more than
+# 40 ps before the free registers' median gets buffers at its clock input, one per round, until they do not.
+proc clock_gate_registers {gate} {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[$inst findITerm Q] ne "NULL"} {
+        lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+estimate_parasitics -placement
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set registers [clock_gate_registers $inst]
+    if {[llength $registers] > 0} {
+      lappend gates [list $inst $registers]
+      foreach pin $registers {
+        dict set gated [get_full_name $pin] 1
+      }
+    }
+  }
+}
+set free {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
+  if {![dict exists $gated [get_full_name $pin]]} {
+    lappend free [get_property $pin arrival_max_rise]
+  }
+}
+set free [lsort -real $free]
+set target [expr {[lindex $free [expr {[llength $free] / 2}]] - 0.04}]
+utl::info FLW 241 [format "%d clock gates, %d gated and %d free registers, free median %.3f ns." \
+  [llength $gates] [dict size $gated] [llength $free] [expr {$target + 0.04}]]
+set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+set delayed [dict create]
+set before [dict create]
+foreach round {0 1 2 3 4 5 6 7 8 9 10 11} {
+  set added 0
+  foreach entry $gates {
+    lassign $entry gate registers
+    set mean [mean_arrival $registers]
+    if {$round == 0} {
+      dict set before [$gate getName] $mean
+    }
+    if {$mean >= $target} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set net_in [$clock_pin getNet]
+    set name [$gate getName]_clock_delay_[dict incr delayed [$gate getName]]
+    $clock_pin disconnect
+    set inst [odb::dbInst_create $block $delay_master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net_in
+    set net_out [odb::dbNet_create $block ${name}_net]
+    $net_out setSigType CLOCK
+    [$inst findITerm X] connect $net_out
+    $clock_pin connect $net_out
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set buffers 0
+foreach entry $gates {
+  lassign $entry gate registers
+  set name [$gate getName]
+  if {[dict exists $delayed $name]} {
+    incr buffers [dict get $delayed $name]
+    utl::info FLW 242 [format "%s: %d delay buffers, mean register arrival %.3f to %.3f ns." $name \
+      [dict get $delayed $name] [dict get $before $name] [mean_arrival $registers]]
+  }
+}
+utl::info FLW 243 "Delayed [dict size $delayed] clock gates with $buffers buffers."
