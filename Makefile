@@ -89,6 +89,11 @@ build/top/%: export FINISH_ECO := sizing
 # (flow/eco_route.tcl).
 build/top/%: export FINISH_REROUTE := incremental
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
+# The routing stage's repair, the last before detailed routing, scales the top's slow-corner estimates as the
+# lane's are scaled (flow/route.tcl): on the final database of run top-full-third, nets of 0.05 to 0.2 pF by
+# placement estimate had a median of 1.37 to 1.40 times that capacitance once extracted, and the repair on unscaled
+# estimates left that stage at -0.438 ns before detailed routing and -1.606 ns after it.
+build/top/%: export ROUTE_CAP_SCALE := 1.40
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
 build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
 build/top/%: export CTS_BUFFER_DISTANCE := 100
@@ -140,8 +145,8 @@ settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BU
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START
-inputs_finish = flow/finish.tcl flow/eco.tcl flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
+settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START ROUTE_CAP_SCALE
+inputs_finish = flow/finish.tcl flow/eco.tcl $(wildcard flow/$(LEVEL)_eco.tcl) flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish = SRAMS FINISH_REPAIR FINISH_ECO FINISH_REROUTE ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =

@@ -6,6 +6,15 @@ source flow/routed.tcl
 set ::clock_tree_built 1
 load_checkpoint $::env(ROUTE_START)
 
+# Estimates of this stage
+# A level may scale the slow corner's wire capacitance estimates here apart from the stages before (ROUTE_CAP_SCALE,
+# the Makefile gives the reason), since this stage's repair on the global routes is the last before the detailed
+# router fixes the wires.
+if {[info exists ::env(ROUTE_CAP_SCALE)] && $::env(ROUTE_CAP_SCALE) ne ""} {
+  set ::env(ESTIMATE_CAP_SCALE) $::env(ROUTE_CAP_SCALE)
+  scale_slow_capacitance {slow fast}
+}
+
 # Layers and capacity
 # TopMetal1 holds only the supply straps, so signals end on Metal5.
 set_routing_capacity
@@ -93,9 +102,10 @@ check_placement -verbose
 global_connect
 
 # Detailed routing
-# The top's global route still overflows in a few gcells under the north macros, and each round of its detailed
-# routing takes about 15 minutes (91,687 violations after the first, 24,925 after the second), so the level sets
-# its number of rounds, and of the antenna rounds after it.
+# The top's global route still overflows in a few gcells in the middle of the strip, and its detailed routing is
+# the longest step of the flow (24,099 violations after the first round and none after the eighth, 48 minutes for
+# the whole stage at eight threads in run top-full-third), so the level sets its number of rounds, and of the
+# antenna rounds after it.
 detailed_route -output_drc $build/route_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 
 # Antennas left by the router
