@@ -51,6 +51,11 @@ remove_fillers
 set places [cell_places]
 start_repair_route
 
+# Changes of the level's own
+if {[file exists flow/${level}_eco.tcl]} {
+  source flow/${level}_eco.tcl
+}
+
 # Band repeaters, those of the scan links too, and macro pin buffers
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
