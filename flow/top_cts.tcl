@@ -265,7 +265,8 @@ foreach round {0 1 2 3 4 5 6 7 8 9 10 11} {
     set clock_pin [$gate findITerm CLK]
     lassign [$clock_pin getAvgXY] found x y
     set net_in [$clock_pin getNet]
-    set name [$gate getName]_clock_delay_[dict incr delayed [$gate getName]]
+    dict incr delayed [$gate getName]
+    set name [$gate getName]_clock_delay_[dict get $delayed [$gate getName]]
     $clock_pin disconnect
     set inst [odb::dbInst_create $block $delay_master $name]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
