@@ -835,8 +835,13 @@ blockage 15 um deep under the halo of each keeps global placement out of the
 band where those pins' wires leave. The registers that a macro's read data
 feeds are moved to the macro's pins after global placement when they lie
 more than 150 um away, because the data is valid only 5.5 ns after the
-macro's clock at the slow corner. Global placement may not raise its own
-density target above 0.66 on the top (run top-trial-floorplan).
+macro's clock at the slow corner. The tie cells that those registers'
+constant pins had, made before global placement, then move beside their
+pins too: every tie cell farther than 20 um from the only pin it drives is
+moved next to it (97 in run top-trial-gates). One left 666 um behind had a
+wire of 8.5 mm round the partitions' row in run top-full-third. Global
+placement may not raise its own density target above 0.66 on the top (run
+top-trial-floorplan).
 
 The keep-out of 180 x 180 um is at the die's north-east corner (x = 3,257.76
 to 3,437.76 um, y = 1,214.82 to 1,394.82 um) for the chip's process monitor.
@@ -895,8 +900,12 @@ drives a small tree of its own. Macro and partition clock pins are clustered
 only in groups of up to 4 within 100 um, because the default joined the top's
 partitions, 800 um apart, under one buffer. Registers that a tree net reaches
 farther than 150 um from its driver get a buffer of their own at their
-centre (5 registers in 5 groups in run lane-routed-fifth). That step came
-after the top of run top-full-second was laid out.
+centre (5 registers in 5 groups in run lane-routed-fifth). On the top those
+registers can lie far apart, and in run top-full-third one such buffer
+drove registers 1.4 mm apart over 1.56 mm of wire, with 239 ps of clock
+slew at the typical corner; the top splits each such group by
+neighbourhood, a buffer for the registers within 100 um of one another (30
+groups in run top-trial-gates).
 
 In the partition the macro band splits both clocks' sinks into a group south
 and a group north of it. A tree buffer that sits across the band from all
@@ -910,7 +919,23 @@ the partitions' timing views, but flat timing of run top-full-first showed the
 partitions' registers 0.45 to 0.6 ns earlier than the top's. Each partition
 pin therefore gets a chain of ``sg13g2_buf_4`` beside it, 3 or 4 buffers, until
 its clock arrives 0.45 ns after the latest of the four did
-(``LANE_CORE_CLOCK_DELAY``).
+(``LANE_CORE_CLOCK_DELAY``). The routed clock wires differ from the
+estimate, so the top's ECO round sizes those chains' buffers down on
+extracted parasitics until each pin arrives within 10 ps of the latest pin
+(flow/top_eco.tcl); on run top-full-third's final database it took lane
+1's pin from 2.667 to 2.773 ns against 2.796 ns.
+
+The tree builder takes each clock gate as a sink of the branch that also
+reaches the macros and the partitions, with the gate's own small tree as its
+insertion delay, and the gated registers came out earlier than the free
+ones: in run top-full-third the register read-back's capture registers took
+their clock 0.67 ns before the registers that launch into them, which was
+the top's worst setup path. Each gate whose registers arrive on average more
+than 40 ps before the free registers' median gets ``sg13g2_buf_4`` buffers at
+its clock input, one per round on placement estimates, until they do not:
+45 of the top's 100 gates took 56 buffers in run top-trial-gates, and setup
+after the tree stage's repair went from -1.805 to +0.036 ns on the same
+flow otherwise.
 
 The top's ``clk_lane`` tree is a symmetric trunk of 13 buffers in the rows of
 the south margin, under the partitions: a root buffer at the port, a branch

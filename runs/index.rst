@@ -49,6 +49,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``top-trial-signoff``              66e64d5  finish  -1.916    +2.228    n/a    -0.037  2,352     0    40,308     4,716,590
 ``top-full-third``                 66e64d5  finish  -1.606    +1.874    -214   -0.038  2,049     0    40,102     4,716,590
 ``top-trial-eco``                  66e64d5  finish  -0.740    +2.252    -3.43  -0.066  2,352     0    n/a        4,716,590
+``top-trial-scale``                66e64d5  route   -0.810    +2.012    n/a    +0.031  1,503     n/a  n/a        4,716,590
+``top-trial-gates``                66e64d5  route   -0.515    +2.034    n/a    +0.016  1,611     0    n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -136,6 +138,13 @@ Records:
 - ``top-full-third.rst``: the third full pass, a clean build on the current
   flow with the lane rebuilt byte for byte, both sign-off runs, the own
   checks and the top's drop maps; routing, antennas, LVS and IR pass
+- ``top-trial-scale.rst``: the top's estimates scaled by 1.40 at every stage;
+  repair buffers strung in chains, and setup before detailed routing worse
+  than with the scale at the routing stage alone; stopped
+- ``top-trial-gates.rst``: tie cells beside their loads, far register groups
+  split, clock gates delayed to the free registers' median and the routing
+  stage's repair on scaled estimates; routed to no violation, then stopped
+  on its own extraction (net names with spaces, fixed)
 
 Pictures: ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
