@@ -74,6 +74,15 @@ detailed_placement
 # legalization leaves some leaf buffers 150 to 250 um from their registers (489 such registers on the top of run
 # top-full-second). The registers that a tree net reaches farther than 150 um from its driver get a buffer of their
 # own at their centre.
+# A sg13g2_buf_8 at the centre of some of a tree net's loads, driving them: clkbuf_NAME on clknet_NAME
+proc buffer_loads_at_centre {net iterms name} {
+  lassign [centre $iterms] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
+    -buffer_name clkbuf_$name -net_name clknet_$name
+}
+
 proc buffer_far_registers {limit_um} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $limit_um]
@@ -103,11 +112,7 @@ proc buffer_far_registers {limit_um} {
     if {[llength $far] == 0} {
       continue
     }
-    lassign [centre $far] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
-      -buffer_name clkbuf_far_$groups -net_name clknet_far_$groups
+    buffer_loads_at_centre $net $far far_$groups
     incr groups
     incr registers [llength $far]
   }

@@ -82,6 +82,21 @@ foreach side {west east} pair [list [lrange $sinks 0 1] [lrange $sinks 2 3]] {
 }
 utl::info FLW 191 "Replaced the clk_lane tree of [llength $tree_buffers] buffers by a trunk of 13 along the south margin."
 
+# A buffer inserted before a clock pin, at a point in database units: NAME on its output net NAME_net
+proc insert_clock_buffer {iterm master name x y} {
+  set block [ord::get_db_block]
+  set net_in [$iterm getNet]
+  $iterm disconnect
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net_in
+  set net_out [odb::dbNet_create $block ${name}_net]
+  $net_out setSigType CLOCK
+  [$inst findITerm X] connect $net_out
+  $iterm connect $net_out
+}
+
 # clk_core at the partitions' pins
 # The tree builder balances the partitions' clk_core pins with the top's registers by the insertion delay that it
 # takes from their timing views, but flat timing of run top-full-first put the partitions' registers 0.45 to 0.6 ns
@@ -111,17 +126,7 @@ if {$lane_delay > 0.0} {
     set before [pin_arrival $iterm]
     set count 0
     while {[pin_arrival $iterm] < $target && $count < 16} {
-      set net_in [$iterm getNet]
-      $iterm disconnect
-      set name ${lane}_core_delay_$count
-      set inst [odb::dbInst_create $block $delay_master $name]
-      $inst setLocation [expr {int($x)}] [expr {int($y) + [ord::microns_to_dbu 5.0]}]
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net_in
-      set net_out [odb::dbNet_create $block ${name}_net]
-      $net_out setSigType CLOCK
-      [$inst findITerm X] connect $net_out
-      $iterm connect $net_out
+      insert_clock_buffer $iterm $delay_master ${lane}_core_delay_$count $x [expr {$y + [ord::microns_to_dbu 5.0]}]
       estimate_parasitics -placement
       incr count
       incr added
@@ -171,11 +176,7 @@ proc split_far_groups {limit_um} {
         }
       }
       set far $rest
-      lassign [centre $group] x y
-      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
-        -buffer_name clkbuf_near_$groups -net_name clknet_near_$groups
+      buffer_loads_at_centre $net $group near_$groups
       incr groups
     }
   }
@@ -264,18 +265,8 @@ foreach round {0 1 2 3 4 5 6 7 8 9 10 11} {
     }
     set clock_pin [$gate findITerm CLK]
     lassign [$clock_pin getAvgXY] found x y
-    set net_in [$clock_pin getNet]
     dict incr delayed [$gate getName]
-    set name [$gate getName]_clock_delay_[dict get $delayed [$gate getName]]
-    $clock_pin disconnect
-    set inst [odb::dbInst_create $block $delay_master $name]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net_in
-    set net_out [odb::dbNet_create $block ${name}_net]
-    $net_out setSigType CLOCK
-    [$inst findITerm X] connect $net_out
-    $clock_pin connect $net_out
+    insert_clock_buffer $clock_pin $delay_master [$gate getName]_clock_delay_[dict get $delayed [$gate getName]] $x $y
     incr added
   }
   if {$added == 0} {
