@@ -55,6 +55,9 @@ build/lane/%: export PLACE_MAX_DENSITY :=
 build/lane/%: export CTS_TREE_BUFFER :=
 build/lane/%: export CTS_LEAF_BUFFER :=
 build/lane/%: export ROUTE_START := scan_hold
+# The lane's estimates keep ESTIMATE_CAP_SCALE at its routing stage. Left unset here, the top's value reached the
+# lane's routing-stage stamp whenever the top's own checks asked for the lane (run top-full-fourth).
+build/lane/%: export ROUTE_CAP_SCALE :=
 
 # Top
 # The deskew macro's view is read too, because elaboration checks the partition's RTL behind its black box.
