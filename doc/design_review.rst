@@ -291,11 +291,18 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        crashed in the electrical repair, so it is not in the flow.
      - Run top-trial-tree-order: hold buffers 1,445 and 1,386 to 1,200 and
        968 on one placement, clock cells 87,362 to 56,246 um2. Run
-       lane-routed-sixth for the lane.
-     - partly done: the top tree's own spread (about 1 ns by the stage's
-       estimate, 0.68 ns at sign-off in run top-full-second, 0.642 ns in
-       run top-full-third) and the skew across levels (0.703 ns, then
-       0.771 ns in run top-full-third) stay open
+       lane-routed-sixth for the lane. Since then each clock gate whose
+       registers arrive early is delayed to the free registers' median on
+       placement estimates (45 of 100 gates, 56 buffers), far-register
+       groups are split by neighbourhood, and the ECO round balances the
+       partitions' clock pins on extracted parasitics (run
+       top-full-fourth): setup after the tree stage's repair went from
+       -1.805 to +0.036 ns, clock-pin slew is met, and the partitions'
+       first registers lie within 63 ps of one another (157 ps before).
+     - partly done: the skew across levels got worse (0.869 ns in run
+       top-full-fourth, 0.771 ns in run top-full-third), because one
+       delayed gate's 312 registers arrive up to 0.3 ns after the free
+       ones once routed; the gates want their extracted arrivals
    * - F3
      - The top had no repair between its routing stage's global route and
        sign-off, so detoured nets reached sign-off as they were.
@@ -334,9 +341,16 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        Run top-trial-eco: the resizing ECO round alone, with the
        incremental reroute, took that top from -1.916 to -0.740 ns (hold
        -0.037 to -0.066 ns), so the top's finish stage runs it.
+       Run top-full-fourth: the routing stage's repair on estimates scaled
+       by 1.40, and the ECO round in a full pass: -1.476 ns extracted after
+       routing, -0.321 ns at sign-off after the ECO round (6 endpoints,
+       against -1.606 ns on 306 in run top-full-third). Run
+       top-trial-eco-buffers: buffers at weak drivers in the ECO round
+       lowered the total negative slack but not the worst.
      - partly done: the finish repair stays off on the top, since its new
-       nets have no parasitics; the ECO round by sizing leaves -0.740 ns on
-       the trials' top, not yet in a full pass
+       nets have no parasitics; the ECO round, which only resizes, leaves
+       -0.321 ns on an sg13g2_o21ai_1 that has no larger size, and hold
+       -0.029 ns at the capture macro's data pins
    * - F6
      - The deskew macros' address and BIST address pins exceeded the macro's
        own 0.595 ns transition limit (1.097 ns), and the nets across the

@@ -945,30 +945,31 @@ buffers and the same length of wire from the port. ``clk_lane`` has no paths
 between partitions.
 
 The figures below are from the routed netlists and extracted parasitics of
-run top-full-second with its partitions of run lane-full-first (``make
-check-clock-skew``). Arrivals are from the clock port without OCV, as the
-mean of the early and late arrival. The partition pin arrivals were read in
-the same session at the output of the buffer that drives each pin.
+run top-full-fourth with its partitions, which are those of run
+lane-routed-ninth (``make check-clock-skew``). Arrivals are from the clock
+port without OCV, as the mean of the early and late arrival.
 
 ============================================== =================== ===================
 figure                                         slow corner         fast corner
 ============================================== =================== ===================
-``clk_core`` at the top's registers            3.243 to 3.923 ns   1.441 to 1.774 ns
-``clk_core`` at the partitions' registers      3.288 to 3.946 ns   1.434 to 1.767 ns
-``clk_core`` insertion delay (limit 5.1 ns)    3.946 ns            1.774 ns
-``clk_core`` skew across levels (limit 0.7 ns) 0.703 ns            0.340 ns
-``clk_core`` at the partition pins             2.197 to 2.275 ns   0.947 to 0.971 ns
-partition pin to its registers                 1.09 to 1.67 ns     0.49 to 0.80 ns
-``clk_lane`` at the partition pins             0.748 to 0.766 ns   0.297 to 0.303 ns
+``clk_core`` at the top's registers            3.698 to 4.512 ns   1.571 to 1.857 ns
+``clk_core`` at the partitions' registers      3.644 to 4.321 ns   1.540 to 1.890 ns
+first register of each partition               3.644 to 3.707 ns   1.540 to 1.554 ns
+``clk_core`` insertion delay (limit 5.1 ns)    4.512 ns            1.890 ns
+``clk_core`` skew across levels (limit 0.7 ns) 0.869 ns            0.350 ns
 ============================================== =================== ===================
 
-The skew at the slow corner misses its limit by 3 ps. It is the top's own
-spread of 0.680 ns, between its gated register-file branches and its free
-ones, with the partition's spread of 0.581 ns on top. The partition of run
-lane-routed-fifth has a skew of 0.706 ns alone at its sign-off. Sign-off of
-run top-full-second found clock pin slew of 478.59 ps at the typical corner
-on 56 of the top's 5,498 register clock pins, against 150 ps. The partition's
-clock checks pass (run lane-routed-fifth).
+The skew at the slow corner misses its limit by 169 ps. The partitions
+arrive together, and each spreads over 0.614 ns of its own, but the top's
+registers spread over 0.815 ns: the merge's previous-symbol registers, whose
+clock gate took two delay buffers on placement estimates, arrive last once
+routed (0.642 ns of spread in run top-full-third, before the gates were
+delayed). In run top-full-second the partitions' ``clk_core`` pins took
+their clock at 2.197 to 2.275 ns and ``clk_lane`` at 0.748 to 0.766 ns at
+the slow corner, and a partition's registers 1.09 to 1.67 ns after its pin.
+Sign-off of run top-full-fourth finds the top's clock-pin slew within its
+limit at every corner; the partition's clock checks pass (run
+lane-routed-ninth).
 
 Power grid and IR drop
 ----------------------
