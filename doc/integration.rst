@@ -256,10 +256,11 @@ they read in any timing tool; every clock, budget and exception and its
 written reason is kept. Each file is checked in plain OpenSTA on the views
 against the source constraints, port by port.
 
-The top's views come from run top-full-second, which was laid out on the
-partition of run lane-full-first and has no repair on extracted parasitics.
-The partition's views come from run lane-routed-ninth. No top has been
-routed on those partition views yet.
+The top's views come from run top-full-fourth, which was laid out on the
+views of its own partition build, whose database and layout are those of
+run lane-routed-ninth; its finish stage has no repair on extracted
+parasitics and runs the resizing ECO round. The partition's views come from
+run lane-routed-ninth and its rebuilds.
 
 Known weaknesses and open items
 -------------------------------
@@ -267,18 +268,17 @@ Known weaknesses and open items
 ================================ ================================================================ ==========================
 item                             figure                                                           run
 ================================ ================================================================ ==========================
-sign-off                         top FAIL with 23 checks passing; partition SIGNOFF PASS          top-full-second,
+sign-off                         top FAIL; partition SIGNOFF PASS                                 top-full-fourth,
                                                                                                   lane-routed-ninth
-top setup                        -10.385 ns slow, -3.720 ns typical, -0.156 ns fast, on single    top-full-second
-                                 detoured routed nets
-top hold                         -0.025 ns slow, -0.010 ns fast, one capture macro data pin each  top-full-second
-flat timing                      -10.992 ns top to partition, -4.563 ns partition to top           top-full-second
-``clk_core`` skew across levels  0.703 ns against 0.7 ns                                          top-full-second
-top routing                      1,086 router violations, DRC 113 markers, LVS 57 shorts,         top-full-second
-                                 antennas 483 nets, global-route overflow 3,998
-top on the current flow          overflow 2,240 after the trees, not routed in detail             top-trial-tree-groute
-top electrical                   slew on 274 pins, capacitance on 116, clock pin slew 478.59 ps   top-full-second
-                                 on 56 pins
+top setup                        -0.321 ns slow on 6 endpoints, an sg13g2_o21ai_1 driving 220 fF  top-full-fourth
+top hold                         -0.029 ns fast, -0.016 ns slow, capture macro data pins          top-full-fourth
+flat timing                      -0.421 ns top to partition (lane bus budgets), hold -0.028 ns    top-full-fourth
+                                 partition to top
+``clk_core`` skew across levels  0.869 ns against 0.7 ns                                          top-full-fourth
+top routing                      no router violation; antennas, LVS and DRC pass;                 top-full-fourth
+                                 global-route overflow 1,500
+top electrical                   slew on 33 pins, capacitance on 7 (17 in shift mode); clock pin  top-full-fourth
+                                 slew met
 partition aspect                 1:1.12 against about 1:1.4, kept so that the top stays 2.4:1     lane-routed-ninth
 capture cycle                    no timing mode of its own
 ``clk_lane`` in the partitions   arrival at the partitions' registers not reported at the top

@@ -51,6 +51,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``top-trial-eco``                  66e64d5  finish  -0.740    +2.252    -3.43  -0.066  2,352     0    n/a        4,716,590
 ``top-trial-scale``                66e64d5  route   -0.810    +2.012    n/a    +0.031  1,503     n/a  n/a        4,716,590
 ``top-trial-gates``                66e64d5  route   -0.515    +2.034    n/a    +0.016  1,611     0    n/a        4,716,590
+``top-full-fourth``                66e64d5  finish  -0.321    +1.988    -1.47  -0.029  1,500     0    40,234     4,716,590
+``top-trial-eco-buffers``          66e64d5  finish  -0.431    +1.984    -1.11  -0.036  1,500     0    n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -145,8 +147,15 @@ Records:
   split, clock gates delayed to the free registers' median and the routing
   stage's repair on scaled estimates; routed to no violation, then stopped
   on its own extraction (net names with spaces, fixed)
+- ``top-full-fourth.rst``: the fourth full pass, with those changes, the
+  partitions' clock pins balanced in the ECO round, both sign-off runs and
+  the own checks; setup -0.321 ns, clock-pin slew met, skew across levels
+  worse
+- ``top-trial-eco-buffers.rst``: buffers at weak drivers and hold by cell
+  swaps in the ECO round on that top; lower TNS, worse WNS and hold; not
+  taken
 
-Pictures: ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
+Pictures: ``top_full_fourth_units.png``, ``top_full_fourth_tree_congestion.png`` and ``top_full_fourth_final.png`` (run top-full-fourth placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_fourth_*.png`` (its drop maps), ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
 global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
 lane-routed-fifth and top-full-second). Report excerpts are in ``excerpts/``, made by

@@ -11,66 +11,66 @@ header correction, runs an eight-stage trigger sequencer, captures packet bytes
 around a trigger, decodes the AUX channel and talks to the host over two 32-bit
 streams.
 
-![The top of run top-full-third, placed, cells coloured by unit](runs/top_full_third_units.png)
+![The top of run top-full-fourth, placed, cells coloured by unit](runs/top_full_fourth_units.png)
 
-The design is **not signed off**. The lane partition is **SIGNOFF PASS**
-(all 30 checks): run lane-routed-ninth (flow of commit 405a8b1) was signed
-off in full, and the clean build of run top-full-third rebuilt it byte for
-byte at commit 6a7bc6f and passed sign-off again on its own GDS. Setup
+The design is **not signed off**. The lane partition is **SIGNOFF PASS**:
+run lane-routed-ninth (flow of commit 405a8b1) was signed off in full, and
+the build of run top-full-fourth (commit 39b0820) made it again with the
+same database and layout and passed sign-off again on its own GDS (29
+checks; the lock check is not applicable outside this folder). Setup
 +0.356 ns, hold +0.026 ns, electrical, antennas, clocks, DRC, LVS and IR
 met.
 
-The top's latest full pass is run top-full-third (a clean `make signoff`
-at eight threads, routing stage of commit c92b71f, on the lane of that
-build), signed off with `signoff run`: FAIL, with routing, antennas, DRC, LVS,
-levels and IR (0.7245% against 0.96%) met (LVS, levels and IR once the
-partition's own run had ended), and open on setup (-1.606 ns, the
-register read-back, whose capture clock is 0.67 ns early), hold
-(-0.038 ns at two capture macro data pins), slew on 39 pins and
-capacitance on 17, clock-pin slew on 9 pins, `clk_core` skew across levels
-(0.771 ns against 0.7 ns) and flat timing (-1.606 ns at the top, -0.548 ns
-from top to partition). Against run top-full-second (-10.385 ns, 1,086
-router violations, 483 antenna nets, 57 LVS shorts) the floorplan, trees,
-repair on the global routes and routing to the router's end have closed
-routing, antennas and LVS. The finish stage's repair on extracted
-parasitics makes the top worse (-2.648, -4.781 and -9.317 ns in three
-trials, run top-trial-finish-incremental), so the top's finish stage does
-no repair; the resizing ECO round alone, which adds no net, took the
-trials' routed top from -1.916 to -0.740 ns (run top-trial-eco), and the
-top's finish stage now runs it (after run top-full-third, whose top was
-finished without it; on that top's final database the round gives
--0.660 ns and hold -0.033 ns by the flow's own extraction, not yet signed
-off). Every miss is listed in `signoff/pending` with its figure and
+The top's latest full pass is run top-full-fourth (`make signoff` at eight
+threads in a clean clone, the lane at commit 39b0820 and the top at commit
+51974e8), signed off with `signoff run`: FAIL, with routing, antennas, LVS,
+IR, DRC and clocks (that check failed only on its pending row for clock-pin slew, which no longer matches anything and is gone since)
+met, and open on setup (-0.321 ns on 6 endpoints, from -1.606 ns on 306 in
+run top-full-third), hold (-0.029 ns at the high capture macro's data
+pins), slew on 33 pins and capacitance on 7, `clk_core` skew across levels
+(0.869 ns against 0.7 ns, worse than run top-full-third's 0.771 ns) and flat
+timing (5 of 16 checks). Clock-pin slew is now met. What changed since run
+top-full-third: tie cells follow the registers moved to the macro pins, the
+far-register clock buffers are split by neighbourhood, the clock gates whose
+registers came out early are delayed to the free registers' median, the
+routing stage's repair works on slow-corner estimates scaled by 1.40 as the
+lane's are, and the ECO round balances the partitions' clock pins on
+extracted parasitics before it resizes. The worst path left runs through an
+`sg13g2_o21ai_1`, which has no larger size, driving 220 fF; the ECO round
+only resizes. Every miss is listed in `signoff/pending` with its figure and
 cause, and `runs/` records the runs. The RTL is frozen (below).
 
 ## Targets
 
 Figures name the run in runs/ and the commit of the RTL and of the flow that
 made it. Sign-off figures are from `signoff run` on that run's layout. The top
-of run top-full-third was laid out on the views of its own lane, the
-byte-identical rebuild of run lane-routed-ninth, so its hierarchy figures
-(flat timing, skew) include that lane. Trial runs ran their placement and
-trees at four threads; the routing and finish trials of the top ran on
-from there (runs top-trial-route, top-trial-route-repair,
-top-trial-finish-incremental, top-trial-eco).
+of run top-full-fourth was laid out on the views of its own lane, which has
+the database and layout of run lane-routed-ninth, so its hierarchy figures
+(flat timing, skew) include that lane. Its lane was built at commit 39b0820
+and its top at 51974e8, which differ only in the top's tree stage (the names
+of the clock gates' delay buffers). The flow's later commits b0f3a01 (two
+shared procedures in the tree stage, which rebuilt both levels' tree
+checkpoints of that run byte for byte) and 89bf710 (the lane's
+`ROUTE_CAP_SCALE` set empty, as its build had it) are not in that run.
+Trial runs are named as such.
 
 | target | requirement | measured | run | commit (RTL, flow) |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top -1.606 ns (306 endpoints, the register read-back); flat across levels -1.606 ns at the top, -0.548 ns from top to partition, +0.367 ns inside a partition | lane-routed-ninth (and its rebuild in top-full-third), top-full-third | 66e64d5, 405a8b1; 66e64d5, c92b71f |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top -0.038 ns (fast), two capture macro data pins; flat: the same pins, all else met | lane-routed-ninth, top-full-third | as above |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top -0.321 ns (6 endpoints, an `sg13g2_o21ai_1` driving 220 fF in the merge); flat across levels -0.321 ns at the top, -0.421 ns from top to partition (`clk_lane`), +0.358 ns inside a partition | lane-routed-ninth (and its rebuild in top-full-fourth), top-full-fourth | 66e64d5, 405a8b1; 66e64d5, 51974e8 |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top -0.029 ns (fast), -0.016 ns (slow), the high capture macro's data pins; flat: those, and -0.028 ns from partition to top at the fast corner | lane-routed-ninth, top-full-fourth | as above |
 | placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.053 / +0.355 ns placed; top +0.231 / +2.248 ns placed, +0.102 ns after repair at global route, +0.008 ns after repair on the global route after the trees | lane-routed-ninth (its placement is byte-identical to lane-routed-eighth's), top-trial-tree-groute | 66e64d5, 405a8b1; 66e64d5, d332fe9 |
-| `clk_core` skew across partitions and top | <= 0.7 ns | 0.771 ns at the slow corner (top 0.642 ns of its own, partition 0.614 ns), 0.418 ns at the fast one (`make check-clock-skew`); lane alone 0.614 ns | top-full-third | 66e64d5, c92b71f |
-| `clk_core` insertion delay | <= 5.1 ns | 4.331 ns at the slow corner, 1.918 ns at the fast one (`make check-clock-skew`) | top-full-third | 66e64d5, c92b71f |
+| `clk_core` skew across partitions and top | <= 0.7 ns | 0.869 ns at the slow corner (top 0.815 ns of its own, partitions within 63 ps of one another, partition 0.614 ns), 0.350 ns at the fast one (`make check-clock-skew`); lane alone 0.614 ns | top-full-fourth | 66e64d5, 51974e8 |
+| `clk_core` insertion delay | <= 5.1 ns | 4.512 ns at the slow corner, 1.890 ns at the fast one (`make check-clock-skew`) | top-full-fourth | 66e64d5, 51974e8 |
 | deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check in top-full-second | 66e64d5 |
 | throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench in lane-routed-ninth | 66e64d5 |
-| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.7245% (8.69 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.691%, lane 3's 0.711%, the merge 0.692%, the parser 0.630%, the clock root 0.588% (`make ir-maps-top`); power 135.7 mW at the top, 23.01 mW a lane | lane-routed-ninth, top-full-third | 66e64d5, 405a8b1; 66e64d5, c92b71f |
+| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.7262% (8.71 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.693%, lane 3's 0.712%; the merge 0.693%, the parser 0.634%, the clock root 0.590% (`make ir-maps-top`); power 136.11 mW at the top with its partitions, 23.01 mW a lane | lane-routed-ninth, top-full-fourth | 66e64d5, 405a8b1; 66e64d5, 51974e8 |
 | partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 55.0% placed; 1:1.12 (open, derivation in the specification) | lane-routed-ninth | 66e64d5, 405a8b1 |
 | top utilization and aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.7% placed; 2.48:1; centre region 52.4% placed | top-trial-floorplan | 66e64d5, 6e1f901 |
 | outline at RTL freeze | lane at most 750,000 um2, top at most 4,800,000 um2 | lane 749,044 um2; top 4,795,056 um2 | lane-routed-ninth, top-full-second | as above |
-| placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,102 routed in top-full-third, fill left out: 94,790 in all with the four partitions; 11 SRAMs | lane-routed-ninth, top-full-third | as above |
-| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-third | 66e64d5, c92b71f |
-| global-route overflow | 0 | lane 7 at the routing stage's route; top 1,977 after the trees and 2,049 at the routing stage (open), which the detailed router resolves (no violation after 8 rounds) | lane-routed-ninth, top-full-third | as above |
-| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: routing, antennas, DRC and LVS pass (LVS once the partition's own run had ended) | lane-routed-ninth, top-full-third | as above |
+| placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,234 routed in top-full-fourth, fill left out: 94,922 in all with the four partitions; 11 SRAMs | lane-routed-ninth, top-full-fourth | as above |
+| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-fourth | 66e64d5, 51974e8 |
+| global-route overflow | 0 | lane 7 at the routing stage's route; top 1,904 after the trees and 1,500 at the routing stage (open), which the detailed router resolves (no violation after 9 rounds) | lane-routed-ninth, top-full-fourth | as above |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: routing, antennas, DRC and LVS pass | lane-routed-ninth, top-full-fourth | as above |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 before the bench's three new checks) | lane-routed-ninth (lane), sign-off's CI checks at commit e7fd6f7 (top) | 66e64d5, bench 010fb33 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | as above |
 
@@ -81,14 +81,14 @@ top-trial-finish-incremental, top-trial-eco).
 | interface specification, design specification, design review, integration notes | written (doc/); the specification describes the floorplans, trees, grid and scan as built |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
 | reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs pass at both levels; three new checks catch the mutant survivors of the merge's enable, port A's memory enable and the record FIFO's room count |
-| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Run top-full-third is a clean build by `make signoff` at eight threads, restarted twice after the top's routing stage stopped (fixed in commits 96e4730 and c92b71f); its make was stopped after the views, and the two sign-off runs and the own checks were then run by hand so that they ended within the session. It ends in failure while any check is open, as it should |
-| own checks | pass: deskew latency, four-state reset check (both at the RTL), floorplan and scan checks of both levels (the top's floorplan check last in run top-full-second), `clk_core` insertion delay, scan shift through all 34 chains of the routed top of run top-full-third; fail: clock skew across levels (0.771 ns against 0.7 ns) and flat timing (3 of 16 checks negative), both listed |
+| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Runs top-full-third and top-full-fourth are clean builds by `make signoff` at eight threads, restarted after a stop (the latter once, when the tree stage's buffer names were fixed in commit 51974e8); their makes were stopped at the own checks, and the two sign-off runs and the own checks were then run by hand with the same commands so that they ended within the session. It ends in failure while any check is open, as it should |
+| own checks | pass (run top-full-fourth): deskew latency, four-state reset check (both at the RTL), floorplan and scan checks of both levels, `clk_core` insertion delay, scan shift through all 6 chains of the routed lane and all 34 of the routed top; fail: clock skew across levels (0.869 ns against 0.7 ns) and flat timing (5 of 16 checks negative), both listed |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
-| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), and its byte-identical rebuild in run top-full-third passed its own sign-off run again |
-| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins, repair on a global route after the trees and on the routing stage's own) judged in runs top-trial-floorplan, top-trial-tree-groute and top-trial-route-repair, and built in full in run top-full-third: overflow after the trees 1,977, 2,049 at the routing stage |
-| top: detailed routing, GDS, sign-off | run top-full-third: detailed routing to no violation in 8 rounds, three antenna rounds, GDS, views; sign-off FAIL, with routing, antennas, DRC, LVS, levels and IR met and setup, hold, slew, capacitance and clock-pin slew open |
+| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), and its rebuilds in runs top-full-third and top-full-fourth passed their own sign-off runs again |
+| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins with their tie cells, far register groups split, clock gates delayed to the free registers' median, repair on a global route after the trees and on the routing stage's own with scaled estimates) built in full in run top-full-fourth: overflow after the trees 1,904, 1,500 at the routing stage |
+| top: detailed routing, GDS, sign-off | run top-full-fourth: detailed routing to no violation in 9 rounds, antenna rounds, the ECO round with the partitions' clock pins balanced, GDS, views; sign-off FAIL, with routing, antennas, DRC, LVS, IR and clock-pin slew met and setup, hold, slew and capacitance open |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
-| release 1.0 | not made: it follows closure. On run top-full-third's stage times a clean `make signoff` at eight threads takes about four hours (the lane about 40 minutes to its views, the top's stages to its views about 1 h 05 min, the own checks about 20 minutes, the lane's sign-off about 15 minutes and the top's about 85 minutes at eight jobs, its DRC 80 of them) |
+| release 1.0 | not made: it follows closure. On run top-full-fourth's stage times a clean `make signoff` at eight threads takes about four and a half hours (the lane about 40 minutes to its views, the top's stages to its views about 2 hours, 52 minutes of them routing and 36 the ECO round, the own checks about 20 minutes, the lane's sign-off about 15 minutes and the top's about 85 minutes at eight jobs) |
 
 ## RTL freeze
 
@@ -110,8 +110,8 @@ finding or a failing test. At the last runs:
 
 ## Known weaknesses
 
-- The top routes clean in detail (no router violation after 8 rounds, run top-full-third), but its global
-  routes still overflow (2,049 at the routing stage): the strip ends near 69% full on average and 75 to 90% in
+- The top routes clean in detail (no router violation after 9 rounds, run top-full-fourth), but its global
+  routes still overflow (1,500 at the routing stage): the strip ends near 69% full on average and 75 to 90% in
   its middle rows (about 740,000 um2 of cells, repair, trees and hold buffers in about 1,120,000 um2 of free
   area), and the register file's stage registers and the sequencer's mask reduction carry about half of the nets
   through the full gcells (run top-trial-floorplan). Each fresh global route of the whole top leaves a few nets
@@ -127,7 +127,10 @@ finding or a failing test. At the last runs:
   the nets it creates (EST-0027) and sizes their buffers for no wire, and reading placement estimates under the
   extracted ones stops it (EST-0104). The top's finish stage therefore does no repair, and runs the resizing
   ECO round instead, which adds no net (-1.916 to -0.740 ns on the trials' top, hold -0.037 to -0.066 ns at the
-  capture macro's data pins, which the round does not repair; run top-trial-eco).
+  capture macro's data pins, which the round does not repair; run top-trial-eco). With the routing stage's
+  repair on estimates scaled by 1.40 and the ECO round, run top-full-fourth ends at -0.321 ns, on an
+  `sg13g2_o21ai_1` that has no larger size; buffers at weak drivers and cell swaps for hold, tried in the ECO
+  round on that top, lowered the total negative slack but not the worst (run top-trial-eco-buffers).
 - The lane's resizing ECO round stopped on the routed top at the first move of its setup repair (signal 11 in
   OpenROAD's global-router callback `GlobalRouter::addDirtyNet`; run top-trial-route): the callback met a
   global router that had never been set up on that database. Started in incremental mode before the round
@@ -149,10 +152,18 @@ finding or a failing test. At the last runs:
 - Run lane-routed-eighth gave the wrong cause for its one open net (a band repeater at the far mouth): the net was
   a scan link that the reordering along the clock tree had led across the macro band, which the clock-tree stage
   now buffers (run lane-routed-ninth).
-- The top's own clock tree spreads about 1 ns at the tree stage's estimate (0.68 ns at sign-off in run
-  top-full-second), between gated register-file branches and free branches near the root. Buffers in front of
-  the early leaves narrowed the leaves' arrivals from 0.88 to 0.62 ns, but the stage then crashed in the
-  electrical repair after it (run top-trial-tree-order), so the flow does not balance the tree.
+- The top's clock gates are delayed on placement estimates until their registers' mean arrival reaches the free
+  registers' median (45 of the top's 100 gates took 56 buffers in run top-full-fourth), which mended the
+  register read-back's early capture, but once routed the merge's previous-symbol registers (312 behind one gate)
+  arrive up to 0.3 ns after the free ones, and the top's own spread grew from 0.642 to 0.815 ns (run
+  top-full-fourth). The gates want their extracted arrivals and a limit on the late side.
+- At the top alone `clk_lane` reaches no register, so the lane buses' input budgets count from the clock port,
+  while in the flat netlist they count from the partitions' registers, about 2.1 ns later at the slow corner. The
+  top's hold repair therefore puts up to four delay cells on each lane input, which flat timing then finds too
+  slow (-0.421 ns, run top-full-fourth).
+- Make gives a prerequisite the target-specific settings of the target that asks for it, so every setting that the
+  top defines must be defined for the lane too: the top's `ROUTE_CAP_SCALE` reached the lane's routing-stage
+  stamp through the top's own checks in run top-full-fourth (fixed in commit 89bf710).
 - Over lane 2 the top's grid has almost none of the TopMetal1 straps that it has over the other three
   partitions (one VDD strap against 22 on each of the others, on the grid of the current floorplan and in run
   top-full-second's routed picture), and the top's drop map shows lane 2 as its worst spot (0.759%). The cause in the grid generator has not been traced.
@@ -196,7 +207,7 @@ IHP platform under `$FLOW_HOME`.
 | `make lane-finish`, `make top-finish` | one level to its routed database, GDS and timing views, stage by stage under build/LEVEL/ |
 | `make lane-place`, `make top-groute`, `make top-tree-groute`, ... | one stage of one level, with its checkpoint |
 | `make lane-views`, `make top-views` | the hand-off views under build/views/LEVEL/: GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, constraints for each mode and corner, pin order; a view is rewritten only when its content changes |
-| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Run top-full-third is a clean build by `make signoff` at eight threads, restarted twice after the top's routing stage stopped (fixed in commits 96e4730 and c92b71f); its make was stopped after the views, and the two sign-off runs and the own checks were then run by hand so that they ended within the session. It ends in failure while any check is open, as it should |
+| `make signoff` | both levels to their views, the own checks listed in build/own_checks.txt, and sign-off of the lane, then of the top, each recorded in runs/signoff.csv; it fails while any check is open. Runs top-full-third and top-full-fourth ran it in clean clones at eight threads, their sign-off runs and own checks by hand at the end (runs/top-full-fourth.rst) |
 | `make lane-check`, `make top-check` | the floorplan and scan check of the placed level |
 | `make check-latency`, `make check-xstate` | the deskew latency check (rotations 0 to 3 on every lane) and the four-state reset check |
 | `make check-scan-lane`, `make check-scan-top` | scan shift simulation through every chain of the routed netlists |
