@@ -68,12 +68,6 @@ clock_tree_synthesis {*}$buffer_options \
 report_cts
 detailed_placement
 
-# Registers far from their clock buffer
-# The tree builder hangs some registers on branch nets far from the branch's buffer (a trial lane with scaled
-# estimates had read data registers 515 to 649 um from theirs and 287 ps of clock slew at the typical corner), and
-# legalization leaves some leaf buffers 150 to 250 um from their registers (489 such registers on the top of run
-# top-full-second). The registers that a tree net reaches farther than 150 um from its driver get a buffer of their
-# own at their centre.
 # A sg13g2_buf_8 at the centre of some of a tree net's loads, driving them: clkbuf_NAME on clknet_NAME
 proc buffer_loads_at_centre {net iterms name} {
   lassign [centre $iterms] x y
@@ -83,6 +77,12 @@ proc buffer_loads_at_centre {net iterms name} {
     -buffer_name clkbuf_$name -net_name clknet_$name
 }
 
+# Registers far from their clock buffer
+# The tree builder hangs some registers on branch nets far from the branch's buffer (a trial lane with scaled
+# estimates had read data registers 515 to 649 um from theirs and 287 ps of clock slew at the typical corner), and
+# legalization leaves some leaf buffers 150 to 250 um from their registers (489 such registers on the top of run
+# top-full-second). The registers that a tree net reaches farther than 150 um from its driver get a buffer of their
+# own at their centre.
 proc buffer_far_registers {limit_um} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $limit_um]
