@@ -66,9 +66,12 @@ proc load_checkpoint {stage {corners {slow fast}} {mode func}} {
 # placement and global route sees the long nets' slew and delay; the fast corner keeps the platform's values,
 # which leave its hold estimates on the pessimistic side for the short nets. At 1.40 the lane of run
 # lane-routed-fourth met setup once routed (+0.154 and +1.546 ns against -1.101 and -2.047 ns), and the lane of run
-# lane-routed-fifth met setup and hold at sign-off after the finish stage's full repair; the top stays at 1.00.
-proc scale_slow_capacitance {corners} {
-  set scale [expr {[info exists ::env(ESTIMATE_CAP_SCALE)] ? $::env(ESTIMATE_CAP_SCALE) : 1.0}]
+# lane-routed-fifth met setup and hold at sign-off after the finish stage's full repair; the top stays at 1.00
+# before its routing stage, which passes its own scale (ROUTE_CAP_SCALE, flow/route.tcl) as the second argument.
+proc scale_slow_capacitance {corners {scale ""}} {
+  if {$scale eq ""} {
+    set scale [expr {[info exists ::env(ESTIMATE_CAP_SCALE)] ? $::env(ESTIMATE_CAP_SCALE) : 1.0}]
+  }
   if {$scale == 1.0 || "slow" ni $corners} {
     return
   }

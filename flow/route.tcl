@@ -11,8 +11,7 @@ load_checkpoint $::env(ROUTE_START)
 # the Makefile gives the reason), since this stage's repair on the global routes is the last before the detailed
 # router fixes the wires.
 if {[info exists ::env(ROUTE_CAP_SCALE)] && $::env(ROUTE_CAP_SCALE) ne ""} {
-  set ::env(ESTIMATE_CAP_SCALE) $::env(ROUTE_CAP_SCALE)
-  scale_slow_capacitance {slow fast}
+  scale_slow_capacitance {slow fast} $::env(ROUTE_CAP_SCALE)
 }
 
 # Layers and capacity
