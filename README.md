@@ -51,7 +51,9 @@ and its top at 51974e8, which differ only in the top's tree stage (the names
 of the clock gates' delay buffers). The flow's later commits b0f3a01 (two
 shared procedures in the tree stage, which rebuilt both levels' tree
 checkpoints of that run byte for byte) and 89bf710 (the lane's
-`ROUTE_CAP_SCALE` set empty, as its build had it) are not in that run.
+`ROUTE_CAP_SCALE` set empty, as its build had it), 578d6c4 (order only) and
+065e288 (the routing stage's scale passed as an argument, same estimates
+on that run's tree checkpoint) are not in that run.
 Trial runs are named as such.
 
 | target | requirement | measured | run | commit (RTL, flow) |
