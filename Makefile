@@ -58,6 +58,8 @@ build/lane/%: export ROUTE_START := scan_hold
 # The lane's estimates keep ESTIMATE_CAP_SCALE at its routing stage. Left unset here, the top's value reached the
 # lane's routing-stage stamp whenever the top's own checks asked for the lane (run top-full-fourth).
 build/lane/%: export ROUTE_CAP_SCALE :=
+# One resizing ECO round; the top's second round does not apply.
+build/lane/%: export ECO_ROUNDS :=
 
 # Top
 # The deskew macro's view is read too, because elaboration checks the partition's RTL behind its black box.
@@ -91,6 +93,9 @@ build/top/%: export FINISH_ECO := sizing
 # The nets that the ECO round touches are routed incrementally, every other net keeping its route
 # (flow/eco_route.tcl).
 build/top/%: export FINISH_REROUTE := incremental
+# The top's first ECO round adds buffers (flow/top_eco.tcl), whose nets it can only size as bare pins; a second
+# round resizes on the first round's extraction (flow/eco.tcl).
+build/top/%: export ECO_ROUNDS := 2
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # The routing stage's repair, the last before detailed routing, scales the top's slow-corner estimates as the
 # lane's are scaled (flow/route.tcl): on the final database of run top-full-third, nets of 0.05 to 0.2 pF by
@@ -150,7 +155,7 @@ settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START ROUTE_CAP_SCALE
 inputs_finish = flow/finish.tcl flow/eco.tcl $(wildcard flow/$(LEVEL)_eco.tcl) flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_finish = SRAMS FINISH_REPAIR FINISH_ECO FINISH_REROUTE ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE
+settings_finish = SRAMS FINISH_REPAIR FINISH_ECO FINISH_REROUTE ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ECO_ROUNDS
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =
 

@@ -46,46 +46,54 @@ proc size_up {inst} {
   return 1
 }
 
-set before [net_signatures]
-remove_fillers
-set places [cell_places]
-start_repair_route
+# Rounds
+# A round that adds nets (the top's, flow/top_eco.tcl) sizes their drivers without their wires, which have no
+# extracted parasitics yet, so a second round resizes on the extraction of the first (ECO_ROUNDS).
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set before [net_signatures]
+  remove_fillers
+  set places [cell_places]
+  start_repair_route
 
-# Changes of the level's own
-if {[file exists flow/${level}_eco.tcl]} {
-  source flow/${level}_eco.tcl
-}
-
-# Band repeaters, those of the scan links too, and macro pin buffers
-set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *band_repeater_* [$inst getName]] || [string match macro_pin_buffer_* [$inst getName]]} {
-    incr resized [size_up $inst]
+  set resized 0
+  # Changes of the level's own, in each round ($round)
+  if {[file exists flow/${level}_eco.tcl]} {
+    source flow/${level}_eco.tcl
   }
-}
 
-# Drivers near their capacitance limit
-# A limit of the design's own never loosens Liberty's, so a large one afterwards leaves Liberty's in force again.
-set_max_capacitance 0.27 [current_design]
-utl::teeStringBegin
-report_check_types -max_capacitance -violators
-set report [utl::teeStringEnd]
-set_max_capacitance 1000 [current_design]
-foreach line [split $report "\n"] {
-  if {[regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    incr resized [size_up [[ord::get_db_block] findInst $name]]
+  # Band repeaters, those of the scan links too, and macro pin buffers
+  if {$round == 1} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *band_repeater_* [$inst getName]] || [string match macro_pin_buffer_* [$inst getName]]} {
+        incr resized [size_up $inst]
+      }
+    }
   }
+
+  # Drivers near their capacitance limit
+  # A limit of the design's own never loosens Liberty's, so a large one afterwards leaves Liberty's in force again.
+  set_max_capacitance 0.27 [current_design]
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set_max_capacitance 1000 [current_design]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      incr resized [size_up [[ord::get_db_block] findInst $name]]
+    }
+  }
+  utl::info FLW 175 "Resized $resized cells."
+
+  # Setup by sizing and pin swaps
+  repair_timing -setup -setup_margin 0.10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  report_clock_slack "resized"
+  legalize_changed $places
+  reroute_repaired $before $build/eco_drc.rpt
+
+  # Views for sign-off and the top, as the finish stage writes them
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog -remove_cells $fill_cells $build/final.v
+  extract_and_report final [expr {$rounds == 1 ? "after the ECO" : "after ECO round $round"}]
 }
-utl::info FLW 175 "Resized $resized cells."
-
-# Setup by sizing and pin swaps
-repair_timing -setup -setup_margin 0.10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-report_clock_slack "resized"
-legalize_changed $places
-reroute_repaired $before $build/eco_drc.rpt
-
-# Views for sign-off and the top, as the finish stage writes them
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-extract_and_report final "after the ECO"

@@ -1,14 +1,36 @@
-# Top: the partitions' clk_core pins balanced on extracted parasitics
+# Top: clock arrivals balanced on extracted parasitics, then electrical and hold repair
 
+# The partitions' clk_core pins
 # The tree stage delays each partition's clk_core pin by a chain of sg13g2_buf_4 beside it until its estimated
 # arrival is LANE_CORE_CLOCK_DELAY after the latest of the four (flow/top_cts.tcl), but the routed clock wires
 # differ from the estimate: in run top-full-third the four partitions' first registers took their clock between
 # 3.560 and 3.717 ns at the slow corner, and that 0.157 ns with the partition's own spread of 0.614 ns made the
-# skew across levels 0.771 ns against 0.7 ns. Here each partition's chain buffers go down in size, one buffer and
-# one step at a time, while that brings its pin's extracted arrival nearer the latest pin's without passing it by
-# more than 10 ps. No net is added, so every wire keeps its extracted parasitics.
+# skew across levels 0.771 ns against 0.7 ns. Here each chain's buffers take, one swap at a time, the buffer or
+# delay cell that brings the pin's extracted arrival nearest the latest pin's without passing it by more than
+# 10 ps, and 40 ps later than that pin: the partitions' first registers then take their clock with the top's
+# earliest (3.70 ns mid-arrival at the slow corner in run top-full-fourth, against 3.64 ns for the earliest
+# partition), which leaves the top's latest gated registers (4.34 ns) within the 0.7 ns of skew across levels
+# with margin. The buffer that drives the pin keeps its size: in run top-full-fourth a sg13g2_buf_2 there doubled the
+# pin's slew to 0.40 ns and put that partition's registers 50 ps after the others', though its pin had arrived
+# 20 ps before theirs. A weaker buffer is no slower here, since the chain's buffers drive one input each (a
+# sg13g2_buf_1 for a sg13g2_buf_4 took lane 1's pin 23 ps earlier on run top-full-fourth's finished top), so the
+# delay cells serve as the slower steps. No net is added, so every wire keeps its extracted parasitics.
 proc partition_clock_arrival {lane} {
   return [get_property [get_pins $lane/clk_core] arrival_max_rise]
+}
+
+# Arrival at a partition's pin after a set of swaps {instance master ...}; the swaps are undone
+proc partition_swap_trial {lane swaps} {
+  set undo {}
+  foreach {inst master} $swaps {
+    lappend undo $inst [[$inst getMaster] getName]
+    replace_cell [$inst getName] $master
+  }
+  set arrival [partition_clock_arrival $lane]
+  foreach {master inst} [lreverse $undo] {
+    replace_cell [$inst getName] $master
+  }
+  return $arrival
 }
 
 proc balance_partition_clocks {} {
@@ -21,42 +43,349 @@ proc balance_partition_clocks {} {
       lappend lanes [$inst getName]
     }
   }
-  set arrivals [lmap lane $lanes {partition_clock_arrival $lane}]
-  set target [tcl::mathfunc::max {*}$arrivals]
-  set smaller {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-  set resized 0
-  foreach lane $lanes before $arrivals {
-    set chain {}
-    foreach inst [$block getInsts] {
-      if {[string match ${lane}_core_delay_* [$inst getName]]} {
-        lappend chain $inst
-      }
-    }
-    set improved 1
-    while {$improved} {
-      set improved 0
-      set now [partition_clock_arrival $lane]
-      foreach inst $chain {
-        set master [[$inst getMaster] getName]
-        set index [lsearch -exact $smaller $master]
-        if {$index < 0 || $index == [llength $smaller] - 1} {
+  set before [lmap lane $lanes {partition_clock_arrival $lane}]
+  set target [expr {[tcl::mathfunc::max {*}$before] + 0.040}]
+  set chain_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set driver_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set swapped 0
+  # The partitions share the tree above their chains, so each is taken again once the others have moved.
+  foreach pass {1 2} {
+    foreach lane $lanes {
+      set options {}
+      set pin_net [[[$block findInst $lane] findITerm clk_core] getNet]
+      foreach inst [$block getInsts] {
+        if {![string match ${lane}_core_delay_* [$inst getName]]} {
           continue
         }
-        set next [lindex $smaller [expr {$index + 1}]]
-        replace_cell [$inst getName] $next
-        set trial [partition_clock_arrival $lane]
-        if {$trial <= $target + 0.010 && abs($target - $trial) < abs($target - $now)} {
-          set improved 1
-          incr resized
-          set now $trial
-        } else {
+        set masters [expr {[[$inst findITerm X] getNet] eq $pin_net ? $driver_masters : $chain_masters}]
+        foreach master $masters {
+          if {$master ne [[$inst getMaster] getName]} {
+            lappend options [list $inst $master]
+          }
+        }
+      }
+      while {1} {
+        set best_error [expr {abs($target - [partition_clock_arrival $lane])}]
+        set best {}
+        # One swap, else two: one delay cell takes about 90 ps and a buffer for another sg13g2_buf_4 gives back
+        # about 25 ps, so the finer steps need a pair.
+        foreach size {1 2} {
+          foreach first $options {
+            foreach second [expr {$size == 1 ? [list {}] : $options}] {
+              if {$second ne {} && [lindex $second 0] eq [lindex $first 0]} {
+                continue
+              }
+              set swaps [concat $first $second]
+              set trial [partition_swap_trial $lane $swaps]
+              if {$trial <= $target + 0.010 && abs($target - $trial) < $best_error - 0.001} {
+                set best_error [expr {abs($target - $trial)}]
+                set best $swaps
+              }
+            }
+          }
+          if {$best ne ""} {
+            break
+          }
+        }
+        if {$best eq ""} {
+          break
+        }
+        foreach {inst master} $best {
           replace_cell [$inst getName] $master
+          incr swapped
         }
       }
     }
-    utl::info FLW 245 [format "%s clk_core pin: %.3f to %.3f ns on extracted parasitics (latest %.3f ns)." \
-      $lane $before [partition_clock_arrival $lane] $target]
   }
-  utl::info FLW 246 "Resized $resized partition clock delay buffers."
+  foreach lane $lanes arrival $before {
+    utl::info FLW 245 [format "%s clk_core pin: %.3f to %.3f ns on extracted parasitics (target %.3f ns)." \
+      $lane $arrival [partition_clock_arrival $lane] $target]
+  }
+  utl::info FLW 246 "Swapped $swapped partition clock delay cells."
 }
-balance_partition_clocks
+# Clock gates' branches on extracted parasitics
+# The tree stage delays each clock gate whose registers arrive early, on placement estimates (flow/top_cts.tcl).
+# Once routed, some branches overshoot: in run top-full-fourth the merge's previous-symbol registers
+# (u_core.u_merge.u_previous_gate, two delay buffers) took their clock up to 0.3 ns after the latest free register,
+# which set clk_core's skew across levels at 0.869 ns, while the register read-back's capture registers
+# (u_top_regs.u_read_gate) stayed 0.13 ns before the free registers' median and its paths missed setup. Here, on
+# the slow corner's late arrivals, a gate whose registers end after the latest free register loses delay buffers,
+# the one at the gate first, while its registers' mean stays within 0.15 ns of the free median; a gate whose
+# registers' mean lies more than 0.08 ns before the free median gets one more buffer, kept only if its registers
+# still end before the latest free register.
+proc gate_clock_registers {gate} {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[$inst findITerm Q] ne "NULL"} {
+        lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $registers
+}
+
+# Mean and latest late arrival of a list of clock pins
+proc arrival_span {pins} {
+  set sum 0.0
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list [expr {$sum / [llength $pins]}] $latest]
+}
+
+# The delay buffer that drives a gate's clock pin, or NULL
+proc gate_delay_buffer {gate} {
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  # A prefix, not a pattern: gate names hold escaped brackets.
+  if {$driver ne "NULL" && [string first "[$gate getName]_clock_delay_" [[$driver getInst] getName]] == 0} {
+    return [$driver getInst]
+  }
+  return NULL
+}
+
+# A clock buffer taken out: its loads move to its input net, and it and its output net are deleted. The resizer's
+# remove_buffers stopped here on the incremental global route (GRT-0703).
+proc bypass_clock_buffer {buffer} {
+  set net_in [[$buffer findITerm A] getNet]
+  set net_out [[$buffer findITerm X] getNet]
+  foreach iterm [$net_out getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $net_in
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm X] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net_out
+}
+
+# A delay buffer at a gate's clock pin
+proc insert_gate_delay_buffer {gate buffer_name} {
+  set pin [$gate findITerm CLK]
+  lassign [$pin getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$pin getNet] getName] \
+    -load_pins [get_pins [$gate getName]/CLK] -buffer_name $buffer_name -net_name ${buffer_name}_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc balance_gate_clocks {} {
+  report_worst_slack -max
+  set block [ord::get_db_block]
+  set gates {}
+  set gated [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set registers [gate_clock_registers $inst]
+      if {[llength $registers] > 0} {
+        lappend gates [list $inst $registers]
+        foreach pin $registers {
+          dict set gated [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $gated [get_full_name $pin]]} {
+      lappend free [get_property $pin arrival_max_rise]
+    }
+  }
+  set free [lsort -real $free]
+  set median [lindex $free [expr {[llength $free] / 2}]]
+  set latest [lindex $free end]
+  utl::info FLW 247 [format "%d clock gates, %d free registers, free median %.3f ns, latest %.3f ns (slow, late)." \
+    [llength $gates] [llength $free] $median $latest]
+  set removed 0
+  set added 0
+  foreach entry $gates {
+    lassign $entry gate registers
+    set name [$gate getName]
+    lassign [arrival_span $registers] mean last
+    set before [format "%.3f/%.3f" $mean $last]
+    set changed 0
+    while {$last > $latest} {
+      set buffer [gate_delay_buffer $gate]
+      if {$buffer eq "NULL"} {
+        break
+      }
+      set buffer_name [$buffer getName]
+      bypass_clock_buffer $buffer
+      report_worst_slack -max
+      lassign [arrival_span $registers] trial_mean trial_last
+      if {$trial_mean < $median - 0.15} {
+        # Too early now: the buffer goes back
+        insert_gate_delay_buffer $gate $buffer_name
+        report_worst_slack -max
+        break
+      }
+      incr removed
+      incr changed -1
+      set mean $trial_mean
+      set last $trial_last
+    }
+    if {$changed == 0 && $mean < $median - 0.08} {
+      set count 1
+      while {[$block findInst ${name}_clock_delay_$count] ne "NULL"} {
+        incr count
+      }
+      set buffer_name ${name}_clock_delay_$count
+      insert_gate_delay_buffer $gate $buffer_name
+      report_worst_slack -max
+      lassign [arrival_span $registers] trial_mean trial_last
+      if {$trial_last > $latest} {
+        bypass_clock_buffer [$block findInst $buffer_name]
+        report_worst_slack -max
+      } else {
+        incr added
+        incr changed
+        set mean $trial_mean
+        set last $trial_last
+      }
+    }
+    utl::info FLW 248 [format "%s: %+d delay buffers, registers' mean/latest %s to %.3f/%.3f ns." $name $changed \
+      $before $mean $last]
+  }
+  utl::info FLW 249 "Gate clock delay buffers: $removed removed, $added added."
+}
+# Electrical and hold repair
+# Sign-off of run top-full-fourth found slew over its limit on 33 pins (the scan-out gates at the end of long scan
+# wires, the AUX log macro's enables, a sg13g2_o21ai_1 into 220 fF on the worst setup path), capacitance over on 7
+# (the AUX log's read data registers, which drive the register read-back 2 mm west) and, in shift mode, on 17 more:
+# the scan inputs' port buffers, whose nets the functional constraints hold constant, so that no repair had seen
+# them. repair_design buffers and sizes these, with the scan inputs' case analysis lifted while it runs. The nets
+# that it adds have no parasitics until the round's extraction, and the resizer takes them as bare pins: in a trial
+# of this round on run top-full-fourth's finished top it split a fanout with a sg13g2_buf_1 that drove 0.239 pF once
+# routed, and setup went from -0.321 to -1.200 ns, so the two weakest buffers are left out while it runs. Placement
+# estimates with the extraction read over them did not serve: made before the clock balancing, they stopped the
+# resizer on that step's edits by hand (EST-0104); made after it, the round left the worst path's sg13g2_o21ai_1 into
+# 224 fF as it was and ended at -0.924 ns. Hold missed by 29 ps at the fast corner at the high capture macro's data
+# pins; repair_timing adds delay there. The second round (ECO_ROUNDS) resizes on the first round's extraction.
+proc repair_design_lifted {} {
+  set scan_inputs [get_ports {scan_in[*]}]
+  set weak [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+  unset_case_analysis $scan_inputs
+  set_dont_use $weak
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use $weak
+  set_case_analysis 0 $scan_inputs
+}
+
+# Slew and capacitance on the extracted parasitics
+# The resizer's own checks in this round estimate each net from the incremental global route, not from the
+# extraction, and on run top-full-fourth's finished top they left the worst path's sg13g2_o21ai_1 into 224 fF
+# (3.30 ns of slew), the scan mode net (a sg13g2_buf_2 into 0.88 pF across the strip, 3.55 ns at the last scan-out
+# gate) and the AUX log macro's enables (0.80 ns against 0.595 ns) as they were. Here the violations as extracted, at
+# a slew limit of 90% of Liberty's and with the scan controls' case analysis lifted, are mended one net at a time: a
+# macro input pin gets a sg13g2_buf_8 beside it; a buffer or inverter driver goes up to at least the 8x size; any
+# other driver gets a sg13g2_buf_8 beside it, which takes all its loads.
+proc macro_pin {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [[$inst getMaster] isBlock]
+}
+
+proc repair_extracted_electrical {tag} {
+  set controls [get_ports {scan_en scan_mode scan_in[*]}]
+  unset_case_analysis $controls
+  set_max_transition [expr {0.9 * 2.507}] [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set_max_transition 1000 [current_design]
+  foreach port $controls {
+    set_case_analysis 0 $port
+  }
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set macro_loads {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input" && [macro_pin $pin]} {
+      lappend macro_loads $pin
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set sized 0
+  set buffered 0
+  foreach pin [lsort -unique $macro_loads] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco${tag}_pin_buffer_$buffered -net_name eco${tag}_pin_net_$buffered
+    incr buffered
+  }
+  dict for {name flag} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] == 0 || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
+      if {$size < 16} {
+        replace_cell [$inst getName] sg13g2_${kind}_[expr {$size < 8 ? 8 : 16}]
+        incr sized
+      }
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco${tag}_driver_buffer_$buffered -net_name eco${tag}_driver_net_$buffered
+    incr buffered
+  }
+  utl::info FLW 250 "Extracted slew and capacitance: $sized drivers resized, $buffered buffers added."
+}
+
+# The round's steps: the clocks and the resizer's repair in the first, the extracted electrical repair and hold in
+# each
+if {$round == 1} {
+  balance_partition_clocks
+  balance_gate_clocks
+  repair_design_lifted
+}
+repair_extracted_electrical $round
+repair_timing -hold -hold_margin 0.03
+report_clock_slack "level repairs, round $round"
