@@ -299,10 +299,19 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        top-full-fourth): setup after the tree stage's repair went from
        -1.805 to +0.036 ns, clock-pin slew is met, and the partitions'
        first registers lie within 63 ps of one another (157 ps before).
-     - partly done: the skew across levels got worse (0.869 ns in run
-       top-full-fourth, 0.771 ns in run top-full-third), because one
-       delayed gate's 312 registers arrive up to 0.3 ns after the free
-       ones once routed; the gates want their extracted arrivals
+       The ECO round now balances both on extracted parasitics (run
+       top-full-fifth): each partition pin is brought within 4 ps of the
+       latest pin plus 40 ps by buffer and delay-cell swaps that keep the
+       pin's driver, and each gate whose registers end after the latest
+       free register gives up delay buffers (two at the merge's
+       previous-symbol gate, latest 4.725 to 4.430 ns by late arrival),
+       while gates 80 ps early get one. Skew across levels 0.869 to
+       0.649 ns at the slow corner (top 3.701 to 4.350 ns, partitions 3.715
+       to 4.340 ns), hold met at every corner at sign-off.
+     - done for the skew and hold (run top-full-fifth, ``make
+       check-clock-skew`` passes at both corners); no lockup latch, and the
+       tree's late-side limit is applied in the ECO round, not in the tree
+       stage
    * - F3
      - The top had no repair between its routing stage's global route and
        sign-off, so detoured nets reached sign-off as they were.
@@ -347,10 +356,18 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        against -1.606 ns on 306 in run top-full-third). Run
        top-trial-eco-buffers: buffers at weak drivers in the ECO round
        lowered the total negative slack but not the worst.
-     - partly done: the finish repair stays off on the top, since its new
-       nets have no parasitics; the ECO round, which only resizes, leaves
-       -0.321 ns on an sg13g2_o21ai_1 that has no larger size, and hold
-       -0.029 ns at the capture macro's data pins
+       Run top-full-fifth: the ECO round adds the resizer's design repair
+       (without its two weakest buffers, scan inputs' case analysis lifted),
+       a repair driven by the extraction's own slew and capacitance report
+       (buffers beside macro pins and weak drivers, 8x sizes for buffer
+       drivers), hold repair, and a second round that repairs and resizes on
+       the first round's extraction (``ECO_ROUNDS``). Sign-off: setup -0.321
+       to -0.184 ns (6 endpoints to 1), hold -0.029 ns to met, capacitance
+       met, slew on 33 pins to 11, all on the ``scan_mode`` input port's own
+       net, which the extracted repair leaves since it skips port nets.
+     - partly done: one read-back path misses setup by 0.184 ns and the
+       scan mode port's net its slew limit by 0.26 ns; the finish repair
+       stays off on the top, since its new nets have no parasitics
    * - F6
      - The deskew macros' address and BIST address pins exceeded the macro's
        own 0.595 ns transition limit (1.097 ns), and the nets across the

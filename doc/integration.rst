@@ -256,10 +256,11 @@ they read in any timing tool; every clock, budget and exception and its
 written reason is kept. Each file is checked in plain OpenSTA on the views
 against the source constraints, port by port.
 
-The top's views come from run top-full-fourth, which was laid out on the
+The top's views come from run top-full-fifth, which was laid out on the
 views of its own partition build, whose database and layout are those of
 run lane-routed-ninth; its finish stage has no repair on extracted
-parasitics and runs the resizing ECO round. The partition's views come from
+parasitics and runs two ECO rounds (clock balancing, repairs on the
+extraction's own report, hold repair, resizing). The partition's views come from
 run lane-routed-ninth and its rebuilds.
 
 Known weaknesses and open items
@@ -268,17 +269,19 @@ Known weaknesses and open items
 ================================ ================================================================ ==========================
 item                             figure                                                           run
 ================================ ================================================================ ==========================
-sign-off                         top FAIL; partition SIGNOFF PASS                                 top-full-fourth,
+sign-off                         top FAIL; partition SIGNOFF PASS                                 top-full-fifth,
                                                                                                   lane-routed-ninth
-top setup                        -0.321 ns slow on 6 endpoints, an sg13g2_o21ai_1 driving 220 fF  top-full-fourth
-top hold                         -0.029 ns fast, -0.016 ns slow, capture macro data pins          top-full-fourth
-flat timing                      -0.421 ns top to partition (lane bus budgets), hold -0.028 ns    top-full-fourth
+top setup                        -0.184 ns slow on 1 endpoint, the register read-back             top-full-fifth
+top hold                         met at every corner                                              top-full-fifth
+flat timing                      -0.408 ns top to partition (lane bus budgets), hold -0.008 ns    top-full-fifth
                                  partition to top
-``clk_core`` skew across levels  0.869 ns against 0.7 ns                                          top-full-fourth
-top routing                      no router violation; antennas, LVS and DRC pass;                 top-full-fourth
+``clk_core`` skew across levels  0.649 ns against 0.7 ns (met)                                    top-full-fifth
+top routing                      no router violation; antennas, LVS and DRC pass;                 top-full-fifth
                                  global-route overflow 1,500
-top electrical                   slew on 33 pins, capacitance on 7 (17 in shift mode); clock pin  top-full-fourth
-                                 slew met
+top electrical                   slew on 11 pins, all on the ``scan_mode`` input port's own net;  top-full-fifth
+                                 capacitance and clock pin slew met
+typical-corner views             wire capacitance about 11% light in both levels' typical SPEF
+                                 and Liberty views (an extraction factor, README)
 partition aspect                 1:1.12 against about 1:1.4, kept so that the top stays 2.4:1     lane-routed-ninth
 capture cycle                    no timing mode of its own
 ``clk_lane`` in the partitions   arrival at the partitions' registers not reported at the top

@@ -920,10 +920,16 @@ partitions' registers 0.45 to 0.6 ns earlier than the top's. Each partition
 pin therefore gets a chain of ``sg13g2_buf_4`` beside it, 3 or 4 buffers, until
 its clock arrives 0.45 ns after the latest of the four did
 (``LANE_CORE_CLOCK_DELAY``). The routed clock wires differ from the
-estimate, so the top's ECO round sizes those chains' buffers down on
-extracted parasitics until each pin arrives within 10 ps of the latest pin
-(flow/top_eco.tcl); on run top-full-third's final database it took lane
-1's pin from 2.667 to 2.773 ns against 2.796 ns.
+estimate, so the top's ECO round balances the pins again on extracted
+parasitics (flow/top_eco.tcl): each chain's buffers, except the one that
+drives the pin, are swapped one or two at a time for the buffer or delay
+cell that brings the pin nearest the latest pin's arrival plus 40 ps. A
+buffer weaker than ``sg13g2_buf_4`` is no slower there and a weaker pin
+driver doubles the pin's slew, which delays the partition's registers
+though the pin arrives earlier; a delay cell adds about 90 ps. In run
+top-full-fifth the four pins went from 2.652 to 2.780 ns to 2.816 to
+2.820 ns at the slow corner (late arrivals), and the partitions' first
+registers lie within 11 ps of one another.
 
 The tree builder takes each clock gate as a sink of the branch that also
 reaches the macros and the partitions, with the gate's own small tree as its
@@ -935,7 +941,15 @@ than 40 ps before the free registers' median gets ``sg13g2_buf_4`` buffers at
 its clock input, one per round on placement estimates, until they do not:
 45 of the top's 100 gates took 56 buffers in run top-trial-gates, and setup
 after the tree stage's repair went from -1.805 to +0.036 ns on the same
-flow otherwise.
+flow otherwise. Once routed, some of those branches overshoot, so the ECO
+round takes the gates again on extracted parasitics: a gate whose registers
+end after the latest free register gives up delay buffers, the one at the
+gate first, while its registers' mean stays within 0.15 ns of the free
+registers' median, and a gate whose registers' mean is more than 80 ps
+early gets one more, kept only if its registers still end before the
+latest free register. In run top-full-fifth three buffers came out (two at
+the merge's previous-symbol gate, whose registers had ended 0.3 ns after
+the latest free register) and three went in.
 
 The top's ``clk_lane`` tree is a symmetric trunk of 13 buffers in the rows of
 the south margin, under the partitions: a root buffer at the port, a branch
@@ -945,31 +959,29 @@ buffers and the same length of wire from the port. ``clk_lane`` has no paths
 between partitions.
 
 The figures below are from the routed netlists and extracted parasitics of
-run top-full-fourth with its partitions, which are those of run
+run top-full-fifth with its partitions, which are those of run
 lane-routed-ninth (``make check-clock-skew``). Arrivals are from the clock
 port without OCV, as the mean of the early and late arrival.
 
 ============================================== =================== ===================
 figure                                         slow corner         fast corner
 ============================================== =================== ===================
-``clk_core`` at the top's registers            3.698 to 4.512 ns   1.571 to 1.857 ns
-``clk_core`` at the partitions' registers      3.644 to 4.321 ns   1.540 to 1.890 ns
-first register of each partition               3.644 to 3.707 ns   1.540 to 1.554 ns
-``clk_core`` insertion delay (limit 5.1 ns)    4.512 ns            1.890 ns
-``clk_core`` skew across levels (limit 0.7 ns) 0.869 ns            0.350 ns
+``clk_core`` at the top's registers            3.701 to 4.350 ns   1.561 to 1.901 ns
+``clk_core`` at the partitions' registers      3.715 to 4.340 ns   1.559 to 1.921 ns
+first register of each partition               3.715 to 3.726 ns   1.559 to 1.585 ns
+``clk_core`` insertion delay (limit 5.1 ns)    4.350 ns            1.921 ns
+``clk_core`` skew across levels (limit 0.7 ns) 0.649 ns            0.362 ns
 ============================================== =================== ===================
 
-The skew at the slow corner misses its limit by 169 ps. The partitions
-arrive together, and each spreads over 0.614 ns of its own, but the top's
-registers spread over 0.815 ns: the merge's previous-symbol registers, whose
-clock gate took two delay buffers on placement estimates, arrive last once
-routed (0.642 ns of spread in run top-full-third, before the gates were
-delayed). In run top-full-second the partitions' ``clk_core`` pins took
+The skew meets its limit with 51 ps to spare at the slow corner. Each
+partition spreads over 0.614 ns of its own, and the top's registers over
+0.649 ns, the latest behind the AUX decoder's clock gate. In run
+top-full-fourth, before the ECO round balanced the gates, the skew was
+0.869 ns. In run top-full-second the partitions' ``clk_core`` pins took
 their clock at 2.197 to 2.275 ns and ``clk_lane`` at 0.748 to 0.766 ns at
 the slow corner, and a partition's registers 1.09 to 1.67 ns after its pin.
-Sign-off of run top-full-fourth finds the top's clock-pin slew within its
-limit at every corner; the partition's clock checks pass (run
-lane-routed-ninth).
+Sign-off of run top-full-fifth finds the top's clock checks met; the
+partition's clock checks pass (run lane-routed-ninth).
 
 Power grid and IR drop
 ----------------------

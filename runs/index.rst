@@ -53,6 +53,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``top-trial-gates``                66e64d5  route   -0.515    +2.034    n/a    +0.016  1,611     0    n/a        4,716,590
 ``top-full-fourth``                66e64d5  finish  -0.321    +1.988    -1.47  -0.029  1,500     0    40,234     4,716,590
 ``top-trial-eco-buffers``          66e64d5  finish  -0.431    +1.984    -1.11  -0.036  1,500     0    n/a        4,716,590
+``top-trial-eco-clocks``           66e64d5  finish  -0.924    +1.979    -5.66  +0.020  1,500     0    n/a        4,716,590
+``top-full-fifth``                 66e64d5  finish  -0.184    +2.002    -0.18  +0.037  1,500     0    40,366     4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -154,8 +156,16 @@ Records:
 - ``top-trial-eco-buffers.rst``: buffers at weak drivers and hold by cell
   swaps in the ECO round on that top; lower TNS, worse WNS and hold; not
   taken
+- ``top-trial-eco-clocks.rst``: three trials of an ECO round with the
+  clocks balanced on extracted parasitics, the resizer's design repair and
+  hold repair, on that top; skew across levels 0.643 ns and hold met, setup
+  lost to the repair's new nets, which it sized as bare pins
+- ``top-full-fifth.rst``: the fifth full pass, with the ECO round's clock
+  balancing, repairs on the extraction's own report and a second round,
+  both sign-off runs and the own checks; setup -0.184 ns on one endpoint,
+  hold met, skew across levels met, slew open on the scan mode port's net
 
-Pictures: ``top_full_fourth_units.png``, ``top_full_fourth_tree_congestion.png`` and ``top_full_fourth_final.png`` (run top-full-fourth placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_fourth_*.png`` (its drop maps), ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
+Pictures: ``top_full_fifth_final.png`` (the routed top of run top-full-fifth by layer), ``ir_top_full_fifth_*.png`` (its drop maps), ``top_full_fourth_units.png``, ``top_full_fourth_tree_congestion.png`` and ``top_full_fourth_final.png`` (run top-full-fourth placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_fourth_*.png`` (its drop maps), ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
 global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
 lane-routed-fifth and top-full-second). Report excerpts are in ``excerpts/``, made by

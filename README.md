@@ -15,64 +15,59 @@ streams.
 
 The design is **not signed off**. The lane partition is **SIGNOFF PASS**:
 run lane-routed-ninth (flow of commit 405a8b1) was signed off in full, and
-the build of run top-full-fourth (commit 39b0820) made it again with the
-same database and layout and passed sign-off again on its own GDS (29
-checks; the lock check is not applicable outside this folder). Setup
-+0.356 ns, hold +0.026 ns, electrical, antennas, clocks, DRC, LVS and IR
-met.
+the build of run top-full-fifth made it again with the same database and
+layout and passed sign-off again, all 30 checks. Setup +0.356 ns, hold
++0.026 ns, electrical, antennas, clocks, DRC, LVS and IR met.
 
-The top's latest full pass is run top-full-fourth (`make signoff` at eight
-threads in a clean clone, the lane at commit 39b0820 and the top at commit
-51974e8), signed off with `signoff run`: FAIL, with routing, antennas, LVS,
-IR, DRC and clocks (that check failed only on its pending row for clock-pin slew, which no longer matches anything and is gone since)
-met, and open on setup (-0.321 ns on 6 endpoints, from -1.606 ns on 306 in
-run top-full-third), hold (-0.029 ns at the high capture macro's data
-pins), slew on 33 pins and capacitance on 7, `clk_core` skew across levels
-(0.869 ns against 0.7 ns, worse than run top-full-third's 0.771 ns) and flat
-timing (5 of 16 checks). Clock-pin slew is now met. What changed since run
-top-full-third: tie cells follow the registers moved to the macro pins, the
-far-register clock buffers are split by neighbourhood, the clock gates whose
-registers came out early are delayed to the free registers' median, the
-routing stage's repair works on slow-corner estimates scaled by 1.40 as the
-lane's are, and the ECO round balances the partitions' clock pins on
-extracted parasitics before it resizes. The worst path left runs through an
-`sg13g2_o21ai_1`, which has no larger size, driving 220 fF; the ECO round
-only resizes. Every miss is listed in `signoff/pending` with its figure and
-cause, and `runs/` records the runs. The RTL is frozen (below).
+The top's latest full pass is run top-full-fifth (eight threads; both
+levels built again from their floorplans at commit 0cd42e6, the top's ECO
+rounds at aa32366 and its final extraction at 9e1acda; runs/top-full-fifth.rst
+lists how it was run by hand in places), signed off with `signoff run`:
+FAIL, with 29 checks passed and two open. Open: setup, -0.184 ns on one
+endpoint of 11,758 (the register read-back, `u_top_regs.part_select[2]` to
+`read_stage_word[1]`), and slew on 11 pins at the slow corner (up to
+2.765 ns against 2.507 ns), all on the `scan_mode` input port's own net.
+Hold is met at every corner, and capacitance, clocks, routing, antennas,
+DRC, LVS and IR are met. The own checks pass but flat timing: the
+`clk_core` skew across levels is 0.649 ns (limit 0.7 ns; 0.869 ns in run
+top-full-fourth), and flat timing has 4 of 16 checks negative (the same
+read-back path, the lane buses' input budgets from top to partition at
+-0.408 ns, and hold -0.008 ns from partition to top). What changed since
+run top-full-fourth is the top's ECO round: it balances the partitions'
+clock pins and the clock gates' branches on extracted parasitics, repairs
+slew, capacitance, fanout and hold, and runs twice, the second time on the
+first round's extraction. Every miss is listed in `signoff/pending` with
+its figure and cause, and `runs/` records the runs. The RTL is frozen
+(below).
 
 ## Targets
 
 Figures name the run in runs/ and the commit of the RTL and of the flow that
 made it. Sign-off figures are from `signoff run` on that run's layout. The top
-of run top-full-fourth was laid out on the views of its own lane, which has
+of run top-full-fifth was laid out on the views of its own lane, which has
 the database and layout of run lane-routed-ninth, so its hierarchy figures
-(flat timing, skew) include that lane. Its lane was built at commit 39b0820
-and its top at 51974e8, which differ only in the top's tree stage (the names
-of the clock gates' delay buffers). The flow's later commits b0f3a01 (two
-shared procedures in the tree stage, which rebuilt both levels' tree
-checkpoints of that run byte for byte) and 89bf710 (the lane's
-`ROUTE_CAP_SCALE` set empty, as its build had it), 578d6c4 (order only) and
-065e288 (the routing stage's scale passed as an argument, same estimates
-on that run's tree checkpoint) are not in that run.
+(flat timing, skew) include that lane. In that run both levels were built at
+commit 0cd42e6 up to the top's routing stage, the top's finish stage and ECO
+rounds at aa32366, and its final extraction at 9e1acda (runs/top-full-fifth.rst).
 Trial runs are named as such.
 
 | target | requirement | measured | run | commit (RTL, flow) |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top -0.321 ns (6 endpoints, an `sg13g2_o21ai_1` driving 220 fF in the merge); flat across levels -0.321 ns at the top, -0.421 ns from top to partition (`clk_lane`), +0.358 ns inside a partition | lane-routed-ninth (and its rebuild in top-full-fourth), top-full-fourth | 66e64d5, 405a8b1; 66e64d5, 51974e8 |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top -0.029 ns (fast), -0.016 ns (slow), the high capture macro's data pins; flat: those, and -0.028 ns from partition to top at the fast corner | lane-routed-ninth, top-full-fourth | as above |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns (met); top -0.184 ns (one endpoint, the register read-back); flat across levels -0.184 ns at the top, -0.408 ns from top to partition (`clk_lane`), +0.367 ns inside a partition | lane-routed-ninth (and its rebuild in top-full-fifth), top-full-fifth | 66e64d5, 405a8b1; 66e64d5, 9e1acda |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns (met); top met at every corner (+0.037 ns fast by the flow's extraction); flat: -0.008 ns from partition to top at the fast corner (both modes) | lane-routed-ninth, top-full-fifth | as above |
 | placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.053 / +0.355 ns placed; top +0.231 / +2.248 ns placed, +0.102 ns after repair at global route, +0.008 ns after repair on the global route after the trees | lane-routed-ninth (its placement is byte-identical to lane-routed-eighth's), top-trial-tree-groute | 66e64d5, 405a8b1; 66e64d5, d332fe9 |
-| `clk_core` skew across partitions and top | <= 0.7 ns | 0.869 ns at the slow corner (top 0.815 ns of its own, partitions within 63 ps of one another, partition 0.614 ns), 0.350 ns at the fast one (`make check-clock-skew`); lane alone 0.614 ns | top-full-fourth | 66e64d5, 51974e8 |
-| `clk_core` insertion delay | <= 5.1 ns | 4.512 ns at the slow corner, 1.890 ns at the fast one (`make check-clock-skew`) | top-full-fourth | 66e64d5, 51974e8 |
+| `clk_core` skew across partitions and top | <= 0.7 ns | 0.649 ns at the slow corner (top 3.701 to 4.350 ns, partitions 3.715 to 4.340 ns, first registers within 11 ps), 0.362 ns at the fast one (`make check-clock-skew`, met); lane alone 0.614 ns | top-full-fifth | 66e64d5, 9e1acda |
+| `clk_core` insertion delay | <= 5.1 ns | 4.350 ns at the slow corner, 1.921 ns at the fast one (`make check-clock-skew`) | top-full-fifth | 66e64d5, 9e1acda |
 | deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check in top-full-second | 66e64d5 |
 | throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench in lane-routed-ninth | 66e64d5 |
-| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.7262% (8.71 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.693%, lane 3's 0.712%; the merge 0.693%, the parser 0.634%, the clock root 0.590% (`make ir-maps-top`); power 136.11 mW at the top with its partitions, 23.01 mW a lane | lane-routed-ninth, top-full-fourth | 66e64d5, 405a8b1; 66e64d5, 51974e8 |
+| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.7265% (8.72 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.693%, lane 3's 0.713%; the merge 0.679%, the parser 0.633%, the clock root 0.590% (`make ir-maps-top`); power 136.19 mW at the top with its partitions, 23.01 mW a lane | lane-routed-ninth, top-full-fifth | 66e64d5, 405a8b1; 66e64d5, 9e1acda |
 | partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 55.0% placed; 1:1.12 (open, derivation in the specification) | lane-routed-ninth | 66e64d5, 405a8b1 |
 | top utilization and aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.7% placed; 2.48:1; centre region 52.4% placed | top-trial-floorplan | 66e64d5, 6e1f901 |
 | outline at RTL freeze | lane at most 750,000 um2, top at most 4,800,000 um2 | lane 749,044 um2; top 4,795,056 um2 | lane-routed-ninth, top-full-second | as above |
-| placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,234 routed in top-full-fourth, fill left out: 94,922 in all with the four partitions; 11 SRAMs | lane-routed-ninth, top-full-fourth | as above |
-| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-fourth | 66e64d5, 51974e8 |
-| global-route overflow | 0 | lane 7 at the routing stage's route; top 1,904 after the trees and 1,500 at the routing stage (open), which the detailed router resolves (no violation after 9 rounds) | lane-routed-ninth, top-full-fourth | as above |
-| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: routing, antennas, DRC and LVS pass | lane-routed-ninth, top-full-fourth | as above |
+| placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,366 routed in top-full-fifth, fill left out: 95,054 in all with the four partitions; 11 SRAMs | lane-routed-ninth, top-full-fifth | as above |
+| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-fifth | 66e64d5, 9e1acda |
+| global-route overflow | 0 | lane 7 at the routing stage's route; top 1,904 after the trees and 1,500 at the routing stage (open), which the detailed router resolves (no violation after 9 rounds) | lane-routed-ninth, top-full-fifth (as top-full-fourth) | as above |
+| DRC, LVS, antennas, router violations | none | lane: DRC, LVS, antennas and routing pass; top: routing, antennas, DRC and LVS pass | lane-routed-ninth, top-full-fifth | as above |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 before the bench's three new checks) | lane-routed-ninth (lane), sign-off's CI checks at commit e7fd6f7 (top) | 66e64d5, bench 010fb33 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | as above |
 
@@ -83,14 +78,14 @@ Trial runs are named as such.
 | interface specification, design specification, design review, integration notes | written (doc/); the specification describes the floorplans, trees, grid and scan as built |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
 | reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs pass at both levels; three new checks catch the mutant survivors of the merge's enable, port A's memory enable and the record FIFO's room count |
-| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Runs top-full-third and top-full-fourth are clean builds by `make signoff` at eight threads, restarted after a stop (the latter once, when the tree stage's buffer names were fixed in commit 51974e8); their makes were stopped at the own checks, and the two sign-off runs and the own checks were then run by hand with the same commands so that they ended within the session. It ends in failure while any check is open, as it should |
-| own checks | pass (run top-full-fourth): deskew latency, four-state reset check (both at the RTL), floorplan and scan checks of both levels, `clk_core` insertion delay, scan shift through all 6 chains of the routed lane and all 34 of the routed top; fail: clock skew across levels (0.869 ns against 0.7 ns) and flat timing (5 of 16 checks negative), both listed |
+| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Runs top-full-third and top-full-fourth are clean builds by `make signoff` at eight threads, restarted after a stop; run top-full-fifth rebuilt both levels from their floorplans on a cached build folder, with the top's finish stage, ECO rounds and final extraction run by hand (runs/top-full-fifth.rst). In each, the two sign-off runs and the own checks were run by hand with the same commands so that they ended within the session. It ends in failure while any check is open, as it should |
+| own checks | pass (run top-full-fifth): deskew latency, four-state reset check (both at the RTL), floorplan and scan checks of both levels, scan shift through all 6 chains of the routed lane and all 34 of the routed top, `clk_core` insertion delay (4.350 ns) and skew across levels (0.649 ns against 0.7 ns); fail: flat timing (4 of 16 checks negative), listed |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
-| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), and its rebuilds in runs top-full-third and top-full-fourth passed their own sign-off runs again |
-| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins with their tie cells, far register groups split, clock gates delayed to the free registers' median, repair on a global route after the trees and on the routing stage's own with scaled estimates) built in full in run top-full-fourth: overflow after the trees 1,904, 1,500 at the routing stage |
-| top: detailed routing, GDS, sign-off | run top-full-fourth: detailed routing to no violation in 9 rounds, antenna rounds, the ECO round with the partitions' clock pins balanced, GDS, views; sign-off FAIL, with routing, antennas, DRC, LVS, IR and clock-pin slew met and setup, hold, slew and capacitance open |
+| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth is SIGNOFF PASS (30 checks), and its rebuilds in runs top-full-third, top-full-fourth and top-full-fifth passed their own sign-off runs again |
+| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins with their tie cells, far register groups split, clock gates delayed to the free registers' median, repair on a global route after the trees and on the routing stage's own with scaled estimates) built in full in runs top-full-fourth and top-full-fifth, with the same results: overflow after the trees 1,904, 1,500 at the routing stage |
+| top: detailed routing, GDS, sign-off | run top-full-fifth: detailed routing to no violation in 9 rounds, antenna rounds, two ECO rounds (clock balancing on extracted parasitics, electrical and hold repair, resizing), GDS, views; sign-off FAIL, 29 checks passed, with hold, capacitance, clocks, routing, antennas, DRC, LVS and IR met, and setup (one endpoint, -0.184 ns) and slew (11 pins on the scan mode port's net) open |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
-| release 1.0 | not made: it follows closure. On run top-full-fourth's stage times a clean `make signoff` at eight threads takes about four and a half hours (the lane about 40 minutes to its views, the top's stages to its views about 2 hours, 52 minutes of them routing and 36 the ECO round, the own checks about 20 minutes, the lane's sign-off about 15 minutes and the top's about 85 minutes at eight jobs) |
+| release 1.0 | not made: it follows closure. A clean `make signoff` at eight threads takes about five hours on run top-full-fifth's stage times (the lane about 40 minutes to its views, the top's stages to its views about 2 hours 20 minutes, 52 minutes of them routing and 46 the two ECO rounds, the own checks about 10 minutes beside the top's sign-off, the lane's sign-off about 15 minutes and the top's about 65 minutes at eight jobs) |
 
 ## RTL freeze
 
@@ -132,7 +127,11 @@ finding or a failing test. At the last runs:
   capture macro's data pins, which the round does not repair; run top-trial-eco). With the routing stage's
   repair on estimates scaled by 1.40 and the ECO round, run top-full-fourth ends at -0.321 ns, on an
   `sg13g2_o21ai_1` that has no larger size; buffers at weak drivers and cell swaps for hold, tried in the ECO
-  round on that top, lowered the total negative slack but not the worst (run top-trial-eco-buffers).
+  round on that top, lowered the total negative slack but not the worst (run top-trial-eco-buffers). The ECO round
+  now adds buffers where the extraction's own report finds slew or capacitance over (not where the resizer's
+  estimates do), keeps the two weakest buffers out of its design repair (one `sg13g2_buf_1` it had added drove
+  0.239 pF once routed, run top-trial-eco-clocks), and runs a second time on the first round's extraction: run
+  top-full-fifth ends at -0.184 ns on one register read-back path.
 - The lane's resizing ECO round stopped on the routed top at the first move of its setup repair (signal 11 in
   OpenROAD's global-router callback `GlobalRouter::addDirtyNet`; run top-trial-route): the callback met a
   global router that had never been set up on that database. Started in incremental mode before the round
@@ -154,15 +153,27 @@ finding or a failing test. At the last runs:
 - Run lane-routed-eighth gave the wrong cause for its one open net (a band repeater at the far mouth): the net was
   a scan link that the reordering along the clock tree had led across the macro band, which the clock-tree stage
   now buffers (run lane-routed-ninth).
-- The top's clock gates are delayed on placement estimates until their registers' mean arrival reaches the free
-  registers' median (45 of the top's 100 gates took 56 buffers in run top-full-fourth), which mended the
-  register read-back's early capture, but once routed the merge's previous-symbol registers (312 behind one gate)
-  arrive up to 0.3 ns after the free ones, and the top's own spread grew from 0.642 to 0.815 ns (run
-  top-full-fourth). The gates want their extracted arrivals and a limit on the late side.
+- The top's clock gates are delayed on placement estimates in the tree stage, and some branches overshoot once
+  routed; the ECO round now takes them again on extracted parasitics (run top-full-fifth: three delay buffers out,
+  three in; skew across levels 0.869 to 0.649 ns). The stage masks' `gen_mask[1]` gates and the AUX decoder's gate
+  have no delay buffer to give up, and their own subtrees spread their registers by up to 0.45 ns, which now sets
+  the top's latest register (4.350 ns) and leaves 51 ps of the skew limit.
+- OpenRCX takes each `adjust_rc` factor relative to the last one in the session. The flow extracts the slow,
+  typical and fast corners in that order in one session with factors 1.12, 1.00 and 0.88, so the typical corner's
+  parasitics have been written at 1.00/1.12 of nominal in every build (the slow and fast corners are right when
+  they are the session's first extraction; a second extraction in one session, as the top's second ECO round made,
+  scaled the slow corner by 1.12/0.88, fixed in commit 9e1acda). Sign-off extracts for itself and is not touched,
+  but the typical hand-off views of both levels (SPEF and Liberty) are about 11% light on wire capacitance. The fix
+  (the factor back to 1 after each corner) changes those views and so rebuilds the top from its floorplan; it is
+  for the next full pass.
+- The ECO round's repair driven by the extraction skips nets that a port drives, so the `scan_mode` input port's
+  own net (37 loads, 0.82 pF of wire) keeps 2.765 ns of slew at the slow corner (run top-full-fifth). A third round
+  with a buffer beside such a port, tried on that run's database, took setup from -0.184 to -0.126 ns (not signed
+  off); the read-back path that remains wants more than resizing.
 - At the top alone `clk_lane` reaches no register, so the lane buses' input budgets count from the clock port,
   while in the flat netlist they count from the partitions' registers, about 2.1 ns later at the slow corner. The
   top's hold repair therefore puts up to four delay cells on each lane input, which flat timing then finds too
-  slow (-0.421 ns, run top-full-fourth).
+  slow (-0.421 ns in run top-full-fourth, -0.408 ns in run top-full-fifth).
 - Make gives a prerequisite the target-specific settings of the target that asks for it, so every setting that the
   top defines must be defined for the lane too: the top's `ROUTE_CAP_SCALE` reached the lane's routing-stage
   stamp through the top's own checks in run top-full-fourth (fixed in commit 89bf710).
