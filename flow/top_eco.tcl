@@ -104,16 +104,15 @@ proc balance_partition_clocks {} {
   }
   utl::info FLW 246 "Swapped $swapped partition clock delay cells."
 }
+
 # Clock gates' branches on extracted parasitics
 # The tree stage delays each clock gate whose registers arrive early, on placement estimates (flow/top_cts.tcl).
 # Once routed, some branches overshoot: in run top-full-fourth the merge's previous-symbol registers
 # (u_core.u_merge.u_previous_gate, two delay buffers) took their clock up to 0.3 ns after the latest free register,
-# which set clk_core's skew across levels at 0.869 ns, while the register read-back's capture registers
-# (u_top_regs.u_read_gate) stayed 0.13 ns before the free registers' median and its paths missed setup. Here, on
-# the slow corner's late arrivals, a gate whose registers end after the latest free register loses delay buffers,
-# the one at the gate first, while its registers' mean stays within 0.15 ns of the free median; a gate whose
-# registers' mean lies more than 0.08 ns before the free median gets one more buffer, kept only if its registers
-# still end before the latest free register.
+# which set clk_core's skew across levels at 0.869 ns. Here, on the slow corner's late arrivals, a gate whose
+# registers end after the latest free register loses delay buffers, the one at the gate first, while its registers'
+# mean stays within 0.15 ns of the free median; a gate whose registers' mean lies more than 0.08 ns before the free
+# median gets one more buffer, kept only if its registers still end before the latest free register.
 proc gate_clock_registers {gate} {
   set registers {}
   set pending [list [[$gate findITerm GCLK] getNet]]
@@ -267,6 +266,7 @@ proc balance_gate_clocks {} {
   }
   utl::info FLW 249 "Gate clock delay buffers: $removed removed, $added added."
 }
+
 # Electrical and hold repair
 # Sign-off of run top-full-fourth found slew over its limit on 33 pins (the scan-out gates at the end of long scan
 # wires, the AUX log macro's enables, a sg13g2_o21ai_1 into 220 fF on the worst setup path), capacitance over on 7
