@@ -49,6 +49,7 @@ the database and layout of run lane-routed-ninth, so its hierarchy figures
 (flat timing, skew) include that lane. In that run both levels were built at
 commit 0cd42e6 up to the top's routing stage, the top's finish stage and ECO
 rounds at aa32366, and its final extraction at 9e1acda (runs/top-full-fifth.rst).
+The later commit ea15802 changes only comments in flow/top_eco.tcl.
 Trial runs are named as such.
 
 | target | requirement | measured | run | commit (RTL, flow) |
