@@ -93,9 +93,10 @@ build/top/%: export FINISH_ECO := sizing
 # The nets that the ECO round touches are routed incrementally, every other net keeping its route
 # (flow/eco_route.tcl).
 build/top/%: export FINISH_REROUTE := incremental
-# The top's first ECO round adds buffers (flow/top_eco.tcl), whose nets it can only size as bare pins; a second
-# round resizes on the first round's extraction (flow/eco.tcl).
-build/top/%: export ECO_ROUNDS := 2
+# The top's first ECO round adds buffers (flow/top_eco.tcl), whose nets it can only size as bare pins; later rounds
+# repair and resize on the previous round's extraction (flow/eco.tcl). On run top-full-fifth's database a third
+# round took setup from -0.184 to -0.126 ns and met slew (run top-trial-eco-round-three).
+build/top/%: export ECO_ROUNDS := 3
 build/top/%: export ESTIMATE_CAP_SCALE := 1.00
 # The routing stage's repair, the last before detailed routing, scales the top's slow-corner estimates as the
 # lane's are scaled (flow/route.tcl): on the final database of run top-full-third, nets of 0.05 to 0.2 pF by

@@ -296,8 +296,9 @@ proc repair_design_lifted {} {
 # (3.30 ns of slew), the scan mode net (a sg13g2_buf_2 into 0.88 pF across the strip, 3.55 ns at the last scan-out
 # gate) and the AUX log macro's enables (0.80 ns against 0.595 ns) as they were. Here the violations as extracted, at
 # a slew limit of 90% of Liberty's and with the scan controls' case analysis lifted, are mended one net at a time: a
-# macro input pin gets a sg13g2_buf_8 beside it; a buffer or inverter driver goes up to at least the 8x size; any
-# other driver gets a sg13g2_buf_8 beside it, which takes all its loads.
+# macro input pin gets a sg13g2_buf_8 beside it; a buffer or inverter driver goes up to at least the 8x size; an
+# input port gets a sg13g2_buf_16 beside it; any other driver gets a sg13g2_buf_8 beside it, which takes all its
+# loads.
 proc macro_pin {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   return [[$inst getMaster] isBlock]
@@ -346,7 +347,27 @@ proc repair_extracted_electrical {tag} {
   }
   dict for {name flag} $nets {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      # An input port's net: a buffer beside the port takes all its loads. In run top-full-fifth the scan mode
+      # port's own net (37 loads, 0.82 pF) kept 2.765 ns of slew, which this step had skipped.
+      set bterm [lindex [$net getBTerms] 0]
+      if {[$bterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      set box [$bterm getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net $name -load_pins $loads \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+        -buffer_name eco${tag}_port_buffer_$buffered -net_name eco${tag}_port_net_$buffered
+      incr buffered
       continue
     }
     set driver NULL

@@ -49,7 +49,10 @@ the database and layout of run lane-routed-ninth, so its hierarchy figures
 (flat timing, skew) include that lane. In that run both levels were built at
 commit 0cd42e6 up to the top's routing stage, the top's finish stage and ECO
 rounds at aa32366, and its final extraction at 9e1acda (runs/top-full-fifth.rst).
-The later commit ea15802 changes only comments in flow/top_eco.tcl.
+The later commit ea15802 changes only comments in flow/top_eco.tcl; the commit after it adds a buffer beside
+input ports to the ECO round's repair on the extraction and a third round at the top (`ECO_ROUNDS = 3`), which
+no full pass has run yet (a third round on run top-full-fifth's database, run top-trial-eco-round-three:
+setup -0.126 ns on one endpoint and slew met by sign-off's timing checks, the other checks not run).
 Trial runs are named as such.
 
 | target | requirement | measured | run | commit (RTL, flow) |
@@ -167,10 +170,11 @@ finding or a failing test. At the last runs:
   but the typical hand-off views of both levels (SPEF and Liberty) are about 11% light on wire capacitance. The fix
   (the factor back to 1 after each corner) changes those views and so rebuilds the top from its floorplan; it is
   for the next full pass.
-- The ECO round's repair driven by the extraction skips nets that a port drives, so the `scan_mode` input port's
-  own net (37 loads, 0.82 pF of wire) keeps 2.765 ns of slew at the slow corner (run top-full-fifth). A third round
-  with a buffer beside such a port, tried on that run's database, took setup from -0.184 to -0.126 ns (not signed
-  off); the read-back path that remains wants more than resizing.
+- The ECO round's repair driven by the extraction skipped nets that a port drives, so the `scan_mode` input port's
+  own net (37 loads, 0.82 pF of wire) kept 2.765 ns of slew at the slow corner (run top-full-fifth). A third round
+  with a buffer beside such a port, tried on that run's database, met slew and took setup from -0.184 to
+  -0.126 ns by sign-off's timing checks (run top-trial-eco-round-three); both are in the flow since, not yet
+  run in a full pass. The read-back path that remains wants more than resizing.
 - At the top alone `clk_lane` reaches no register, so the lane buses' input budgets count from the clock port,
   while in the flat netlist they count from the partitions' registers, about 2.1 ns later at the slow corner. The
   top's hold repair therefore puts up to four delay cells on each lane input, which flat timing then finds too
