@@ -191,28 +191,7 @@ split_far_groups 100.0
 # before the registers that launch into them, and the top's registers spread over 0.642 ns, which was the worst
 # setup path and most of clk_core's skew across levels. Each gate whose registers arrive on average more than
 # 40 ps before the free registers' median gets buffers at its clock input, one per round, until they do not.
-proc clock_gate_registers {gate} {
-  set registers {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
-      } elseif {[$inst findITerm Q] ne "NULL"} {
-        lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $registers
-}
+source flow/top_clock_gates.tcl
 
 proc mean_arrival {pins} {
   set sum 0.0

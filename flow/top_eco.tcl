@@ -5,9 +5,9 @@
 # arrival is LANE_CORE_CLOCK_DELAY after the latest of the four (flow/top_cts.tcl), but the routed clock wires
 # differ from the estimate: in run top-full-third the four partitions' first registers took their clock between
 # 3.560 and 3.717 ns at the slow corner, and that 0.157 ns with the partition's own spread of 0.614 ns made the
-# skew across levels 0.771 ns against 0.7 ns. Here each chain's buffers take, one swap at a time, the buffer or
-# delay cell that brings the pin's extracted arrival nearest the latest pin's without passing it by more than
-# 10 ps, and 40 ps later than that pin: the partitions' first registers then take their clock with the top's
+# skew across levels 0.771 ns against 0.7 ns. Here each chain's buffers take, by one swap or a pair at a time, the
+# buffer or delay cell that brings the pin's extracted arrival nearest a target 40 ps after the latest pin's,
+# without passing the target by more than 10 ps: the partitions' first registers then take their clock with the top's
 # earliest (3.70 ns mid-arrival at the slow corner in run top-full-fourth, against 3.64 ns for the earliest
 # partition), which leaves the top's latest gated registers (4.34 ns) within the 0.7 ns of skew across levels
 # with margin. The buffer that drives the pin keeps its size: in run top-full-fourth a sg13g2_buf_2 there doubled the
@@ -113,28 +113,7 @@ proc balance_partition_clocks {} {
 # registers end after the latest free register loses delay buffers, the one at the gate first, while its registers'
 # mean stays within 0.15 ns of the free median; a gate whose registers' mean lies more than 0.08 ns before the free
 # median gets one more buffer, kept only if its registers still end before the latest free register.
-proc gate_clock_registers {gate} {
-  set registers {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
-      } elseif {[$inst findITerm Q] ne "NULL"} {
-        lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $registers
-}
+source flow/top_clock_gates.tcl
 
 # Mean and latest late arrival of a list of clock pins
 proc arrival_span {pins} {
@@ -191,7 +170,7 @@ proc balance_gate_clocks {} {
   set gated [dict create]
   foreach inst [$block getInsts] {
     if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-      set registers [gate_clock_registers $inst]
+      set registers [clock_gate_registers $inst]
       if {[llength $registers] > 0} {
         lappend gates [list $inst $registers]
         foreach pin $registers {
@@ -350,26 +329,6 @@ proc repair_extracted_electrical {tag} {
     if {$net eq "NULL"} {
       continue
     }
-    if {[llength [$net getBTerms]] > 0} {
-      # An input port's net: a buffer beside the port takes all its loads. In run top-full-fifth the scan mode
-      # port's own net (37 loads, 0.82 pF) kept 2.765 ns of slew, which this step had skipped.
-      set bterm [lindex [$net getBTerms] 0]
-      if {[$bterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-      }
-      set box [$bterm getBBox]
-      insert_buffer -buffer_cell sg13g2_buf_16 -net $name -load_pins $loads \
-        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
-        -buffer_name eco${tag}_port_buffer_$buffered -net_name eco${tag}_port_net_$buffered
-      incr buffered
-      continue
-    }
     set driver NULL
     set loads {}
     foreach iterm [$net getITerms] {
@@ -378,6 +337,20 @@ proc repair_extracted_electrical {tag} {
       } elseif {[$iterm isInputSignal]} {
         lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      # An input port's net: a buffer beside the port takes all its loads. In run top-full-fifth the scan mode
+      # port's own net (37 loads, 0.82 pF) kept 2.765 ns of slew, which this step had skipped.
+      set bterm [lindex [$net getBTerms] 0]
+      if {[$bterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set box [$bterm getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net $name -load_pins $loads \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+        -buffer_name eco${tag}_port_buffer_$buffered -net_name eco${tag}_port_net_$buffered
+      incr buffered
+      continue
     }
     if {$driver eq "NULL" || [llength $loads] == 0 || [[[$driver getInst] getMaster] isBlock]} {
       continue
