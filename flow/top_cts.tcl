@@ -202,32 +202,14 @@ proc mean_arrival {pins} {
 }
 
 estimate_parasitics -placement
-set gates {}
-set gated [dict create]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-    set registers [clock_gate_registers $inst]
-    if {[llength $registers] > 0} {
-      lappend gates [list $inst $registers]
-      foreach pin $registers {
-        dict set gated [get_full_name $pin] 1
-      }
-    }
-  }
+lassign [gates_and_free_arrivals] gates free
+set gated 0
+foreach entry $gates {
+  incr gated [llength [lindex $entry 1]]
 }
-set free {}
-foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    continue
-  }
-  if {![dict exists $gated [get_full_name $pin]]} {
-    lappend free [get_property $pin arrival_max_rise]
-  }
-}
-set free [lsort -real $free]
 set target [expr {[lindex $free [expr {[llength $free] / 2}]] - 0.04}]
 utl::info FLW 241 [format "%d clock gates, %d gated and %d free registers, free median %.3f ns." \
-  [llength $gates] [dict size $gated] [llength $free] [expr {$target + 0.04}]]
+  [llength $gates] $gated [llength $free] [expr {$target + 0.04}]]
 set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
 set delayed [dict create]
 set before [dict create]

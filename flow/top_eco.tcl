@@ -166,29 +166,7 @@ proc insert_gate_delay_buffer {gate buffer_name} {
 proc balance_gate_clocks {} {
   report_worst_slack -max
   set block [ord::get_db_block]
-  set gates {}
-  set gated [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-      set registers [clock_gate_registers $inst]
-      if {[llength $registers] > 0} {
-        lappend gates [list $inst $registers]
-        foreach pin $registers {
-          dict set gated [get_full_name $pin] 1
-        }
-      }
-    }
-  }
-  set free {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-      continue
-    }
-    if {![dict exists $gated [get_full_name $pin]]} {
-      lappend free [get_property $pin arrival_max_rise]
-    }
-  }
-  set free [lsort -real $free]
+  lassign [gates_and_free_arrivals] gates free
   set median [lindex $free [expr {[llength $free] / 2}]]
   set latest [lindex $free end]
   utl::info FLW 247 [format "%d clock gates, %d free registers, free median %.3f ns, latest %.3f ns (slow, late)." \
