@@ -52,7 +52,9 @@ rounds at aa32366, and its final extraction at 9e1acda (runs/top-full-fifth.rst)
 The later commit ea15802 changes only comments in flow/top_eco.tcl; the commit after it adds a buffer beside
 input ports to the ECO round's repair on the extraction and a third round at the top (`ECO_ROUNDS = 3`), which
 no full pass has run yet (a third round on run top-full-fifth's database, run top-trial-eco-round-three:
-setup -0.126 ns on one endpoint and slew met by sign-off's timing checks, the other checks not run).
+setup -0.126 ns on one endpoint and slew met by sign-off's timing checks, the other checks not run). Commits
+5c3f73b and 1c5355f move the clock-gate walk and the gate list, which the tree stage and the ECO round had each
+written, into flow/top_clock_gates.tcl; the tree stage rebuilt that run's tree checkpoint byte for byte with them.
 Trial runs are named as such.
 
 | target | requirement | measured | run | commit (RTL, flow) |
