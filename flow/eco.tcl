@@ -48,7 +48,8 @@ proc size_up {inst} {
 
 # Rounds
 # A round that adds nets (the top's, flow/top_eco.tcl) sizes their drivers without their wires, which have no
-# extracted parasitics yet, so a second round resizes on the extraction of the first (ECO_ROUNDS).
+# extracted parasitics yet, so each later round resizes on the extraction of the round before (ECO_ROUNDS). Every
+# round's extraction starts from nominal parasitics (extract_and_report resets OpenRCX's scale factor).
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [net_signatures]
@@ -95,11 +96,5 @@ for {set round 1} {$round <= $rounds} {incr round} {
   write_db $build/final.odb
   write_def $build/final.def
   write_verilog -remove_cells $fill_cells $build/final.v
-  # OpenRCX takes each adjust_rc factor relative to the last one in the session, so a second extraction in one
-  # session scaled the slow corner by 1.12/0.88 (the last corner's factor) instead of 1.12; the factor goes back to
-  # 1 first, and the round's extraction then equals the first in a session.
-  if {$round > 1} {
-    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
-  }
   extract_and_report final [expr {$rounds == 1 ? "after the ECO" : "after ECO round $round"}]
 }

@@ -25,13 +25,7 @@ proc reroute_repaired {before drc_report} {
     reroute_touched $before $drc_report
     return
   }
-  set touched 0
-  dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] ne $pins} {
-      odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
-      incr touched
-    }
-  }
+  set touched [destroy_touched_wires $before]
   utl::info FLW 231 "Repair touched $touched routed nets, routed again incrementally."
   global_route -end_incremental -allow_congestion
   filler_placement $::fill_cells

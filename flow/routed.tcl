@@ -59,7 +59,9 @@ proc net_signatures {} {
 # their wires are not routed again in detail. CUGR routes only to pin access points, and without them for the
 # moved and new cells it left a net unrouted (GRT-0076), so they are computed again first. Fill, detailed routing
 # and the antenna rounds follow.
-proc reroute_touched {before drc_report} {
+# The nets whose pins changed, moved or were resized since the signatures were taken lose their wires; the count
+# of those nets is returned.
+proc destroy_touched_wires {before} {
   set touched 0
   dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] ne $pins} {
@@ -67,6 +69,11 @@ proc reroute_touched {before drc_report} {
       incr touched
     }
   }
+  return $touched
+}
+
+proc reroute_touched {before drc_report} {
+  set touched [destroy_touched_wires $before]
   utl::info FLW 170 "Repair touched $touched routed nets."
   pin_access
   global_route -use_cugr -allow_congestion
@@ -80,6 +87,10 @@ proc reroute_touched {before drc_report} {
 # Parasitics and timing reports
 # The kit's reference rules are nominal. Sign-off scales the extracted capacitance by 1.12 at the slow corner and
 # 0.88 at the fast one, so each corner gets its own scaled file, and the typical corner the nominal one.
+# OpenRCX takes each adjust_rc factor relative to the last one in the session: without a reset the typical file
+# came out at 1.00/1.12 of nominal, and a later extraction in the same session scaled the slow corner by 1.12/0.88.
+# The factor therefore goes back to 1 after each corner's file is written, so every corner and every extraction in
+# a session starts from nominal.
 set extraction_scale {slow 1.12 typ 1.00 fast 0.88}
 
 proc extract_and_report {name when} {
@@ -89,6 +100,7 @@ proc extract_and_report {name when} {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef $build/$name.$corner.spef
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
   }
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$name.$corner.spef
