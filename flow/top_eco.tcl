@@ -351,13 +351,124 @@ proc repair_extracted_electrical {tag} {
   utl::info FLW 250 "Extracted slew and capacitance: $sized drivers resized, $buffered buffers added."
 }
 
-# The round's steps: the clocks and the resizer's repair in the first, the extracted electrical repair and hold in
-# each
+# Weak drivers on long wires of paths that miss setup
+# The register read-back's stage word is an AND-OR tree across the strip. On run top-full-fifth's database after a
+# third ECO round its worst bit (slack -0.126 ns) ended in a sg13g2_nand4_1 that drove 66 fF of extracted wire at
+# 1.20 ns of slew and 1.26 ns of delay. The library has no larger nand4, a22oi or a221oi, so the round's resizing
+# cannot help there, and the resizer's own buffering stays off in this round because the nets it adds have no
+# parasitics. Here each path that ends within 0.05 ns of its clock at the slow corner is walked back to its launch:
+# a logic cell on it (no buffer, inverter, delay cell, register or macro) whose output slew exceeds 0.9 ns gets a
+# sg13g2_buf_8 beside it that takes all its loads, so that the weak cell drives a short wire. The round's reroute
+# and extraction then time the new nets.
+proc buffer_slow_setup_drivers {tag} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        break
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst findITerm Q] ne "NULL"} {
+        # The launch: the rest of the path is its clock
+        break
+      }
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+        continue
+      }
+      if {[get_property $pin slew_max] > 0.9} {
+        dict set drivers [get_full_name $pin] [format "%.3f" [get_property $pin slew_max]]
+      }
+    }
+  }
+  set buffered 0
+  dict for {name slew} $drivers {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    utl::info FLW 252 "Setup: $name drives [llength $loads] load pins at $slew ns of slew; a buffer takes them."
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco${tag}_setup_buffer_$buffered -net_name eco${tag}_setup_net_$buffered
+    incr buffered
+  }
+  utl::info FLW 253 "Setup: [llength $ends] endpoints within 0.05 ns, $buffered weak drivers buffered."
+}
+
+# Hold margin on the partitions' outputs
+# The partition's timing view reads hold on the paths from its outputs into the top's registers better than flat
+# timing of both netlists does: in run top-full-fifth, u_lane3/u_read.rd_hits[5] to u_core.u_merge.hits_q[101] had
+# +0.040 ns at the top alone and -0.008 ns flat at the fast corner. While the round repairs hold, those registers'
+# clock pins (440 on that database, reached from the partitions' outputs through buffers, inverters or delay cells)
+# take a hold uncertainty of 0.10 ns instead of the constraints' 0.05 ns, which leaves that gap inside the repair's
+# margin; the pins' own uncertainty is removed afterwards.
+# The clock pins of the top's registers that a partition's output reaches through buffers, inverters or delay
+# cells alone
+proc partition_fed_register_clocks {} {
+  set clocks {}
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [llength [get_lib_cells -quiet */[[$inst getMaster] getName]]] > 0
+        && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set out [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      } elseif {[$inst findITerm Q] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        lappend clocks [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+# The round's steps: the clocks and the resizer's repair in the first, the extracted electrical repair, the weak
+# setup drivers and hold in each
 if {$round == 1} {
   balance_partition_clocks
   balance_gate_clocks
   repair_design_lifted
 }
 repair_extracted_electrical $round
+buffer_slow_setup_drivers $round
+set partition_fed [partition_fed_register_clocks]
+set_clock_uncertainty -hold 0.10 $partition_fed
+utl::info FLW 254 "Hold: [llength $partition_fed] registers fed from the partitions repaired with 0.10 ns of uncertainty."
 repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold $partition_fed
 report_clock_slack "level repairs, round $round"
