@@ -46,9 +46,52 @@ if {$design eq "dptrg_top" && [llength $copies] != 4} {
   error "found [llength $copies] copies of dptrg_lane, not 4"
 }
 
+# Constraints
+# The level's hand-off constraints for this mode and corner (flow/view_sdc.tcl), whose port budgets are written out
+# as figures counted from the clock arrivals that sign-off of the level alone used. Sourcing the level's own
+# constraints here instead evaluated their budget references flat, where the mean clock arrival takes in the
+# partitions' registers: clk_lane, which reaches no register of the top's own, then counted from the partitions'
+# registers (about 2.1 ns after its port at the slow corner) instead of from its port, and the hold delay that the top
+# adds on the lane buses for sign-off's reference read as a setup miss of -0.408 ns top to partition in run
+# top-full-fifth, which no user of the hand-off constraints sees. That difference of references is listed among the
+# known weaknesses; the budgets themselves are the same figures.
+set ::clock_tree_built 1
+set own_build [expr {$design eq "dptrg_top" ? $top_build : $lane_build}]
+set level_sdc $own_build/routed/$design.$mode.$corner.sdc
+
+# The top's bound on the partitions' reset pins ends at a leaf pin of the partition's view. Flat, that pin is a
+# hierarchical one and no endpoint, and the bound from the reset ports covers the whole path to the partition's
+# synchronizers instead.
+read_checked $level_sdc {
+  source [need_file $level_sdc]
+} {{Warning 1551: .*'u_lane[0-3]/rst_(core|lane)_n' is not a valid endpoint}}
+
+# Crossings inside the partitions
+# The top's constraints see each partition through its Liberty view, so they hold no bound for the partition's
+# own crossings. These are the partition's bounds for its pointer and reset synchronizers, in both modes. Only the
+# partitions hold both clocks. The raw reset ports also reach both, and the top's constraints already give them
+# the same bound.
+if {[llength $copies] > 0} {
+  read_checked "partition crossings" {
+    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_lane] -to [get_clocks clk_core]
+    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lane]
+    set_false_path -hold -from [get_clocks clk_lane] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lane]
+  }
+}
+
+# The two clocks are unrelated, and every path between them has a bound of its own, so OpenSTA's search for a
+# common period finds none and has no use.
+suppress_msg 1010
+
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
 # Parasitics
-# Each copy of the partition takes the partition's own parasitics under its instance name. The files are already
-# scaled for their corner.
+# Read once, after the constraints, so that the port loads that they set are timed with them; the constraints ask
+# for no timing. A second read of the same files before any timing had been done added each net's capacitance to
+# what was there (a partition net's 0.230 pF read 0.432 pF). Each copy of the partition takes the partition's own
+# parasitics under its instance name. The files are already scaled for their corner.
 proc read_parasitics {} {
   set own_build [expr {$::design eq "dptrg_top" ? $::top_build : $::lane_build}]
   read_checked "parasitics" {
@@ -96,40 +139,3 @@ if {[llength $unannotated_loaded] > 0 || $partial > 0} {
   error "unannotated loaded drivers: [lrange $unannotated_loaded 0 19]"
 }
 
-# Constraints
-# The port budgets count from the register nearest the mean clock arrival. Flat, that mean takes in the
-# partitions' registers and the macros too, where sign-off at the top takes the top's own registers alone, so
-# port paths can read slightly apart from sign-off's.
-set ::clock_tree_built 1
-
-# The top's bound on the partitions' reset pins ends at a leaf pin of the partition's view. Flat, that pin is a
-# hierarchical one and no endpoint, and the bound from the reset ports covers the whole path to the partition's
-# synchronizers instead.
-read_checked "constraints/$design.$mode.sdc" {
-  source [need_file constraints/$design.$mode.sdc]
-} {{Warning 1551: .*'u_lane[0-3]/rst_(core|lane)_n' is not a valid endpoint}}
-
-# Crossings inside the partitions
-# The top's constraints see each partition through its Liberty view, so they hold no bound for the partition's
-# own crossings. These are the partition's bounds for its pointer and reset synchronizers, in both modes. Only the
-# partitions hold both clocks. The raw reset ports also reach both, and the top's constraints already give them
-# the same bound.
-if {[llength $copies] > 0} {
-  read_checked "partition crossings" {
-    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_lane] -to [get_clocks clk_core]
-    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lane]
-    set_false_path -hold -from [get_clocks clk_lane] -to [get_clocks clk_core]
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lane]
-  }
-}
-
-# The two clocks are unrelated, and every path between them has a bound of its own, so OpenSTA's search for a
-# common period finds none and has no use.
-suppress_msg 1010
-
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-
-# The constraints asked for clock arrivals, after which OpenSTA keeps each net's reduced model and misses the
-# port loads set later, so the parasitics are read again.
-read_parasitics
