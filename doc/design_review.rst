@@ -275,7 +275,9 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        LVS checks pass.
      - partly done: the top routes clean, but its global routes still
        overflow and detour single nets by several millimetres; the strip is
-       about 69% full on average and 75 to 90% in its middle rows
+       about 69% full on average and 75 to 90% in its middle rows (1,500
+       overflows at the routing stage in runs top-full-fourth to
+       top-full-sixth, each routed to no violation and signed off)
    * - F2
      - The top carried 2,782 hold buffers in its most congested strip,
        caused by its tree's spread between gated and free branches and by
@@ -307,11 +309,16 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        previous-symbol gate, latest 4.725 to 4.430 ns by late arrival),
        while gates 80 ps early get one. Skew across levels 0.869 to
        0.649 ns at the slow corner (top 3.701 to 4.350 ns, partitions 3.715
-       to 4.340 ns), hold met at every corner at sign-off.
-     - done for the skew and hold (run top-full-fifth, ``make
-       check-clock-skew`` passes at both corners); no lockup latch, and the
-       tree's late-side limit is applied in the ECO round, not in the tree
-       stage
+       to 4.340 ns), hold met at every corner at sign-off. Run
+       top-full-sixth, a clean build by ``make signoff``: skew across
+       levels 0.642 ns at the slow corner and 0.361 ns at the fast one, hold
+       met at sign-off (+0.034 ns) and flat (+0.028 ns from partition to top,
+       where the ECO round now repairs the partition-fed registers with
+       0.10 ns of hold uncertainty).
+     - done for the skew and hold (runs top-full-fifth and top-full-sixth,
+       ``make check-clock-skew`` passes at both corners); no lockup latch,
+       and the tree's late-side limit is applied in the ECO round, not in the
+       tree stage
    * - F3
      - The top had no repair between its routing stage's global route and
        sign-off, so detoured nets reached sign-off as they were.
@@ -365,9 +372,15 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        to -0.184 ns (6 endpoints to 1), hold -0.029 ns to met, capacitance
        met, slew on 33 pins to 11, all on the ``scan_mode`` input port's own
        net, which the extracted repair leaves since it skips port nets.
-     - partly done: one read-back path misses setup by 0.184 ns and the
-       scan mode port's net its slew limit by 0.26 ns; the finish repair
-       stays off on the top, since its new nets have no parasitics
+       Run top-full-sixth: the extracted repair buffers input ports' nets,
+       each round buffers the weak logic drivers (over 0.9 ns of extracted
+       slew) of paths within 0.05 ns of setup (the read-back's last
+       ``sg13g2_nand4_1`` drove 66 fF at 1.2 ns), and the top runs three
+       rounds: setup +0.049 ns and hold +0.034 ns at sign-off, slew and
+       capacitance met, both levels SIGNOFF PASS.
+     - done (run top-full-sixth); the finish stage's repair stays off on the
+       top, since its new nets have no parasitics, and the ECO rounds do the
+       repair after routing
    * - F6
      - The deskew macros' address and BIST address pins exceeded the macro's
        own 0.595 ns transition limit (1.097 ns), and the nets across the

@@ -5,7 +5,8 @@ Integration notes
 holds the four-lane DisplayPort protocol trigger: four lane partitions
 (``u_lane0`` to ``u_lane3``), the top's own logic and three SRAMs. It runs on
 ``clk_core`` at 140 MHz and ``clk_lane`` up to 135 MHz from one 1.20 V supply.
-The block is not signed off (see Known weaknesses and open items). The ports
+The block and its partition are signed off (SIGNOFF PASS at both levels in
+run top-full-sixth; see Known weaknesses and open items for what stays open). The ports
 and registers are specified in the interface specification, and the design in
 the design specification.
 
@@ -64,16 +65,15 @@ VDD    south  859.44, 2,578.32                  21.01
 VSS    south  859.44, 2,578.32                  11.56
 ====== ====== ================================= ==========
 
-The block draws 148.3 mW at the power-virus workload (sign-off of run
-top-full-second, partitions of run lane-full-first included), about 124 mA at
-1.20 V. The current through each tap has not been reported. The requirement
+The block draws 136.22 mW at the power-virus workload (sign-off of run
+top-full-sixth, its partitions included), about 114 mA at 1.20 V. The current through each tap has not been reported. The requirement
 allows a static drop of 2% at 1.25 times that power, so 1.6% at it, shared
 between the levels because their drops add.
 
 =============== ======== ============================================ ==================
 level           allowed  measured                                     run
 =============== ======== ============================================ ==================
-top             0.96%    0.759% VDD (9.10 mV), 0.741% VSS, at lane 2  top-full-second
+top             0.96%    0.7266% VDD (8.72 mV), 0.700% VSS, lane 2    top-full-sixth
 each partition  0.64%    0.124% (1.48 mV)                             lane-routed-ninth 
 =============== ======== ============================================ ==================
 
@@ -93,22 +93,25 @@ both, ``shift``      20 MHz         50 ns        from the tester
 
 ``clk_lane`` runs at 40.5, 67.5 or 135 MHz with the link rate and is
 asynchronous to ``clk_core``. Arrivals from the clock port, without OCV, on
-the routed netlists and extracted parasitics of run top-full-second (``make
-check-clock-skew``, and the partition pins read in the same session):
+the routed netlists and extracted parasitics of run top-full-sixth (the
+registers by ``make check-clock-skew``; the partitions' pins, as the arrival
+at the first cells inside them, and ``clk_lane`` at the partitions'
+edge-triggered clock pins, macros included, read in a session of the same
+flat netlists with the derates set to 1):
 
 ============================================ =================== ===================
 point                                        slow corner         fast corner
 ============================================ =================== ===================
-``clk_core`` at the top's registers          3.243 to 3.923 ns   1.441 to 1.774 ns
-``clk_core`` at the partitions' registers    3.288 to 3.946 ns   1.434 to 1.767 ns
-``clk_core`` at each partition's pin         2.197 to 2.275 ns   0.947 to 0.971 ns
-``clk_lane`` at each partition's pin         0.748 to 0.766 ns   0.297 to 0.303 ns
+``clk_core`` at the top's registers          3.711 to 4.353 ns   1.555 to 1.891 ns
+``clk_core`` at the partitions' registers    3.711 to 4.339 ns   1.558 to 1.916 ns
+``clk_core`` at each partition's pin         2.680 to 2.723 ns   1.093 to 1.142 ns
+``clk_lane`` at each partition's pin         0.758 to 0.811 ns   0.310 to 0.337 ns
+``clk_lane`` at the partitions' clock pins   1.665 to 4.057 ns   0.717 to 1.770 ns
 ============================================ =================== ===================
 
-The ``clk_core`` insertion delay is 3.946 ns (limit 5.1 ns) and the skew
-across both levels 0.703 ns (limit 0.7 ns, open). The arrival of ``clk_lane``
-at the partitions' own registers has not been reported at the top. The
-timing views hold the insertion delay in their arcs.
+The ``clk_core`` insertion delay is 4.353 ns (limit 5.1 ns) and the skew
+across both levels 0.642 ns (limit 0.7 ns). The timing views hold the
+insertion delay in their arcs.
 
 Resets
 ------
@@ -256,12 +259,14 @@ they read in any timing tool; every clock, budget and exception and its
 written reason is kept. Each file is checked in plain OpenSTA on the views
 against the source constraints, port by port.
 
-The top's views come from run top-full-fifth, which was laid out on the
-views of its own partition build, whose database and layout are those of
-run lane-routed-ninth; its finish stage has no repair on extracted
-parasitics and runs two ECO rounds (clock balancing, repairs on the
-extraction's own report, hold repair, resizing). The partition's views come from
-run lane-routed-ninth and its rebuilds.
+The views of both levels come from run top-full-sixth, a clean build by
+``make signoff`` at eight threads. The partition's database and layout are
+those of run lane-routed-ninth; its typical-corner views are nominal since
+that run (they were 11% light on wire capacitance before). The top was laid
+out on the partition's views alone; its finish stage has no repair on
+extracted parasitics and runs three ECO rounds (clock balancing, repairs on
+the extraction's own report, buffers at weak drivers of paths near setup,
+hold repair, resizing).
 
 Known weaknesses and open items
 -------------------------------
@@ -269,23 +274,20 @@ Known weaknesses and open items
 ================================ ================================================================ ==========================
 item                             figure                                                           run
 ================================ ================================================================ ==========================
-sign-off                         top FAIL; partition SIGNOFF PASS                                 top-full-fifth,
-                                                                                                  lane-routed-ninth
-top setup                        -0.184 ns slow on 1 endpoint, the register read-back             top-full-fifth
-top hold                         met at every corner                                              top-full-fifth
-flat timing                      -0.408 ns top to partition (lane bus budgets), hold -0.008 ns    top-full-fifth
-                                 partition to top
-``clk_core`` skew across levels  0.649 ns against 0.7 ns (met)                                    top-full-fifth
-top routing                      no router violation; antennas, LVS and DRC pass;                 top-full-fifth
+sign-off                         SIGNOFF PASS at both levels (top 30 checks, partition 29)        top-full-sixth
+top setup and hold               +0.049 ns slow, +0.034 ns fast: met, with little margin on the   top-full-sixth
+                                 register read-back
+flat timing                      met in both modes at both corners, read with the hand-off        top-full-sixth
+                                 constraints; counted from the partitions' registers instead,
+                                 the lane buses' budgets miss (-0.408 ns in run top-full-fifth)
+``clk_core`` skew across levels  0.642 ns against 0.7 ns (met)                                    top-full-sixth
+top routing                      no router violation; antennas, LVS and DRC pass;                 top-full-sixth
                                  global-route overflow 1,500
-top electrical                   slew on 11 pins, all on the ``scan_mode`` input port's own net;  top-full-fifth
-                                 capacitance and clock pin slew met
-typical-corner views             wire capacitance about 11% light in both levels' typical SPEF
-                                 and Liberty views (an extraction factor, README)
 partition aspect                 1:1.12 against about 1:1.4, kept so that the top stays 2.4:1     lane-routed-ninth
 capture cycle                    no timing mode of its own
-``clk_lane`` in the partitions   arrival at the partitions' registers not reported at the top
 tap currents                     not reported
+release                          release 1.0 not made yet (one ``make signoff`` from a clean
+                                 clone at the release commit)
 ================================ ================================================================ ==========================
 
 Each miss stands in the pending list with its figure and cause. The
