@@ -19,7 +19,9 @@ top-trial-eco-setup-buffers. ``git diff d41cd55 19337d3`` touches
 input of any stage, view or own check. Both sign-off runs therefore ran at
 19337d3, on a build made at d41cd55. The locked limits were not compared
 (``lock`` is not applicable: no lock folder stands beside a clone outside
-the project's workplace).
+the project's workplace); ``signoff run --only lock`` in the workplace at
+commit f391858, whose locked limits are those of the clone, passed on both
+levels.
 
 What changed since run top-full-fifth (flow commits 13601cb, 822fc74 and
 d41cd55):
