@@ -116,7 +116,9 @@ the top's 34, flat timing and ``clk_core`` skew and insertion all pass.
 Flat timing reads each level's hand-off constraints since commit d41cd55.
 Read on run top-full-fifth's layout that way, the lane buses' setup from top
 to partition was +0.737 ns instead of -0.408 ns, every other figure
-unchanged: the source constraints evaluated flat had counted ``clk_lane``'s
+unchanged, so the check still failed there with 3 of 16 checks negative
+(setup -0.184 ns at the top, hold -0.008 ns from partition to top in both
+modes): the source constraints evaluated flat had counted ``clk_lane``'s
 budgets from the partitions' registers, about 2.1 ns after its port, where
 sign-off of the top alone counts them from the port. That difference of
 reference is listed in the README's known weaknesses.
