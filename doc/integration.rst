@@ -261,8 +261,8 @@ against the source constraints, port by port.
 
 The views of both levels come from run top-full-sixth, a clean build by
 ``make signoff`` at eight threads. The partition's database and layout are
-those of run lane-routed-ninth; its typical-corner views are nominal since
-that run (they were 11% light on wire capacitance before). The top was laid
+those of run lane-routed-ninth; its typical-corner views are nominal in run
+top-full-sixth (in earlier runs they were 11% light on wire capacitance). The top was laid
 out on the partition's views alone; its finish stage has no repair on
 extracted parasitics and runs three ECO rounds (clock balancing, repairs on
 the extraction's own report, buffers at weak drivers of paths near setup,

@@ -54,8 +54,9 @@ Floorplan and grid databases are byte-identical to run top-full-fifth's;
 placement through routing gave the same slack lines (tree stage +0.036 ns
 after repair, global route after the trees +0.069 ns, routing stage
 -1.731 ns repaired at its global route and -1.476 ns extracted, hold
--0.030 ns; 1,500 overflows at the routing stage's global route, no router
-violation after 24 rounds). The ECO stage:
+-0.030 ns; 1,500 overflows at the routing stage's global route; detailed
+routing from 23,179 violations after its first round to none after its
+ninth, then antenna rounds). The ECO stage:
 
 ============================================ =======================================
 step (flow's extraction; setup at the slow   this run
@@ -122,6 +123,10 @@ modes): the source constraints evaluated flat had counted ``clk_lane``'s
 budgets from the partitions' registers, about 2.1 ns after its port, where
 sign-off of the top alone counts them from the port. That difference of
 reference is listed in the README's known weaknesses.
+
+Pictures: ``top_full_sixth_units.png`` and ``lane_full_sixth_units.png``
+(each level placed, cells by unit), ``top_full_sixth_final.png`` (the
+routed top by layer).
 
 Stage times at eight threads: lane synthesis to views about 35 minutes
 (routing 12, finish 6, ECO 5); top synthesis to routing about 65 minutes
