@@ -182,6 +182,10 @@ Records:
 - ``top-full-sixth.rst``: one ``make signoff`` in a clean clone at eight
   threads; both levels SIGNOFF PASS, every own check passes (setup
   +0.049 ns, hold +0.034 ns, skew across levels 0.642 ns, flat timing met)
+- ``top-trial-strap-offset.rst``: why the top's TopMetal1 straps stop
+  short of lane 2 (pdngen drops a strap within 3.19 um of a partition's
+  pin; lane 2's pins stand 2.00 um from them), and why no stripe offset
+  alone crosses all four partitions
 
 Pictures: ``top_full_sixth_units.png`` and ``lane_full_sixth_units.png`` (both levels of run top-full-sixth placed, cells by unit), ``top_full_sixth_final.png`` (the routed top of run top-full-sixth by layer), ``ir_top_full_sixth_*.png`` (its drop maps), ``top_full_fifth_final.png`` (the routed top of run top-full-fifth by layer), ``ir_top_full_fifth_*.png`` (its drop maps), ``top_full_fourth_units.png``, ``top_full_fourth_tree_congestion.png`` and ``top_full_fourth_final.png`` (run top-full-fourth placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_fourth_*.png`` (its drop maps), ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's

@@ -180,10 +180,14 @@ finding or a failing test. At the last runs:
 - Make gives a prerequisite the target-specific settings of the target that asks for it, so every setting that the
   top defines must be defined for the lane too: the top's `ROUTE_CAP_SCALE` reached the lane's routing-stage
   stamp through the top's own checks in run top-full-fourth (fixed in commit 89bf710).
-- Over lane 2 the top's grid has almost none of the TopMetal1 straps that it has over the other three
-  partitions (one VDD strap against 22 on each of the others, on the grid of the current floorplan and in run
-  top-full-second's routed picture), and the top's drop map shows lane 2 as its worst spot (0.759% in run top-full-second, 0.7266% in run
-  top-full-sixth). The cause in the grid generator has not been traced.
+- Over lane 2 the top's grid has only stubs of its TopMetal1 straps, north and south of the partition, where the
+  other three partitions are crossed by them, and the top's drop map shows lane 2 as its worst spot (0.759% in
+  run top-full-second, 0.7266% in run top-full-sixth). The cause, found on run top-full-sixth's floorplan (run
+  top-trial-strap-offset): pdngen drops, without a message, every top strap that comes within about 3.2 um of a
+  partition's TopMetal1 pin (3.19 um dropped, 3.50 um kept, against the layer's 1.64 um spacing rule), and the
+  partitions' 852 um pitch (45.08 strap spacings) and the mirroring of lanes 2 and 3 put lane 2's pins 2.00 um
+  from the top's straps. No offset of the top's stripe alone clears all four partitions (at best 3.17 um); a
+  partition pitch that is a multiple of 18.9 um would. Not changed in this release.
 - The hold-buffer count of the top's tree stage fell from about 1,200 to 500 in one trial once the scan
   reordering estimated parasitics before removing its buffers; the cause has not been traced (run
   top-trial-tree-groute).
