@@ -59,6 +59,7 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``top-trial-eco-setup-buffers``    66e64d5  finish  +0.042    +2.002    n/a    +0.041  1,500     0    n/a        4,716,590
 ``top-trial-eco-capacitance``      66e64d5  finish  +0.118    +1.978    n/a    +0.036  1,500     0    n/a        4,716,590
 ``top-full-sixth``                 66e64d5  finish  +0.049    +1.980    n/a    +0.034  1,500     0    40,448     4,716,590
+``release-1.0``                    66e64d5  finish  +0.053    +1.978    n/a    +0.036  1,500     0    40,437     4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -182,12 +183,17 @@ Records:
 - ``top-full-sixth.rst``: one ``make signoff`` in a clean clone at eight
   threads; both levels SIGNOFF PASS, every own check passes (setup
   +0.049 ns, hold +0.034 ns, skew across levels 0.642 ns, flat timing met)
+- ``release-1.0.rst``: release 1.0, one ``make signoff`` in a clean clone
+  of the release commit 3caa993 at eight threads; both levels SIGNOFF PASS,
+  every own check passes (setup +0.053 ns, hold +0.036 ns, skew across
+  levels 0.647 ns); the lane repeats run top-full-sixth byte for byte, the
+  top's ECO rounds differ a little from the first reroute on
 - ``top-trial-strap-offset.rst``: why the top's TopMetal1 straps stop
   short of lane 2 (pdngen drops a strap within 3.19 um of a partition's
   pin; lane 2's pins stand 2.00 um from them), and why no stripe offset
   alone crosses all four partitions
 
-Pictures: ``top_full_sixth_units.png`` and ``lane_full_sixth_units.png`` (both levels of run top-full-sixth placed, cells by unit), ``top_full_sixth_final.png`` (the routed top of run top-full-sixth by layer), ``ir_top_full_sixth_*.png`` (its drop maps), ``top_full_fifth_final.png`` (the routed top of run top-full-fifth by layer), ``ir_top_full_fifth_*.png`` (its drop maps), ``top_full_fourth_units.png``, ``top_full_fourth_tree_congestion.png`` and ``top_full_fourth_final.png`` (run top-full-fourth placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_fourth_*.png`` (its drop maps), ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
+Pictures: ``release_1_0_final.png`` (the routed top of run release-1.0 by layer), ``release_1_0_units.png`` and ``lane_release_1_0_units.png`` (both levels of that run placed, cells by unit), ``ir_release_1_0_*.png`` (its drop maps), ``top_full_sixth_units.png`` and ``lane_full_sixth_units.png`` (both levels of run top-full-sixth placed, cells by unit), ``top_full_sixth_final.png`` (the routed top of run top-full-sixth by layer), ``ir_top_full_sixth_*.png`` (its drop maps), ``top_full_fifth_final.png`` (the routed top of run top-full-fifth by layer), ``ir_top_full_fifth_*.png`` (its drop maps), ``top_full_fourth_units.png``, ``top_full_fourth_tree_congestion.png`` and ``top_full_fourth_final.png`` (run top-full-fourth placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_fourth_*.png`` (its drop maps), ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
 lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
 global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
 lane-routed-fifth and top-full-second). Report excerpts are in ``excerpts/``, made by

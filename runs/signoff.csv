@@ -14,16 +14,16 @@ dptrg_lane,synth_cells,11221
 dptrg_lane,timed_endpoints,8544
 dptrg_lane,wire_length_um,943557
 dptrg_top,bench_throughput_permille,1000
-dptrg_top,cell_area_um2,732290
+dptrg_top,cell_area_um2,732326
 dptrg_top,core_area_um2,4.71659e+06
 dptrg_top,die_area_um2,4.79506e+06
 dptrg_top,excepted_endpoints,72
 dptrg_top,exceptions,11
-dptrg_top,hold_slack_ns,0.034295
+dptrg_top,hold_slack_ns,0.03565
 dptrg_top,max_delays_ns,7
 dptrg_top,period_ns,7.14
-dptrg_top,power_mw,136.217
-dptrg_top,setup_slack_ns,0.049302
+dptrg_top,power_mw,136.228
+dptrg_top,setup_slack_ns,0.05346
 dptrg_top,synth_cells,35265
 dptrg_top,timed_endpoints,27628
-dptrg_top,wire_length_um,3.69767e+06
+dptrg_top,wire_length_um,3.69826e+06
