@@ -6,7 +6,8 @@ holds the four-lane DisplayPort protocol trigger: four lane partitions
 (``u_lane0`` to ``u_lane3``), the top's own logic and three SRAMs. It runs on
 ``clk_core`` at 140 MHz and ``clk_lane`` up to 135 MHz from one 1.20 V supply.
 The block and its partition are signed off (SIGNOFF PASS at both levels in
-run top-full-sixth; see Known weaknesses and open items for what stays open). The ports
+run release-1.0, which built release 1.0 from a clean clone of commit
+3caa993; see Known weaknesses and open items for what stays open). The ports
 and registers are specified in the interface specification, and the design in
 the design specification.
 
@@ -65,16 +66,16 @@ VDD    south  859.44, 2,578.32                  21.01
 VSS    south  859.44, 2,578.32                  11.56
 ====== ====== ================================= ==========
 
-The block draws 136.22 mW at the power-virus workload (sign-off of run
-top-full-sixth, its partitions included), about 114 mA at 1.20 V. The current through each tap has not been reported. The requirement
+The block draws 136.23 mW at the power-virus workload (sign-off of run
+release-1.0, its partitions included), about 114 mA at 1.20 V. The current through each tap has not been reported. The requirement
 allows a static drop of 2% at 1.25 times that power, so 1.6% at it, shared
 between the levels because their drops add.
 
 =============== ======== ============================================ ==================
 level           allowed  measured                                     run
 =============== ======== ============================================ ==================
-top             0.96%    0.7266% VDD (8.72 mV), 0.700% VSS, lane 2    top-full-sixth
-each partition  0.64%    0.124% (1.48 mV)                             lane-routed-ninth 
+top             0.96%    0.7267% VDD (8.72 mV), 0.700% VSS, lane 2    release-1.0
+each partition  0.64%    0.124% (1.48 mV)                             release-1.0
 =============== ======== ============================================ ==================
 
 Sign-off holds the ten taps at the supply, so any drop in the chip's ring up
@@ -93,7 +94,7 @@ both, ``shift``      20 MHz         50 ns        from the tester
 
 ``clk_lane`` runs at 40.5, 67.5 or 135 MHz with the link rate and is
 asynchronous to ``clk_core``. Arrivals from the clock port, without OCV, on
-the routed netlists and extracted parasitics of run top-full-sixth (the
+the routed netlists and extracted parasitics of run release-1.0 (the
 registers by ``make check-clock-skew``; the partitions' pins, as the arrival
 at the first cells inside them, and ``clk_lane`` at the partitions'
 edge-triggered clock pins, macros included, read in a session of the same
@@ -102,15 +103,15 @@ flat netlists with the derates set to 1):
 ============================================ =================== ===================
 point                                        slow corner         fast corner
 ============================================ =================== ===================
-``clk_core`` at the top's registers          3.711 to 4.353 ns   1.555 to 1.891 ns
-``clk_core`` at the partitions' registers    3.711 to 4.339 ns   1.558 to 1.916 ns
-``clk_core`` at each partition's pin         2.680 to 2.723 ns   1.093 to 1.142 ns
-``clk_lane`` at each partition's pin         0.758 to 0.811 ns   0.310 to 0.337 ns
-``clk_lane`` at the partitions' clock pins   1.665 to 4.057 ns   0.717 to 1.770 ns
+``clk_core`` at the top's registers          3.708 to 4.355 ns   1.558 to 1.891 ns
+``clk_core`` at the partitions' registers    3.714 to 4.351 ns   1.559 to 1.917 ns
+``clk_core`` at each partition's pin         2.682 to 2.734 ns   1.095 to 1.143 ns
+``clk_lane`` at each partition's pin         0.756 to 0.811 ns   0.310 to 0.337 ns
+``clk_lane`` at the partitions' clock pins   1.663 to 4.069 ns   0.717 to 1.771 ns
 ============================================ =================== ===================
 
-The ``clk_core`` insertion delay is 4.353 ns (limit 5.1 ns) and the skew
-across both levels 0.642 ns (limit 0.7 ns). The timing views hold the
+The ``clk_core`` insertion delay is 4.355 ns (limit 5.1 ns) and the skew
+across both levels 0.647 ns (limit 0.7 ns). The timing views hold the
 insertion delay in their arcs.
 
 Resets
@@ -259,10 +260,11 @@ they read in any timing tool; every clock, budget and exception and its
 written reason is kept. Each file is checked in plain OpenSTA on the views
 against the source constraints, port by port.
 
-The views of both levels come from run top-full-sixth, a clean build by
-``make signoff`` at eight threads. The partition's database and layout are
-those of run lane-routed-ninth; its typical-corner views are nominal in run
-top-full-sixth (in earlier runs they were 11% light on wire capacitance). The top was laid
+The views of both levels come from run release-1.0, the clean build of
+release 1.0 by ``make signoff`` at eight threads. The partition's database
+and layout are those of run lane-routed-ninth; its typical-corner views are
+nominal since run top-full-sixth (in earlier runs they were 11% light on
+wire capacitance). The top was laid
 out on the partition's views alone; its finish stage has no repair on
 extracted parasitics and runs three ECO rounds (clock balancing, repairs on
 the extraction's own report, buffers at weak drivers of paths near setup,
@@ -274,20 +276,22 @@ Known weaknesses and open items
 ================================ ================================================================ ==========================
 item                             figure                                                           run
 ================================ ================================================================ ==========================
-sign-off                         SIGNOFF PASS at both levels (top 30 checks, partition 29)        top-full-sixth
-top setup and hold               +0.049 ns slow, +0.034 ns fast: met, with little margin on the   top-full-sixth
+sign-off                         SIGNOFF PASS at both levels (top 30 checks, partition 29)        release-1.0
+top setup and hold               +0.053 ns slow, +0.036 ns fast: met, with little margin on the   release-1.0
                                  register read-back
-flat timing                      met in both modes at both corners, read with the hand-off        top-full-sixth
+flat timing                      met in both modes at both corners, read with the hand-off        release-1.0
                                  constraints; counted from the partitions' registers instead,
                                  the lane buses' budgets miss (-0.408 ns in run top-full-fifth)
-``clk_core`` skew across levels  0.642 ns against 0.7 ns (met)                                    top-full-sixth
-top routing                      no router violation; antennas, LVS and DRC pass;                 top-full-sixth
+``clk_core`` skew across levels  0.647 ns against 0.7 ns (met)                                    release-1.0
+top routing                      no router violation; antennas, LVS and DRC pass;                 release-1.0
                                  global-route overflow 1,500
 partition aspect                 1:1.12 against about 1:1.4, kept so that the top stays 2.4:1     lane-routed-ninth
 capture cycle                    no timing mode of its own
 tap currents                     not reported
-release                          release 1.0 not made yet (one ``make signoff`` from a clean
-                                 clone at the release commit)
+shift-mode capacitance           599.2 fF against 600 fF on the ``scan_in[22]`` input buffer,     release-1.0
+                                 whose net crosses the die to lane 3
+repetition                       a rebuild of the top at eight threads may differ by a few        release-1.0
+                                 picoseconds: the ECO stage's reroute is not exactly repeatable
 ================================ ================================================================ ==========================
 
 Each miss stands in the pending list with its figure and cause. The

@@ -947,7 +947,7 @@ end after the latest free register gives up delay buffers, the one at the
 gate first, while its registers' mean stays within 0.15 ns of the free
 registers' median, and a gate whose registers' mean is more than 80 ps
 early gets one more, kept only if its registers still end before the
-latest free register. In runs top-full-fifth and top-full-sixth three
+latest free register. In runs top-full-fifth, top-full-sixth and release-1.0 three
 buffers came out (two at the merge's previous-symbol gate, whose registers
 had ended 0.3 ns after the latest free register) and three went in.
 
@@ -959,28 +959,28 @@ buffers and the same length of wire from the port. ``clk_lane`` has no paths
 between partitions.
 
 The figures below are from the routed netlists and extracted parasitics of
-run top-full-sixth with its partitions, whose database is that of run
+run release-1.0 with its partitions, whose database is that of run
 lane-routed-ninth (``make check-clock-skew``). Arrivals are from the clock
 port without OCV, as the mean of the early and late arrival.
 
 ============================================== =================== ===================
 figure                                         slow corner         fast corner
 ============================================== =================== ===================
-``clk_core`` at the top's registers            3.711 to 4.353 ns   1.555 to 1.891 ns
-``clk_core`` at the partitions' registers      3.711 to 4.339 ns   1.558 to 1.916 ns
-first register of each partition               3.711 to 3.726 ns   1.558 to 1.581 ns
-``clk_core`` insertion delay (limit 5.1 ns)    4.353 ns            1.916 ns
-``clk_core`` skew across levels (limit 0.7 ns) 0.642 ns            0.361 ns
+``clk_core`` at the top's registers            3.708 to 4.355 ns   1.558 to 1.891 ns
+``clk_core`` at the partitions' registers      3.714 to 4.351 ns   1.559 to 1.917 ns
+first register of each partition               3.714 to 3.737 ns   1.559 to 1.581 ns
+``clk_core`` insertion delay (limit 5.1 ns)    4.355 ns            1.917 ns
+``clk_core`` skew across levels (limit 0.7 ns) 0.647 ns            0.360 ns
 ============================================== =================== ===================
 
-The skew meets its limit with 58 ps to spare at the slow corner. Each
+The skew meets its limit with 53 ps to spare at the slow corner. Each
 partition spreads over 0.614 ns of its own, and the top's registers over
-0.642 ns, the latest behind the AUX decoder's clock gate. In run
+0.647 ns, the latest behind the AUX decoder's clock gate. In run
 top-full-fourth, before the ECO round balanced the gates, the skew was
-0.869 ns. In run top-full-sixth the first cells inside the partitions
-took ``clk_core`` at 2.680 to 2.723 ns and ``clk_lane`` at 0.758 to
+0.869 ns. In run release-1.0 the first cells inside the partitions
+took ``clk_core`` at 2.682 to 2.734 ns and ``clk_lane`` at 0.756 to
 0.811 ns at the slow corner (derates set to 1), and a partition's registers
-about 1.0 to 1.6 ns after its pin. Sign-off of run top-full-sixth finds the
+about 1.0 to 1.6 ns after its pin. Sign-off of run release-1.0 finds the
 clock checks of both levels met.
 
 Power grid and IR drop
@@ -1038,8 +1038,15 @@ estimate with the platform's default straps gave 2.9% at the west end of lane
 and TopMetal1 straps are sized over the whole die, and the drop is judged at
 the macros of lanes 0 and 3 as well as at the centre.
 
-Sign-off measures 136.22 mW for the whole block at the power-virus workload
-(run top-full-sixth, its four partitions at 23.01 mW each among it) and
+As built, the top's TopMetal1 straps cross lanes 0, 1 and 3 from end to
+end but stop north and south of lane 2: pdngen drops, without a message,
+every top strap that comes within about 3.2 um of a partition's TopMetal1
+pin, and the partitions' 852 um pitch with lanes 2 and 3 mirrored puts
+lane 2's pins 2.00 um from the top's straps (run top-trial-strap-offset).
+Lane 2 is the top's worst drop spot.
+
+Sign-off measures 136.23 mW for the whole block at the power-virus workload
+(run release-1.0, its four partitions at 23.01 mW each among it) and
 23.01 mW for the partition alone. The drops are of the 1.20 V supply, with
 the top fed only at its ten taps (``make ir-maps-top`` and ``make
 ir-maps-lane``).
@@ -1047,14 +1054,14 @@ ir-maps-lane``).
 =============================================== ================== ======== ===================
 spot                                            drop               limit    run
 =============================================== ================== ======== ===================
-partition alone, worst, VDD                     0.124% (1.48 mV)   0.64%    lane-routed-ninth
-top, worst, VDD (at lane 2)                     0.7266% (8.72 mV)  0.96%    top-full-sixth
-top, worst, VSS (at lane 2)                     0.700% (8.40 mV)   0.96%    top-full-sixth
-lane 0 macros, with the partition's own drop    0.693%                      top-full-sixth
-lane 3 macros, with the partition's own drop    0.713%                      top-full-sixth
-merge, VDD                                      0.679%                      top-full-sixth
-parser, VDD                                     0.635%                      top-full-sixth
-clock root, VDD                                 0.590%                      top-full-sixth
+partition alone, worst, VDD                     0.124% (1.48 mV)   0.64%    release-1.0
+top, worst, VDD (at lane 2)                     0.7267% (8.72 mV)  0.96%    release-1.0
+top, worst, VSS (at lane 2)                     0.700% (8.40 mV)   0.96%    release-1.0
+lane 0 macros, with the partition's own drop    0.693%                      release-1.0
+lane 3 macros, with the partition's own drop    0.713%                      release-1.0
+merge, VDD                                      0.679%                      release-1.0
+parser, VDD                                     0.635%                      release-1.0
+clock root, VDD                                 0.590%                      release-1.0
 =============================================== ================== ======== ===================
 
 Timing budgets

@@ -11,61 +11,113 @@ header correction, runs an eight-stage trigger sequencer, captures packet bytes
 around a trigger, decodes the AUX channel and talks to the host over two 32-bit
 streams.
 
-![The routed top of run top-full-sixth, wires by layer](runs/top_full_sixth_final.png)
+![The routed top of run release-1.0, wires by layer](runs/release_1_0_final.png)
 
-Both levels are **SIGNOFF PASS** in run top-full-sixth: one `make signoff`
-at eight threads in a clean clone of commit d41cd55, with the top's
-sign-off run at commit 19337d3 (that commit, pulled into the clone while the
-own checks ran, only removed the two pending rows of the top's setup and
-electrical checks, which the build's own database had met, and added a run
-record; no stage input differs between the two commits, see
-runs/top-full-sixth.rst). The lane: 29 checks passed, setup +0.356 ns, hold
-+0.026 ns (its database is byte-identical to run lane-routed-ninth's). The
-top: setup +0.049 ns and hold +0.034 ns at sign-off, slew, capacitance,
-clocks, routing, antennas, DRC, LVS and IR met. Every own check passes:
-`clk_core` skew across levels 0.642 ns (limit 0.7 ns) and insertion delay
-4.353 ns (limit 5.1 ns), flat timing across the hierarchy in both modes at
-both corners (0 of 16 checks negative), scan shift through all chains of
-both routed levels, the four-state reset check, deskew latency and the
-floorplan checks. What changed since run top-full-fifth: the ECO round
-buffers weak logic drivers on paths within 0.05 ns of setup and repairs
-hold on the registers fed from the partitions with 0.10 ns of uncertainty,
-the top runs three rounds, the extraction writes nominal typical views,
-and flat timing reads each level's hand-off constraints. Release 1.0 is
-not made yet: it needs one `make signoff` from a clean clone at the release
-commit (below). What stays open is listed in `signoff/pending` and under
-Known weaknesses.
+Release 1.0 is commit 3caa993 (below). Both levels are **SIGNOFF PASS** in
+run release-1.0: one `make signoff` at eight threads in a clean clone of
+that commit, uninterrupted, in 4 hours 2 minutes (runs/release-1.0.rst).
+The lane: 29 checks passed, setup +0.356 ns, hold +0.026 ns. The top: 30
+checks passed, setup +0.053 ns and hold +0.036 ns, slew, capacitance,
+clocks, routing, antennas, DRC, LVS and IR (0.7267%) met. Every own check
+passes: `clk_core` skew across levels 0.647 ns (limit 0.7 ns) and
+insertion delay 4.355 ns (limit 5.1 ns), flat timing across the hierarchy
+in both modes at both corners (0 of 16 checks negative), scan shift
+through all chains of both routed levels, the four-state reset check,
+deskew latency and the floorplan checks. What stays open is listed under
+Release 1.0, in `signoff/pending` and under Known weaknesses.
 
 ## Targets
 
-Figures name the run in runs/ and the commit of the RTL and of the flow that
-made it. Sign-off figures are from `signoff run` on that run's layout. Run
-top-full-sixth is a clean build by `make signoff` at eight threads at flow
-commit d41cd55 (RTL 66e64d5): the lane was built again from its synthesis,
-with a database and layout byte-identical to run lane-routed-ninth's (its
-typical-corner parasitics and Liberty view are now nominal, 1.12 times the
-old), and the top on that lane's views, so the hierarchy figures (flat
-timing, skew) include it. Trial runs are named as such.
+Figures are from run release-1.0, one `make signoff` at eight threads in a
+clean clone of the release commit 3caa993 (RTL 66e64d5, flow as at commit
+d41cd55), unless the row names another run. Sign-off figures are from
+`signoff run` on that run's layout; placed and global-route figures are
+the flow's own reports of the same build (runs/release-1.0.rst).
 
-| target | requirement | measured | run | commit (RTL, flow) |
+| target | requirement | measured | run | commit (RTL, release) |
 | --- | --- | --- | --- | --- |
-| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns; top +0.049 ns; flat across levels (`make flat-timing`): +0.049 ns at the top, +1.107 ns from top to partition, +2.634 ns from partition to top, +0.367 ns inside a partition (all met) | top-full-sixth (its lane is byte-identical to lane-routed-ninth's) | 66e64d5, d41cd55 |
-| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns; top +0.034 ns (fast corner); flat: +0.028 ns from partition to top and +0.029 ns inside a partition at the fast corner, both modes (all met) | top-full-sixth | as above |
-| placed setup slack, slow corner, 5% OCV (trial) | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.053 / +0.355 ns placed; top +0.231 / +2.248 ns placed, +0.102 ns after repair at global route, +0.008 ns after repair on the global route after the trees | lane-routed-ninth (its placement is byte-identical to lane-routed-eighth's), top-trial-tree-groute | 66e64d5, 405a8b1; 66e64d5, d332fe9 |
-| `clk_core` skew across partitions and top | <= 0.7 ns | 0.642 ns at the slow corner (top 3.711 to 4.353 ns, partitions 3.711 to 4.339 ns), 0.361 ns at the fast one (`make check-clock-skew`, met); lane alone 0.614 ns | top-full-sixth | 66e64d5, d41cd55 |
-| `clk_core` insertion delay | <= 5.1 ns | 4.353 ns at the slow corner, 1.916 ns at the fast one (`make check-clock-skew`) | top-full-sixth | 66e64d5, d41cd55 |
-| deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | own check in top-full-sixth | 66e64d5 |
-| throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`) | bench in top-full-sixth (both levels' sign-off) | 66e64d5 |
-| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.7266% (8.72 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.693%, lane 3's 0.713%; the merge 0.679%, the parser 0.635%, the clock root 0.590% (`make ir-maps-top`); power 136.22 mW at the top with its partitions, 23.01 mW a lane | lane-routed-ninth, top-full-sixth | 66e64d5, 405a8b1; 66e64d5, d41cd55 |
-| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 55.0% placed; 1:1.12 (open, derivation in the specification) | lane-routed-ninth | 66e64d5, 405a8b1 |
-| top utilization and aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.7% placed; 2.48:1; centre region 52.4% placed | top-trial-floorplan | 66e64d5, 6e1f901 |
-| outline at RTL freeze | lane at most 750,000 um2, top at most 4,800,000 um2 | lane 749,044 um2; top 4,795,056 um2 | lane-routed-ninth, top-full-second | as above |
-| placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,448 routed in top-full-sixth, fill left out: 95,136 in all with the four partitions; 11 SRAMs | top-full-sixth | 66e64d5, d41cd55 |
-| scan chains | <= 600 flops, one clock a chain | lane 280 to 283 (6 chains), top 548 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | top-full-sixth | 66e64d5, d41cd55 |
-| global-route overflow | 0 | lane 7 at the routing stage's route; top 1,904 after the trees and 1,500 at the routing stage (open), which the detailed router resolves (no violation after 9 rounds, 23,179 after the first) | lane-routed-ninth, top-full-sixth (as top-full-fourth) | 66e64d5, d41cd55 |
-| DRC, LVS, antennas, router violations | none | both levels: DRC, LVS, antennas and routing pass | top-full-sixth | 66e64d5, d41cd55 |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 before the bench's three new checks) | lane-routed-ninth (lane), sign-off's CI checks at commit e7fd6f7 (top) | 66e64d5, bench 010fb33 |
-| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | as above | as above |
+| setup WNS in every mode, slow corner, sign-off | >= 0 ns | lane +0.356 ns; top +0.053 ns; flat across levels (`make flat-timing`): +0.053 ns at the top, +1.072 ns from top to partition, +2.814 ns from partition to top, +0.367 ns inside a partition (all met) | release-1.0 | 66e64d5, 3caa993 |
+| hold WNS in every mode, every corner, sign-off | >= 0 ns | lane +0.026 ns; top +0.036 ns (fast corner); flat: +0.029 ns from partition to top and +0.029 ns inside a partition at the fast corner, both modes (all met) | release-1.0 | as above |
+| placed setup slack, slow corner, 5% OCV | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.449 / +0.199 ns placed; top +0.286 / +2.941 ns placed, +0.103 ns after repair at global route, +0.069 ns after repair on the global route after the trees (all met) | release-1.0 | as above |
+| `clk_core` skew across partitions and top | <= 0.7 ns | 0.647 ns at the slow corner (top 3.708 to 4.355 ns, partitions 3.714 to 4.351 ns), 0.360 ns at the fast one (`make check-clock-skew`, met); lane alone 0.614 ns | release-1.0 | as above |
+| `clk_core` insertion delay | <= 5.1 ns | 4.355 ns at the slow corner, 1.917 ns at the fast one (`make check-clock-skew`) | release-1.0 | as above |
+| deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | release-1.0 | as above |
+| throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`, both levels' sign-off) | release-1.0 | as above |
+| static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.7267% (8.72 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.693%, lane 3's 0.713%; the merge 0.679%, the parser 0.635%, the clock root 0.590% (`make ir-maps-top`); power 136.23 mW at the top with its partitions, 23.01 mW a lane | release-1.0 | as above |
+| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 55.0% placed; 1:1.12 (open, derivation in the specification) | release-1.0 | as above |
+| top utilization and aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.5% placed; 2.48:1; centre region 55.9% placed | release-1.0 | as above |
+| outline at RTL freeze | lane at most 750,000 um2, top at most 4,800,000 um2 | lane 749,044 um2; top 4,795,056 um2 | release-1.0 | as above |
+| placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,437 routed, fill left out: 95,125 in all with the four partitions; 11 SRAMs | release-1.0 | as above |
+| scan chains | <= 600 flops, one clock a chain | lane 280 to 284 (6 chains), top 549 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | release-1.0 | as above |
+| global-route overflow | 0 | lane 7 at the routing stage's route; top 1,904 after the trees and 1,500 at the routing stage (open), which the detailed router resolves (no violation after 9 rounds, 23,179 after the first) | release-1.0 | as above |
+| DRC, LVS, antennas, router violations | none | both levels: DRC, LVS, antennas and routing pass | release-1.0 | as above |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | release-1.0 (both levels' sign-off) | as above |
+| line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | release-1.0 | as above |
+
+## Release 1.0
+
+Release 1.0 is commit **3caa993**. Its RTL is that of commit 66e64d5 (see RTL
+freeze) and its flow that of commit d41cd55: the commits between d41cd55 and
+3caa993 change only run records, documents and `signoff/pending`, and later
+commits change only records and documents. Run release-1.0 made it: one
+`make signoff` at eight threads (the Makefile's default) in a clean clone of
+3caa993 with an empty build folder, from 13:00 to 17:03 on 2026-12-26,
+uninterrupted and with nothing pulled into the clone; `make` ended with
+status 0 (runs/release-1.0.rst). The locked limits are not compared in a
+clone outside the project's workplace (`lock` is not applicable there);
+`signoff run --only lock` in the workplace, whose limits files are those of
+3caa993, passed on both levels.
+
+Closed, with the figures of run release-1.0:
+
+- Sign-off: `dptrg_lane` SIGNOFF PASS (29 checks) and `dptrg_top` SIGNOFF
+  PASS (30 checks): function, bench, coverage, mutants, gate-level
+  simulation, equivalence, structure, crossings, constraints, slack in both
+  modes at three corners, electrical, clocks, routing, antennas, DRC, LVS,
+  power and IR at both levels, and the levels check at the top.
+- Timing: setup +0.053 ns and hold +0.036 ns at the top, +0.356 and
+  +0.026 ns at the lane; flat across the hierarchy 0 of 16 checks negative.
+- Clocks: `clk_core` skew across levels 0.647 ns (0.7 ns), insertion
+  4.355 ns (5.1 ns).
+- Drop: the top 0.7267% (0.96% budget), the partition 0.124% (0.64%); at
+  the lane 3 macros the two levels add to 0.713%, against 1.6% at the
+  workload's power (2% at 1.25 times it).
+- Function: deskew latency 7 core cycles (8), throughput 1,000 of 1,000,
+  scan shift through all 34 chains of the routed top.
+- Views: `make lane-views` and `make top-views` write GDS, LEF, Liberty and
+  SPEF at three corners, netlists, constraints per mode and corner and the
+  pin order; the top is built from the partition's views alone.
+- Documents: the integration notes and the specification describe the
+  design as built, with this run's figures.
+
+Open:
+
+| item | figure | cause |
+| --- | --- | --- |
+| partition aspect (`lane_aspect` in `signoff/pending`) | 1:1.12 against about 1:1.4 | the top's outline: four partitions of 1:1.4 in a row would make the top 2.0:1, not 2.4:1, at the planned utilizations; the derivation is in the pending row and the specification |
+| top global-route overflow (`top_groute_overflow` in `signoff/pending`) | 1,904 after the trees, 1,500 at the routing stage, against 0 | the strip above the partitions is about 69% full on average and 75 to 90% in its middle rows; the detailed router resolves it (none left after its ninth round), and routing, antennas and DRC pass |
+| two mutant survivors without a test | lane 29 of 30, top 29 of 30 (limits met) | the lane's deskew write enable without reset and the top's scan enable stuck at 0 in one clock gate's test enable cannot be seen at the ports (Known weaknesses) |
+| one parameterized single-port SRAM wrapper | two wrappers kept | the generate block adds a name to every macro's instance path, which the drop maps, the integration notes and every layout do not survive (Known weaknesses) |
+| small margins | setup +0.053 ns on the read-back; shift-mode capacitance 599.2 of 600 fF on one input buffer | two `clk_core` trees with no common path under the read-back; a scan input's net from the west edge to lane 3 (Known weaknesses) |
+| exact repetition | the top's ECO rounds differed from run top-full-sixth's (+0.053 against +0.049 ns) | the detailed router's track assignment in the ECO reroute varied at eight threads on the same inputs (Known weaknesses) |
+| TopMetal1 straps over lane 2 | stubs only; lane 2 is the worst drop spot (0.7267%) | pdngen drops straps within about 3.2 um of a partition pin (Known weaknesses) |
+
+Rebuilding: with the tools under Building on the path, the kit under
+`$PDK_ROOT` and the flow platform under `$FLOW_HOME`, check out 3caa993
+(or a later commit, whose stage inputs are the same) and run
+
+    make THREADS=8 signoff
+
+It builds both levels from synthesis to their hand-off views, runs the own
+checks and signs off the lane and then the top, recording each verdict in
+`runs/signoff.csv`: about 4 hours at eight threads, with up to about 15 GB
+of memory in the sign-off runs. `build/` may be a link to a cache folder; a
+stage reruns when the content of its inputs changes. Afterwards `make
+lane-views` and `make top-views` leave the views under `build/views/`
+(already built by `make signoff`), `make ir-maps-top` the drop maps and
+`make records` the report excerpts and pictures. Keep eight threads: the
+lane repeats byte for byte at a fixed count, and the top's stage figures
+repeat up to its ECO stage, whose figures then vary by a few picoseconds.
 
 ## Status
 
@@ -74,14 +126,14 @@ timing, skew) include it. Trial runs are named as such.
 | interface specification, design specification, design review, integration notes | written (doc/); the specification describes the floorplans, trees, grid and scan as built |
 | RTL, both levels, full size, `COMPARATORS` = 8 | complete and frozen (below) |
 | reference model and testbench | twelve runs, all pass under the sign-off command; gate-level runs pass at both levels; three new checks catch the mutant survivors of the merge's enable, port A's memory enable and the record FIFO's room count |
-| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Runs top-full-third and top-full-fourth are clean builds restarted after a stop, with the sign-off runs and own checks by hand; run top-full-fifth rebuilt both levels on a cached build folder, partly by hand. Run top-full-sixth is one `make signoff` at eight threads in a clean clone, uninterrupted, in 4 hours 13 minutes; its one deviation (a commit that only removed two pending rows, pulled in before sign-off) is in runs/top-full-sixth.rst. It ends in failure while any check is open, as it should |
-| own checks | pass (run top-full-sixth, all eight under `make signoff`): deskew latency, four-state reset check (both at the RTL), floorplan and scan checks of both levels, scan shift through all 6 chains of the routed lane and all 34 of the routed top, flat timing (0 of 16 checks negative), `clk_core` insertion delay (4.353 ns) and skew across levels (0.642 ns against 0.7 ns) |
+| `make signoff` | ran end to end in clean clones (runs lane-full-first with top-full-first, then top-full-second). Runs top-full-third and top-full-fourth are clean builds restarted after a stop, with the sign-off runs and own checks by hand; run top-full-fifth rebuilt both levels on a cached build folder, partly by hand. Run top-full-sixth is one `make signoff` at eight threads in a clean clone, with one deviation (a commit that only removed two pending rows, pulled in before sign-off; runs/top-full-sixth.rst). Run release-1.0 is one `make signoff` at eight threads in a clean clone of the release commit, uninterrupted and without deviation, in 4 hours 2 minutes. It ends in failure while any check is open, as it should |
+| own checks | pass (run release-1.0, all eight under `make signoff`): deskew latency, four-state reset check (both at the RTL), floorplan and scan checks of both levels, scan shift through all 6 chains of the routed lane and all 34 of the routed top, flat timing (0 of 16 checks negative), `clk_core` insertion delay (4.355 ns) and skew across levels (0.647 ns against 0.7 ns) |
 | constraints by level and mode | written; early sign-off checks pass on both levels; the hand-off constraints carry the port budgets as figures, one file a mode and corner, checked in plain OpenSTA |
-| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth was signed off in full, and its rebuilds in runs top-full-third to top-full-sixth passed their own sign-off runs again (SIGNOFF PASS, 29 checks in run top-full-sixth, where the lock is not compared) |
-| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins with their tie cells, far register groups split, clock gates delayed to the free registers' median, repair on a global route after the trees and on the routing stage's own with scaled estimates) built in full in runs top-full-fourth, top-full-fifth and top-full-sixth, with the same results: overflow after the trees 1,904, 1,500 at the routing stage |
-| top: detailed routing, GDS, sign-off | run top-full-sixth: detailed routing to no violation in 9 rounds, antenna rounds, three ECO rounds (clock balancing on extracted parasitics, electrical repair on the extraction's report, buffers at weak drivers of paths near setup, hold repair with a margin on the partitions' outputs, resizing), GDS, views; SIGNOFF PASS, 30 checks |
+| lane: placement, clock tree, routing, ECO, GDS, views | done; run lane-routed-ninth was signed off in full, and its rebuilds in runs top-full-third to release-1.0 passed their own sign-off runs again (SIGNOFF PASS, 29 checks in run release-1.0, where the lock is not compared; byte-identical to run top-full-sixth's) |
+| top: placement, clock trees, global routing | the current flow (captures west, AUX log east, density cap, reordered scan, smaller tree buffers, registers at the macros' read pins with their tie cells, far register groups split, clock gates delayed to the free registers' median, repair on a global route after the trees and on the routing stage's own with scaled estimates) built in full in runs top-full-fourth, top-full-fifth, top-full-sixth and release-1.0, with the same results: overflow after the trees 1,904, 1,500 at the routing stage |
+| top: detailed routing, GDS, sign-off | run release-1.0: detailed routing to no violation in 9 rounds, antenna rounds, three ECO rounds (clock balancing on extracted parasitics, electrical repair on the extraction's report, buffers at weak drivers of paths near setup, hold repair with a margin on the partitions' outputs, resizing), GDS, views; SIGNOFF PASS, 30 checks |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
-| release 1.0 | not made: the release needs one `make signoff` from a clean clone at the release commit; run top-full-sixth shows that such a run passes at eight threads in about 4 hours 15 minutes (the lane about 35 minutes to its views, the top's stages to its views about 2 hours 35 minutes, 53 minutes of them routing and 74 the three ECO rounds, the own checks 5 minutes, the lane's sign-off 7 and the top's 63 at eight jobs) |
+| release 1.0 | made: commit 3caa993, run release-1.0 (Release 1.0 above) |
 
 ## RTL freeze
 
@@ -130,7 +182,7 @@ finding or a failing test. At the last runs:
   top-full-fifth ends at -0.184 ns on one register read-back path. That path's stage word ends in a
   `sg13g2_nand4_1` that drove 66 fF of wire at 1.2 ns of slew, and the library has no larger `nand4`, `a22oi`
   or `a221oi`; the round now puts a `sg13g2_buf_8` beside such weak logic drivers on paths within 0.05 ns of
-  setup, and with three rounds run top-full-sixth meets setup at sign-off (+0.049 ns). The margin is small:
+  setup, and with three rounds runs top-full-sixth and release-1.0 meet setup at sign-off (+0.049 and +0.053 ns). The margin is small:
   the read-back's capture and launch registers sit on the two `clk_core` trees that split at the port, so no
   clock path is common and on-chip variation takes about 0.4 ns of the cycle there.
 - The lane's resizing ECO round stopped on the routed top at the first move of its setup repair (signal 11 in
@@ -169,7 +221,8 @@ finding or a failing test. At the last runs:
   had put in a repair buffer's place ended at 305.8 fF against its 300 fF; the round's sizing had flagged it at
   0.29 pF but a delay cell has no larger size. Judging capacitance against 0.27 pF there (as slew is judged at 90%
   of its limit) mended it in a fourth round of that trial. It is not in the flow: the pinned eight-thread build of
-  run top-full-sixth met capacitance without it, and it would change that build's first round.
+  runs top-full-sixth and release-1.0 met capacitance without it (worst 295.2 and 288.8 fF), and it would change
+  that build's first round.
 - At the top alone `clk_lane` reaches no register, so sign-off counts the lane buses' input budgets from the
   clock port, while the source constraints evaluated flat count them from the partitions' registers, about 2.1 ns
   later at the slow corner. The top's hold repair therefore puts up to four delay cells on each lane input, which
@@ -194,6 +247,16 @@ finding or a failing test. At the last runs:
 - The lane's result depends on the thread count; the Makefile pins eight threads. Trials of the top ran at four
   threads up to the tree_groute stage; the routing trials (runs top-trial-route and top-trial-route-repair) went
   on from there at eight, and the finish-stage trial at four.
+- At a fixed thread count the top does not repeat exactly. Run release-1.0 repeated run top-full-sixth's lane byte
+  for byte and the top's netlist, floorplan, grid, placement and routing-stage databases, but in the first ECO
+  round the detailed router's incremental reroute of the same 749 nets assigned 33,422 vertical and 34,097
+  horizontal wires to tracks where run top-full-sixth assigned 33,406 and 34,090, with every line of the log
+  before it the same. The rounds then differed a little, and sign-off read +0.053 ns of setup against +0.049 ns,
+  hold +0.036 against +0.034 ns and skew across levels 0.647 against 0.642 ns. The cause inside the router was
+  not traced, so a rebuild of the top may differ from the release by a few picoseconds.
+- In shift mode one input buffer (`input1819`, the `sg13g2_buf_2` that the `scan_in[22]` port on the west edge
+  drives) carries its net across the die to lane 3's scan input, 599.2 fF against its 600 fF limit at the slow
+  corner, in runs top-full-sixth and release-1.0 alike; it passes, with almost no margin.
 - Two mutant survivors have no test, because no test through the ports can see them. Without its reset, the
   lane's deskew write enable stays high until the first `clk_lane` edge of a reset, so the word registered just
   before the reset is written once more at address 0, where the reset has put the write address. Either reset
@@ -228,7 +291,7 @@ IHP platform under `$FLOW_HOME`.
 | `make lane-finish`, `make top-finish` | one level to its routed database, GDS and timing views, stage by stage under build/LEVEL/ |
 | `make lane-place`, `make top-groute`, `make top-tree-groute`, ... | one stage of one level, with its checkpoint |
 | `make lane-views`, `make top-views` | the hand-off views under build/views/LEVEL/: GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, constraints for each mode and corner, pin order; a view is rewritten only when its content changes |
-| `make signoff` | both levels to their views, the own checks listed in build/own_checks.txt, and sign-off of the lane, then of the top, each recorded in runs/signoff.csv; it fails while any check is open. Run top-full-sixth ran it in a clean clone at eight threads in 4 hours 13 minutes (runs/top-full-sixth.rst) |
+| `make signoff` | both levels to their views, the own checks listed in build/own_checks.txt, and sign-off of the lane, then of the top, each recorded in runs/signoff.csv; it fails while any check is open. Run release-1.0 ran it in a clean clone of the release commit at eight threads in 4 hours 2 minutes (runs/release-1.0.rst) |
 | `make lane-check`, `make top-check` | the floorplan and scan check of the placed level |
 | `make check-latency`, `make check-xstate` | the deskew latency check (rotations 0 to 3 on every lane) and the four-state reset check |
 | `make check-scan-lane`, `make check-scan-top` | scan shift simulation through every chain of the routed netlists |
