@@ -71,7 +71,7 @@ clone outside the project's workplace (`lock` is not applicable there);
 Closed, with the figures of run release-1.0:
 
 - Sign-off: `dptrg_lane` SIGNOFF PASS (29 checks) and `dptrg_top` SIGNOFF
-  PASS (30 checks): function, bench, coverage, mutants, gate-level
+  PASS (30 checks): design, bench, coverage, mutants, gate-level
   simulation, equivalence, structure, crossings, constraints, slack in both
   modes at three corners, electrical, clocks, routing, antennas, DRC, LVS,
   power and IR at both levels, and the levels check at the top.
@@ -104,7 +104,7 @@ Open:
 
 Rebuilding: with the tools under Building on the path, the kit under
 `$PDK_ROOT` and the flow platform under `$FLOW_HOME`, check out 3caa993
-(or a later commit, whose stage inputs are the same) and run
+and run
 
     make THREADS=8 signoff
 
