@@ -78,8 +78,8 @@ the same.
 
 The top's netlist, floorplan, grid, placement and routing-stage databases
 are identical too. Its global-route and tree databases differ from that
-run's (16 to 24 bytes longer, everything after the first difference
-shifted), while the DEF written from the global-route database is
+run's (16 to 24 bytes longer, 15 to 18 million bytes differing by
+position; what the extra bytes hold was not read), while the DEF written from the global-route database is
 identical, every slack and overflow line of those stages' logs is the
 same, and the routing stage's database is identical again. The
 top diverges in the ECO stage: the first round's incremental detailed

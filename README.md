@@ -110,8 +110,9 @@ and run
 
 It builds both levels from synthesis to their hand-off views, runs the own
 checks and signs off the lane and then the top, recording each verdict in
-`runs/signoff.csv`: about 4 hours at eight threads, with up to about 15 GB
-of memory in the sign-off runs. `build/` may be a link to a cache folder; a
+`runs/signoff.csv`: about 4 hours at eight threads. The run's processes held
+15.3 GB at the highest sample, during the top's sign-off (sampled from the
+top's routing stage on; the earlier stages were not sampled). `build/` may be a link to a cache folder; a
 stage reruns when the content of its inputs changes. Afterwards `make
 lane-views` and `make top-views` leave the views under `build/views/`
 (already built by `make signoff`), `make ir-maps-top` the drop maps and
