@@ -47,7 +47,7 @@ proc make_cell_grid_tracks {} {
 }
 
 # Outline, macros and pins
-source flow/${level}_floorplan.tcl
+source [level_script floorplan]
 
 # Rows under macros and their halos
 # IHP has no tap or end cells, so cutting the rows is the whole of this step.

@@ -14,7 +14,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Grid of the level
-source flow/${level}_pdn.tcl
+source [level_script pdn]
 pdngen
 
 # Checks
