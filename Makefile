@@ -356,25 +356,36 @@ ci: ci-lane lane-abstract top-synth check-latency check-xstate
 	$(SIGNOFF) signoff/dptrg_lane.toml --early build/lane/place.odb --out build/ci/lane_early
 	$(SIGNOFF) signoff/dptrg_top.toml --early build/top/synth.v -D lane_views=build/lane --out build/ci/top_early
 
-# Run records: placed and routed layouts, the top's congestion at global route, the drop maps and excerpts of
-# the reports, each picture under about 300 kB
+# Run records: placed and routed layouts, the congestion at global route and after the trees, the drop maps and the
+# reports' excerpts (flow/excerpt.sh), each picture under about 300 kB. Every file is named after the run, so make
+# records RUN=release-1.1 writes runs/release_1_1_final.png, runs/lane_release_1_1_units.png,
+# runs/ir_release_1_1_VDD.png and so on, and runs/excerpts/release-1.1/.
 # The layout pictures keep 256 colours without dithering, so that every unit and layer keeps its own colour.
+RECORD_NAME = $(subst .,_,$(subst -,_,$(RUN)))
+
 records:
-	@mkdir -p runs/excerpts
+	$(if $(RUN),,$(error make records needs the run's name, as in make records RUN=release-1.1))
 	@for level in lane top; do \
-	  for stage in synth floorplan place groute check cts route finish; do \
-	    sh flow/excerpt.sh $$level $$stage > runs/excerpts/$${level}_$$stage.txt; \
+	  pictures="place:units groute:congestion final:final"; \
+	  name=lane_$(RECORD_NAME); \
+	  if [ $$level = top ]; then pictures="$$pictures tree_groute_congestion:tree_congestion"; name=$(RECORD_NAME); fi; \
+	  for picture in $$pictures; do \
+	    source=build/$$level/$${picture%%:*}.png; \
+	    if [ -f $$source ]; then \
+	      convert $$source -resize 900x +dither -colors 256 runs/$${name}_$${picture#*:}.png || exit 1; \
+	    else \
+	      echo "records: no $$source, so no picture of it"; \
+	    fi; \
 	  done; \
-	  for stage in place final; do \
-	    if [ -f build/$$level/$$stage.png ]; then \
-	      convert build/$$level/$$stage.png -resize 900x +dither -colors 256 runs/$${level}_$$stage.png; \
+	  for map in build/ir/$${level}_VDD.png build/ir/$${level}_VSS.png; do \
+	    if [ -f $$map ]; then \
+	      convert $$map -resize 900x -colors 64 runs/ir_$${name}_$${map##*_} || exit 1; \
+	    else \
+	      echo "records: no $$map, so no drop map (make ir-maps-$$level)"; \
 	    fi; \
 	  done; \
 	done
-	@convert build/top/groute.png -resize 900x +dither -colors 256 runs/top_groute_congestion.png
-	@for map in build/ir/*_V*.png; do \
-	  [ -f $$map ] && convert $$map -resize 900x -colors 64 runs/ir_$$(basename $$map); \
-	done; true
+	sh flow/excerpt.sh build $(RUN)
 
 # Full build and sign-off
 # Outside CI, since it takes hours: both levels to GDS with their hand-off views, the project's own checks, each
