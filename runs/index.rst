@@ -193,10 +193,40 @@ Records:
   pin; lane 2's pins stand 2.00 um from them), and why no stripe offset
   alone crosses all four partitions
 
-Pictures: ``release_1_0_final.png`` (the routed top of run release-1.0 by layer), ``release_1_0_units.png`` and ``lane_release_1_0_units.png`` (both levels of that run placed, cells by unit), ``ir_release_1_0_*.png`` (its drop maps), ``top_full_sixth_units.png`` and ``lane_full_sixth_units.png`` (both levels of run top-full-sixth placed, cells by unit), ``top_full_sixth_final.png`` (the routed top of run top-full-sixth by layer), ``ir_top_full_sixth_*.png`` (its drop maps), ``top_full_fifth_final.png`` (the routed top of run top-full-fifth by layer), ``ir_top_full_fifth_*.png`` (its drop maps), ``top_full_fourth_units.png``, ``top_full_fourth_tree_congestion.png`` and ``top_full_fourth_final.png`` (run top-full-fourth placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_fourth_*.png`` (its drop maps), ``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and ``top_full_third_final.png`` (run top-full-third placed by unit, its congestion after the trees and routed by layer), ``ir_top_full_third_*.png`` (its drop maps), ``top_trial_signoff_final.png`` (the routed top of run top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its drop maps), ``lane_routed_eighth_units.png`` and ``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by unit and routed by layer), ``lane_place.png`` and ``top_place.png`` (placed layouts of runs
-lane-routed-fifth and top-full-first, whose placement top-full-second repeats), ``top_place_third.png`` (run top-placed-third), ``lane_final.png`` (the routed lane of run lane-routed-fifth), ``top_final.png`` (the routed top of run top-full-second), ``top_groute_congestion.png`` (routing congestion of the top's
-global-route stage in run top-full-second), ``ir_*.png`` (drop maps of runs
-lane-routed-fifth and top-full-second).
+Pictures: ``release_1_0_final.png`` (the routed top of run release-1.0 by
+layer), ``release_1_0_units.png`` and ``lane_release_1_0_units.png`` (both
+levels of that run placed, cells by unit), ``ir_release_1_0_*.png`` (its drop
+maps), ``top_full_sixth_units.png`` and ``lane_top_full_sixth_units.png``
+(both levels of run top-full-sixth placed, cells by unit),
+``top_full_sixth_final.png`` (the routed top of run top-full-sixth by layer),
+``ir_top_full_sixth_*.png`` (its drop maps), ``top_full_fifth_final.png`` (the
+routed top of run top-full-fifth by layer), ``ir_top_full_fifth_*.png`` (its
+drop maps), ``top_full_fourth_units.png``,
+``top_full_fourth_tree_congestion.png`` and ``top_full_fourth_final.png`` (run
+top-full-fourth placed by unit, its congestion after the trees and routed by
+layer), ``ir_top_full_fourth_*.png`` (its drop maps),
+``top_full_third_units.png``, ``top_full_third_tree_congestion.png`` and
+``top_full_third_final.png`` (run top-full-third placed by unit, its
+congestion after the trees and routed by layer), ``ir_top_full_third_*.png``
+(its drop maps), ``top_trial_signoff_final.png`` (the routed top of run
+top-trial-signoff by layer), ``lane_routed_ninth_final.png`` (the routed lane
+of run lane-routed-ninth by layer) and ``ir_lane_routed_ninth_*.png`` (its
+drop maps), ``lane_routed_eighth_units.png`` and
+``lane_routed_eighth_final.png`` (the lane of run lane-routed-eighth placed by
+unit and routed by layer), ``lane_routed_fifth_place.png`` and
+``top_full_first_place.png`` (placed layouts of runs lane-routed-fifth and
+top-full-first, whose placement top-full-second repeats),
+``top_placed_third_place.png`` (run top-placed-third),
+``lane_routed_fifth_final.png`` (the routed lane of run lane-routed-fifth),
+``top_full_second_routed.png`` (the routed top of run top-full-second),
+``top_full_second_units.png``, ``top_full_second_final.png`` and
+``lane_routed_fifth_units.png`` (the top of run top-full-second placed by unit
+and routed by layer, and the lane of run lane-routed-fifth placed by unit,
+drawn afterwards from the runs' kept databases),
+``top_full_second_congestion.png`` (routing congestion of the top's
+global-route stage in run top-full-second), ``ir_lane_routed_fifth_*.png`` and
+``ir_top_full_second_*.png`` (drop maps of runs lane-routed-fifth and
+top-full-second).
 
 Report excerpts are in ``excerpts/``, one folder for each run, made by
 ``make records RUN=NAME`` (flow/excerpt.sh): ``excerpts/release-1.0/`` for run

@@ -72,4 +72,4 @@ general, so the full repair stays.
 The top of run top-full-second still uses the views of run lane-full-first;
 no top has been laid out on this lane yet.
 
-Pictures: ``lane_place.png``, ``lane_final.png``.
+Pictures: ``lane_routed_fifth_place.png``, ``lane_routed_fifth_final.png``.

@@ -32,7 +32,8 @@ same path with unbuffered wire.
 
 The global route still overflows by 3,358 on the strip east of the centre,
 where the merge, parser, sequencer and register file meet. The congestion map
-is in ``top_groute_congestion.png``. Hold is negative from the partitions to
+is in ``top_groute_congestion.png`` of commit e04aadf (later runs replaced
+that picture). Hold is negative from the partitions to
 the merge's hit registers with ideal clocks and an abstract that carries no
 clock latency, so it is judged only after the clock tree.
 

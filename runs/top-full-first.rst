@@ -39,12 +39,13 @@ met the trial bound with room: +0.217 ns on ``clk_core`` (-0.444 ns before
 repair), +2.996 ns on ``clk_lane``, against -0.36 and -0.37 ns. A trial at
 four threads gave the same figures. The floorplan check passes: utilization
 52.8% by the plan's definition, centre region 52.2% (1,222 x 446 um), ten
-chains of 548 to 550 flops. Picture: ``top_place.png``.
+chains of 548 to 550 flops. Picture: ``top_full_first_place.png``.
 
 Global route and the clock tree
 -------------------------------
 
-The congestion map (``top_groute_congestion.png``) is hottest in the centre
+The congestion map (``top_groute_congestion.png`` of commit b551b63, the same
+to the pixel as ``top_full_second_congestion.png``) is hottest in the centre
 and east of the strip and at the high capture macro's pin edge (up to 123% of
 a gcell's capacity at x = 2,462 to 3,038 um, y = 1,267 to 1,296 um). After the
 tree the strip holds 2,273 clock nets and 3,296 hold buffers more, and the
@@ -98,8 +99,9 @@ a partition, +2.371 ns from partition to top; hold -0.060 ns at the top (slow)
 and -0.040 ns from partition to top (fast).
 
 Drop maps (``make ir-maps-top``, pictures ``ir_top_VDD.png`` and
-``ir_top_VSS.png``): 0.759% at worst (lane 2); lane 0's macros 0.722% and
-lane 3's 0.750% with the partition's own drop added, the merge 0.679%.
+``ir_top_VSS.png`` of commit b551b63, since replaced by later runs' maps):
+0.759% at worst (lane 2); lane 0's macros 0.722% and lane 3's 0.750% with
+the partition's own drop added, the merge 0.679%.
 
 Placed instances: 40,835 at the top, the four partitions among them, and
 13,306 in each partition, 94,055 in all; 11 SRAMs.

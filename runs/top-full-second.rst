@@ -71,7 +71,8 @@ The partition clocks' delay closed the hold miss from the partitions into
 the top and took the setup margin of those paths from +2.371 to -4.563 ns,
 which the detoured routed wires into the merge no longer cover.
 
-Drop maps (``make ir-maps-top``, ``ir_top_VDD.png`` and ``ir_top_VSS.png``):
+Drop maps (``make ir-maps-top``, ``ir_top_full_second_VDD.png`` and
+``ir_top_full_second_VSS.png``):
 0.759% at worst (9.10 mV at lane 2); lane 0's macros 0.721% and lane 3's
 0.749% with the partition's own drop added, the merge 0.679%.
 
@@ -115,5 +116,5 @@ the clock tree (commit adaca3d), neither yet in a top layout.
 
 Placed instances: 40,328 at the top by sign-off's count, the four partitions
 among them, and 13,306 in each partition, 93,548 in all; 11 SRAMs.
-Picture: ``top_final.png``; the congestion map ``top_groute_congestion.png``
-is that of this run's global-route stage.
+Picture: ``top_full_second_routed.png``; the congestion map
+``top_full_second_congestion.png`` is that of this run's global-route stage.

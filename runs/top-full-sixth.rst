@@ -124,7 +124,7 @@ budgets from the partitions' registers, about 2.1 ns after its port, where
 sign-off of the top alone counts them from the port. That difference of
 reference is listed in the README's known weaknesses.
 
-Pictures: ``top_full_sixth_units.png`` and ``lane_full_sixth_units.png``
+Pictures: ``top_full_sixth_units.png`` and ``lane_top_full_sixth_units.png``
 (each level placed, cells by unit), ``top_full_sixth_final.png`` (the
 routed top by layer).
 

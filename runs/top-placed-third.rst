@@ -6,7 +6,7 @@ RTL placed here) and the flow of commit d887bc8, on the partition's abstract
 of run lane-routed-third: synthesis, floorplan, grid and placement by the
 stage scripts with the Makefile's settings of the top, at eight threads, in a
 build folder of its own. Placement only; the placed layout is in
-``top_place_third.png``.
+``top_placed_third_place.png``.
 
 The first try stopped in scan stitching: the four new flops made one strip of
 551 flops (FLW-0105), which commit d887bc8 prevents.

@@ -58,8 +58,9 @@ left. On the flow's scaled extraction::
 
 The worst path is the 32-bit cycle counter's carry, whose cells the unrepaired
 routes join with wires of up to 0.75 pF on an ``nor2_1``. The routed layout is
-in ``top_final.png``; the partitions appear as their abstracts, with the top's
-TopMetal1 wires crossing them.
+in ``top_final.png`` of commit e052a51 (later runs replaced that picture).
+The partitions appear as their abstracts, with the top's TopMetal1 wires
+crossing them.
 
 Sign-off
 --------
