@@ -322,6 +322,12 @@ if {$level eq "top"} {
   lassign [lmap value [list [$lane_master getWidth] [$lane_master getHeight]] {um $value}] lane_width lane_height
   set channels [expr {3 * [um [expr {[[[lindex $lanes 1] getBBox] xMin] - [[[lindex $lanes 0] getBBox] xMax]}]]}]
   set excluded [expr {4 * $lane_width * $lane_height + $channels * $lane_height + 180.0 * 180.0}]
+  # Release 1.1's row leaves two more strips without rows beside the partitions: the channel between the column and
+  # lane 0, as wide as the others, and the strip east of lane 3 to the core's edge.
+  if {$floorplan eq "1.1"} {
+    set east_strip [um [expr {[$core xMax] - [[[lindex $lanes 3] getBBox] xMax]}]]
+    set excluded [expr {$excluded + ($channels / 3 + $east_strip) * $lane_height}]
+  }
   set free_area [expr {[um [$core dx]] * [um [$core dy]] - $excluded}]
   set top_macros [expr {$macros - 4 * $lane_width * $lane_height}]
   set utilization [expr {($cells + $top_macros) / $free_area}]
