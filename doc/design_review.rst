@@ -7,7 +7,10 @@ through it step by step, recomputed its budgets and reported only faults that
 they could show with a failing case. The plan was then fixed. R1 to R11 come
 from that review. S1 to S5 are cases found by a second review of the fixed
 plan, and they were fixed in the same way. F4 and F5 are findings of a review
-of the design specification against the design as built. The design specification and the
+of the design specification against the design as built. T1 to T5 are faults
+found in a review of the floorplan planned for release 1.1 (the partition at
+about 1:1.4 inside the top's unchanged outline), and G1 to G5 are findings
+from reading release 1.0. The design specification and the
 interface specification describe the design with all fixes in.
 
 The recomputed budgets that held were the partition's utilization of 51.9% on
@@ -428,7 +431,9 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        stays at 1:1.12.
      - Cell and macro areas of the floorplans of runs lane-routed-fifth and
        top-full-second, and the sizing in the two floorplan scripts.
-     - derivation written; the aspect stays an open item with this reason
+     - derivation written, then corrected (T1 to T5 below): the top's
+       outline does not force 2.0:1, and the limit is the top's routing; the
+       aspect stays an open item
    * - F5
      - The specification still planned 16,000 cells a partition, 14,000 at
        the top and an 840 x 1,176 um partition. The frozen RTL synthesizes to
@@ -446,3 +451,112 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        hierarchy (the flow's synthesis script with ``read_slang
        --keep-hierarchy`` and no ``-flatten``).
      - done
+   * - T1
+     - The column's capture macro clock pins and registers lie up to about
+       2.4 mm of wire from the clock root at the north edge centre, against
+       2.1 mm for release 1.0's farthest sinks, whose 4.355 ns leave 0.745 ns
+       against 5.1 ns.
+     - high
+     - Root at the north edge centre, the column's registers in its upper
+       part, a trunk of its own for the capture macros' clock pins.
+     - Not measured: no trial of release 1.1's top reached the clock trees
+       (run top-trial-column), since none passed T4 first.
+     - open; the floorplan was not adopted
+   * - T2
+     - Turned by 90 degrees, the SRAMs' Metal4 supply pins run east to west,
+       parallel to the Metal5 straps that crossed them in release 1.0, so
+       most would connect nowhere.
+     - high
+     - In the partition the core grid's TopMetal1 straps cross the turned
+       deskew macros and join their pins by via stacks, and the floorplan
+       places the macros so that two straps cross every pin. The turned
+       capture macros get TopMetal1 straps of their own a quarter pitch from
+       the top's, joined to their pins and to the TopMetal2 straps. The
+       floorplan check counts the straps with via stacks on every supply pin
+       shape, and fails on a macro moved by 8 um (32 pins with one strap).
+     - Runs lane-trial-turned (224 pin shapes, two or more straps each, the
+       power check connected) and top-trial-column (400 pin shapes); LVS
+       and a drop map were not run, since neither level was signed off on
+       this floorplan.
+     - fix built and checked at the floorplan; not signed off
+   * - T3
+     - The column less the two turned capture macros leaves about
+       154,000 um2, too little for the capture logic, the configuration
+       decoder and the record FIFO.
+     - medium
+     - The column takes the capture macros, the capture logic and the
+       configuration decoder; the record FIFO stays above the row.
+     - Run top-trial-column: global placement put the record FIFO between the
+       capture macros and left most of the capture logic and the host
+       configuration above the row (column 25.9% dense). The floorplan check
+       reports the density of the column and of the three thirds of the
+       region above the row.
+     - not met; the floorplan was not adopted
+   * - T4
+     - The region above the row drops from 446 to about 340 um, where release
+       1.0's overflow already is.
+     - medium
+     - Adopt release 1.1's floorplan only if the global route after the
+       trees has at most 1,904 overflows with the middle rows no fuller and
+       timing no worse, else try the capture macros on the north edge.
+     - Run top-trial-column: 15,826 overflows before the trees with the
+       capture macros in the column, 35,259 with them on the north edge,
+       32,791 at a lower density, against 557 for release 1.0; the middle
+       third of the region 70 to 76% full on average against 47%.
+     - failed; release 1.0's floorplan stays
+   * - T5
+     - With mirrored partitions the pitch that keeps the top's straps in
+       the same place over each partition is a multiple of 18.9 um, 756 um
+       with channels of about 21 um.
+     - low
+     - The partition's straps are symmetric about its centre line and the
+       partitions stand 756 um apart, from a start that puts the top's
+       straps midway between the partition's.
+     - Run top-trial-column: 38 full straps over each of the four
+       partitions at the same offsets, where release 1.0 has 2 and 42 stubs
+       over lane 2; the floorplan check checks the pitch.
+     - done in release 1.1's floorplan, which was not adopted
+   * - G1
+     - The top's worst setup path (``u_top_regs.part_select[2]`` to
+       ``u_top_regs.read_stage_word[31]``, +0.053 ns) launches and captures
+       on two ``clk_core`` trees that split at the port, so OCV takes about
+       0.4 ns of it.
+     - medium
+     - Build the tree so that the read-back shares a trunk, on the new
+       floorplan.
+     - Not done: release 1.1's floorplan did not reach the clock trees
+       (run top-trial-column), and release 1.0's build was not changed.
+     - open
+   * - G3
+     - The report excerpts in runs/ were those of run top-full-second, and
+       some pictures named no run.
+     - low
+     - ``flow/excerpt.sh`` cuts a run's excerpts from its build (sign-off's
+       worst path of each mode and corner at both levels, the congestion
+       after the trees, the drop at the named spots); ``make records
+       RUN=NAME`` names every picture after its run.
+     - Run release-1.0's excerpts in runs/excerpts/release-1.0/; eleven
+       pictures renamed after their runs.
+     - done
+   * - G4
+     - Two mutant survivors were said to be invisible at the ports: the
+       lane's deskew write enable without reset and the top's ``scan_en``
+       stuck at 0 in ``scan_en | scan_mode``.
+     - low
+     - The lane's is caught: the reset_lane run resets the lanes while a
+       word with a disparity error is on its way to the macros and leaves
+       the reset in scan mode, so the core side reads address 0 back; no
+       error may be delivered. The top's differs from the design only with
+       ``scan_en`` at 1 and ``scan_mode`` at 0, which is no mode of the
+       block (interface specification, section Scan; design specification,
+       section Scan and clock gating), so it has no test.
+     - Bench reset_lane; the lane's mutant check catches it (30 of 30).
+     - done
+   * - G5
+     - Release 1.0 was not signed off with the release bar.
+     - low
+     - ``signoff run ... --release`` on each level of the release build.
+     - Run release-1.0's build: the lane SIGNOFF PASS with ``--release``
+       (30 checks; lock, frozen, rebuilt and levels not applicable).
+     - lane done; the top's below
+

@@ -712,32 +712,43 @@ about 1:1.4 in the requirements is not met and stays an open item.
 The macros' width is not what stops a 1:1.4 partition. At 1:1.4 and 52% the
 core would be 715.68 x 1,001.70 um. A deskew macro turned by 90 degrees is
 136.97 um wide and 702.83 um tall, and the two side by side with their halos
-take about 297 x 723 um of that core, so the partition alone could be drawn
-at 1:1.4. The conflict is with the top, whose width is the row of partitions.
+take about 297 x 723 um of that core, so the partition alone can be drawn at
+1:1.4. The build setting ``FLOORPLAN=1.1`` draws it so (run
+lane-trial-turned), with the macros turned back to back at the middle of the
+core and the supply straps placed so that two cross every macro supply pin.
 
-==================================== ===================== =====================
-figure                               partition at 1:1.4    as built, 1:1.12
-==================================== ===================== =====================
-partition die (um)                   734.88 x 1,016.82     822.24 x 910.98
-partition row with margins (um)      3,069.12              3,418.56
-top core at 54% (um)                 3,069.12 x 1,538.46   3,418.56 x 1,379.70
-top aspect                           2.0:1                 2.48:1
-==================================== ===================== =====================
+Nor does the top's outline stop it. An earlier version of this section
+assumed the top to be exactly as wide as its row of partitions, which made
+a row of 1:1.4 partitions force the top to about 2.0:1. The requirements ask
+for a row along the south edge, not for a row that spans the top. Four
+partitions of 734.88 x 1,016.82 um at a pitch of 756 um (40 supply strap
+pitches, channels of 21.12 um) make a row of 3,002.88 um, which leaves a
+column of 367 x 1,017 um at the west end of the unchanged 3,437.76 x
+1,394.82 um outline.
 
-The row is 2 x 20.16 um of margin, four partitions and three channels of
-29.76 um, so 40.32 + 4 x 734.88 + 89.28 = 3,069.12 um. The top's height then
-follows from its own area at 54%, as flow/top_floorplan.tcl computes it. The
-top's cells take 551,498 um2 at its floorplan, the script allows 14% more for
-what placement adds, and its three macros take 235,850 um2 (run
-top-full-second). At 54% this needs 1,601,033 um2.
-The partitions, the channels between them and the 180 x 180 um keep-out add
-3,112,144 um2 with the narrow partition. The core is then 4,713,177 um2, or
-1,536 um tall on a width of 3,069 um, and the top comes to 2.0:1 instead of
-about 2.4:1. Kept at 2.4:1 on that row, the top would be 1,279 um tall and
-leave 812,646 um2 for 864,558 um2 of placed cells and macros, which is 106%.
+============================== ===================== =====================
+figure                         release 1.0           partition at 1:1.4
+============================== ===================== =====================
+partition die (um)             822.24 x 910.98       734.88 x 1,016.82
+partition core aspect          1:1.12                1:1.40
+row of four (um)               3,378.24              3,002.88
+region above the row (um)      about 3,400 x 446     about 3,400 x 340
+column beside the row (um)     none                  367 x 1,017
+============================== ===================== =====================
 
-The top's outline is what chip integration sees, so the top keeps its 2.4:1
-outline (2.48:1 as built) and the partition stays at 1:1.12.
+What stops it is routing at the top. The region above the row loses a
+quarter of its height, and with it a quarter of the horizontal tracks of
+every vertical cut, while in release 1.0 its middle rows were already 75 to
+90% full after the clock trees. The column cannot take that wiring over,
+since the partitions close its east side on Metal1 to Metal5 and the die
+edge its west, so everything placed in it is wired northwards through its
+own width. In the trials of run top-trial-column the global route before
+the trees gave 15,826 overflows with the capture macros turned in the
+column, 32,791 with the same at a lower placement density and 35,259 with
+the capture macros on the north edge, against 557 for release 1.0, and the
+floorplan is adopted only with at most 1,904 after the trees. The top keeps
+its outline (2.48:1) and release 1.0's floorplan, and the partition stays at
+1:1.12.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~

@@ -60,6 +60,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``top-trial-eco-capacitance``      66e64d5  finish  +0.118    +1.978    n/a    +0.036  1,500     0    n/a        4,716,590
 ``top-full-sixth``                 66e64d5  finish  +0.049    +1.980    n/a    +0.034  1,500     0    40,448     4,716,590
 ``release-1.0``                    66e64d5  finish  +0.053    +1.978    n/a    +0.036  1,500     0    40,437     4,716,590
+``lane-trial-turned``              66e64d5  finish  -0.299    +1.890    n/a    +0.028  109       0    13,824     716,897
+``top-trial-column``               66e64d5  groute  -5.956    +2.114    n/a    n/a     15,826    n/a  n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -192,6 +194,23 @@ Records:
   short of lane 2 (pdngen drops a strap within 3.19 um of a partition's
   pin; lane 2's pins stand 2.00 um from them), and why no stripe offset
   alone crosses all four partitions
+- ``lane-trial-turned.rst``: the partition at 1:1.4 with its deskew
+  macros turned (``FLOORPLAN=1.1``): three placements, tie cells moved to
+  the macro pins (overflow 1,136 to 85), then routed to -0.299 ns of setup,
+  where nets in the east column detour through the west one
+- ``top-trial-column.rst``: the top on that partition with a column beside
+  the row: the capture macros in the column (15,826 overflows before the
+  trees), the same at lower density (32,791) and on the north edge
+  (35,259), and a fence of the register file that the tools could not
+  place; not adopted
+
+Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
+``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,
+``lane_trial_turned_ties_units.png`` and ``lane_trial_turned_ties_congestion.png``
+(run lane-trial-turned), and ``top_trial_column_*.png``,
+``top_trial_north_capture_*.png`` and ``top_trial_column_density_*.png``
+(cells by unit and congestion at the global route before the trees, run
+top-trial-column).
 
 Pictures: ``release_1_0_final.png`` (the routed top of run release-1.0 by
 layer), ``release_1_0_units.png`` and ``lane_release_1_0_units.png`` (both

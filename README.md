@@ -26,6 +26,13 @@ through all chains of both routed levels, the four-state reset check,
 deskew latency and the floorplan checks. What stays open is listed under
 Release 1.0, in `signoff/pending` and under Known weaknesses.
 
+Release 1.1, the partition at 1:1.4 inside the same top, was built behind
+the setting `FLOORPLAN=1.1` and not adopted: the partition fits, but the
+top's global route on it overflowed 15,826 to 35,259 times before the clock
+trees in three floorplans, against 557 for release 1.0 (runs
+lane-trial-turned and top-trial-column). The default build stays release
+1.0's floorplan (section Release 1.1 below).
+
 ## Targets
 
 Figures are from run release-1.0, one `make signoff` at eight threads in a
@@ -44,14 +51,14 @@ the flow's own reports of the same build (runs/release-1.0.rst).
 | deskew latency, strobe to merged word | <= 8 core cycles | 7 at rotations 0 to 3 on every lane (`make check-latency`) | release-1.0 | as above |
 | throughput, merged words per 1,000 lane words | 1,000 | 1,000 (`+test=workload`, both levels' sign-off) | release-1.0 | as above |
 | static IR drop at the power-virus load | lane 0.64%, top 0.96% of the supply | lane 0.124% (1.48 mV); top 0.7267% (8.72 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; with the partition's own drop added, lane 0's macros 0.693%, lane 3's 0.713%; the merge 0.679%, the parser 0.635%, the clock root 0.590% (`make ir-maps-top`); power 136.23 mW at the top with its partitions, 23.01 mW a lane | release-1.0 | as above |
-| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 55.0% placed; 1:1.12 (open, derivation in the specification) | release-1.0 | as above |
+| partition utilization and aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 55.0% placed; 1:1.12 (open: a 1:1.4 partition was built, but the top could not route on it; specification, section Partition outline and aspect) | release-1.0; lane-trial-turned, top-trial-column | as above |
 | top utilization and aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.5% placed; 2.48:1; centre region 55.9% placed | release-1.0 | as above |
 | outline at RTL freeze | lane at most 750,000 um2, top at most 4,800,000 um2 | lane 749,044 um2; top 4,795,056 um2 | release-1.0 | as above |
 | placed instances, SRAMs | about 78,000, 11 | lane 13,672 routed, fill left out; top 40,437 routed, fill left out: 95,125 in all with the four partitions; 11 SRAMs | release-1.0 | as above |
 | scan chains | <= 600 flops, one clock a chain | lane 280 to 284 (6 chains), top 549 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | release-1.0 | as above |
 | global-route overflow | 0 | lane 7 at the routing stage's route; top 1,904 after the trees and 1,500 at the routing stage (open), which the detailed router resolves (no violation after 9 rounds, 23,179 after the first) | release-1.0 | as above |
 | DRC, LVS, antennas, router violations | none | both levels: DRC, LVS, antennas and routing pass | release-1.0 | as above |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | release-1.0 (both levels' sign-off) | as above |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20; with the reset_lane check of commit e6fb5c6 the lane 30 of 30 (sign-off's mutant check on that commit's bench) | release-1.0 (both levels' sign-off) | as above |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | release-1.0 | as above |
 
 ## Release 1.0
@@ -96,7 +103,7 @@ Open:
 | --- | --- | --- |
 | partition aspect (`lane_aspect` in `signoff/pending`) | 1:1.12 against about 1:1.4 | the top's outline: four partitions of 1:1.4 in a row would make the top 2.0:1, not 2.4:1, at the planned utilizations; the derivation is in the pending row and the specification |
 | top global-route overflow (`top_groute_overflow` in `signoff/pending`) | 1,904 after the trees, 1,500 at the routing stage, against 0 | the strip above the partitions is about 69% full on average and 75 to 90% in its middle rows; the detailed router resolves it (none left after its ninth round), and routing, antennas and DRC pass |
-| two mutant survivors without a test | lane 29 of 30, top 29 of 30 (limits met) | the lane's deskew write enable without reset and the top's scan enable stuck at 0 in one clock gate's test enable cannot be seen at the ports (Known weaknesses) |
+| mutant survivors | lane 29 of 30, top 29 of 30 (limits met) | the lane's survivor is caught by a bench check added after the release (lane 30 of 30); the top's differs from the design only in no mode of the block (Known weaknesses) |
 | one parameterized single-port SRAM wrapper | two wrappers kept | the generate block adds a name to every macro's instance path, which the drop maps, the integration notes and every layout do not survive (Known weaknesses) |
 | small margins | setup +0.053 ns on the read-back; shift-mode capacitance 599.2 of 600 fF on one input buffer | two `clk_core` trees with no common path under the read-back; a scan input's net from the west edge to lane 3 (Known weaknesses) |
 | exact repetition | the top's ECO rounds differed from run top-full-sixth's (+0.053 against +0.049 ns) | the detailed router's track assignment in the ECO reroute varied at eight threads on the same inputs (Known weaknesses) |
@@ -116,9 +123,52 @@ top's routing stage on; the earlier stages were not sampled). `build/` may be a 
 stage reruns when the content of its inputs changes. Afterwards `make
 lane-views` and `make top-views` leave the views under `build/views/`
 (already built by `make signoff`), `make ir-maps-top` the drop maps and
-`make records` the report excerpts and pictures. Keep eight threads: the
+`make records RUN=NAME` the report excerpts and pictures. Keep eight threads: the
 lane repeats byte for byte at a fixed count, and the top's stage figures
 repeat up to its ECO stage, whose figures then vary by a few picoseconds.
+
+## Release 1.1
+
+Release 1.1 was to draw the partition at about 1:1.4 inside the top's
+unchanged outline. It is not made: main's default build stays release
+1.0's floorplan, and release 1.0 is rebuilt as its section says. The new
+floorplan is kept behind the build setting `FLOORPLAN=1.1` for both levels,
+with its trials recorded (runs/lane-trial-turned.rst and
+runs/top-trial-column.rst, figures from the flow's own reports at eight
+threads).
+
+What it does:
+
+- The partition: core 715.68 x 1,001.70 um (1:1.40, 52.0%, die 734.88 x
+  1,016.82 um, 747,241 um2). Both deskew macros are turned by 90 degrees,
+  side by side at the middle of the core with their pin edges facing the
+  logic west and east of them; the lane bus stays on the south edge and
+  the read port on the north edge. Its TopMetal1 straps are symmetric about
+  its centre line, and the macros are placed so that two straps with via
+  stacks cross each of their 224 supply pin shapes (the floorplan check
+  counts them and fails on a macro moved by 8 um). Tie cells move to the
+  macro pins that they tie, which took the global-route overflow from
+  1,136 to 85.
+- The top: the same outline, keep-out, AUX log and pin edges; the row from
+  x = 398.40 um with a pitch of 756 um (40 strap pitches, channels of
+  21.12 um), so that all four partitions have the same 38 TopMetal1 straps
+  over them at the same offsets; a column of 367 x 1,017 um west of the row
+  with the two capture macros turned, each with TopMetal1 straps of its own
+  that cross every supply pin twice.
+
+Why it is not adopted:
+
+| item | figure | cause |
+| --- | --- | --- |
+| top global-route overflow before the trees | 15,826 with the capture macros in the column, 35,259 on the north edge, 32,791 at a lower density, against 557 for release 1.0; at most 1,904 after the trees adopts it | the region above the row is 340 um high instead of 446, and the column is wired only northwards, through the channel between its macros (runs/top-trial-column.rst) |
+| partition setup | -0.299 ns after the ECO round (release 1.0's lane +0.356 ns at sign-off) | the east logic column's vertical wires detour through the west column; the partition was not taken further once the top failed (runs/lane-trial-turned.rst) |
+| `clk_core` insertion and skew at the column, the read-back's shared trunk | not measured | no trial of the top reached the clock trees |
+
+Findings on release 1.0 that were closed on its own build: the report
+excerpts of run release-1.0 under runs/excerpts/release-1.0/ and every
+picture named after its run; the lane's mutant survivor caught by the
+reset_lane run; the release bar (`signoff run ... --release`) on run
+release-1.0's lane, SIGNOFF PASS with 30 checks.
 
 ## Status
 
@@ -258,15 +308,20 @@ finding or a failing test. At the last runs:
 - In shift mode one input buffer (`input1819`, the `sg13g2_buf_2` that the `scan_in[22]` port on the west edge
   drives) carries its net across the die to lane 3's scan input, 599.2 fF against its 600 fF limit at the slow
   corner, in runs top-full-sixth and release-1.0 alike; it passes, with almost no margin.
-- Two mutant survivors have no test, because no test through the ports can see them. Without its reset, the
-  lane's deskew write enable stays high until the first `clk_lane` edge of a reset, so the word registered just
-  before the reset is written once more at address 0, where the reset has put the write address. Either reset
-  clears both pointers, so address 0 is the next address written, and the first word after the release
-  overwrites it before the write pointer that makes it readable reaches the core side; lane BIST starts only
-  after the reset has taken effect and writes every address before it reads one. The second is the top's scan
-  enable stuck at 0 in a clock gate's test enable (`scan_en | scan_mode`), which differs from the design only
-  while `scan_en` is 1 and `scan_mode` is 0, neither functional mode nor shift; in shift, `scan_mode` alone
-  opens the clock gates.
+- One mutant survivor has no test: the top's scan enable stuck at 0 in its clock gates' test enable
+  (`scan_en | scan_mode` in `dptrg_top`). It differs from the design only while `scan_en` is 1 and `scan_mode`
+  is 0, which is no mode of the block. The interface specification (section Scan) defines functional mode with
+  both at 0 and shift with both at 1, and the design specification (section Scan and clock gating) adds the
+  capture cycle with `scan_en` at 0 and `scan_mode` at 1. In all three `scan_en | scan_mode` equals
+  `scan_mode`. With `scan_en` at 1 every flop takes its scan input (integration notes, section Scan), so the
+  block has no function there that a test could expect; the RTL held in that combination fails every run of
+  the bench.
+- The lane's other survivor, its deskew write enable without reset, is caught by the reset_lane run: the lanes
+  are reset while a word with a disparity error is on its way to the macros and leave the reset in scan mode,
+  so the core side reads address 0 back, and no disparity error may be delivered. The check places its error
+  words by the lane pipeline's offset of eight `clk_lane` cycles from the port to the write registers, measured
+  on this design. An RTL change that moves the offset more than three cycles later or two earlier takes the
+  word on its way to the macros out of the error words, and the check no longer sees a write during reset.
 - The four-record check of the capture run depends on pipeline offsets measured on this design, within four
   attempts; an RTL change that moves them further will fail it as "no attempt made four records in one cycle".
 - The two single-port SRAM wrappers differ only in width but stay two files: one parameterized wrapper needs a
@@ -299,7 +354,8 @@ IHP platform under `$FLOW_HOME`.
 | `make flat-timing`, `make check-clock-skew` | timing across the hierarchy in both modes and at both corners, and `clk_core` skew and insertion delay against 0.7 and 5.1 ns |
 | `make ir-maps-lane`, `make ir-maps-top` | drop maps and the figures at the named spots from sign-off's IR results |
 | `make top-power-taps` | the top's supply taps for its sign-off configuration |
-| `make lane-image`, `make top-image`, `make records` | layout pictures (cells by unit, congestion, wires by layer), and report excerpts and pictures into runs/ |
+| `make lane-image`, `make top-image`, `make records RUN=NAME` | layout pictures (cells by unit, congestion, wires by layer), and the run's report excerpts (runs/excerpts/NAME/) and pictures, named after the run, into runs/ |
+| `make FLOORPLAN=1.1 ...` | any of the above on release 1.1's floorplan (the partition at 1:1.4, section Release 1.1) in place of release 1.0's, which is the default |
 
 Stages rerun when the content of their inputs changes. The test command, which
 `.ci/run` calls, is
