@@ -162,7 +162,7 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
      - First drop map at both levels with the workload's activity, with
        figures at the macros of lanes 0 and 3 and at the merge, before and
        after each grid change. Sign-off IR check at both levels.
-     - first maps (runs ir_top_VDD.png, ir_lane_VDD.png): the top fed only
+     - first maps (make ir-maps-top and ir-maps-lane): the top fed only
        at its ten TopMetal2 taps drops 0.763% at worst (lane 2); with the
        partition's own drop, lane 0's macros 0.731%, lane 3's 0.753%, the
        merge 0.727%, within the top's 0.96%; the lane alone 0.146% (runs

@@ -10,6 +10,9 @@ degrees and stand side by side at the middle of the core, the high word's
 a south band of 102 um and under a north band of 197 um. The lane's own
 floorplan check passes on every placement below, the two supply straps with
 via stacks on each of the 112 supply pin shapes of both macros included.
+The same check on a floorplan with the macro pair moved 8 um east failed:
+32 VDD pin shapes of each macro had one strap, while the power grid check
+still found every shape connected.
 
 Placement and global route
 --------------------------

@@ -71,6 +71,8 @@ north edge west of the middle, as in release 1.0, and the column for logic
 alone (the west pins then run down the column's edge). Global placement
 put the record FIFO and the host configuration in the column. The region
 under the capture macros is 200 um high, and its overflow rose to 35,259.
+The worst placed setup path was ``u_core.u_merge.high_level[3]`` to
+``u_core.u_merge.guard[1]`` (+0.12 ns).
 Pictures: ``top_trial_north_capture_units.png``,
 ``top_trial_north_capture_congestion.png``.
 
@@ -79,7 +81,9 @@ against 0.62 and 0.66) by the ratio of the two strip heights, so that each
 horizontal track of the shorter region above the row carries what it
 carried in release 1.0. The spread cells filled the column under the
 capture macros, whose nets all run north through the same channel, and the
-overflow doubled. Pictures: ``top_trial_column_density_units.png``,
+overflow doubled. The worst placed setup path was
+``u_core.u_sequencer.stage_q[2]`` to ``u_core.u_sequencer.expire_q``
+(+0.17 ns). Pictures: ``top_trial_column_density_units.png``,
 ``top_trial_column_density_congestion.png``.
 
 A fourth trial fenced the register file, whose nets crossed 45% of the
@@ -88,7 +92,13 @@ hottest gcells of the first trial (the merge 31%, the host configuration
 placement stopped in the resizer (``RSZ-2008 buffering pin ... wire step
 options empty``) after adding 5,207 buffers on 1,167 nets, 305 of them long
 wires out of the column, and detailed placement could not legalize the
-fenced cells (``DPL-0036``). It gave no global route to compare.
+fenced cells (``DPL-0036``). It gave no global route to compare. Two more attempts ended the same way:
+the same fence with global placement that is not timing-driven (detailed
+placement failed, ``DPL-0036``, and its global route had not finished
+after 20 minutes when it was stopped), and the column trial with a
+placement blockage of 20% density between the capture macros, to keep that
+channel for their own wiring (detailed placement could not place 11 cells,
+among them two of the capture macros' tie cells, ``DPL-0036``).
 
 What limits it
 --------------

@@ -185,6 +185,7 @@ release-1.0's lane, SIGNOFF PASS with 30 checks.
 | top: detailed routing, GDS, sign-off | run release-1.0: detailed routing to no violation in 9 rounds, antenna rounds, three ECO rounds (clock balancing on extracted parasitics, electrical repair on the extraction's report, buffers at weak drivers of paths near setup, hold repair with a margin on the partitions' outputs, resizing), GDS, views; SIGNOFF PASS, 30 checks |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
 | release 1.0 | made: commit 3caa993, run release-1.0 (Release 1.0 above) |
+| release 1.1 (partition at 1:1.4) | built behind `FLOORPLAN=1.1` and not adopted: the top's global route overflowed 15,826 to 35,259 times before the trees in three floorplans (runs lane-trial-turned, top-trial-column; Release 1.1 above) |
 
 ## RTL freeze
 
