@@ -40,6 +40,24 @@ proc cell_area {inst} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+# Area of the cells whose centres lie in a box, in um2
+proc cells_in {x0 y0 x1 y1} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set area [expr {$area + [cell_area $inst]}]
+    }
+  }
+  return $area
+}
+
 # Box of a macro's master in the placed macro, by the orientation's mapping of master coordinates
 proc placed_box {inst x0 y0 x1 y1} {
   set mapping [dict get {R0 {x y} R90 {-y x} R180 {-x -y} R270 {y -x} MY {-x y} MX {x -y} MYR90 {-y -x}
@@ -400,19 +418,7 @@ if {$level eq "top"} {
     set region_x1 [$aux_box xMin]
     set region_y0 [[[lindex $lanes 0] getBBox] yMax]
     set region_y1 [$core yMax]
-    set region_cells 0.0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
-        continue
-      }
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x >= $region_x0 && $x < $region_x1 && $y >= $region_y0 && $y < $region_y1} {
-        set region_cells [expr {$region_cells + [cell_area $inst]}]
-      }
-    }
+    set region_cells [cells_in $region_x0 $region_y0 $region_x1 $region_y1]
     set region_area [expr {[um [expr {$region_x1 - $region_x0}]] * [um [expr {$region_y1 - $region_y0}]]}]
     set region_density [expr {$region_cells / $region_area}]
     check [expr {$region_density <= 0.70}] \
@@ -445,19 +451,7 @@ if {$level eq "top"} {
       if {$dx > 0 && $dy > 0} {
         set area [expr {$area - double($dx) * $dy}]
       }
-      set region_cells 0.0
-      foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
-          continue
-        }
-        set cell [$inst getBBox]
-        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-          set region_cells [expr {$region_cells + [cell_area $inst]}]
-        }
-      }
+      set region_cells [cells_in $x0 $y0 $x1 $y1]
       set density [expr {$region_cells / ($area / 1e6)}]
       check [expr {$density <= 0.70}] [format "%s density %.1f%% (cells %.0f um2 in %.0f um2 free)" $name \
         [expr {100 * $density}] $region_cells [expr {$area / 1e6}]]
