@@ -550,7 +550,8 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        ``scan_en`` at 1 and ``scan_mode`` at 0, which is no mode of the
        block (interface specification, section Scan; design specification,
        section Scan and clock gating), so it has no test.
-     - Bench reset_lane; the lane's mutant check catches it (30 of 30).
+     - Bench reset_lane; the lane's mutant check on commit d078f82
+       catches it (30 of 30, control logic 20 of 20).
      - done
    * - G5
      - Release 1.0 was not signed off with the release bar.

@@ -58,7 +58,7 @@ the flow's own reports of the same build (runs/release-1.0.rst).
 | scan chains | <= 600 flops, one clock a chain | lane 280 to 284 (6 chains), top 549 to 550 (10 chains); all 34 chains of the routed top, partitions included, shift (`make check-scan-top`) | release-1.0 | as above |
 | global-route overflow | 0 | lane 7 at the routing stage's route; top 1,904 after the trees and 1,500 at the routing stage (open), which the detailed router resolves (no violation after 9 rounds, 23,179 after the first) | release-1.0 | as above |
 | DRC, LVS, antennas, router violations | none | both levels: DRC, LVS, antennas and routing pass | release-1.0 | as above |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20; with the reset_lane check of commit e6fb5c6 the lane 30 of 30 (sign-off's mutant check on that commit's bench) | release-1.0 (both levels' sign-off) | as above |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | lane 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20; with the reset_lane check the lane 30 of 30 and 20 of 20 (sign-off's bench, coverage and mutant checks on commit d078f82; lines 99.2%, branches 99.0%) | release-1.0 (both levels' sign-off) | as above |
 | line and branch coverage | 90% | lane 99.2% and 99.0%; top 98.3% and 98.0% | release-1.0 | as above |
 
 ## Release 1.0
