@@ -501,8 +501,9 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        timing no worse, else try the capture macros on the north edge.
      - Run top-trial-column: 15,826 overflows before the trees with the
        capture macros in the column, 35,259 with them on the north edge,
-       32,791 at a lower density, against 557 for release 1.0; the middle
-       third of the region 70 to 76% full on average against 47%.
+       32,791 at a lower density, 11,495 with one in each place, against
+       557 for release 1.0; the middle third of the region 70 to 76% full
+       on average against 47%.
      - failed; release 1.0's floorplan stays
    * - T5
      - With mirrored partitions the pitch that keeps the top's straps in

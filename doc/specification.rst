@@ -744,8 +744,9 @@ since the partitions close its east side on Metal1 to Metal5 and the die
 edge its west, so everything placed in it is wired northwards through its
 own width. In the trials of run top-trial-column the global route before
 the trees gave 15,826 overflows with the capture macros turned in the
-column, 32,791 with the same at a lower placement density and 35,259 with
-the capture macros on the north edge, against 557 for release 1.0, and the
+column, 32,791 with the same at a lower placement density, 35,259 with
+the capture macros on the north edge and 11,495 with one in the column and
+one on the north edge, against 557 for release 1.0, and the
 floorplan is adopted only with at most 1,904 after the trees. The top keeps
 its outline (2.48:1) and release 1.0's floorplan, and the partition stays at
 1:1.12.

@@ -200,8 +200,8 @@ Records:
   where nets in the east column detour through the west one
 - ``top-trial-column.rst``: the top on that partition with a column beside
   the row: the capture macros in the column (15,826 overflows before the
-  trees), the same at lower density (32,791) and on the north edge
-  (35,259), and a fence of the register file that the tools could not
+  trees), the same at lower density (32,791), on the north edge
+  (35,259) and one in each place (11,495), and a fence of the register file that the tools could not
   place; not adopted
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,

@@ -39,6 +39,11 @@ column, row 2.1 um higher   17,546     204          column 190,        not compu
 north capture (fallback)    35,259     1,589        strip under the    76%, 93%          +0.12 / -6.78 ns
                                                     capture macros
                                                     887, strip 111
+split capture               11,495     186          pin row 168,       70%, 85%          -0.04 / -10.14 ns
+                                                    strip 16, column
+                                                    1
+split, row 2.1 um higher    11,584     19           pin row 1, others  70%, 84%          +0.29 / -6.86 ns
+                                                    18
 column, density 0.45        32,791     3,600        column 3,154       68%, 82%          +0.17 / -5.52 ns
 =========================== ========== ============ ================== ================= =================
 
@@ -86,7 +91,23 @@ overflow doubled. The worst placed setup path was
 (+0.17 ns). Pictures: ``top_trial_column_density_units.png``,
 ``top_trial_column_density_congestion.png``.
 
-A fourth trial fenced the register file, whose nets crossed 45% of the
+*Split capture* takes one capture macro out of each bottleneck: the low
+half turned at the top of the column, facing east onto 228 um of logic,
+and the high half upright at the north-west corner, as in release 1.0. The
+column no longer overflows (1 gcell), and the overflow fell to 11,495,
+most of the over-capacity gcells again in the row at the partitions' pins.
+With the row raised by 2.1 um as above that row cleared as well (19 gcells
+at capacity in all), but the overflow stayed at 11,584, on 17,528 nets,
+spread over the region above the row, whose middle third is 70% full on
+average against 47% in release 1.0. This is the overflow of the shorter
+region itself, and six times what release 1.0 may have after the trees.
+The worst placed setup paths were ``u_core.u_merge.valid_q[0]`` to
+``u_core.u_merge.guard[1]`` (-0.04 ns) and, with the row raised,
+``u_core.u_merge.high_level[0]`` to ``u_core.u_merge.condition_hits[103]``
+(+0.29 ns). Pictures: ``top_trial_split_capture_units.png``,
+``top_trial_split_capture_congestion.png``.
+
+A further trial fenced the register file, whose nets crossed 45% of the
 hottest gcells of the first trial (the merge 31%, the host configuration
 10%), into the column of the north-capture floorplan. Timing-driven global
 placement stopped in the resizer (``RSZ-2008 buffering pin ... wire step
@@ -111,7 +132,8 @@ macros halve, while the units that fill the middle (register file, merge,
 sequencer) are bound to the partitions' read ports and to each other. The
 partition at 1:1.4 therefore stays unused at the top, and the top keeps
 release 1.0's floorplan. The rule that adopts the new floorplan was not
-met by any of the trials.
+met by any of the trials; the best, the split capture macros, overflowed
+11,495 times before the trees against 557.
 
 Not done: clock trees, the global route after them and routing on any of
 these floorplans; the insertion delay at the column (finding T1) and the

@@ -28,8 +28,8 @@ Release 1.0, in `signoff/pending` and under Known weaknesses.
 
 Release 1.1, the partition at 1:1.4 inside the same top, was built behind
 the setting `FLOORPLAN=1.1` and not adopted: the partition fits, but the
-top's global route on it overflowed 15,826 to 35,259 times before the clock
-trees in three floorplans, against 557 for release 1.0 (runs
+top's global route on it overflowed 11,495 to 35,259 times before the clock
+trees in four floorplans, against 557 for release 1.0 (runs
 lane-trial-turned and top-trial-column). The default build stays release
 1.0's floorplan (section Release 1.1 below).
 
@@ -160,7 +160,7 @@ Why it is not adopted:
 
 | item | figure | cause |
 | --- | --- | --- |
-| top global-route overflow before the trees | 15,826 with the capture macros in the column, 35,259 on the north edge, 32,791 at a lower density, against 557 for release 1.0; at most 1,904 after the trees adopts it | the region above the row is 340 um high instead of 446, and the column is wired only northwards, through the channel between its macros (runs/top-trial-column.rst) |
+| top global-route overflow before the trees | 15,826 with the capture macros in the column, 35,259 on the north edge, 32,791 at a lower density, 11,495 with one in the column and one on the north edge, against 557 for release 1.0; at most 1,904 after the trees adopts it | the region above the row is 340 um high instead of 446, and the column is wired only northwards, through the channel between its macros (runs/top-trial-column.rst) |
 | partition setup | -0.299 ns after the ECO round (release 1.0's lane +0.356 ns at sign-off) | the east logic column's vertical wires detour through the west column; the partition was not taken further once the top failed (runs/lane-trial-turned.rst) |
 | `clk_core` insertion and skew at the column, the read-back's shared trunk | not measured | no trial of the top reached the clock trees |
 
@@ -185,7 +185,7 @@ release-1.0's lane, SIGNOFF PASS with 30 checks.
 | top: detailed routing, GDS, sign-off | run release-1.0: detailed routing to no violation in 9 rounds, antenna rounds, three ECO rounds (clock balancing on extracted parasitics, electrical repair on the extraction's report, buffers at weak drivers of paths near setup, hold repair with a margin on the partitions' outputs, resizing), GDS, views; SIGNOFF PASS, 30 checks |
 | hand-off views (`make lane-views`, `make top-views`) | GDS, LEF with supply pins, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, constraints per mode and corner, pin order; the top is built from the partition's views alone |
 | release 1.0 | made: commit 3caa993, run release-1.0 (Release 1.0 above) |
-| release 1.1 (partition at 1:1.4) | built behind `FLOORPLAN=1.1` and not adopted: the top's global route overflowed 15,826 to 35,259 times before the trees in three floorplans (runs lane-trial-turned, top-trial-column; Release 1.1 above) |
+| release 1.1 (partition at 1:1.4) | built behind `FLOORPLAN=1.1` and not adopted: the top's global route overflowed 11,495 to 35,259 times before the trees in four floorplans (runs lane-trial-turned, top-trial-column; Release 1.1 above) |
 
 ## RTL freeze
 
