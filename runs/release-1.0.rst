@@ -154,3 +154,25 @@ The other files hold the key lines of each stage of each level, from
 ``lane_synth.txt`` to ``top_finish.txt`` (synthesis, floorplan, placement,
 global route, floorplan check, clock tree, routing, and the finish stage
 with its ECO rounds).
+
+Release bar
+-----------
+
+Each level of this run's build was signed off once more with the release
+bar, ``signoff run signoff/dptrg_lane.toml --release`` and the same for the
+top, in the clean clone of 3caa993 at eight threads (on 2026-12-27, with
+``--out`` folders of their own, the build itself unchanged):
+
+======== ========================================== ===========================
+level    verdict                                    not applicable
+======== ========================================== ===========================
+lane     SIGNOFF PASS, 30 checks passed            lock, frozen, rebuilt,
+                                                    levels
+top      SIGNOFF PASS, 31 checks passed            lock, frozen, rebuilt
+======== ========================================== ===========================
+
+The bar adds no failing check. Its DRC notes, at both levels, that the
+kit's extra rules were not run (a release of over 10,000 cells) and that
+density was not checked, as in the run's own sign-off. The lock is not
+compared in the clone; ``signoff run --only lock`` in the workplace passed
+on both levels (above).
