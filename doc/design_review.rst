@@ -558,7 +558,8 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
      - Release 1.0 was not signed off with the release bar.
      - low
      - ``signoff run ... --release`` on each level of the release build.
-     - Run release-1.0's build: the lane SIGNOFF PASS with ``--release``
-       (30 checks; lock, frozen, rebuilt and levels not applicable).
-     - lane done; the top's below
+     - Run release-1.0's build: SIGNOFF PASS with ``--release`` on the
+       lane (30 checks; lock, frozen, rebuilt and levels not applicable)
+       and on the top (31 checks; lock, frozen and rebuilt not applicable).
+     - done
 

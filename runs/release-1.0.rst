@@ -163,13 +163,12 @@ bar, ``signoff run signoff/dptrg_lane.toml --release`` and the same for the
 top, in the clean clone of 3caa993 at eight threads (on 2026-12-27, with
 ``--out`` folders of their own, the build itself unchanged):
 
-======== ========================================== ===========================
-level    verdict                                    not applicable
-======== ========================================== ===========================
-lane     SIGNOFF PASS, 30 checks passed            lock, frozen, rebuilt,
-                                                    levels
-top      SIGNOFF PASS, 31 checks passed            lock, frozen, rebuilt
-======== ========================================== ===========================
+======== ================================ =============================
+level    verdict                          not applicable
+======== ================================ =============================
+lane     SIGNOFF PASS, 30 checks passed   lock, frozen, rebuilt, levels
+top      SIGNOFF PASS, 31 checks passed   lock, frozen, rebuilt
+======== ================================ =============================
 
 The bar adds no failing check. Its DRC notes, at both levels, that the
 kit's extra rules were not run (a release of over 10,000 cells) and that

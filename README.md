@@ -168,7 +168,9 @@ Findings on release 1.0 that were closed on its own build: the report
 excerpts of run release-1.0 under runs/excerpts/release-1.0/ and every
 picture named after its run; the lane's mutant survivor caught by the
 reset_lane run; the release bar (`signoff run ... --release`) on run
-release-1.0's lane, SIGNOFF PASS with 30 checks.
+release-1.0's build, SIGNOFF PASS on the lane (30 checks) and the top (31
+checks), with the lock not applicable in the clone (runs/release-1.0.rst,
+section Release bar).
 
 ## Status
 
