@@ -75,6 +75,11 @@ cover such detours.
 A second ECO round on the finished database, started by hand, ended in a
 crash of OpenROAD (signal 11) inside ``repair_timing``.
 
+The router warned that 254 pins of the turned macros have no access point
+on the routing grid (``DRT-0418``), where release 1.0's upright macros had
+none; it routed them all. The turned macros' origins were placed for the
+supply straps, not for the signal tracks.
+
 Not done: sign-off of this lane, and a placement with the macro pair moved
 west to widen the east column. Since the top could not be built on this
 partition (runs top-trial-column and the two after it), the lane was not

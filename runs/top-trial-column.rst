@@ -135,6 +135,12 @@ release 1.0's floorplan. The rule that adopts the new floorplan was not
 met by any of the trials; the best, the split capture macros, overflowed
 11,495 times before the trees against 557.
 
+The top's grid script warned 200 times that no via was inserted between
+TopMetal1 and TopMetal2 (``PDN-0110``), where a TopMetal2 strap only grazes
+the north end of a partition's supply pin; release 1.0's had no such
+warning. Each pin is joined by the straps that cross it in full, and the
+power grid check found every shape connected.
+
 Not done: clock trees, the global route after them and routing on any of
 these floorplans; the insertion delay at the column (finding T1) and the
 register read-back's tree (finding G1) were therefore not measured here.
