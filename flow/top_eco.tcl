@@ -274,7 +274,7 @@ proc repair_extracted_electrical {tag} {
   }
   set block [ord::get_db_block]
   set nets [dict create]
-  set macro_loads {}
+  set macro_loads [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
@@ -284,7 +284,7 @@ proc repair_extracted_electrical {tag} {
       continue
     }
     if {[get_property $pin direction] eq "input" && [macro_pin $pin]} {
-      lappend macro_loads $pin
+      dict set macro_loads [get_full_name $pin] $pin
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -294,7 +294,11 @@ proc repair_extracted_electrical {tag} {
   }
   set sized 0
   set buffered 0
-  foreach pin [lsort -unique $macro_loads] {
+  # The macro pins are taken in name order. Sorted as objects, they came in the order of their memory addresses,
+  # which moves with the session's environment and working folder, so the buffers took other names and the
+  # incremental route after them differed between builds (run top-trial-eco-repeat).
+  foreach name [lsort [dict keys $macro_loads]] {
+    set pin [dict get $macro_loads $name]
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -load_pins $pin \
