@@ -62,6 +62,7 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``release-1.0``                    66e64d5  finish  +0.053    +1.978    n/a    +0.036  1,500     0    40,437     4,716,590
 ``lane-trial-turned``              66e64d5  finish  -0.299    +1.890    n/a    +0.028  109       0    13,824     716,897
 ``top-trial-column``               66e64d5  groute  -5.956    +2.114    n/a    n/a     15,826    n/a  n/a        4,716,590
+``top-trial-eco-repeat``           66e64d5  finish  +0.060    +1.978    n/a    +0.035  1,500     0    n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -201,14 +202,22 @@ Records:
 - ``top-trial-column.rst``: the top on that partition with a column beside
   the row: the capture macros in the column (15,826 overflows before the
   trees), the same at lower density (32,791), on the north edge
-  (35,259) and one in each place (11,495), and a fence of the register file that the tools could not
-  place; not adopted
+  (35,259) and one in each place (11,495), and a fence of the register
+  file that the tools could not place; not adopted
+- ``top-trial-eco-repeat.rst``: why the top's ECO stage did not repeat
+  (the first round took its macro pin buffers in the order of the pin
+  objects' memory addresses, which moved with the session's environment and
+  working folder), the fix (name order), and two builds of the finish and
+  ECO stages from one routed database, from different folders and
+  environments, that gave the same database byte for byte (setup
+  +0.060 ns, hold +0.035 ns by sign-off's timing group)
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,
 ``lane_trial_turned_ties_units.png`` and ``lane_trial_turned_ties_congestion.png``
 (run lane-trial-turned), and ``top_trial_column_*.png``,
-``top_trial_north_capture_*.png`` and ``top_trial_column_density_*.png``
+``top_trial_north_capture_*.png``, ``top_trial_column_density_*.png`` and
+``top_trial_split_capture_*.png``
 (cells by unit and congestion at the global route before the trees, run
 top-trial-column).
 
