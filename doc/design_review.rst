@@ -528,6 +528,23 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
      - Not done: release 1.1's floorplan did not reach the clock trees
        (run top-trial-column), and release 1.0's build was not changed.
      - open
+   * - G2
+     - Runs top-full-sixth and release-1.0 built the same inputs at eight
+       threads and parted in the ECO stage's first incremental detailed
+       route (+0.049 against +0.053 ns at sign-off), so a metal-only ECO
+       could not start from a rebuild of the release.
+     - medium
+     - The first ECO round named its ten macro and partition pin buffers in
+       the order of the pin objects' memory addresses, which moves with the
+       session's environment and working folder; it now takes the pins in
+       name order (commit d6d59bb).
+     - Run top-trial-eco-repeat: two builds of the finish and ECO stages
+       from run release-1.0's routed database, from different folders and
+       environments, gave a byte-identical final database (setup +0.060 ns,
+       hold +0.035 ns by sign-off's timing group; release-1.0 +0.053 and
+       +0.036 ns). Full sign-off of that database was not run.
+     - done; release 1.0 itself is rebuilt from its commit, and a
+       metal-only ECO on it starts from its own database
    * - G3
      - The report excerpts in runs/ were those of run top-full-second, and
        some pictures named no run.

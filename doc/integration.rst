@@ -290,8 +290,10 @@ capture cycle                    no timing mode of its own
 tap currents                     not reported
 shift-mode capacitance           599.2 fF against 600 fF on the ``scan_in[22]`` input buffer,     release-1.0
                                  whose net crosses the die to lane 3
-repetition                       a rebuild of the top at eight threads may differ by a few        release-1.0
-                                 picoseconds: the ECO stage's reroute is not exactly repeatable
+repetition                       a rebuild of the release commit may differ by a few picoseconds, release-1.0,
+                                 because its ECO round names macro pin buffers by memory address; top-trial-eco-repeat
+                                 from commit d6d59bb on the ECO stage repeats, and a metal-only
+                                 ECO on release 1.0 starts from the released database
 ================================ ================================================================ ==========================
 
 Each miss stands in the pending list with its figure and cause. The

@@ -65,8 +65,11 @@ the flow's own reports of the same build (runs/release-1.0.rst).
 
 Release 1.0 is commit **3caa993**. Its RTL is that of commit 66e64d5 (see RTL
 freeze) and its flow that of commit d41cd55: the commits between d41cd55 and
-3caa993 change only run records, documents and `signoff/pending`, and later
-commits change only records and documents. Run release-1.0 made it: one
+3caa993 change only run records, documents and `signoff/pending`. Later
+commits add release 1.1's floorplan behind `FLOORPLAN=1.1`, which leaves
+release 1.0's floorplan, grid and placement as they were, and make the top's
+ECO stage repeat (commit d6d59bb), after which a rebuild no longer gives
+release 1.0's top database; release 1.0 is rebuilt from its own commit. Run release-1.0 made it: one
 `make signoff` at eight threads (the Makefile's default) in a clean clone of
 3caa993 with an empty build folder, from 13:00 to 17:03 on 2026-12-26,
 uninterrupted and with nothing pulled into the clone; `make` ended with
@@ -106,7 +109,7 @@ Open:
 | mutant survivors | lane 29 of 30, top 29 of 30 (limits met) | the lane's survivor is caught by a bench check added after the release (lane 30 of 30); the top's differs from the design only in no mode of the block (Known weaknesses) |
 | one parameterized single-port SRAM wrapper | two wrappers kept | the generate block adds a name to every macro's instance path, which the drop maps, the integration notes and every layout do not survive (Known weaknesses) |
 | small margins | setup +0.053 ns on the read-back; shift-mode capacitance 599.2 of 600 fF on one input buffer | two `clk_core` trees with no common path under the read-back; a scan input's net from the west edge to lane 3 (Known weaknesses) |
-| exact repetition | the top's ECO rounds differed from run top-full-sixth's (+0.053 against +0.049 ns) | the detailed router's track assignment in the ECO reroute varied at eight threads on the same inputs (Known weaknesses) |
+| exact repetition | the top's ECO rounds differed from run top-full-sixth's (+0.053 against +0.049 ns) | the first ECO round named its macro pin buffers in the order of the pins' memory addresses, which moves with the session's environment and the clone's path; from commit d6d59bb they are named in pin name order and the ECO stage repeats byte for byte (run top-trial-eco-repeat), so a metal-only ECO on release 1.0 starts from the released database (Known weaknesses) |
 | TopMetal1 straps over lane 2 | stubs only; lane 2 is the worst drop spot (0.7267%) | pdngen drops straps within about 3.2 um of a partition pin (Known weaknesses) |
 
 Rebuilding: with the tools under Building on the path, the kit under
@@ -124,8 +127,10 @@ stage reruns when the content of its inputs changes. Afterwards `make
 lane-views` and `make top-views` leave the views under `build/views/`
 (already built by `make signoff`), `make ir-maps-top` the drop maps and
 `make records RUN=NAME` the report excerpts and pictures. Keep eight threads: the
-lane repeats byte for byte at a fixed count, and the top's stage figures
-repeat up to its ECO stage, whose figures then vary by a few picoseconds.
+lane repeats byte for byte at a fixed count. At 3caa993 the top's ECO stage
+may differ by a few picoseconds with the session's environment and the
+clone's path. From commit d6d59bb on it repeats, but it no longer gives
+release 1.0's database.
 
 ## Release 1.1
 
@@ -306,8 +311,15 @@ finding or a failing test. At the last runs:
   round the detailed router's incremental reroute of the same 749 nets assigned 33,422 vertical and 34,097
   horizontal wires to tracks where run top-full-sixth assigned 33,406 and 34,090, with every line of the log
   before it the same. The rounds then differed a little, and sign-off read +0.053 ns of setup against +0.049 ns,
-  hold +0.036 against +0.034 ns and skew across levels 0.647 against 0.642 ns. The cause inside the router was
-  not traced, so a rebuild of the top may differ from the release by a few picoseconds.
+  hold +0.036 against +0.034 ns and skew across levels 0.647 against 0.642 ns. The cause was the first round's
+  ten macro and partition pin buffers, named in the order of the pin objects' memory addresses, which moves with
+  the environment and the working folder's path. Commit d6d59bb names them in pin name order, and two builds of
+  the finish and ECO stages from one routed database, from different folders and environments, gave a
+  byte-identical database (run top-trial-eco-repeat, setup +0.060 ns by sign-off's timing group alone). That
+  database is not release 1.0's, so a metal-only ECO on release 1.0 starts from the released database itself,
+  which run release-1.0's build folder holds; it is not in the repository. The global-route and tree databases still
+  differ by 16 to 24 bytes between runs (not traced; the routing-stage database repeats), and one cell's
+  mirroring at placement differed in a rebuild of release 1.0's top placement from another folder.
 - In shift mode one input buffer (`input1819`, the `sg13g2_buf_2` that the `scan_in[22]` port on the west edge
   drives) carries its net across the die to lane 3's scan input, 599.2 fF against its 600 fF limit at the slow
   corner, in runs top-full-sixth and release-1.0 alike; it passes, with almost no margin.
