@@ -169,9 +169,10 @@ Why it is not adopted:
 | partition setup | -0.299 ns after the ECO round (release 1.0's lane +0.356 ns at sign-off) | the east logic column's vertical wires detour through the west column; the partition was not taken further once the top failed (runs/lane-trial-turned.rst) |
 | `clk_core` insertion and skew at the column, the read-back's shared trunk | not measured | no trial of the top reached the clock trees |
 
-Findings on release 1.0 that were closed on its own build: the report
-excerpts of run release-1.0 under runs/excerpts/release-1.0/ and every
-picture named after its run; the lane's mutant survivor caught by the
+Findings on release 1.0 that were closed on its own build: the top's ECO
+stage repeats byte for byte from one routed database (run
+top-trial-eco-repeat); the report excerpts of run release-1.0 under
+runs/excerpts/release-1.0/ and every picture named after its run; the lane's mutant survivor caught by the
 reset_lane run; the release bar (`signoff run ... --release`) on run
 release-1.0's build, SIGNOFF PASS on the lane (30 checks) and the top (31
 checks), with the lock not applicable in the clone (runs/release-1.0.rst,
