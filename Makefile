@@ -3,7 +3,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 THREADS ?= 8
-# Floorplan of both levels: release 1.0's, or release 1.1's with the partition at 1:1.4 (scripts flow/*_1_1.tcl)
+# Floorplan of both levels: release 1.0's, or release 1.1's with the partition at 1:1.4
 FLOORPLAN ?= 1.0
 ifeq ($(filter 1.0 1.1,$(FLOORPLAN)),)
 $(error FLOORPLAN is '$(FLOORPLAN)', neither 1.0 nor 1.1)
@@ -132,19 +132,17 @@ fi
 endef
 
 # Stage inputs and settings
-# A level's script for a step: its release 1.1 variant where that floorplan is chosen and the variant exists
-level_script = $(firstword $(if $(filter 1.1,$(FLOORPLAN)),$(wildcard flow/$(LEVEL)_$(1)_1_1.tcl)) flow/$(LEVEL)_$(1).tcl)
 # A stage is redone when the content of its inputs changes, not their dates, because a fresh checkout gets new
 # dates while a cached build/ may be reused. Each stage depends on a stamp that holds the sha256 of its sources,
 # scripts and settings, and the stamp is rewritten only when that changes. Stages still follow the dates of the
 # stages before them, which are all made here.
 inputs_synth = $(RTL) flow/synth.tcl
 settings_synth = DESIGN SRAMS BLOCK_MODULES
-inputs_floorplan = flow/floorplan.tcl $(call level_script,floorplan) constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
+inputs_floorplan = flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
 settings_floorplan = LEVEL DESIGN SRAMS BLOCKS FLOORPLAN
-inputs_pdn = flow/pdn.tcl $(call level_script,pdn) flow/load.tcl constraints/$(DESIGN).func.sdc
+inputs_pdn = flow/pdn.tcl flow/$(LEVEL)_pdn.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_pdn = LEVEL SRAMS BLOCKS FLOORPLAN
-inputs_place = flow/place.tcl $(call level_script,place) $(wildcard flow/$(LEVEL)_band.tcl) constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
+inputs_place = flow/place.tcl flow/$(LEVEL)_place.tcl $(wildcard flow/$(LEVEL)_band.tcl) constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
 settings_place = FLOORPLAN TOP_ROUTING_LAYER PLACE_DENSITY PLACE_MAX_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
 inputs_groute = flow/groute.tcl flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_groute = LEVEL TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
@@ -156,7 +154,7 @@ inputs_check = flow/check_floorplan.tcl flow/load.tcl flow/domains.tcl signoff/$
 settings_check = LEVEL FLOORPLAN TOP_ROUTING_LAYER SCAN_CHAINS
 inputs_abstract = flow/abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_abstract = ABSTRACT_SOURCE
-inputs_cts = flow/cts.tcl $(call level_script,cts) $(wildcard flow/$(LEVEL)_band.tcl flow/$(LEVEL)_clock_gates.tcl) flow/scan_reorder.tcl $(FLOW_COMMON) constraints/$(DESIGN).func.sdc
+inputs_cts = flow/cts.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_band.tcl flow/$(LEVEL)_clock_gates.tcl) flow/scan_reorder.tcl $(FLOW_COMMON) constraints/$(DESIGN).func.sdc
 settings_cts = FLOORPLAN TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BUFFER_DISTANCE CTS_TREE_BUFFER CTS_LEAF_BUFFER SCAN_CHAINS
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold = ESTIMATE_CAP_SCALE

@@ -122,7 +122,7 @@ buffer_far_registers 150.0
 detailed_placement
 
 # Changes of the level's own
-source [level_script cts]
+source flow/${level}_cts.tcl
 detailed_placement
 
 # Scan chains along the tree

@@ -47,7 +47,7 @@ proc make_cell_grid_tracks {} {
 }
 
 # Outline, macros and pins
-source [level_script floorplan]
+source flow/${level}_floorplan.tcl
 
 # Rows under macros and their halos
 # IHP has no tap or end cells, so cutting the rows is the whole of this step.

@@ -6,18 +6,10 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 
-# Floorplan of the build
-# Release 1.1's floorplan has level scripts of its own, named with the suffix _1_1. A level without such a script
-# for a step shares release 1.0's.
+# Floorplan of the build: release 1.0's or release 1.1's, chosen inside the level scripts
 set floorplan $::env(FLOORPLAN)
 if {$floorplan ni {1.0 1.1}} {
   utl::error FLW 108 "FLOORPLAN is '$floorplan', neither 1.0 nor 1.1."
-}
-
-proc level_script {step} {
-  set shared flow/${::level}_$step.tcl
-  set own flow/${::level}_${step}_1_1.tcl
-  return [expr {$::floorplan eq "1.1" && [file exists $own] ? $own : $shared}]
 }
 
 set_thread_count $::env(THREADS)

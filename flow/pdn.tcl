@@ -14,7 +14,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Grid of the level
-source [level_script pdn]
+source flow/${level}_pdn.tcl
 pdngen
 
 # Checks

@@ -155,7 +155,7 @@ puts $report [join $chains "\n"]
 close $report
 
 # Changes of the level's own
-source [level_script place]
+source flow/${level}_place.tcl
 
 # Electrical repair
 estimate_parasitics -placement
