@@ -3,12 +3,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 THREADS ?= 8
-# Floorplan of both levels: release 1.0's, or release 1.1's with the partition at 1:1.4
-FLOORPLAN ?= 1.0
-ifeq ($(filter 1.0 1.1,$(FLOORPLAN)),)
-$(error FLOORPLAN is '$(FLOORPLAN)', neither 1.0 nor 1.1)
-endif
-export PLATFORM_DIR SRAM_DIR THREADS FLOW_HOME PDK_ROOT FLOORPLAN
+export PLATFORM_DIR SRAM_DIR THREADS FLOW_HOME PDK_ROOT
 export TMPDIR := /tmp
 
 YOSYS := yosys -q
@@ -139,11 +134,11 @@ endef
 inputs_synth = $(RTL) flow/synth.tcl
 settings_synth = DESIGN SRAMS BLOCK_MODULES
 inputs_floorplan = flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
-settings_floorplan = LEVEL DESIGN SRAMS BLOCKS FLOORPLAN
+settings_floorplan = LEVEL DESIGN SRAMS BLOCKS
 inputs_pdn = flow/pdn.tcl flow/$(LEVEL)_pdn.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_pdn = LEVEL SRAMS BLOCKS FLOORPLAN
+settings_pdn = LEVEL SRAMS BLOCKS
 inputs_place = flow/place.tcl flow/$(LEVEL)_place.tcl $(wildcard flow/$(LEVEL)_band.tcl) constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
-settings_place = FLOORPLAN TOP_ROUTING_LAYER PLACE_DENSITY PLACE_MAX_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
+settings_place = TOP_ROUTING_LAYER PLACE_DENSITY PLACE_MAX_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
 inputs_groute = flow/groute.tcl flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_groute = LEVEL TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
 inputs_tree_groute = $(inputs_groute)
@@ -151,11 +146,11 @@ settings_tree_groute = $(settings_groute)
 inputs_image = flow/image.tcl flow/load.tcl flow/layout_image.py flow/drop_map.py
 settings_image = SRAMS BLOCKS BLOCK_MODULES
 inputs_check = flow/check_floorplan.tcl flow/load.tcl flow/domains.tcl signoff/$(DESIGN).limits.toml
-settings_check = LEVEL FLOORPLAN TOP_ROUTING_LAYER SCAN_CHAINS
+settings_check = LEVEL TOP_ROUTING_LAYER SCAN_CHAINS
 inputs_abstract = flow/abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_abstract = ABSTRACT_SOURCE
 inputs_cts = flow/cts.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_band.tcl flow/$(LEVEL)_clock_gates.tcl) flow/scan_reorder.tcl $(FLOW_COMMON) constraints/$(DESIGN).func.sdc
-settings_cts = FLOORPLAN TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BUFFER_DISTANCE CTS_TREE_BUFFER CTS_LEAF_BUFFER SCAN_CHAINS
+settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BUFFER_DISTANCE CTS_TREE_BUFFER CTS_LEAF_BUFFER SCAN_CHAINS
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
@@ -356,13 +351,13 @@ ci: ci-lane lane-abstract top-synth check-latency check-xstate
 
 # Run records: placed and routed layouts, the congestion at global route and after the trees, the drop maps and the
 # reports' excerpts (flow/excerpt.sh), each picture under about 300 kB. Every file is named after the run, so make
-# records RUN=release-1.1 writes runs/release_1_1_final.png, runs/lane_release_1_1_units.png,
-# runs/ir_release_1_1_VDD.png and so on, and runs/excerpts/release-1.1/.
+# records RUN=release-1.2 writes runs/release_1_2_final.png, runs/lane_release_1_2_units.png,
+# runs/ir_release_1_2_VDD.png and so on, and runs/excerpts/release-1.2/.
 # The layout pictures keep 256 colours without dithering, so that every unit and layer keeps its own colour.
 RECORD_NAME = $(subst .,_,$(subst -,_,$(RUN)))
 
 records:
-	$(if $(RUN),,$(error make records needs the run's name, as in make records RUN=release-1.1))
+	$(if $(RUN),,$(error make records needs the run's name, as in make records RUN=release-1.2))
 	@for level in lane top; do \
 	  pictures="place:units groute:congestion final:final"; \
 	  name=lane_$(RECORD_NAME); \

@@ -40,114 +40,6 @@ proc cell_area {inst} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Area of the cells whose centres lie in a box, in um2
-proc cells_in {x0 y0 x1 y1} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set area [expr {$area + [cell_area $inst]}]
-    }
-  }
-  return $area
-}
-
-# Box of a macro's master in the placed macro, by the orientation's mapping of master coordinates
-proc placed_box {inst x0 y0 x1 y1} {
-  set mapping [dict get {R0 {x y} R90 {-y x} R180 {-x -y} R270 {y -x} MY {-x y} MX {x -y} MYR90 {-y -x}
-    MXR90 {y x}} [$inst getOrient]]
-  set master [$inst getMaster]
-  set corners {}
-  foreach {px py} [list $x0 $y0 $x1 $y1 0 0 [$master getWidth] [$master getHeight]] {
-    set point {}
-    foreach axis $mapping {
-      set value [expr {[string index $axis end] eq "x" ? $px : $py}]
-      lappend point [expr {[string index $axis 0] eq "-" ? -$value : $value}]
-    }
-    lappend corners $point
-  }
-  lassign $corners a b m n
-  set box [$inst getBBox]
-  set dx [expr {[$box xMin] - min([lindex $m 0], [lindex $n 0])}]
-  set dy [expr {[$box yMin] - min([lindex $m 1], [lindex $n 1])}]
-  return [odb::new_Rect [expr {min([lindex $a 0], [lindex $b 0]) + $dx}] [expr {min([lindex $a 1], [lindex $b 1]) + $dy}] \
-    [expr {max([lindex $a 0], [lindex $b 0]) + $dx}] [expr {max([lindex $a 1], [lindex $b 1]) + $dy}]]
-}
-
-# Supply pick-up of a turned macro
-# Every Metal4 supply pin shape of the macro is crossed over its full width by at least two TopMetal1 straps of its
-# net, each joined to it by a via stack.
-proc check_supply_pickup {inst} {
-  set weak {}
-  set shapes 0
-  set outline [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || $net eq "NULL"} {
-      continue
-    }
-    set straps {}
-    set vias [dict create via4_5 {} via5_6 {}]
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire xMax] < [$outline xMin] || [$wire xMin] > [$outline xMax] || [$wire yMax] < [$outline yMin]
-            || [$wire yMin] > [$outline yMax]} {
-          continue
-        }
-        if {[$wire isVia]} {
-          set via [expr {[$wire getTechVia] ne "NULL" ? [[$wire getTechVia] getName] : [[$wire getBlockVia] getName]}]
-          set cut [string range $via 0 5]
-          if {[dict exists $vias $cut]} {
-            dict lappend vias $cut [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-          }
-        } elseif {[[$wire getTechLayer] getName] eq "TopMetal1"} {
-          lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-        }
-      }
-    }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        if {[[$geometry getTechLayer] getName] ne "Metal4"} {
-          continue
-        }
-        set box [placed_box $inst [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
-        incr shapes
-        set crossings 0
-        foreach strap $straps {
-          lassign $strap x0 y0 x1 y1
-          if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 > [$box yMin] || $y1 < [$box yMax]} {
-            continue
-          }
-          set joined 0
-          dict for {cut boxes} $vias {
-            foreach via $boxes {
-              lassign $via vx0 vy0 vx1 vy1
-              if {$vx0 < $x1 && $vx1 > $x0 && $vy0 < [$box yMax] && $vy1 > [$box yMin]} {
-                incr joined
-                break
-              }
-            }
-          }
-          if {$joined == 2} {
-            incr crossings
-          }
-        }
-        if {$crossings < 2} {
-          lappend weak [format "%s at y %.2f (%d)" [[$iterm getMTerm] getName] [um [$box yMin]] $crossings]
-        }
-      }
-    }
-  }
-  check [expr {$shapes > 0 && [llength $weak] == 0}] \
-    "[$inst getName]: $shapes supply pin shapes, [llength $weak] crossed by fewer than two straps with via stacks [lrange $weak 0 2]"
-}
-
 # Edge of the die that a pin lies on
 proc pin_edge {bterm} {
   set die [[ord::get_db_block] getDieArea]
@@ -271,40 +163,18 @@ if {$level eq "lane"} {
   check [expr {abs($aspect - 1.4) <= 0.03 || ($aspect < 1.4 && $width_bound)}] \
     [format "aspect 1:%.3f (core %.2f x %.2f um)" $aspect [um [$core dx]] [um [$core dy]]]
 
+  # Deskew macros: back to back against the east edge, the lower facing south and the upper facing north
   check [expr {[llength $srams] == 2}] "two deskew macros"
-  if {$floorplan eq "1.0"} {
-    # Deskew macros: back to back against the east edge, the lower facing south and the upper facing north
-    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams] lower upper
-    foreach inst [list $lower $upper] {
-      check [expr {[[$inst getBBox] xMax] == [$core xMax]}] "[$inst getName] against the east edge"
-    }
-    check [expr {[$lower getOrient] eq "R0"}] "lower macro [$lower getName] faces south ([$lower getOrient])"
-    check [expr {[$upper getOrient] eq "MX"}] "upper macro [$upper getName] faces north ([$upper getOrient])"
-    set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-    check [expr {$gap >= 0 && $gap < 10.0}] [format "macros back to back, %.2f um apart" $gap]
-    set channel [um [expr {[[$lower getBBox] xMin] - [$core xMin]}]]
-    check [expr {$channel >= 100.0}] [format "west channel %.1f um" $channel]
-  } else {
-    # Deskew macros: turned, side by side at the middle, pin edges facing the logic west and east of them
-    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] west east
-    check [expr {[$west getOrient] eq "R270"}] "west macro [$west getName] faces west ([$west getOrient])"
-    check [expr {[$east getOrient] eq "R90"}] "east macro [$east getName] faces east ([$east getOrient])"
-    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    set level_y [expr {[[$west getBBox] yMin] == [[$east getBBox] yMin]}]
-    check [expr {$gap >= 0 && $gap < 10.0 && $level_y}] [format "macros side by side, %.2f um apart" $gap]
-    set west_room [um [expr {[[$west getBBox] xMin] - [$core xMin]}]]
-    set east_room [um [expr {[$core xMax] - [[$east getBBox] xMax]}]]
-    check [expr {abs($west_room - $east_room) < 20.0}] \
-      [format "pair at the middle, %.1f um of logic west and %.1f um east" $west_room $east_room]
-    set south_room [um [expr {[[$west getBBox] yMin] - [$core yMin]}]]
-    set north_room [um [expr {[$core yMax] - [[$west getBBox] yMax]}]]
-    check [expr {$south_room >= 50.0 && $north_room >= 50.0}] \
-      [format "lane logic south (%.1f um) and core logic north (%.1f um) of the macros" $south_room $north_room]
-
-    foreach inst $srams {
-      check_supply_pickup $inst
-    }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams] lower upper
+  foreach inst [list $lower $upper] {
+    check [expr {[[$inst getBBox] xMax] == [$core xMax]}] "[$inst getName] against the east edge"
   }
+  check [expr {[$lower getOrient] eq "R0"}] "lower macro [$lower getName] faces south ([$lower getOrient])"
+  check [expr {[$upper getOrient] eq "MX"}] "upper macro [$upper getName] faces north ([$upper getOrient])"
+  set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+  check [expr {$gap >= 0 && $gap < 10.0}] [format "macros back to back, %.2f um apart" $gap]
+  set channel [um [expr {[[$lower getBBox] xMin] - [$core xMin]}]]
+  check [expr {$channel >= 100.0}] [format "west channel %.1f um" $channel]
 
   # Pins: lane bus and clk_lane south, the rest north in the east half
   set misplaced {}
@@ -340,12 +210,6 @@ if {$level eq "top"} {
   lassign [lmap value [list [$lane_master getWidth] [$lane_master getHeight]] {um $value}] lane_width lane_height
   set channels [expr {3 * [um [expr {[[[lindex $lanes 1] getBBox] xMin] - [[[lindex $lanes 0] getBBox] xMax]}]]}]
   set excluded [expr {4 * $lane_width * $lane_height + $channels * $lane_height + 180.0 * 180.0}]
-  # Release 1.1's row leaves two more strips without rows beside the partitions: the channel between the column and
-  # lane 0, as wide as the others, and the strip east of lane 3 to the core's edge.
-  if {$floorplan eq "1.1"} {
-    set east_strip [um [expr {[$core xMax] - [[[lindex $lanes 3] getBBox] xMax]}]]
-    set excluded [expr {$excluded + ($channels / 3 + $east_strip) * $lane_height}]
-  }
   set free_area [expr {[um [$core dx]] * [um [$core dy]] - $excluded}]
   set top_macros [expr {$macros - 4 * $lane_width * $lane_height}]
   set utilization [expr {($cells + $top_macros) / $free_area}]
@@ -368,12 +232,6 @@ if {$level eq "top"} {
     if {$previous ne ""} {
       set spacing [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
       check [expr {$spacing > 0 && $spacing <= 30.0}] [format "channel before %s %.2f um" [$inst getName] $spacing]
-      if {$floorplan eq "1.1"} {
-        set pitch [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMin]}]]
-        set steps [expr {$pitch / 18.9}]
-        check [expr {abs($steps - round($steps)) < 1e-6}] \
-          [format "pitch before %s %.2f um, %.3f supply strap pitches" [$inst getName] $pitch $steps]
-      }
     }
     set previous $inst
   }
@@ -390,75 +248,38 @@ if {$level eq "top"} {
   set capture_names [lmap inst $capture {$inst getName}]
   set low [lindex $capture [lsearch -glob $capture_names *_lo*]]
   set high [lindex $capture [lsearch -not -glob $capture_names *_lo*]]
-  if {$floorplan eq "1.0"} {
-    check [expr {$low ne "" && $high ne "" && [[$low getBBox] xMin] - [$core xMin] < [ord::microns_to_dbu 50] \
-      && [[$high getBBox] xMin] > [[$low getBBox] xMax] && [[$high getBBox] xMax] < $centre}] \
-      "capture macros together west of the centre, the low half at the north-west corner"
-  } else {
-    # Capture macros turned in the column west of the row, facing each other, in its upper part
-    set row_west [[[lindex $lanes 0] getBBox] xMin]
-    set row_top [[[lindex $lanes 0] getBBox] yMax]
-    check [expr {$low ne "" && $high ne "" && [[$low getBBox] xMin] - [$core xMin] < [ord::microns_to_dbu 50] \
-      && [[$high getBBox] xMin] > [[$low getBBox] xMax] && [[$high getBBox] xMax] < $row_west}] \
-      "capture macros in the west column, the low half west"
-    check [expr {$low ne "" && [$low getOrient] eq "R90" && [$high getOrient] eq "R270"}] \
-      "capture macros face each other (low [$low getOrient], high [$high getOrient])"
-    check [expr {$row_top - [[$low getBBox] yMax] < [ord::microns_to_dbu 20] \
-      && $row_top - [[$high getBBox] yMax] < [ord::microns_to_dbu 20]}] "capture macros at the top of the column"
-    foreach inst [list $low $high] {
-      check_supply_pickup $inst
-    }
-  }
+  check [expr {$low ne "" && $high ne "" && [[$low getBBox] xMin] - [$core xMin] < [ord::microns_to_dbu 50] \
+    && [[$high getBBox] xMin] > [[$low getBBox] xMax] && [[$high getBBox] xMax] < $centre}] \
+    "capture macros together west of the centre, the low half at the north-west corner"
 
   # Centre region density
   # The merge, parser and sequencer live between the high capture half and the AUX log, over the full strip height,
   # so their density is judged there and not only as the level's average.
-  if {$floorplan eq "1.0" && $high ne ""} {
+  if {$high ne ""} {
     set region_x0 [[$high getBBox] xMax]
     set region_x1 [$aux_box xMin]
     set region_y0 [[[lindex $lanes 0] getBBox] yMax]
     set region_y1 [$core yMax]
-    set region_cells [cells_in $region_x0 $region_y0 $region_x1 $region_y1]
+    set region_cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= $region_x0 && $x < $region_x1 && $y >= $region_y0 && $y < $region_y1} {
+        set region_cells [expr {$region_cells + [cell_area $inst]}]
+      }
+    }
     set region_area [expr {[um [expr {$region_x1 - $region_x0}]] * [um [expr {$region_y1 - $region_y0}]]}]
     set region_density [expr {$region_cells / $region_area}]
     check [expr {$region_density <= 0.70}] \
       [format "centre region density %.1f%% (cells %.0f um2 in %.0f x %.0f um)" [expr {100 * $region_density}] \
         $region_cells [um [expr {$region_x1 - $region_x0}]] [um [expr {$region_y1 - $region_y0}]]]
   }
-  # Region densities of release 1.1: the column beside the row, less its macros and their halos, and the strip
-  # above the row in its west, middle and east thirds, less the AUX log and the keep-out
-  if {$floorplan eq "1.1"} {
-    set halo [ord::microns_to_dbu 10.0]
-    set strip_y0 [[[lindex $lanes 0] getBBox] yMax]
-    set third [expr {[$core dx] / 3}]
-    set regions [list column [list [$core xMin] [[[lindex $lanes 0] getBBox] yMin] $row_west $strip_y0] \
-      "strip west" [list [$core xMin] $strip_y0 [expr {[$core xMin] + $third}] [$core yMax]] \
-      "strip middle" [list [expr {[$core xMin] + $third}] $strip_y0 [expr {[$core xMin] + 2 * $third}] [$core yMax]] \
-      "strip east" [list [expr {[$core xMin] + 2 * $third}] $strip_y0 [$core xMax] [$core yMax]]]
-    foreach {name box} $regions {
-      lassign $box x0 y0 x1 y1
-      set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
-      foreach inst [concat $aux $capture] {
-        set macro [$inst getBBox]
-        set dx [expr {min($x1, [$macro xMax] + $halo) - max($x0, [$macro xMin] - $halo)}]
-        set dy [expr {min($y1, [$macro yMax] + $halo) - max($y0, [$macro yMin] - $halo)}]
-        if {$dx > 0 && $dy > 0} {
-          set area [expr {$area - double($dx) * $dy}]
-        }
-      }
-      set dx [expr {min($x1, $keep_x2) - max($x0, $keep_x1)}]
-      set dy [expr {min($y1, $keep_y2) - max($y0, $keep_y1)}]
-      if {$dx > 0 && $dy > 0} {
-        set area [expr {$area - double($dx) * $dy}]
-      }
-      set region_cells [cells_in $x0 $y0 $x1 $y1]
-      set density [expr {$region_cells / ($area / 1e6)}]
-      check [expr {$density <= 0.70}] [format "%s density %.1f%% (cells %.0f um2 in %.0f um2 free)" $name \
-        [expr {100 * $density}] $region_cells [expr {$area / 1e6}]]
-    }
-  }
-  set upright [expr {$floorplan eq "1.0" ? [concat $aux $capture] : $aux}]
-  foreach inst $upright {
+  foreach inst [concat $aux $capture] {
     check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] faces south ([$inst getOrient])"
   }
 
@@ -505,12 +326,7 @@ if {$level eq "top"} {
     set box [$bterm getBBox]
     set edge [pin_edge $bterm]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$name eq "clk_lane" && $floorplan eq "1.1"} {
-      set wanted south
-      if {$x <= [[[lindex $lanes 1] getBBox] xMax] || $x >= [[[lindex $lanes 2] getBBox] xMin]} {
-        set edge "$edge, outside the row's centre channel"
-      }
-    } elseif {$name eq "clk_core" || $name eq "clk_lane"} {
+    if {$name eq "clk_core" || $name eq "clk_lane"} {
       set wanted [expr {$name eq "clk_core" ? "north" : "south"}]
       if {abs($x - $centre) > [$die dx] / 20} {
         set edge "$edge, off centre"

@@ -134,9 +134,8 @@ reorder_scan_chains $::env(SCAN_CHAINS)
 # The placement stage buffers the nets that cross the band, but the reordered chains make new links, and a link
 # across it is estimated straight over the macros while it is routed round them. In run lane-routed-eighth seven
 # links crossed the band, and one (u_write.write_data[21] to u_descramble.descrambled[21]) drove 406.9 fF against
-# 300 fF at the slow corner once routed. They get the placement stage's repeaters, before the repair below. Release
-# 1.1's partition has no such band.
-if {$floorplan eq "1.0" && [file exists flow/${level}_band.tcl]} {
+# 300 fF at the slow corner once routed. They get the placement stage's repeaters, before the repair below.
+if {[file exists flow/${level}_band.tcl]} {
   source flow/${level}_band.tcl
   utl::info FLW 224 "Buffered [buffer_band_crossings scan_band] scan links across the macro band."
 }

@@ -4,35 +4,17 @@
 # across the band from all their loads and some nets have loads on both sides. Wires of up to 2 mm then slow the
 # leaf buffers by half a nanosecond. A buffer across the band from all its loads is moved to their centre, so that
 # only its input crosses, and the far group of loads on a net that spans the band gets a buffer of its own.
-# Release 1.1's turned macros part the west and east columns beside them in the same way, while the core south
-# and north of them is open.
 set block [ord::get_db_block]
-lassign [macro_extent] band_bottom band_top band_west band_east
+lassign [macro_extent] band_bottom band_top
 
-if {$floorplan eq "1.0"} {
-  set band_sides {south north}
-  proc band_side {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {$y < $::band_bottom} {
-      return south
-    } elseif {$y > $::band_top} {
-      return north
-    }
-    return band
+proc band_side {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$y < $::band_bottom} {
+    return south
+  } elseif {$y > $::band_top} {
+    return north
   }
-} else {
-  set band_sides {west east}
-  proc band_side {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {$y < $::band_bottom || $y > $::band_top} {
-      return band
-    } elseif {$x < $::band_west} {
-      return west
-    } elseif {$x > $::band_east} {
-      return east
-    }
-    return band
-  }
+  return band
 }
 
 # Load pins of each tree buffer's output net by side of the band, with the driver's side
@@ -67,14 +49,13 @@ foreach branch [tree_branches] {
 set split 0
 foreach branch [tree_branches] {
   lassign $branch inst side sides
-  lassign $band_sides first second
-  if {![dict exists $sides $first] || ![dict exists $sides $second]} {
+  if {![dict exists $sides south] || ![dict exists $sides north]} {
     continue
   }
   if {$side eq "band"} {
-    set far [expr {[llength [dict get $sides $first]] < [llength [dict get $sides $second]] ? $first : $second}]
+    set far [expr {[llength [dict get $sides south]] < [llength [dict get $sides north]] ? "south" : "north"}]
   } else {
-    set far [expr {$side eq $first ? $second : $first}]
+    set far [expr {$side eq "south" ? "north" : "south"}]
   }
   set loads [dict get $sides $far]
   if {[llength $loads] < 2} {

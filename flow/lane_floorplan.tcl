@@ -22,18 +22,13 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
 # Outline
-# Core area from the cells, scan flops included, and the macros at 52% and 1:1.4. In release 1.0's floorplan the west
-# channel beside the upright macros carries about 190 crossing signals and must stay at least 100 um wide, which
-# sets the width.
+# Core area from the cells, scan flops included, and the macros at 52% and 1:1.4. The west channel beside the macros
+# carries about 190 crossing signals and must stay at least 100 um wide.
 set utilization 0.52
 set aspect 1.4
 set channel_min 100.0
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-if {$floorplan eq "1.0"} {
-  set core_width [expr {max(sqrt($core_area / $aspect), $sram_width + $channel_min)}]
-} else {
-  set core_width [expr {sqrt($core_area / $aspect)}]
-}
+set core_width [expr {max(sqrt($core_area / $aspect), $sram_width + $channel_min)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -56,62 +51,29 @@ foreach inst [$block getInsts] {
     set lane_area [expr {$lane_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-if {$floorplan eq "1.0"} {
-  set band_height [expr {2 * $sram_height + $row_height + 2 * $macro_halo}]
-} else {
-  set band_height [expr {$sram_width + 2 * $macro_halo}]
-}
+set band_height [expr {2 * $sram_height + $row_height + 2 * $macro_halo}]
 set lane_height [expr {($core_height - $band_height) * $lane_area / $cell_area}]
 utl::info FLW 123 [format "Lane side %.0f um2 of %.0f um2 in a south band of %.0f um." $lane_area $cell_area $lane_height]
+
+# Macro placement
+# Back to back against the east edge, which faces the top's centre. The lower macro faces south towards the lane
+# logic, the upper one is flipped to face north towards the core logic.
 set core_east [expr {$margin_x + $core_width}]
-
-if {$floorplan eq "1.0"} {
-  # Macro placement
-  # Back to back against the east edge, which faces the top's centre. The lower macro faces south towards the lane
-  # logic, the upper one is flipped to face north towards the core logic.
-  set sram_x [expr {$core_east - $sram_width}]
-  set lower_y [expr {$margin_y + ceil(($lane_height + $macro_halo) / $row_height) * $row_height}]
-  set upper_y [expr {$margin_y + ceil(($lower_y - $margin_y + $sram_height) / $row_height) * $row_height}]
-  foreach name $srams y [list $lower_y $upper_y] orient {R0 MX} {
-    set inst [$block findInst $name]
-    $inst setOrient $orient
-    $inst setLocation [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus FIRM
-  }
-
-  # Channel beside the macros
-  # The rows are cut over the whole band of the macros, the west channel included. The channel then has no rails and
-  # no via stacks to TopMetal1, and all of its Metal2 and Metal4 tracks carry the crossing signals.
-  set row_cut_x [expr {$sram_x - $margin_x}]
-  set row_cut_y $macro_halo
-} else {
-  # Turned macros
-  # Both macros are turned by 90 degrees and stand side by side at the middle of the core, back to back, the first
-  # with its pin edge facing west and the second facing east. The pins of both ports spread over the whole edge, so
-  # the write logic from the lane band in the south and the read logic towards the core logic in the north both meet
-  # each macro along its pin edge.
-  # Turned, the macros' VDD pins reach 47.045 um in from the pin edge on Metal4, and only the grid's TopMetal1
-  # straps cross them, a VDD strap every 37.8 um (flow/lane_pdn.tcl). The pair is placed so that the first VDD
-  # strap lies 6.09 um inside the west macro's pins, and so 3.12 um inside the east macro's, so that two straps
-  # cross each pin with more than 1.1 um to spare.
-  set pair_gap [expr {6 * $site_width}]
-  set pair_width [expr {2 * $sram_height + $pair_gap}]
-  set sram_y [expr {$margin_y + ceil(($lane_height + $macro_halo) / $row_height) * $row_height}]
-  set power_x [expr {[partition_strap_x $die_width $margin_x] + 18.9}]
-  set centred_x [expr {$margin_x + ($core_width - $pair_width) / 2}]
-  set west_x [expr {$power_x + round(($centred_x + 6.09 - $power_x) / 37.8) * 37.8 - 6.09}]
-  set east_x [expr {$west_x + $sram_height + $pair_gap}]
-  foreach name $srams x [list $west_x $east_x] orient {R270 R90} {
-    set inst [$block findInst $name]
-    $inst setOrient $orient
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $sram_y]
-    $inst setPlacementStatus FIRM
-  }
-  utl::info FLW 125 [format "Turned macros from x %.2f to %.2f um and y %.2f to %.2f um." $west_x \
-    [expr {$east_x + $sram_height}] $sram_y [expr {$sram_y + $sram_width}]]
-  set row_cut_x $macro_halo
-  set row_cut_y $macro_halo
+set sram_x [expr {$core_east - $sram_width}]
+set lower_y [expr {$margin_y + ceil(($lane_height + $macro_halo) / $row_height) * $row_height}]
+set upper_y [expr {$margin_y + ceil(($lower_y - $margin_y + $sram_height) / $row_height) * $row_height}]
+foreach name $srams y [list $lower_y $upper_y] orient {R0 MX} {
+  set inst [$block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
 }
+
+# Channel beside the macros
+# The rows are cut over the whole band of the macros, the west channel included. The channel then has no rails and
+# no via stacks to TopMetal1, and all of its Metal2 and Metal4 tracks carry the crossing signals.
+set row_cut_x [expr {$sram_x - $margin_x}]
+set row_cut_y $macro_halo
 
 # Pins
 # Read port, configuration, clock, resets and test pins on the north edge from the east corner, the lane bus

@@ -12,13 +12,6 @@
 # the band start at a register.
 move_read_registers 150.0
 
-# Tie cells at turned macros
-# Global placement left the tie cells of release 1.1's turned macros up to 578 um from their pins (230 of them at
-# each macro, 200 mm of the placed wire of run lane-trial-turned).
-if {$floorplan eq "1.1"} {
-  move_tie_cells 20.0
-}
-
 source flow/lane_band.tcl
 set far_distance [ord::microns_to_dbu 40.0]
 
@@ -52,20 +45,8 @@ foreach inst [$block getInsts] {
     if {abs($driver_x - $x) + abs($driver_y - $y) <= $far_distance} {
       continue
     }
-    switch [nearest_edge [$inst getBBox] $x $y] {
-      south {
-        set y [expr {$y - $halo - $margin}]
-      }
-      north {
-        set y [expr {$y + $halo + $margin}]
-      }
-      west {
-        set x [expr {$x - $halo - $margin}]
-      }
-      east {
-        set x [expr {$x + $halo + $margin}]
-      }
-    }
+    set side [band_side [lindex $iterms 0]]
+    set y [expr {$side eq "south" ? $y - $halo - $margin : $y + $halo + $margin}]
     insert_buffer -buffer_cell sg13g2_buf_2 -net $name -load_pins [lmap iterm $iterms {pin_object $iterm}] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name macro_pin_buffer_$pin_buffers -net_name macro_pin_net_$pin_buffers
@@ -75,10 +56,5 @@ foreach inst [$block getInsts] {
 }
 
 # Nets across the band
-# Release 1.1's turned macros leave the core open to the south and north of them, and Metal5 crosses them.
-if {$floorplan eq "1.0"} {
-  set repeaters [buffer_band_crossings band]
-} else {
-  set repeaters 0
-}
+set repeaters [buffer_band_crossings band]
 utl::info FLW 124 "Buffered $pin_buffers macro pin groups at their pin edges and $repeaters nets across the macro band."

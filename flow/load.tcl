@@ -6,12 +6,6 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 
-# Floorplan of the build: release 1.0's or release 1.1's, chosen inside the level scripts
-set floorplan $::env(FLOORPLAN)
-if {$floorplan ni {1.0 1.1}} {
-  utl::error FLW 108 "FLOORPLAN is '$floorplan', neither 1.0 nor 1.1."
-}
-
 set_thread_count $::env(THREADS)
 
 # Physical views, for a stage that starts from the netlist
@@ -100,13 +94,6 @@ proc scale_slow_capacitance {corners {scale ""}} {
   utl::info FLW 107 "Slow-corner wire capacitance estimates scaled by $scale."
 }
 
-# First TopMetal1 strap of release 1.1's partition, in um
-# The straps stand every 18.9 um, ground and supply in turn, from the first strap at least 9.45 um inside the core
-# with one strap on the die's vertical centre line, so that the pattern is the same when the partition is mirrored.
-proc partition_strap_x {die_width core_x} {
-  return [expr {$die_width / 2 - floor(($die_width / 2 - $core_x - 9.45) / 18.9) * 18.9}]
-}
-
 # Mean position of a list of pins, in database units
 proc centre {iterms} {
   set x 0
@@ -119,29 +106,20 @@ proc centre {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# Lowest, highest, westmost and eastmost edges of the level's macros, in database units
+# Lowest, highest and westmost edges of the level's macros, in database units
 proc macro_extent {} {
   set bottom ""
   set top ""
   set west ""
-  set east ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
       set top [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
       set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
-      set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
     }
   }
-  return [list $bottom $top $west $east]
-}
-
-# Macro edge nearest to a point, in database units: south, north, west or east
-proc nearest_edge {box x y} {
-  set edges [list south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
-    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
-  return [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+  return [list $bottom $top $west]
 }
 
 proc write_checkpoint {stage} {

@@ -40,8 +40,8 @@ proc remove_buffer_chains {} {
 
 # Registers at macro read pins
 # Each register whose data input a macro output drives, and that lies farther than the limit from that pin, is
-# moved just outside the macro's halo at the pin, on the side of the macro edge that the pin lies on (the nearest
-# edge, since a turned macro has its pins on its west or east edge). Legalization follows.
+# moved just outside the macro's halo at the pin, on the side of the macro edge that the pin lies on.
+# Legalization follows.
 proc move_read_registers {limit_um} {
   set block [ord::get_db_block]
   set halo [ord::microns_to_dbu 10.0]
@@ -68,22 +68,12 @@ proc move_read_registers {limit_um} {
           continue
         }
         set master [$register getMaster]
-        set width [$master getWidth]
-        set height [$master getHeight]
-        switch [nearest_edge $box $x $y] {
-          south {
-            $register setLocation [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - 2 * $height}]
-          }
-          north {
-            $register setLocation [expr {$x - $width / 2}] [expr {[$box yMax] + $halo + $height}]
-          }
-          west {
-            $register setLocation [expr {[$box xMin] - $halo - 2 * $width}] [expr {$y - $height / 2}]
-          }
-          east {
-            $register setLocation [expr {[$box xMax] + $halo + $width}] [expr {$y - $height / 2}]
-          }
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+          set target_y [expr {[$box yMin] - $halo - 2 * [$master getHeight]}]
+        } else {
+          set target_y [expr {[$box yMax] + $halo + [$master getHeight]}]
         }
+        $register setLocation [expr {$x - [$master getWidth] / 2}] $target_y
         incr moved
       }
     }
@@ -91,37 +81,6 @@ proc move_read_registers {limit_um} {
   utl::info FLW 148 "Moved $moved registers to the read pins of their macros."
 }
 
-# Tie cells beside their loads
-# Tie cells are made one per load before global placement, so a tie cell stays where its load was placed first,
-# and each one farther than the limit from the only pin it drives moves beside that pin. Legalization follows.
-proc move_tie_cells {limit_um} {
-  set block [ord::get_db_block]
-  set limit [ord::microns_to_dbu $limit_um]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      set net [$output getNet]
-      if {![$output isOutputSignal] || $net eq "NULL"} {
-        continue
-      }
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1} {
-        continue
-      }
-      lassign [[lindex $loads 0] getAvgXY] found x y
-      lassign [$inst getLocation] tie_x tie_y
-      if {abs($tie_x - $x) + abs($tie_y - $y) <= $limit} {
-        continue
-      }
-      $inst setLocation $x $y
-      incr moved
-    }
-  }
-  utl::info FLW 240 "Moved $moved tie cells beside their loads."
-}
 set_routing_layers -signal Metal2-$::env(TOP_ROUTING_LAYER) -clock Metal2-$::env(TOP_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2-$::env(TOP_ROUTING_LAYER) 0.30
 
