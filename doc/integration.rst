@@ -285,7 +285,9 @@ flat timing                      met in both modes at both corners, read with th
 ``clk_core`` skew across levels  0.647 ns against 0.7 ns (met)                                    release-1.0
 top routing                      no router violation; antennas, LVS and DRC pass;                 release-1.0
                                  global-route overflow 1,500
-partition aspect                 1:1.12 against about 1:1.4, kept so that the top stays 2.4:1     lane-routed-ninth
+partition aspect                 1:1.12 against about 1:1.4, kept because on a 1:1.4 partition    release-1.0,
+                                 the top's global route overflowed 11,495 to 35,259 times before  top-trial-column
+                                 the trees (557 in release 1.0)
 capture cycle                    no timing mode of its own
 tap currents                     not reported
 shift-mode capacitance           599.2 fF against 600 fF on the ``scan_in[22]`` input buffer,     release-1.0
@@ -296,5 +298,5 @@ repetition                       a rebuild of the release commit may differ by a
                                  ECO on release 1.0 starts from the released database
 ================================ ================================================================ ==========================
 
-Each miss stands in the pending list with its figure and cause. The
-README's known weaknesses give the causes in more detail.
+Each miss stands in the pending list with its figure and cause. The known
+weaknesses give the causes in more detail.

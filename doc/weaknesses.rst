@@ -234,8 +234,8 @@ its cause and the run that shows it.
   that a stage that selects nothing never matches, in either mode.
 
 - Synthesis merges the four lane strobe registers into one flop that drives
-  all four partitions and the merge's own in-flight count
-  (runs/top-trial-tree.rst).
+  all four partitions and the merge's own in-flight count (run
+  top-trial-tree).
 
 - A dry run of the sign-off target (``make -n signoff``) runs its recipe,
   because the recipe calls make; it is not a safe way to preview a full pass.

@@ -69,5 +69,6 @@ Sign-off, in full (first run, with the pending list of the second pass)::
              cell_area_um2 230,510, wire_length_um 920,360
 
 The rows of the hold and port-buffer misses were removed from the pending list
-and the short, the typical-corner slew and the new figures entered. The verdict
-of the second whole run is in the README.
+and the short, the typical-corner slew and the new figures entered. The second
+whole run ended OPEN with 27 checks passing, and setup, slew, capacitance and
+the short to VDD (routing, LVS) stood in the pending list.

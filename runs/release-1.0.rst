@@ -105,8 +105,8 @@ and sign-off reads +0.053 ns of setup (+0.049 ns in run top-full-sixth),
 hold +0.036 ns (+0.034 ns), skew across levels 0.647 ns (0.642 ns). So the
 flow does not repeat the top exactly at a fixed thread count: the detailed
 router's track assignment in the ECO reroute varied between two runs on
-the same inputs. The cause inside the router was not traced. The README's
-known weaknesses list it.
+the same inputs. The cause inside the router was not traced. It is listed
+among the known weaknesses.
 
 Stage times at eight threads: the lane's stages about 26 minutes, to its
 views about 35; the top's synthesis to routing about 65 minutes (routing

@@ -122,7 +122,7 @@ unchanged, so the check still failed there with 3 of 16 checks negative
 modes): the source constraints evaluated flat had counted ``clk_lane``'s
 budgets from the partitions' registers, about 2.1 ns after its port, where
 sign-off of the top alone counts them from the port. That difference of
-reference is listed in the README's known weaknesses.
+reference is listed among the known weaknesses.
 
 Pictures: ``top_full_sixth_units.png`` and ``lane_top_full_sixth_units.png``
 (each level placed, cells by unit), ``top_full_sixth_final.png`` (the

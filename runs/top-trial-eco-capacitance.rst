@@ -50,4 +50,4 @@ Decision: the margin is not put into the flow. The clean build at the
 pinned eight threads (run top-full-sixth) met capacitance without it, and
 the flow repeats exactly at a fixed thread count, whereas the margin would
 change that build's first round (every driver between 0.27 and 0.30 pF);
-the weakness is listed in the README with this trial.
+the weakness is listed among the known weaknesses with this trial.
