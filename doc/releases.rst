@@ -322,9 +322,10 @@ again.
   lane 2 (run top-trial-strap-offset). Release 1.2 places the partitions
   850.56 um apart within each pair (1,772 sites of 0.48 um, channels of
   28.32 um), with a centre channel of 18.72 or 19.20 um between the pairs.
-  The pins of all four then fall at nearly one phase, and the top's
-  TopMetal1 straps run over all four partitions about 9 um from their pins.
-  The top's outline, taps and pin edges stay. The top's lane-bus pins
+  The pins of all four then fall within about 0.3 um of one phase, and the
+  top's TopMetal1 straps can run over all four partitions about 9 um from
+  their pins. These are the floorplan's own figures, not yet measured on a
+  build. The top's outline, taps and pin edges stay. The top's lane-bus pins
   follow their partitions by up to about 14 um, and the lane is not
   rebuilt.
 - Read-back clock. The register read-back's launch (``part_select``) and
@@ -341,5 +342,5 @@ The register file's 552 unused ``STAGE_MASK`` select bits stay as they are
 (known weaknesses).
 
 Release 1.2 is in progress. It has not been built or signed off, and it has
-no figures yet. Until it is, release 1.0 is rebuilt from its own commit
+no measured figures yet. Until it is, release 1.0 is rebuilt from its own commit
 (section Release 1.0).
