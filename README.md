@@ -31,7 +31,7 @@ build.
 | `clk_core` insertion delay | <= 5.1 ns | 4.355 ns slow, 1.917 ns fast | release-1.0 |
 | deskew latency | <= 8 core cycles | 7 at every rotation on every lane | release-1.0 |
 | throughput, words per 1,000 lane words | 1,000 | 1,000 | release-1.0 |
-| static IR drop, power virus | lane 0.64%, top 0.96% | lane 0.124% (1.48 mV); top 0.7267% (8.72 mV, VDD, at lane 2) fed at its ten TopMetal2 taps; both levels 0.693% at lane 0's macros, 0.713% at lane 3's; merge 0.679%, parser 0.635%, clock root 0.590%; 136.23 mW with the partitions, 23.01 mW a lane | release-1.0 |
+| static IR drop, power virus | lane 0.64%, top 0.96% | lane 0.124% (1.48 mV); top 0.7267% (8.72 mV, VDD, at lane 2), fed only at its ten TopMetal2 taps; the two levels added 0.693% at lane 0's macros, 0.713% at lane 3's; merge 0.679%, parser 0.635%, clock root 0.590%; 136.23 mW with the partitions, 23.01 mW a lane | release-1.0 |
 | partition utilization, aspect | 52%, about 1:1.4 | 51.8% at the floorplan, 55.0% placed; 1:1.12 (open) | release-1.0; lane-trial-turned, top-trial-column |
 | top utilization, aspect | 54%, about 2.4:1 | 49.0% at the floorplan, 52.5% placed, centre region 55.9%; 2.48:1 | release-1.0 |
 | outline at RTL freeze | lane <= 750,000 um2, top <= 4,800,000 um2 | 749,044 um2, 4,795,056 um2 | release-1.0 |
@@ -49,6 +49,8 @@ progress and has not yet been built or signed off. The release notes give
 each release's history and how to rebuild it.
 
 ## Open
+
+The first two items stand in `signoff/pending`, the others are release 1.2's.
 
 | item | figure | cause |
 | --- | --- | --- |
