@@ -208,7 +208,10 @@ if {$level eq "top"} {
 
   # Utilization: the top's own cells and macros over the core less the partitions, their channels and the keep-out
   lassign [lmap value [list [$lane_master getWidth] [$lane_master getHeight]] {um $value}] lane_width lane_height
-  set channels [expr {3 * [um [expr {[[[lindex $lanes 1] getBBox] xMin] - [[[lindex $lanes 0] getBBox] xMax]}]]}]
+  set channels 0.0
+  foreach west [lrange $lanes 0 2] east [lrange $lanes 1 3] {
+    set channels [expr {$channels + [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]}]
+  }
   set excluded [expr {4 * $lane_width * $lane_height + $channels * $lane_height + 180.0 * 180.0}]
   set free_area [expr {[um [$core dx]] * [um [$core dy]] - $excluded}]
   set top_macros [expr {$macros - 4 * $lane_width * $lane_height}]
@@ -234,6 +237,51 @@ if {$level eq "top"} {
       check [expr {$spacing > 0 && $spacing <= 30.0}] [format "channel before %s %.2f um" [$inst getName] $spacing]
     }
     set previous $inst
+  }
+
+  # Partitions on the site grid, and the top's TopMetal1 straps over each, full height and clear of its pins
+  # A partition off the 0.48 um site grid puts its pins off the top's tracks. The grid generator drops a top strap
+  # that comes too close to a partition's TopMetal1 pin, which left lane 2 of run release-1.0 without straps.
+  source flow/top_partition_pins.tcl
+  set site_step [ord::microns_to_dbu 0.48]
+  set row_step [ord::microns_to_dbu 3.78]
+  foreach inst $lanes {
+    lassign [$inst getLocation] x y
+    check [expr {($x - [$core xMin]) % $site_step == 0 && ($y - [$core yMin]) % $row_step == 0}] \
+      [format "%s at %.3f, %.3f um on the site grid" [$inst getName] [um $x] [um $y]]
+  }
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1" && [$wire getDY] > [$wire getDX]} {
+          lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+  }
+  foreach inst $lanes {
+    set box [$inst getBBox]
+    set pins [partition_supply_pins $inst]
+    set over 0
+    set nearest ""
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 > [$box yMin] || $y1 < [$box yMax]} {
+        continue
+      }
+      incr over
+      foreach pin $pins {
+        lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+        set gap [um [expr {max($pin_x0 - $x1, $x0 - $pin_x1)}]]
+        set nearest [expr {$nearest eq "" ? $gap : min($nearest, $gap)}]
+      }
+    }
+    check [expr {[llength $pins] > 0 && $over >= [llength $pins] - 1}] \
+      [format "%s under %d full top TopMetal1 straps (its %d pins)" [$inst getName] $over [llength $pins]]
+    check [expr {$nearest ne "" && $nearest >= 3.5}] \
+      [format "%s: top straps at least 3.5 um from its pins (nearest %s um)" [$inst getName] \
+        [expr {$nearest eq "" ? "none" : [format %.2f $nearest]}]]
   }
 
   # Top macros: capture halves together at the north-west corner, the low half west, and the AUX log at the

@@ -41,8 +41,43 @@ lassign [master_size [lindex $lanes 0]] lane_width lane_height
 set lane_margin [snap 20.0 $site_width]
 set lane_channel [expr {floor(30.0 / $site_width) * $site_width}]
 
+# Phases of the partition's TopMetal1 supply pins
+# The centres of the partition's TopMetal1 pins, in um from its west edge, unmirrored and mirrored about the vertical
+# axis, modulo the pins' spacing
+set strap_step 18.9
+proc pin_phases {inst step} {
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set phases {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
+          lappend phases [expr {fmod($x, $step)}] [expr {fmod($width - $x, $step)}]
+        }
+      }
+    }
+  }
+  return $phases
+}
+set phases [pin_phases [lindex $lanes 0] $strap_step]
+if {[llength $phases] == 0} {
+  utl::error FLW 147 "The partition has no TopMetal1 supply pins."
+}
+lassign [lrange $phases 0 1] phase_unmirrored phase_mirrored
+foreach {unmirrored mirrored} $phases {
+  if {abs($unmirrored - $phase_unmirrored) > 0.01 || abs($mirrored - $phase_mirrored) > 0.01} {
+    utl::error FLW 148 "The partition's TopMetal1 pins are not evenly spaced at $strap_step um."
+  }
+}
+
 # Outline
-# The width is the row of partitions with 20 um margins. The height gives the top's own cells and macros 54% of
+# The width is release 1.0's row of partitions, 29.76 um apart with 20 um margins, and stays as chip integration
+# has it; the partitions stand closer since (below). The height gives the top's own cells and macros 54% of
 # the core less the partitions, their channels and the keep-out, as placed. Ties, port buffers and repair added 14%
 # to the synthesized cell area in the first placements of the top, so the strip is sized for that area.
 set utilization 0.54
@@ -67,13 +102,50 @@ utl::info FLW 141 [format "Top core %.2f x %.2f um (%.2f:1), utilization %.1f%% 
 
 # Partition row
 # Along the south edge, lanes 2 and 3 mirrored about the vertical axis, so that every read port faces the centre.
+# The top's TopMetal1 straps stand every 18.9 um, as the partition's pins do, and run over the partitions midway
+# between their pins. Partitions 852 um apart put the pins of each at another phase (9.9, 11.4, 3.3 and 4.8 um
+# modulo 18.9 um by their west edges in run release-1.0), and the grid generator dropped the straps that came too
+# close to lane 2's pins. Within each pair the partitions stand a whole number of strap spacings apart on the site
+# grid (850.56 um, 45 spacings and 0.06 um), and the centre channel, within 30 um, puts the mirrored pair nearest
+# the unmirrored pair's phase. The row is centred in release 1.0's core.
+set pair_pitch [expr {round(round(($lane_width + 30.0) / $strap_step) * $strap_step / $site_width) * $site_width}]
+# Smallest arc modulo the spacing that holds every phase
+proc phase_spread {phases step} {
+  set sorted [lsort -real [lmap phase $phases {expr {fmod($phase, $step)}}]]
+  set count [llength $sorted]
+  set spread $step
+  foreach first $sorted index [lsearch -all $sorted *] {
+    set last [lindex $sorted [expr {($index + $count - 1) % $count}]]
+    set spread [expr {min($spread, fmod($last - $first + $step, $step))}]
+  }
+  return $spread
+}
+proc row_positions {x pitch width channel} {
+  return [list $x [expr {$x + $pitch}] [expr {$x + $pitch + $width + $channel}] \
+    [expr {$x + 2 * $pitch + $width + $channel}]]
+}
+set best ""
+for {set sites 1} {$sites * $site_width <= 30.0} {incr sites} {
+  set channel [expr {$sites * $site_width}]
+  lassign [row_positions 0.0 $pair_pitch $lane_width $channel] x0 x1 x2 x3
+  set spread [phase_spread [list [expr {$x0 + $phase_unmirrored}] [expr {$x1 + $phase_unmirrored}] \
+    [expr {$x2 + $phase_mirrored}] [expr {$x3 + $phase_mirrored}]] $strap_step]
+  if {$best eq "" || $spread < [lindex $best 1] - 1e-6 || ($spread < [lindex $best 1] + 1e-6 && $channel > [lindex $best 0])} {
+    set best [list $channel $spread]
+  }
+}
+lassign $best centre_channel phase_spread
+set row_width [expr {2 * $pair_pitch + 2 * $lane_width + $centre_channel}]
+set row_x [expr {$margin_x + floor(($core_width - $row_width) / 2.0 / $site_width + 1e-9) * $site_width}]
 set core_north [expr {$margin_y + $core_height}]
 set core_east [expr {$margin_x + $core_width}]
 set lane_y [expr {$margin_y + [snap $lane_margin $row_height]}]
-foreach inst $lanes orient {R0 R0 MY MY} index {0 1 2 3} {
-  set x [expr {$margin_x + $lane_margin + $index * ($lane_width + $lane_channel)}]
+set lane_x [row_positions $row_x $pair_pitch $lane_width $centre_channel]
+foreach inst $lanes orient {R0 R0 MY MY} x $lane_x {
   place_fixed $inst $x $lane_y $orient
 }
+utl::info FLW 149 [format "Partitions at x = %s um: pitch %.2f um within each pair, centre channel %.2f um, pin phases %.2f um apart." \
+  [join [lmap x $lane_x {format %.2f $x}] ", "] $pair_pitch $centre_channel $phase_spread]
 
 # Margins round the partition row
 # The 20 um margins south, west and east of the partitions carry the lane buses' port buffers and the clk_lane
@@ -81,10 +153,10 @@ foreach inst $lanes orient {R0 R0 MY MY} index {0 1 2 3} {
 # up to 1 mm from their drivers, and the worst setup paths ran down to the south margin and back. Soft blockages
 # keep global placement out, while legalization may still put port, tree and repair buffers there.
 set lane_top [expr {$lane_y + $lane_height}]
-set lane_east [expr {$margin_x + $lane_margin + 4 * $lane_width + 3 * $lane_channel}]
+set lane_east [expr {$row_x + $row_width}]
 foreach {x0 y0 x1 y1} [list \
   $margin_x $margin_y $core_east $lane_y \
-  $margin_x $lane_y [expr {$margin_x + $lane_margin}] $lane_top \
+  $margin_x $lane_y $row_x $lane_top \
   $lane_east $lane_y $core_east $lane_top] {
   set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]

@@ -5,9 +5,27 @@
 # SRAMs: over the logic pdngen cannot pass the rails' via stacks through them, even on their own net.
 
 # Core grid
+# The TopMetal1 straps stand midway between the partitions' TopMetal1 pins, which the floorplan puts at nearly one
+# phase, so that the grid keeps them over all four partitions.
+source flow/top_partition_pins.tcl
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "dptrg_lane"} {
+    lappend partitions $inst
+  }
+}
+lassign [strap_phase_between_pins $partitions] strap_phase pin_spread
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set strap_offset [expr {fmod($strap_phase - $core_x + 2 * $partition_strap_step, $partition_strap_step)}]
+if {$strap_offset < 1.10} {
+  set strap_offset [expr {$strap_offset + $partition_strap_step}]
+}
+set strap_offset [expr {round($strap_offset * 200) / 200.0}]
+utl::info FLW 252 [format "TopMetal1 straps from %.3f um in the core, the partitions' pins within %.2f um of one phase." \
+  $strap_offset $pin_spread]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 9.45
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.00 -pitch 18.90 -offset 4.00 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
