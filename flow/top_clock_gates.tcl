@@ -3,8 +3,13 @@
 
 # The clock pins of the registers that a gate's GCLK reaches through buffers
 proc clock_gate_registers {gate} {
+  return [buffered_registers [[$gate findITerm GCLK] getNet]]
+}
+
+# The clock pins of the registers that a clock net reaches through buffers, not through clock gates
+proc buffered_registers {root_net} {
   set registers {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
+  set pending [list $root_net]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net]
     if {$net eq "NULL"} {

@@ -201,7 +201,50 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Register file trunk at the free registers' insertion delay
+# The tree builder takes the trunk's input as one sink of the port's tree, like a clock gate's, and its registers
+# came out early against the other free registers. Buffers at the trunk's input delay everything below it, so both
+# ends of the read-back still share them, until the trunk's free registers arrive on average within 40 ps of the
+# other free registers' median.
+set trunk [$block findInst register_file_trunk]
+if {$trunk eq "NULL"} {
+  utl::error FLW 255 "No register file trunk."
+}
 estimate_parasitics -placement
+set trunk_registers [buffered_registers [[$trunk findITerm X] getNet]]
+lassign [gates_and_free_arrivals] gates free
+set excluded [dict create]
+foreach pin $trunk_registers {
+  dict set excluded [get_full_name $pin] 1
+}
+foreach entry $gates {
+  foreach pin [lindex $entry 1] {
+    dict set excluded [get_full_name $pin] 1
+  }
+}
+set others {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+  if {[dict exists $excluded [get_full_name $pin]] \
+      || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
+  lappend others [get_property $pin arrival_max_rise]
+}
+set others [lsort -real $others]
+set trunk_target [expr {[lindex $others [expr {[llength $others] / 2}]] - 0.04}]
+set trunk_before [mean_arrival $trunk_registers]
+set trunk_buffers 0
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
+while {[mean_arrival $trunk_registers] < $trunk_target && $trunk_buffers < 24} {
+  set input [$trunk findITerm A]
+  lassign [$input getAvgXY] found x y
+  insert_clock_buffer $input $trunk_master register_file_trunk_delay_$trunk_buffers $x $y
+  incr trunk_buffers
+  estimate_parasitics -placement
+}
+utl::info FLW 256 [format "Register file trunk: %d registers, %d delay buffers, mean arrival %.3f to %.3f ns (free registers elsewhere: median %.3f ns)." \
+  [llength $trunk_registers] $trunk_buffers $trunk_before [mean_arrival $trunk_registers] [expr {$trunk_target + 0.04}]]
+
 lassign [gates_and_free_arrivals] gates free
 set gated 0
 foreach entry $gates {

@@ -42,3 +42,42 @@ proc move_tie_cells {limit_um} {
   utl::info FLW 240 "Moved $moved tie cells beside their loads."
 }
 move_tie_cells 20.0
+
+# Register file clock trunk
+# The register read-back launches from the register file's free registers and captures behind its read gate. The
+# tree builder put the free registers on its register tree and the clock gates on its macro tree, which part at the
+# clock port, so the read-back's worst path had no common clock path and on-chip variation took about 0.4 ns of it
+# (run release-1.0). One buffer at the centre of the register file's clock pins drives them all, clock gates and
+# free registers, so that the tree builder builds their trees below it and both ends of the read-back share it.
+proc insert_register_file_trunk {prefix} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk_core] getNet]
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match $prefix [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} {
+    utl::error FLW 253 "No clk_core pin of $prefix on the clock port's net."
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] register_file_trunk]
+  lassign [centre $sinks] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $port_net
+  set net [odb::dbNet_create $block register_file_trunk_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  set gates 0
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+    if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  utl::info FLW 254 [format "Register file trunk at %.1f, %.1f um drives %d clock gates and %d registers." \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $gates [expr {[llength $sinks] - $gates}]]
+}
+insert_register_file_trunk u_top_regs.*
