@@ -387,14 +387,17 @@ records:
 OWN_CHECKS := check-latency check-xstate lane-check top-check check-scan-lane check-scan-top flat-timing \
   check-clock-skew
 
+# RELEASE=1 applies sign-off's release bars as well (signoff run --release).
+SIGNOFF_RELEASE := $(if $(RELEASE),--release,)
+
 signoff: lane-views top-views
 	@status=0; : > build/own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/own_$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$check $$result (build/own_$$check.log)" | tee -a build/own_checks.txt; \
 	done; \
-	$(SIGNOFF) signoff/dptrg_lane.toml --record || status=1; \
-	$(SIGNOFF) signoff/dptrg_top.toml --record || status=1; \
+	$(SIGNOFF) signoff/dptrg_lane.toml --record $(SIGNOFF_RELEASE) || status=1; \
+	$(SIGNOFF) signoff/dptrg_top.toml --record $(SIGNOFF_RELEASE) || status=1; \
 	exit $$status
 
 clean-lane:
