@@ -196,7 +196,7 @@ Records:
   pin; lane 2's pins stand 2.00 um from them), and why no stripe offset
   alone crosses all four partitions
 - ``lane-trial-turned.rst``: the partition at 1:1.4 with its deskew
-  macros turned (``FLOORPLAN=1.1``): three placements, tie cells moved to
+  macros turned (``FLOORPLAN=1.1`` at commit 3436bba): three placements, tie cells moved to
   the macro pins (overflow 1,136 to 85), then routed to -0.299 ns of setup,
   where nets in the east column detour through the west one
 - ``top-trial-column.rst``: the top on that partition with a column beside

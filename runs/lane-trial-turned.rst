@@ -3,7 +3,9 @@ Lane at 1:1.4 with turned deskew macros (trial)
 
 The lane of RTL 66e64d5 on release 1.1's floorplan (``FLOORPLAN=1.1``,
 commit a7acf3c and the three placements below), at eight threads in build
-folders of its own. The partition core is 715.68 x 1001.70 um (1:1.40,
+folders of its own. The floorplan has since left the flow; commit 3436bba
+holds it, and ``git checkout 3436bba`` followed by ``make FLOORPLAN=1.1
+lane-finish`` builds it again. The partition core is 715.68 x 1001.70 um (1:1.40,
 52.0%, die 734.88 x 1016.82 um). Both deskew macros are turned by 90
 degrees and stand side by side at the middle of the core, the high word's
 (R270) with its pins facing west and the low word's (R90) facing east, over

@@ -2,7 +2,9 @@ Top on release 1.1's floorplan: a column beside the row (trials, not taken)
 ===========================================================================
 
 The top of RTL 66e64d5 on release 1.1's floorplan (``FLOORPLAN=1.1``,
-commit of this record), built at eight threads in build folders of its own
+commit of this record; the floorplan has since left the flow, and commit
+3436bba holds it, ``make FLOORPLAN=1.1 top-groute`` there), built at eight
+threads in build folders of its own
 on the 1:1.4 partition of run lane-trial-turned (its routed views). Each
 trial was taken to the global route before the trees and judged there
 against release 1.0 (run release-1.0: 557 overflows before the trees, 1,904
