@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Static IR drop maps of one level, and the worst drop at the deskew macros, the merge, the parser and the clock root."""
+"""Static IR drop maps of one level, and the worst drop at the deskew macros, the capture macros, the merge, the parser
+and the clock root."""
 
 import argparse
 import csv
@@ -17,7 +18,9 @@ PARTITION_MACROS = [
     ("deskew_lo", "DESKEW LO", "u_deskew_lo.u_macro"),
     ("deskew_hi", "DESKEW HI", "u_deskew_hi.u_macro"),
 ]
-OUTER_LANES = [("lane0_deskew", "LANE 0 DESKEW", "u_lane0"), ("lane3_deskew", "LANE 3 DESKEW", "u_lane3")]
+# The outer partitions, and lane 2, where release 1.0's top had no TopMetal1 straps
+LANE_SPOTS = [("lane0_deskew", "LANE 0 DESKEW", "u_lane0"), ("lane2_deskew", "LANE 2 DESKEW", "u_lane2"),
+              ("lane3_deskew", "LANE 3 DESKEW", "u_lane3")]
 CAPTURE_MACROS = ["u_capture.u_capture_lo.u_macro", "u_capture.u_capture_hi.u_macro"]
 
 IMAGE_WIDTH = 900
@@ -259,7 +262,7 @@ def unit_spot(layout, key, label, match):
 
 
 def top_spots(layout, partition):
-    """Both deskew macros of lanes 0 and 3, the merge, the parser and the clock root.
+    """Both deskew macros of lanes 0, 2 and 3, the capture macros, the merge, the parser and the clock root.
 
     The top's analysis takes each partition as one load, with one voltage at the centre of its supply pins. That
     point lies within the low deskew macro, so a lane's spot holds it alone, and the partition's own drop is added.
@@ -271,7 +274,7 @@ def top_spots(layout, partition):
     partition_x0, partition_y0, partition_x1, partition_y1 = partition.die
     partition_width = partition_x1 - partition_x0
     partition_height = partition_y1 - partition_y0
-    for key, label, lane in OUTER_LANES:
+    for key, label, lane in LANE_SPOTS:
         orient, placed = layout.placement(lane)
         turned = orient in ("R90", "R270", "MXR90", "MYR90")
         expected = (partition_height, partition_width) if turned else (partition_width, partition_height)
@@ -285,6 +288,7 @@ def top_spots(layout, partition):
             boxes.append(place_box(local, partition_width, partition_height, orient, placed))
         spots.append((key, label, boxes, None))
 
+    spots.append(unit_spot(layout, "capture", "CAPTURE", lambda name: name in CAPTURE_MACROS))
     spots.append(unit_spot(layout, "merge", "MERGE", lambda name: name.startswith("u_core.u_merge.")))
     spots.append(unit_spot(layout, "parser", "PARSER", lambda name: name.startswith("u_core.u_parser.")))
     spots.append(unit_spot(layout, "clock_root", "CLOCK ROOT", lambda name: name == "clkbuf_0_clk_core"))
