@@ -806,21 +806,38 @@ and 192,533 um2 of macros over 719,411 um2).
 Top floorplan
 ~~~~~~~~~~~~~
 
-The figures are those of run top-full-second, whose floorplan and placement
-repeat those of run top-full-first. The die is 3,437.76 x 1,394.82 um and the
-core 3,418.56 x 1,379.70 um, 9.60 and 7.56 um in from the edges. The four
-partitions sit in a row along the south edge at y = 30.24 um, with their west
-edges at x = 29.76, 881.76, 1,733.76 and 2,585.76 um. Lanes 0 and 1 are
-placed as is and lanes 2 and 3 are mirrored about the vertical axis, so all
-read ports face the centre. The channels between them are 29.76 um wide and
-hold no cells, and the margins west and east of the row are 20.16 um. The
-core is 2 x 20.16 + 4 x 822.24 + 3 x 29.76 = 3,418.56 um wide and
+The figures are those of release 1.2's floorplan (run release-1.2). The die
+is 3,437.76 x 1,394.82 um and the core 3,418.56 x 1,379.70 um, 9.60 and
+7.56 um in from the edges. The four partitions sit in a row along the south
+edge at y = 30.24 um, with their west edges at x = 36.48, 887.04, 1,728.48
+and 2,579.04 um. Lanes 0 and 1 are placed as is and lanes 2 and 3 are
+mirrored about the vertical axis, so all read ports face the centre. Within
+each pair the partitions stand 850.56 um apart (1,772 sites, channels of
+28.32 um), and the centre channel is 19.20 um. The channels hold no cells,
+and the row, 3,364.80 um long, is centred in the core with margins of
+26.88 um west and east. The outline is release 1.0's, whose row had
+channels of 29.76 um and margins of 20.16 um (2 x 20.16 + 4 x 822.24 + 3 x
+29.76 = 3,418.56 um), since chip integration has it. The core is
 1,379.70 um tall (2.48:1), which leaves a strip of 446 um above the
 partitions, from y = 941.22 to 1,387.26 um. The read ports of lanes 0 and 3
 are about 0.87 mm from the centre, and those of lanes 1 and 2 at the centre
 channel. Soft blockages over the margins round the row keep global placement
 out of them, while legalization may still put port, tree and repair buffers
 there.
+
+The pitch and the centre channel follow from the partitions' TopMetal1
+supply pins, which stand every 18.9 um at 0.15 um modulo 18.9 um from a
+partition's west edge (9.39 um when mirrored). Release 1.0's pitch of
+852.00 um put the four partitions' pins at four phases, 1.5 um apart within
+each pair, and the grid generator dropped the top's straps over lane 2
+(section Power grid and IR drop). A pitch of 850.56 um is 45 strap spacings
+and 0.06 um, on the 0.48 um site grid, and of the channels up to 30 um on
+that grid, 19.20 um puts the mirrored pair nearest the unmirrored pair's
+phase: all pins of the four partitions lie within 0.30 um of one phase
+(18.72 um gives the same spread, and the wider channel is taken). The
+floorplan script computes both from the partition's view. The lane-bus pins
+of the top follow their partitions, by 6.72 um on lanes 0 and 3 and 5.28 um
+on lanes 1 and 2, towards the centre.
 
 Along the north edge, at y = 1,268.48 um and all facing south, are the low
 half of the capture buffer in the north-west corner (x = 9.60 um), the high
@@ -863,38 +880,11 @@ routing. Only TopMetal2 straps cross it.
 
 Top utilization is the top's own cells and macros over the core less the
 partitions, channels and keep-out. That area is 4,716,587 um2 less
-2,996,180, 81,331 and 32,400 um2, or 1,606,678 um2. The top's cells take
-551,498 um2 at the floorplan and its macros 235,850 um2, which gives 49.0%.
+2,996,180, 69,089 and 32,400 um2, or 1,618,918 um2. The top's cells take
+551,498 um2 at the floorplan and its macros 235,850 um2, which gives 48.6%.
 The script sets the height for 54% with 14% more cell area for what placement
-adds, and the placed top is at 52.8% (floorplan check of run top-full-first).
-
-Pins
-~~~~
-
-=================================== ======== ======= ===================================================
-interface                           level    edge    place
-=================================== ======== ======= ===================================================
-lane bus                            lane     south   41 pins on Metal4 at 4.80 um pitch, x = 315.36 to
-                                                     507.36 um
-``clk_lane``                        lane     south   x = 803.04 um, south-east corner
-read port, configuration,           lane     north   218 pins on Metal4 at 1.44 um pitch, x = 490.56 to
-``clk_core``, resets, test                           803.04 um
-``clk_core``                        top      north   x = 1,718.88 um, Metal4, the clock root
-``clk_lane``                        top      south   x = 1,718.88 um, Metal4, centre channel
-lane buses                          top      south   164 pins on Metal4, each under its partition pin
-resets, host streams, trigger       top      west    207 pins on Metal3 and Metal5 in turn, y = 997.92
-records, AUX, test                                   to 1,257.48 um, beside the strip only
-=================================== ======== ======= ===================================================
-
-The host streams and trigger records are on the west edge next to the
-configuration unit and the record FIFO. The west pins stay between the
-partition row and the low capture macro's halo, because wires from pins beside lane 0
-had only the die margin to reach the strip and overflowed there. Every
-partition output is driven by a register, and every input except the clocks
-and resets is registered in the partition before any logic. The top follows
-the same rule, except for ``trig_ready`` and ``host_out_ready`` (see Record
-FIFO). The pin order of each level is written with its views (integration
-notes, section Views).
+adds, on release 1.0's channels, and the placed top is at 52.1% (floorplan
+check of run release-1.2).
 
 Clock trees
 -----------
@@ -962,6 +952,21 @@ early gets one more, kept only if its registers still end before the
 latest free register. In runs top-full-fifth, top-full-sixth and release-1.0 three
 buffers came out (two at the merge's previous-symbol gate, whose registers
 had ended 0.3 ns after the latest free register) and three went in.
+
+The register read-back launches from the register file's free registers and
+captures behind its read gate. The tree builder puts free registers on a
+register tree and clock gates on a macro tree, which part at the clock port,
+so in run release-1.0 the read-back's worst path (``part_select[2]`` to
+``read_stage_word[31]``, +0.053 ns at sign-off) had no common clock path and
+on-chip variation took about 0.4 ns of it. Since release 1.2 one
+``sg13g2_buf_16`` at the centre of the register file's clock pins, placed
+after global placement, drives all of them: its 63 clock gates and 126 free
+registers. The tree builder takes its input as one sink of the port's tree
+and builds the gates' and the registers' trees below it, so both ends of the
+read-back share the path to it. After the tree, buffers at the trunk's input
+would bring its registers to within 40 ps of the other free registers'
+median, and delay everything below it alike; none was needed in run
+release-1.2 (3.778 against 3.807 ns on placement estimates).
 
 The top's ``clk_lane`` tree is a symmetric trunk of 13 buffers in the rows of
 the south margin, under the partitions: a root buffer at the port, a branch
@@ -1050,12 +1055,22 @@ estimate with the platform's default straps gave 2.9% at the west end of lane
 and TopMetal1 straps are sized over the whole die, and the drop is judged at
 the macros of lanes 0 and 3 as well as at the centre.
 
-As built, the top's TopMetal1 straps cross lanes 0, 1 and 3 from end to
-end but stop north and south of lane 2: pdngen drops, without a message,
-every top strap that comes within about 3.2 um of a partition's TopMetal1
-pin, and the partitions' 852 um pitch with lanes 2 and 3 mirrored puts
-lane 2's pins 2.00 um from the top's straps (run top-trial-strap-offset).
-Lane 2 is the top's worst drop spot.
+In release 1.0 the top's TopMetal1 straps crossed lanes 0, 1 and 3 from end
+to end but stopped north and south of lane 2: pdngen drops, without a
+message, every top strap that comes within about 3.2 um of a partition's
+TopMetal1 pin, and the partitions' 852 um pitch with lanes 2 and 3 mirrored
+put lane 2's pins 2.00 um from the top's straps (run top-trial-strap-offset).
+Lane 2 was the top's worst drop spot. Since release 1.2 the partitions'
+pins share one phase within 0.30 um (section Top floorplan), and the grid
+script puts the top's TopMetal1 straps midway between them, 17.73 um from
+the core's west edge and every 18.9 um after, so that every strap stands
+at least 7.10 um from every partition pin and 43 straps cross each
+partition from end to end. The top's floorplan check counts them: it fails
+a partition under fewer full straps than its pins less one, a strap within
+3.5 um of a partition pin, a partition off the site grid or a channel over
+30 um. On release 1.0's placed top it failed lane 2 (2 straps), and on a row
+moved by hand (lane 1 0.24 um off the grid, lane 2 5.76 um east, lane 3
+17.28 um east) it failed all three.
 
 Sign-off measures 136.23 mW for the whole block at the power-virus workload
 (run release-1.0, its four partitions at 23.01 mW each among it) and
