@@ -70,10 +70,10 @@ with their causes.
 | --- | --- |
 | release 1.0 | done: commit 3caa993, run release-1.0, SIGNOFF PASS at both levels |
 | release 1.1 floorplan (partition at 1:1.4) | not adopted (runs lane-trial-turned, top-trial-column) |
-| H1 read-back clock trunk | open |
-| H2 TopMetal1 straps over every partition | open |
+| H1 read-back clock trunk | in the flow (commit 8e3caf7), not yet signed off |
+| H2 TopMetal1 straps over every partition | in the flow (commit 1b045be), with the floorplan check that counts them; not yet signed off |
 | H3 short README, release notes and known weaknesses | done |
-| H4 release 1.1 floorplan out of the flow | open |
+| H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
 | release 1.2 run | open |
 
@@ -94,7 +94,7 @@ IHP platform under `$FLOW_HOME`.
 | `make lane-finish`, `make top-finish` | one level to its routed database, GDS and timing views, stage by stage under build/LEVEL/ |
 | `make lane-place`, `make top-groute`, `make top-tree-groute`, ... | one stage of one level, with its checkpoint |
 | `make lane-views`, `make top-views` | the hand-off views under build/views/LEVEL/: GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, constraints for each mode and corner, pin order; a view is rewritten only when its content changes |
-| `make signoff` | both levels to their views, the own checks listed in build/own_checks.txt, and sign-off of the lane, then of the top, each recorded in runs/signoff.csv; it fails while any check is open. About 4 hours at eight threads |
+| `make signoff` | both levels to their views, the own checks listed in build/own_checks.txt, and sign-off of the lane, then of the top, each recorded in runs/signoff.csv; it fails while any check is open. About 4 hours at eight threads. `RELEASE=1` applies sign-off's release bars too |
 | `make lane-check`, `make top-check` | the floorplan and scan check of the placed level |
 | `make check-latency`, `make check-xstate` | the deskew latency check (rotations 0 to 3 on every lane) and the four-state reset check |
 | `make check-scan-lane`, `make check-scan-top` | scan shift simulation through every chain of the routed netlists |
