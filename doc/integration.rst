@@ -24,8 +24,8 @@ edge      pins   layer            ports
 ========= ====== ================ ============================================================
 north     1      Metal4           ``clk_core`` at x = 1,718.88 um
 south     165    Metal4           ``clk_lane`` at x = 1,718.88 um, and each lane bus under its
-                                  partition: ``lane0_*`` from x = 345.12 um, ``lane3_*`` up
-                                  to x = 3,092.64 um
+                                  partition: ``lane0_*`` from x = 351.84 um, ``lane3_*`` up
+                                  to x = 3,085.92 um
 west      207    Metal3, Metal5   from y = 1,257.48 um down to 997.92 um at 1.26 um, layers
                                   in turn: ``host_in_*``, ``host_out_*``, ``trig_*``,
                                   ``aux_in``, ``rst_core_n``, ``rst_lane_n``, ``scan_en``,
@@ -33,11 +33,28 @@ west      207    Metal3, Metal5   from y = 1,257.48 um down to 997.92 um at 1.26
 east      0
 ========= ====== ================ ============================================================
 
-The pin order with every pin's edge, layer and centre is written with the
-views as ``build/views/top/dptrg_top.pins.csv`` by ``make top-views``, and the
+Release 1.2 moved the partitions so that the top's supply straps run over
+all four (design specification, section Top floorplan), and each lane bus
+moved with its partition, towards the centre; the outline and every other
+pin stay:
+
+========= ======================= ======================= =====================================
+lane      partition origin,       partition origin,       lane-bus pins (41 on Metal4), x
+          release 1.0 (um)        release 1.2 (um)        in release 1.2 (um)
+========= ======================= ======================= =====================================
+0         29.76, 30.24 (R0)       36.48, 30.24 (R0)       351.84 to 543.84 (+6.72)
+1         881.76, 30.24 (R0)      887.04, 30.24 (R0)      1,202.40 to 1,394.40 (+5.28)
+2         1,733.76, 30.24 (MY)    1,728.48, 30.24 (MY)    2,043.36 to 2,235.36 (-5.28)
+3         2,585.76, 30.24 (MY)    2,579.04, 30.24 (MY)    2,893.92 to 3,085.92 (-6.72)
+========= ======================= ======================= =====================================
+
+An origin is the partition's placed lower-left corner; lanes 2 and 3 are
+mirrored about the vertical axis. The pin order with every pin's edge, layer
+and centre is written with the views as
+``build/views/top/dptrg_top.pins.csv`` by ``make top-views``, and the
 partition's as ``build/views/lane/dptrg_lane.pins.csv`` by ``make
 lane-views`` (columns port, direction, edge, layer, x_um, y_um). The figures
-above are from the file of run top-full-second.
+above are from the floorplan of release 1.2 (run release-1.2).
 
 Keep-out
 --------
