@@ -387,8 +387,8 @@ records:
 OWN_CHECKS := check-latency check-xstate lane-check top-check check-scan-lane check-scan-top flat-timing \
   check-clock-skew
 
-# RELEASE=1 applies sign-off's release bars as well (signoff run --release).
-SIGNOFF_RELEASE := $(if $(RELEASE),--release,)
+# RELEASE=1 signs each level off once more with sign-off's release bars (signoff run --release), after the run that
+# writes the record, since the release bars compare the figures with it and may not write it themselves.
 
 signoff: lane-views top-views
 	@status=0; : > build/own_checks.txt; \
@@ -396,8 +396,12 @@ signoff: lane-views top-views
 	  if $(MAKE) --no-print-directory $$check > build/own_$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$check $$result (build/own_$$check.log)" | tee -a build/own_checks.txt; \
 	done; \
-	$(SIGNOFF) signoff/dptrg_lane.toml --record $(SIGNOFF_RELEASE) || status=1; \
-	$(SIGNOFF) signoff/dptrg_top.toml --record $(SIGNOFF_RELEASE) || status=1; \
+	$(SIGNOFF) signoff/dptrg_lane.toml --record || status=1; \
+	$(SIGNOFF) signoff/dptrg_top.toml --record || status=1; \
+	if [ -n "$(RELEASE)" ]; then \
+	  $(SIGNOFF) signoff/dptrg_lane.toml --release --out build/signoff/release/dptrg_lane || status=1; \
+	  $(SIGNOFF) signoff/dptrg_top.toml --release --out build/signoff/release/dptrg_top || status=1; \
+	fi; \
 	exit $$status
 
 clean-lane:
