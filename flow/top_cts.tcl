@@ -208,7 +208,7 @@ proc mean_arrival {pins} {
 # other free registers' median.
 set trunk [$block findInst register_file_trunk]
 if {$trunk eq "NULL"} {
-  utl::error FLW 255 "No register file trunk."
+  utl::error FLW 265 "No register file trunk."
 }
 estimate_parasitics -placement
 set trunk_registers [buffered_registers [[$trunk findITerm X] getNet]]
@@ -242,7 +242,7 @@ while {[mean_arrival $trunk_registers] < $trunk_target && $trunk_buffers < 24} {
   incr trunk_buffers
   estimate_parasitics -placement
 }
-utl::info FLW 256 [format "Register file trunk: %d registers, %d delay buffers, mean arrival %.3f to %.3f ns (free registers elsewhere: median %.3f ns)." \
+utl::info FLW 266 [format "Register file trunk: %d registers, %d delay buffers, mean arrival %.3f to %.3f ns (free registers elsewhere: median %.3f ns)." \
   [llength $trunk_registers] $trunk_buffers $trunk_before [mean_arrival $trunk_registers] [expr {$trunk_target + 0.04}]]
 
 lassign [gates_and_free_arrivals] gates free
@@ -289,3 +289,162 @@ foreach entry $gates {
   }
 }
 utl::info FLW 243 "Delayed [dict size $delayed] clock gates with $buffers buffers."
+
+# Late gated registers fed from their gate's output
+# Registers of a gated tree that lie far from their gate take the clock through the whole gated tree and then a
+# far-group buffer and a near buffer. In the first build of release 1.2's floorplan the AUX decoder's registers
+# 800 um west of their gate took clk_core 0.63 ns after the free registers' median, which made them the top's
+# latest registers and the skew across levels over its limit. The registers that arrive more than 0.30 ns after the
+# free registers' median are taken off their tree in groups by gate and neighbourhood (100 um): a buffer beside the
+# gate drives, from the gate's output, a buffer at the group's centre that drives the group, and delay buffers beside
+# the gate bring the group back to the median less 40 ps or later.
+proc remove_unloaded_clock_buffers {net} {
+  while {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+proc feed_late_registers {median limit} {
+  set block [ord::get_db_block]
+  set near [ord::microns_to_dbu 100.0]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+  lassign [gates_and_free_arrivals] gates free
+  set groups 0
+  set fed 0
+  foreach entry $gates {
+    lassign $entry gate registers
+    set late {}
+    foreach pin $registers {
+      if {[get_property $pin arrival_max_rise] > $limit} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$inst findITerm CLK]
+        lassign [$iterm getAvgXY] found x y
+        lappend late [list $x $y $iterm $pin]
+      }
+    }
+    set late [lsort -integer -index 0 $late]
+    set output [$gate findITerm GCLK]
+    lassign [$output getAvgXY] found gate_x gate_y
+    while {[llength $late] > 0} {
+      lassign [lindex $late 0] first_x first_y
+      set group {}
+      set rest {}
+      foreach entry $late {
+        lassign $entry x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $near} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set late $rest
+      set name [$gate getName]_late_$groups
+      set source [odb::dbInst_create $block $buffer_master ${name}_source]
+      $source setLocation $gate_x $gate_y
+      $source setPlacementStatus PLACED
+      [$source findITerm A] connect [$output getNet]
+      set source_net [odb::dbNet_create $block ${name}_source_net]
+      $source_net setSigType CLOCK
+      [$source findITerm X] connect $source_net
+      lassign [centre [lmap entry $group {lindex $entry 2}]] x y
+      set tap [odb::dbInst_create $block $buffer_master ${name}_tap]
+      $tap setLocation $x $y
+      $tap setPlacementStatus PLACED
+      [$tap findITerm A] connect $source_net
+      set tap_net [odb::dbNet_create $block ${name}_tap_net]
+      $tap_net setSigType CLOCK
+      [$tap findITerm X] connect $tap_net
+      set before [mean_arrival [lmap entry $group {lindex $entry 3}]]
+      foreach entry $group {
+        set iterm [lindex $entry 2]
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $tap_net
+        remove_unloaded_clock_buffers $old_net
+      }
+      estimate_parasitics -placement
+      set pins [lmap entry $group {lindex $entry 3}]
+      set count 0
+      while {[mean_arrival $pins] < $median - 0.04 && $count < 16} {
+        insert_clock_buffer [$source findITerm A] $delay_master ${name}_delay_$count $gate_x $gate_y
+        incr count
+        estimate_parasitics -placement
+      }
+      utl::info FLW 267 [format "%s: %d late registers fed from the gate with %d delay buffers, mean arrival %.3f to %.3f ns." \
+        [$gate getName] [llength $group] $count $before [mean_arrival $pins]]
+      incr groups
+      incr fed [llength $group]
+    }
+  }
+  utl::info FLW 268 "Fed $fed late gated registers from their gates in $groups groups."
+}
+
+estimate_parasitics -placement
+lassign [gates_and_free_arrivals] gates free
+set median [lindex $free [expr {[llength $free] / 2}]]
+feed_late_registers $median [expr {$median + 0.30}]
+
+# Early registers delayed
+# Registers that hang from a tree net above the leaves, or from a short branch, arrive well before the rest: in the
+# first build of release 1.2's floorplan two of the sequencer's registers took clk_core 0.38 ns before the free
+# registers' median. The registers of each clock net that arrive more than 0.30 ns before that median get a
+# sg13g2_buf_4 at their centre, one at a time, until their mean arrival is no longer that early.
+proc delay_early_registers {limit} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [get_property $pin arrival_max_rise] >= $limit} {
+      continue
+    }
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $pin
+  }
+  set before [dict create]
+  set counts [dict create]
+  dict for {net_name pins} $groups {
+    dict set before $net_name [mean_arrival $pins]
+    dict set counts $net_name 0
+  }
+  # One buffer for each group that is still early, then the estimates again
+  foreach round {0 1 2 3 4 5 6 7} {
+    set added 0
+    foreach net_name [lsort [dict keys $groups]] {
+      set pins [dict get $groups $net_name]
+      if {[mean_arrival $pins] >= $limit} {
+        continue
+      }
+      set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+      lassign [centre $iterms] x y
+      set net [[[lindex $iterms 0] getNet] getName]
+      set name early_[regsub -all {[^A-Za-z0-9_]} $net_name _]_$round
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+      dict incr counts $net_name
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set delayed 0
+  set buffers 0
+  foreach net_name [lsort [dict keys $groups]] {
+    set pins [dict get $groups $net_name]
+    utl::info FLW 273 [format "%s: %d early registers, %d delay buffers, mean arrival %.3f to %.3f ns." $net_name \
+      [llength $pins] [dict get $counts $net_name] [dict get $before $net_name] [mean_arrival $pins]]
+    incr delayed [llength $pins]
+    incr buffers [dict get $counts $net_name]
+  }
+  utl::info FLW 274 "Delayed $delayed early registers with $buffers buffers."
+}
+estimate_parasitics -placement
+delay_early_registers [expr {$median - 0.30}]

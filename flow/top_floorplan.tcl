@@ -44,23 +44,15 @@ set lane_channel [expr {floor(30.0 / $site_width) * $site_width}]
 # Phases of the partition's TopMetal1 supply pins
 # The centres of the partition's TopMetal1 pins, in um from its west edge, unmirrored and mirrored about the vertical
 # axis, modulo the pins' spacing
-set strap_step 18.9
+source flow/top_partition_pins.tcl
+set strap_step $partition_strap_step
 proc pin_phases {inst step} {
-  set master [$inst getMaster]
-  set width [ord::dbu_to_microns [$master getWidth]]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set phases {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
-          set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
-          lappend phases [expr {fmod($x, $step)}] [expr {fmod($width - $x, $step)}]
-        }
-      }
-    }
+  foreach box [master_supply_pins [$inst getMaster]] {
+    lassign $box x0 y0 x1 y1
+    set x [expr {([ord::dbu_to_microns $x0] + [ord::dbu_to_microns $x1]) / 2.0}]
+    lappend phases [expr {fmod($x, $step)}] [expr {fmod($width - $x, $step)}]
   }
   return $phases
 }
@@ -71,7 +63,7 @@ if {[llength $phases] == 0} {
 lassign [lrange $phases 0 1] phase_unmirrored phase_mirrored
 foreach {unmirrored mirrored} $phases {
   if {abs($unmirrored - $phase_unmirrored) > 0.01 || abs($mirrored - $phase_mirrored) > 0.01} {
-    utl::error FLW 148 "The partition's TopMetal1 pins are not evenly spaced at $strap_step um."
+    utl::error FLW 270 "The partition's TopMetal1 pins are not evenly spaced at $strap_step um."
   }
 }
 

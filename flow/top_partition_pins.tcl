@@ -1,18 +1,10 @@
-# Top: the partitions' TopMetal1 supply pins, shared by the grid (flow/top_pdn.tcl) and the floorplan check
+# Top: the partitions' TopMetal1 supply pins, shared by the floorplan, the grid (flow/top_pdn.tcl) and the floorplan
+# check
 
 set partition_strap_step 18.9
 
-# TopMetal1 supply pin shapes of a placed partition in the top's database units, {x0 y0 x1 y1} each. The instance's
-# location is its placed lower-left corner, so a pin of a partition mirrored about the vertical axis lies the
-# master's width less its own x from there.
-proc partition_supply_pins {inst} {
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  lassign [$inst getLocation] origin_x origin_y
-  set mirrored [expr {[$inst getOrient] eq "MY"}]
-  if {!$mirrored && [$inst getOrient] ne "R0"} {
-    utl::error FLW 250 "[$inst getName] is placed [$inst getOrient], neither R0 nor MY."
-  }
+# TopMetal1 supply pin shapes of the partition's master in its own database units, {x0 y0 x1 y1} each
+proc master_supply_pins {master} {
   set boxes {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -20,19 +12,32 @@ proc partition_supply_pins {inst} {
     }
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-          continue
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        if {$mirrored} {
-          set x0 [expr {$origin_x + $width - [$box xMax]}]
-          set x1 [expr {$origin_x + $width - [$box xMin]}]
-        } else {
-          set x0 [expr {$origin_x + [$box xMin]}]
-          set x1 [expr {$origin_x + [$box xMax]}]
-        }
-        lappend boxes [list $x0 [expr {$origin_y + [$box yMin]}] $x1 [expr {$origin_y + [$box yMax]}]]
       }
     }
+  }
+  return $boxes
+}
+
+# The same shapes of a placed partition in the top's database units. The instance's location is its placed
+# lower-left corner, so a pin of a partition mirrored about the vertical axis lies the master's width less its own x
+# from there.
+proc partition_supply_pins {inst} {
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] origin_x origin_y
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  if {!$mirrored && [$inst getOrient] ne "R0"} {
+    utl::error FLW 260 "[$inst getName] is placed [$inst getOrient], neither R0 nor MY."
+  }
+  set boxes {}
+  foreach box [master_supply_pins [$inst getMaster]] {
+    lassign $box x0 y0 x1 y1
+    if {$mirrored} {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    lappend boxes [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
   }
   return $boxes
 }
@@ -49,7 +54,7 @@ proc strap_phase_between_pins {insts} {
     }
   }
   if {[llength $phases] == 0} {
-    utl::error FLW 251 "The partitions have no TopMetal1 supply pins."
+    utl::error FLW 261 "The partitions have no TopMetal1 supply pins."
   }
   set sorted [lsort -real -unique $phases]
   set count [llength $sorted]

@@ -21,7 +21,7 @@ if {$strap_offset < 1.10} {
   set strap_offset [expr {$strap_offset + $partition_strap_step}]
 }
 set strap_offset [expr {round($strap_offset * 200) / 200.0}]
-utl::info FLW 252 [format "TopMetal1 straps from %.3f um in the core, the partitions' pins within %.2f um of one phase." \
+utl::info FLW 262 [format "TopMetal1 straps from %.3f um in the core, the partitions' pins within %.2f um of one phase." \
   $strap_offset $pin_spread]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins

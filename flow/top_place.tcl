@@ -5,6 +5,41 @@
 # and they missed setup by 2.35 ns at the global route after the trees (run top-trial-tree-groute). Each register
 # whose data input a macro output drives, and that lies more than 150 um from that pin, is moved to the pin.
 # Moving every such register, the capture's 128 too, raised the overflow after the trees from 2,090 to 2,726.
+# Timing-driven global placement leaves buffers on some macro outputs, and a register behind one is not moved: the
+# AUX log's read_data[26] stayed 1.06 mm from its macro behind two (-1.19 ns at the tree stage of the first build
+# of release 1.2's floorplan; 8 registers up to 670 um away in run release-1.0). A chain of buffers from a macro
+# output to one register's data input goes first.
+proc unbuffer_read_registers {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+      continue
+    }
+    foreach output [$macro getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set chain {}
+      while {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        lappend chain [$buffer getName]
+        set loads [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      }
+      if {[llength $chain] > 0 && [llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+        lappend names {*}$chain
+      }
+    }
+  }
+  # remove_buffers with no names takes out every buffer.
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 269 "Removed [llength $names] buffers between macro outputs and their read registers."
+}
+unbuffer_read_registers
 move_read_registers 150.0
 
 # Tie cells beside their loads
@@ -59,7 +94,7 @@ proc insert_register_file_trunk {prefix} {
     }
   }
   if {[llength $sinks] == 0} {
-    utl::error FLW 253 "No clk_core pin of $prefix on the clock port's net."
+    utl::error FLW 263 "No clk_core pin of $prefix on the clock port's net."
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] register_file_trunk]
   lassign [centre $sinks] x y
@@ -77,7 +112,7 @@ proc insert_register_file_trunk {prefix} {
       incr gates
     }
   }
-  utl::info FLW 254 [format "Register file trunk at %.1f, %.1f um drives %d clock gates and %d registers." \
+  utl::info FLW 264 [format "Register file trunk at %.1f, %.1f um drives %d clock gates and %d registers." \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $gates [expr {[llength $sinks] - $gates}]]
 }
 insert_register_file_trunk u_top_regs.*
