@@ -155,7 +155,7 @@ inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START ROUTE_CAP_SCALE
-inputs_finish = flow/finish.tcl flow/eco.tcl $(wildcard flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_clock_gates.tcl) flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc $(if $(filter top,$(LEVEL)),build/lane/clock_window.txt)
+inputs_finish = flow/finish.tcl flow/eco.tcl $(wildcard flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_clock_gates.tcl) flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish = SRAMS FINISH_REPAIR FINISH_ECO FINISH_REROUTE ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ECO_ROUNDS
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =
@@ -213,13 +213,6 @@ build/%/tree_groute.odb: build/%/scan_hold.odb build/%/tree_groute.stamp
 build/top/route.odb: build/top/tree_groute.odb
 build/%/route.odb: build/%/scan_hold.odb build/%/route.stamp
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
-
-# The spread of clk_core at the partition's registers, which the top's ECO round takes (flow/top_eco.tcl)
-inputs_clock_window = flow/lane_clock_window.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
-settings_clock_window =
-build/lane/clock_window.txt: build/lane/final.odb build/lane/clock_window.stamp
-	$(call run_stage,clock_window,$(OPENROAD) flow/lane_clock_window.tcl)
-build/top/finish.stamp: build/lane/clock_window.txt
 
 build/%/final.odb: build/%/route.odb build/%/finish.stamp
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)

@@ -6,7 +6,7 @@
 # differ from the estimate: in run top-full-third the four partitions' first registers took their clock between
 # 3.560 and 3.717 ns at the slow corner, and that 0.157 ns with the partition's own spread of 0.614 ns made the
 # skew across levels 0.771 ns against 0.7 ns. Here each chain's buffers take, by one swap or a pair at a time, the
-# buffer or delay cell that brings the pin's extracted arrival nearest a target (below),
+# buffer or delay cell that brings the pin's extracted arrival nearest a target 40 ps after the latest pin's,
 # without passing the target by more than 10 ps: the partitions' first registers then take their clock with the top's
 # earliest (3.70 ns mid-arrival at the slow corner in run top-full-fourth, against 3.64 ns for the earliest
 # partition), which leaves the top's latest gated registers (4.34 ns) within the 0.7 ns of skew across levels
@@ -44,25 +44,7 @@ proc balance_partition_clocks {} {
     }
   }
   set before [lmap lane $lanes {partition_clock_arrival $lane}]
-  # The partitions' registers take clk_core over a spread of their own (flow/lane_clock_window.tcl), about 0.61 ns
-  # of the 0.7 ns allowed across levels, so the pins' target puts the middle of that spread at the middle of the
-  # top's registers' arrivals. A target 40 ps after the latest pin left that to chance: it served release 1.0, whose
-  # top registers spanned 0.647 ns round the partitions' 0.637, and not the first build of release 1.2, whose tree
-  # stage had the top's registers 0.3 ns earlier against the partitions' pins.
-  set stream [open [file join [file dirname $::build] lane clock_window.txt]]
-  lassign [read $stream] window_first window_last
-  close $stream
-  set top_arrivals {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-      lappend top_arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set top_first [tcl::mathfunc::min {*}$top_arrivals]
-  set top_last [tcl::mathfunc::max {*}$top_arrivals]
-  set target [expr {($top_first + $top_last) / 2.0 - ($window_first + $window_last) / 2.0}]
-  utl::info FLW 277 [format "Top registers %.3f to %.3f ns, partition registers %.3f to %.3f ns after the pin: pin target %.3f ns." \
-    $top_first $top_last $window_first $window_last $target]
+  set target [expr {[tcl::mathfunc::max {*}$before] + 0.040}]
   set chain_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set driver_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
