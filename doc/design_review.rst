@@ -9,8 +9,10 @@ from that review. S1 to S5 are cases found by a second review of the fixed
 plan, and they were fixed in the same way. F4 and F5 are findings of a review
 of the design specification against the design as built. T1 to T5 are faults
 found in a review of the floorplan planned for release 1.1 (the partition at
-about 1:1.4 inside the top's unchanged outline), and G1 to G5 are findings
-from reading release 1.0. The design specification and the
+about 1:1.4 inside the top's unchanged outline), G1 to G5 are findings
+from reading release 1.0, H1 to H5 are findings from reading release 1.0
+and the release 1.1 trials for release 1.2, and V1 to V4 are faults found in
+a review of the plan for release 1.2. The design specification and the
 interface specification describe the design with all fixes in.
 
 The recomputed budgets that held were the partition's utilization of 51.9% on
@@ -579,4 +581,90 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        lane (30 checks; lock, frozen, rebuilt and levels not applicable)
        and on the top (31 checks; lock, frozen and rebuilt not applicable).
      - done
-
+   * - H1
+     - The read-back's worst setup path (``u_top_regs.part_select[2]`` to
+       ``read_stage_word[31]``, +0.053 ns in run release-1.0) launches and
+       captures on two ``clk_core`` subtrees that part at the port: no
+       common path, so on-chip variation takes about 0.4 ns of it (G1).
+     - medium
+     - One ``sg13g2_buf_16`` at the centre of the register file's clock
+       pins drives its 63 clock gates and 126 free registers; the tree
+       builder builds their trees below it (commit 8e3caf7).
+     - Run release-1.2, on the routed top with the flow's extraction at
+       the slow corner: that path +0.655 ns with 0.139 ns of common-path
+       credit (release-1.0: +0.053 ns, 0.000 ns); the read-back's worst
+       endpoint ``read_stage_word[0]`` +0.105 ns. Insertion 4.671 ns
+       (limit 5.1 ns), skew across levels 1.200 ns (limit 0.7 ns, failed;
+       run record).
+     - done; skew open
+   * - H2
+     - At a pitch of 852.00 um the partitions' TopMetal1 pins fall at four
+       phases, and the grid generator drops the top's straps over lane 2,
+       the worst drop spot.
+     - medium
+     - Partitions 850.56 um apart within each pair and a 19.20 um centre
+       channel on the site grid, the top's straps midway between the pins
+       (commit 1b045be); the floorplan check fails a partition off the
+       grid, a channel over 30 um, a partition under fewer straps than its
+       pins less one, or a strap within 3.5 um of a pin.
+     - Run release-1.2: 43 full straps over each partition, every strap at
+       least 7.10 um from every pin, the routed picture's supply panel
+       shows them over all four. The check failed on release 1.0's placed
+       top (lane 2 under 2 straps) and on a row moved off the grid.
+       Drops in the run record.
+     - done
+   * - H3
+     - The README held 36,000 characters of history, trials and
+       weaknesses.
+     - low
+     - README of about two pages; release notes and known weaknesses as
+       documents of their own.
+     - This change (README 8,544 characters when shortened).
+     - done
+   * - H4
+     - ``FLOORPLAN=1.1`` branched through the flow for a floorplan that was
+       not adopted.
+     - low
+     - Removed (commit c7a274c); commit 3436bba holds it, and the trial
+       records cite it.
+     - The flow's diff against 3caa993 before release 1.2's changes
+       touched only the ECO pin-buffer order and the run records.
+     - done
+   * - H5
+     - 552 ``STAGE_MASK`` flops hold select bits of condition bits that do
+       not exist at ``COMPARATORS`` = 8.
+     - low
+     - Listed in the known weaknesses with its figures; not changed in
+       this release.
+     - None (register file unchanged).
+     - listed
+   * - V1
+     - A stage whose mask selects only missing conditions must still never
+       match once those bits are cut.
+     - medium
+     - Deferred with the register file change, which keeps the rule and
+       adds bench cases in mode 1.
+     - None in release 1.2 (register file unchanged).
+     - deferred
+   * - V2
+     - Cutting 552 flops would take the top from 10 chains to 9.
+     - medium
+     - The later register file release keeps the chain count.
+     - None in release 1.2 (register file unchanged).
+     - deferred
+   * - V3
+     - A 1:1.4 partition of release 1.0's area leaves a region about
+       340 um high above the row.
+     - medium
+     - ``lane_aspect`` stays pending with its figure and cause; the release
+       1.1 floorplan left the flow and its records cite commit 3436bba.
+     - Pending row and README.
+     - done
+   * - V4
+     - A pitch of 850.50 um is off the 0.48 um site grid.
+     - low
+     - Pitch 850.56 um (1,772 sites) and a centre channel of 19.20 um.
+     - Floorplan check of run release-1.2: every partition on the site
+       grid, channels 28.32, 19.20 and 28.32 um, straps 7.10 um or more
+       from every pin.
+     - done

@@ -24,8 +24,8 @@ edge      pins   layer            ports
 ========= ====== ================ ============================================================
 north     1      Metal4           ``clk_core`` at x = 1,718.88 um
 south     165    Metal4           ``clk_lane`` at x = 1,718.88 um, and each lane bus under its
-                                  partition: ``lane0_*`` from x = 351.84 um, ``lane3_*`` up
-                                  to x = 3,085.92 um
+                                  partition: ``lane0_*`` from x = 345.12 um, ``lane3_*`` up
+                                  to x = 3,092.64 um
 west      207    Metal3, Metal5   from y = 1,257.48 um down to 997.92 um at 1.26 um, layers
                                   in turn: ``host_in_*``, ``host_out_*``, ``trig_*``,
                                   ``aux_in``, ``rst_core_n``, ``rst_lane_n``, ``scan_en``,
@@ -33,10 +33,11 @@ west      207    Metal3, Metal5   from y = 1,257.48 um down to 997.92 um at 1.26
 east      0
 ========= ====== ================ ============================================================
 
-Release 1.2 moved the partitions so that the top's supply straps run over
-all four (design specification, section Top floorplan), and each lane bus
-moved with its partition, towards the centre; the outline and every other
-pin stay:
+These are release 1.0's pins, the signed-off release. Release 1.2, built
+in run release-1.2 but not a release (release notes), moves the partitions
+so that the top's supply straps run over all four (design specification,
+section Top floorplan), and each lane bus moves with its partition, towards
+the centre; the outline and every other pin stay:
 
 ========= ======================= ======================= =====================================
 lane      partition origin,       partition origin,       lane-bus pins (41 on Metal4), x
@@ -54,7 +55,8 @@ and centre is written with the views as
 ``build/views/top/dptrg_top.pins.csv`` by ``make top-views``, and the
 partition's as ``build/views/lane/dptrg_lane.pins.csv`` by ``make
 lane-views`` (columns port, direction, edge, layer, x_um, y_um). The figures
-above are from the floorplan of release 1.2 (run release-1.2).
+above are from the pin files of runs top-full-second (release 1.0's pins)
+and release-1.2.
 
 Keep-out
 --------

@@ -239,3 +239,33 @@ its cause and the run that shows it.
 
 - A dry run of the sign-off target (``make -n signoff``) runs its recipe,
   because the recipe calls make; it is not a safe way to preview a full pass.
+
+Release 1.2's build (run release-1.2) adds these:
+
+- ``clk_core`` skew across levels is 1.200 ns at the slow corner against
+  0.7 ns. The top's own registers spread from 3.472 to 4.671 ns: the earliest
+  are the register file's mask registers below the new trunk, the latest the
+  AUX decoder's registers 800 um west of their gate, which take the clock
+  through the whole gated tree and then a far-group and a near buffer. The
+  tree stage already spreads them (3.430 to 4.434 ns on placement
+  estimates), and the ECO round balances only the partitions' pins among
+  themselves and the gates' mean arrivals, not the top's extremes. Feeding
+  the late gated registers from their gate's output at the tree stage
+  narrowed the estimate to 3.430 to 4.232 ns, but once routed the same
+  top's registers spread over 1.16 ns again, and about 0.925 ns across
+  levels remained after the ECO rounds (run top-trial-skew).
+- The read-back's common-path credit is 0.139 ns, not the 0.4 ns of the
+  plan: the tree builder split the register file's trunk at its output,
+  with nine delay buffers on the register side below the split.
+- Timing after the trees moves by several hundred picoseconds with small
+  changes to the floorplan. The same flow on release 1.0's and release
+  1.2's partition positions gave +0.069 and -0.480 ns after the trees' global
+  route, and -0.884 to -1.833 ns in three trials with tree-stage changes (run
+  top-trial-skew), each on a different handful of long read-back, merge or
+  AUX paths. The routing stage and the ECO rounds recovered release 1.2's
+  top to +0.035 ns.
+- The AUX log's read registers behind a buffer on the macro output were not
+  moved to the macro's pins (read_data[26] 1.06 mm away in release 1.2's
+  build, -1.19 ns at the tree stage before repair); main removes such
+  buffers before moving the registers since commit 24a11b4 (run
+  top-trial-skew: +0.052 ns after the tree stage's repair).
