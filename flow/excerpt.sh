@@ -242,7 +242,7 @@ for level in top lane; do
       echo
       grep -E '^# spot  net ' $figures
       if [ $level = top ]; then
-        for name in lane0_deskew lane3_deskew merge parser clock_root; do
+        for name in lane0_deskew lane2_deskew lane3_deskew capture merge parser clock_root; do
           spot $figures $name
         done
       else
