@@ -1000,6 +1000,14 @@ took ``clk_core`` at 2.682 to 2.734 ns and ``clk_lane`` at 0.756 to
 about 1.0 to 1.6 ns after its pin. Sign-off of run release-1.0 finds the
 clock checks of both levels met.
 
+Run release-1.2, with the register file's trunk and the partitions moved,
+ended with the top's registers at 3.472 to 4.671 ns and the partitions' at
+3.600 to 4.303 ns at the slow corner: insertion 4.671 ns and skew across
+levels 1.200 ns, which fails its limit (2.023 and 0.588 ns at the fast
+corner). The earliest register is a register file mask register below the
+trunk and the latest an AUX decoder register 800 um from its gate; run
+top-trial-skew gives the cause and three attempts.
+
 Power grid and IR drop
 ----------------------
 
