@@ -12,7 +12,8 @@ release    commit     run                 state
 1.0        3caa993    release-1.0         released, SIGNOFF PASS at both levels
 1.1 trials 3436bba    lane-trial-turned,  built to the top's global route, not
                       top-trial-column    adopted
-1.2        none yet   none yet            in progress, not yet built or signed off
+1.2        c4bb3f9    release-1.2         built, not made: skew across levels
+                                          1.200 ns (limit 0.7 ns)
 ========== ========== =================== ========================================
 
 RTL freeze
@@ -324,9 +325,8 @@ again.
   28.32 um), with a centre channel of 18.72 or 19.20 um between the pairs.
   The pins of all four then fall within about 0.3 um of one phase, and the
   top's TopMetal1 straps can run over all four partitions about 9 um from
-  their pins. These are the floorplan's own figures, not yet measured on a
-  build. The top's outline, taps and pin edges stay. The top's lane-bus pins
-  follow their partitions by up to about 14 um, and the lane is not
+  their pins. Run release-1.2 built them (below). The top's outline, taps and pin edges stay. The top's lane-bus pins
+  follow their partitions by 5.28 to 6.72 um (integration notes), and the lane is not
   rebuilt.
 - Read-back clock. The register read-back's launch (``part_select``) and
   capture (``read_stage_word``) registers sit on two ``clk_core`` subtrees
@@ -341,6 +341,28 @@ again.
 The register file's 552 unused ``STAGE_MASK`` select bits stay as they are
 (known weaknesses).
 
-Release 1.2 is in progress. It has not been built or signed off, and it has
-no measured figures yet. Until it is, release 1.0 is rebuilt from its own commit
-(section Release 1.0).
+Run release-1.2 built release 1.2 once, with ``make signoff RELEASE=1`` at
+eight threads in a clean clone of commit c4bb3f9 (records in runs/). What it
+showed:
+
+- The lane is release 1.0's byte for byte (database, DEF, netlist, LEF and
+  Liberty views; GDS and SPEF apart from their dates), and SIGNOFF PASS with
+  30 checks, the lock compared.
+- The partitions stand at x = 36.48, 887.04, 1,728.48 and 2,579.04 um, every
+  position on the site grid, with 43 full TopMetal1 straps of the top over
+  each, 7.10 um or more from every pin. The top's worst drop went from
+  0.7267% at lane 2 to 0.6531% at lane 1 (every named spot lower; run release-1.2).
+- The read-back path that set release 1.0's margin has 0.139 ns of
+  common-path credit and +0.655 ns of slack; flat timing passes in both
+  modes at both corners (setup +0.035 ns at the top).
+- The top is SIGNOFF FAIL: slew on 34 antenna-diode pins (up to 2.602 ns against 2.507 ns), capacitance on 3 pins (up to 317.5 fF against 300 fF) and clock slew at the typical corner on 7 pins (up to 153.16 ps against 150 ps); DRC, LVS, antennas, routing, IR, timing slack and the function checks pass.
+- ``clk_core`` skew across levels is 1.200 ns against 0.7 ns: the top's own
+  registers spread from 3.472 to 4.671 ns (run top-trial-skew gives the
+  cause and three attempts). The release bar was not run: the Makefile
+  passed ``--release`` with ``--record``, which sign-off refuses (fixed in
+  commit 0050c7c).
+
+Release 1.2 is therefore not a release. Release 1.0 stays the signed-off
+release and is rebuilt from commit 3caa993. Main after c4bb3f9 unbuffers the
+read registers before they move to their macro pins (commit 24a11b4, kept
+by 4ecbf16) and has not been built in full.

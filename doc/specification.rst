@@ -1097,6 +1097,14 @@ lane 3 macros, with the partition's own drop    0.713%                      rele
 merge, VDD                                      0.679%                      release-1.0
 parser, VDD                                     0.635%                      release-1.0
 clock root, VDD                                 0.590%                      release-1.0
+top, worst, VDD (at lane 1)                     0.6531% (7.84 mV)  0.96%    release-1.2
+lane 2 macros, with the partition's own drop    0.6524%                     release-1.2
+lane 0 macros, with the partition's own drop    0.6542%                     release-1.2
+lane 3 macros, with the partition's own drop    0.6447%                     release-1.2
+capture macros, VDD                             0.4766%                     release-1.2
+merge, VDD                                      0.6409%                     release-1.2
+parser, VDD                                     0.5952%                     release-1.2
+clock root, VDD                                 0.5542%                     release-1.2
 =============================================== ================== ======== ===================
 
 Timing budgets

@@ -62,6 +62,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``release-1.0``                    66e64d5  finish  +0.053    +1.978    n/a    +0.036  1,500     0    40,437     4,716,590
 ``lane-trial-turned``              66e64d5  finish  -0.299    +1.890    n/a    +0.028  109       0    13,824     716,897
 ``top-trial-column``               66e64d5  groute  -5.956    +2.114    n/a    n/a     15,826    n/a  n/a        4,716,590
+``release-1.2``                    66e64d5  finish  +0.035    +2.027    n/a    +0.031  1,909     0    n/a        4,716,590
+``top-trial-skew``                 66e64d5  finish  +0.029    +2.013    n/a    +0.035  1,809     n/a  n/a        4,716,590
 ``top-trial-eco-repeat``           66e64d5  finish  +0.060    +1.978    n/a    +0.035  1,500     0    n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
@@ -204,6 +206,18 @@ Records:
   trees), the same at lower density (32,791), on the north edge
   (35,259) and one in each place (11,495), and a fence of the register
   file that the tools could not place; not adopted
+- ``release-1.2.rst``: release 1.2 (partitions moved so that the top's
+  straps cross all four, the register file's clock trunk), one ``make
+  signoff RELEASE=1`` in a clean clone of c4bb3f9 at eight threads; the lane
+  repeats release 1.0 byte for byte and is SIGNOFF PASS; flat timing met;
+  skew across levels 1.200 ns (failed), the top's sign-off failed on slew,
+  capacitance and clock slew, and sign-off refused ``--release`` with
+  ``--record``; not a release
+- ``top-trial-skew.rst``: why release 1.2's skew across levels failed (the
+  top's own registers from a register file mask to a far AUX decoder
+  register), and three attempts: late gated registers fed from their gate,
+  the same with the read registers unbuffered, and that routed with the
+  partitions centred by the ECO round (about 0.925 ns)
 - ``top-trial-eco-repeat.rst``: why the top's ECO stage did not repeat
   (the first round took its macro pin buffers in the order of the pin
   objects' memory addresses, which moved with the session's environment and

@@ -42,11 +42,21 @@ build.
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | lane 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20; lane 30 of 30 with the reset_lane check (sign-off's checks on commit d078f82, lines 99.2%, branches 99.0%) | release-1.0 |
 | line and branch coverage | 90% | lane 99.2% and 99.0%, top 98.3% and 98.0% | release-1.0 |
 
-Main's default build lies between releases. Since commit d6d59bb a rebuild
-of main no longer gives release 1.0's top database byte for byte, so release
-1.0 is rebuilt from commit 3caa993 with `make signoff`. Release 1.2 is in
-progress and has not yet been built or signed off. The release notes give
-each release's history and how to rebuild it.
+Main's default build lies between releases, and release 1.0 is rebuilt
+from its commit 3caa993 with `make signoff`. Release 1.2 was built once, by
+run release-1.2 from a clean clone of commit c4bb3f9 at eight threads. Its
+lane repeats release 1.0's byte for byte and is SIGNOFF PASS (30 checks, the
+lock compared). Its top has the read-back trunk (0.139 ns of common-path
+credit, +0.655 ns on the path that set release 1.0's +0.053 ns) and the
+TopMetal1 straps over all four partitions, and flat timing passes in every
+mode and corner. It is not a release: `clk_core` skew across levels is
+1.200 ns against 0.7 ns, the top's sign-off fails three electrical and clock
+items, and the release bar was not run (runs release-1.2 and
+top-trial-skew). Main is commit c4bb3f9's flow with the read registers
+unbuffered before they move to their macro pins, the ECO stage's trial
+buffer found by its gate, and `make signoff RELEASE=1` mended; no full run
+has built it. The release notes give each release's history and how to
+rebuild it.
 
 ## Open
 
@@ -55,13 +65,15 @@ The first two items stand in `signoff/pending`, the others are release 1.2's.
 | item | figure | cause |
 | --- | --- | --- |
 | partition aspect (`lane_aspect`) | 1:1.12 against about 1:1.4 | on a 1:1.4 partition the top's global route overflowed 11,495 to 35,259 times before the trees (557 for release 1.0), because the region above the row lost a quarter of its height (runs lane-trial-turned, top-trial-column) |
-| top global-route overflow (`top_groute_overflow`) | 1,904 after the trees, 1,500 at the routing stage, against 0 | the region above the row is about 69% full, 75 to 90% in its middle rows; the detailed router resolves it |
-| read-back margin (H1) | setup +0.053 ns | launch and capture sit on two `clk_core` subtrees with no common path, so OCV takes about 0.4 ns |
-| straps over lane 2 (H2) | stubs only; lane 2 is the worst drop spot (0.7267%) | at a pitch of 852.00 um lane 2's pins stand 2.00 um from the top's straps, which pdngen then drops (run top-trial-strap-offset) |
+| top global-route overflow (`top_groute_overflow`) | 2,019 after the trees and 1,909 at the routing stage in run release-1.2 (1,904 and 1,500 in run release-1.0), against 0 | the region above the row is about 69% full, 75 to 90% in its middle rows; the detailed router resolves it |
+| `clk_core` skew across levels (release 1.2) | 1.200 ns against 0.7 ns (run release-1.2) | the top's own registers spread from 3.472 ns (register file masks below the new trunk) to 4.671 ns (AUX decoder registers 800 um from their gate, behind far-group buffers); the ECO round balances the partitions' pins and the gates' means, not the top's extremes (run top-trial-skew) |
+| top sign-off of release 1.2 | slew on 34 antenna-diode pins (up to 2.602 ns against 2.507 ns), capacitance on 3 pins (up to 317.5 fF against 300 fF), clock slew at the typical corner on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
+| read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
 
-Release 1.2 takes up H1 and H2 (release notes, section Release 1.2). The
-known weaknesses list the smaller margins and the flow's untraced behaviour
+Release 1.2's straps over every partition (H2) took the top's worst drop
+from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
+release-1.2). The known weaknesses list the smaller margins and the flow's untraced behaviour
 with their causes.
 
 ## Status
@@ -70,12 +82,12 @@ with their causes.
 | --- | --- |
 | release 1.0 | done: commit 3caa993, run release-1.0, SIGNOFF PASS at both levels |
 | release 1.1 floorplan (partition at 1:1.4) | not adopted (runs lane-trial-turned, top-trial-column) |
-| H1 read-back clock trunk | in the flow (commit 8e3caf7), not yet signed off |
-| H2 TopMetal1 straps over every partition | in the flow (commit 1b045be), with the floorplan check that counts them; not yet signed off |
+| H1 read-back clock trunk | built (commit 8e3caf7, run release-1.2): common-path credit 0.139 ns; skew across levels open |
+| H2 TopMetal1 straps over every partition | built (commit 1b045be, run release-1.2): 43 straps over each partition, the floorplan check counts them |
 | H3 short README, release notes and known weaknesses | done |
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
-| release 1.2 run | open |
+| release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, release bar not run |
 
 The documents are in doc/: the interface specification, the design
 specification, the design review, the integration notes, the release notes and
