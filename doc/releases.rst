@@ -355,7 +355,7 @@ showed:
 - The read-back path that set release 1.0's margin has 0.139 ns of
   common-path credit and +0.655 ns of slack; flat timing passes in both
   modes at both corners (setup +0.035 ns at the top).
-- The top is SIGNOFF FAIL: slew on 34 antenna-diode pins (up to 2.602 ns against 2.507 ns), capacitance on 3 pins (up to 317.5 fF against 300 fF) and clock slew at the typical corner on 7 pins (up to 153.16 ps against 150 ps); DRC, LVS, antennas, routing, IR, timing slack and the function checks pass.
+- The top is SIGNOFF FAIL (29 checks passed): slew on 34 antenna-diode pins (up to 2.602 ns against 2.507 ns), capacitance on 3 pins (up to 317.5 fF against 300 fF) and clock slew at the typical corner on 7 pins (up to 153.16 ps against 150 ps); DRC, LVS, antennas, routing, IR, timing slack and the function checks pass.
 - ``clk_core`` skew across levels is 1.200 ns against 0.7 ns: the top's own
   registers spread from 3.472 to 4.671 ns (run top-trial-skew gives the
   cause and three attempts). The release bar was not run: the Makefile

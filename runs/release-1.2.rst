@@ -157,9 +157,11 @@ typical corner 153.16 ps (limit 150 ps) at ``u_core.u_merge.prev_hits[47]``,
 size, placement, antenna, structure, crossings, grid, equiv, bench,
 parasitics, slack (setup +0.035 ns, hold +0.031 ns), corners, exceptions,
 constrained, sdc, routing, coverage, power, gatesim, macros, ir, lvs,
-mutants and drc (38 minutes). The rtl, levels, goals, faults and record checks had not ended when
-this record was written, so the top's verdict and its power figure are not
-given here; with two checks failed it cannot be SIGNOFF PASS.
+mutants and drc (38 minutes). The rtl, levels, goals and faults checks passed too, and the run ended at
+09:51 with ``SIGNOFF FAIL dptrg_top: 29 passed; failed: clocks, electrical;
+not applicable: frozen, rebuilt, record``. Power at the power-virus
+workload is 138.51 mW with the four partitions (136.23 mW in run
+release-1.0).
 
 Stage times and pictures
 ------------------------

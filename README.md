@@ -50,8 +50,8 @@ lock compared). Its top has the read-back trunk (0.139 ns of common-path
 credit, +0.655 ns on the path that set release 1.0's +0.053 ns) and the
 TopMetal1 straps over all four partitions, and flat timing passes in every
 mode and corner. It is not a release: `clk_core` skew across levels is
-1.200 ns against 0.7 ns, the top's sign-off fails three electrical and clock
-items, and the release bar was not run (runs release-1.2 and
+1.200 ns against 0.7 ns, the top's sign-off is SIGNOFF FAIL on three electrical and
+clock items (29 checks passed), and the release bar was not run (runs release-1.2 and
 top-trial-skew). Main is commit c4bb3f9's flow with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
 buffer found by its gate, and `make signoff RELEASE=1` mended; no full run
