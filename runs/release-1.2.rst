@@ -78,9 +78,10 @@ below it. At the tree stage its free registers arrived at 3.778 ns on
 average against 3.807 ns for the other free registers, so no delay buffer
 went at its input.
 
-On the routed top (``load_checkpoint final`` with the flow's slow
-extraction, script kept with the run's notes; sign-off's own figures
-below):
+On the routed top, by ``report_checks`` in an OpenROAD session that loads
+the final database with ``load_checkpoint final slow`` (flow/load.tcl) and
+reads its slow extraction ``final.slow.spef`` (sign-off's own slack is in
+section Sign-off and agrees at +0.035 ns):
 
 ================================================ ==================== ====================
 path or figure                                   release-1.0          release-1.2
@@ -88,7 +89,8 @@ path or figure                                   release-1.0          release-1.
 ``part_select[2]`` to ``read_stage_word[31]``    +0.053 ns            +0.655 ns
 common-path credit on it                         0.000 ns             0.139 ns
 worst read-back endpoint                         ``[31]`` +0.053 ns   ``[0]`` +0.105 ns
-next: ``read_stage_word[1]``, ``[14]``           (``[28]`` +0.100)    +0.120, +0.169 ns
+next read-back endpoints                         ``[28]`` +0.100 ns   ``[1]`` +0.120 ns,
+                                                                      ``[14]`` +0.169 ns
 top's worst setup endpoint                       ``read_stage_word``  ``u_host_config``
                                                  ``[31]`` +0.053 ns   ``gen_queue[0].word``
                                                                       ``[26]`` +0.035 ns
