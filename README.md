@@ -50,9 +50,9 @@ lock compared). Its top has the read-back trunk (0.139 ns of common-path
 credit, +0.655 ns on the path that set release 1.0's +0.053 ns) and the
 TopMetal1 straps over all four partitions, and flat timing passes in every
 mode and corner. It is not a release: `clk_core` skew across levels is
-1.200 ns against 0.7 ns, the top's sign-off is SIGNOFF FAIL on three electrical and
-clock items (29 checks passed), and the release bar was not run (runs release-1.2 and
-top-trial-skew). Main is commit c4bb3f9's flow with the read registers
+1.200 ns against 0.7 ns, the top's sign-off is SIGNOFF FAIL on three
+electrical and clock items (29 checks passed), and the release bar was not
+run (runs release-1.2 and top-trial-skew). Main is commit c4bb3f9's flow with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
 buffer found by its gate, and `make signoff RELEASE=1` mended; no full run
 has built it. The release notes give each release's history and how to
@@ -87,7 +87,7 @@ with their causes.
 | H3 short README, release notes and known weaknesses | done |
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
-| release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, release bar not run |
+| release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, the top's sign-off SIGNOFF FAIL on clocks and electrical, release bar not run |
 
 The documents are in doc/: the interface specification, the design
 specification, the design review, the integration notes, the release notes and
