@@ -9,6 +9,11 @@
 # AUX log's read_data[26] stayed 1.06 mm from its macro behind two (-1.19 ns at the tree stage of the first build
 # of release 1.2's floorplan; 8 registers up to 670 um away in run release-1.0). A chain of buffers from a macro
 # output to one register's data input goes first.
+# The input pins that a net drives
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 proc unbuffer_read_registers {} {
   set block [ord::get_db_block]
   set names {}
@@ -21,12 +26,12 @@ proc unbuffer_read_registers {} {
       if {![$output isOutputSignal] || $net eq "NULL"} {
         continue
       }
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set loads [net_loads $net]
       set chain {}
       while {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $loads 0] getInst]
         lappend chain [$buffer getName]
-        set loads [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set loads [net_loads [[$buffer findITerm X] getNet]]
       }
       if {[llength $chain] > 0 && [llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
         lappend names {*}$chain
@@ -61,7 +66,7 @@ proc move_tie_cells {limit_um} {
       if {![$output isOutputSignal] || $net eq "NULL"} {
         continue
       }
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set loads [net_loads $net]
       if {[llength $loads] != 1} {
         continue
       }
