@@ -82,6 +82,12 @@ Fixes tried
    run release-1.2 by the flat check. The trial was not taken through the
    flat check or sign-off.
 
+Pictures: ``top_trial_skew_no_trunk_units.png`` (the placed top of the
+trial without the trunk) and ``top_trial_skew_unbuffered_units.png`` (the
+placed top of fixes 2 and 3), cells by unit, drawn afterwards from the
+trials' kept placements by ``make build/top/place.png``. The trial with
+fix 1 shares run release-1.2's placement (``release_1_2_units.png``).
+
 Commit 4ecbf16 keeps the removal of buffers before the read registers move
 and takes out the rest. The skew stays open; what it needs is trimming of
 the top's registers on extracted parasitics, in the ECO round, after the
