@@ -262,8 +262,8 @@ address   name               type fields
 10h+8c+4   COMP_CONTROL      RW   comparator c: [0] enable
 ========= ================== ==== ==========================================================
 
-A write to a comparator register of an enabled comparator takes effect on the
-first word delivered two or more cycles after edge 2. A pattern spread over
+A write to a comparator register of an enabled comparator takes effect on
+every word delivered after edge 2. A pattern spread over
 several registers is not changed atomically, so words delivered during such an
 update are compared with a mix of old and new symbols. Clear the enable first
 where that matters.
