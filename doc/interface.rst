@@ -66,9 +66,9 @@ Four codes are decoded per valid cycle. Running disparity is carried through
 the four positions and from cycle to cycle, and starts negative after reset. A
 code that is not in the tables sets the symbol's code-error flag and decodes as
 data ``00h`` with K clear. A valid code of the wrong disparity sets the
-disparity-error flag and decodes normally. After either error the running
-disparity is taken from the received code where that code has a defined ending
-disparity, and is left unchanged otherwise.
+disparity-error flag and decodes normally. The running disparity after every
+code, errored codes included, is computed per sub-block as IEEE 802.3 clause 36
+defines it.
 
 Descrambling
 ~~~~~~~~~~~~
@@ -80,8 +80,8 @@ included. For each data bit ``d[i]``, ``i`` from 0 to 7, the output is
 ``lfsr = {lfsr[14:0], 1'b0} ^ (lfsr[15] ? 16'h0039 : 16'h0000)``. K symbols
 are not changed but still step the LFSR. An SR symbol sets the LFSR to
 ``FFFFh`` after its own eight steps are discarded, so the symbol after SR is
-descrambled with the seed. Symbols with a code error step the LFSR like any
-other.
+descrambled with the seed. Symbols with a code error step the LFSR and are
+descrambled like data symbols.
 
 The descrambler is seeded by its first SR after a lane reset or a comma loss.
 An SR decoded while the aligner is unlocked does not seed it, because random
@@ -174,7 +174,7 @@ Reading words
 A word is committed once it has been delivered on ``rd_word`` as read or as
 discarded. Only committed words free buffer space, and ``rd_level`` counts the
 words written and not yet committed, as seen through the pointer
-synchronizers.
+synchronizers. ``rd_level`` drops for a word at the edge after its delivery.
 
 A strobe that the partition takes at edge 1 delivers the next word at edge 4
 with ``rd_word_valid`` 1 and ``rd_word_discard`` 0. ``rd_word`` and
@@ -208,7 +208,9 @@ hunts on by itself, exactly as after a hunt request, and counts the event. A
 lane that left a hold at the high-water mark does not stop at a BS again until
 its next hunt request. It delivers every word that it reads as discarded, so
 its buffer drains. Without this, a lane that stops at every BS of short lines
-reads more slowly than it is written.
+reads more slowly than it is written. A draining lane that takes a hunt request
+at edge 1 still delivers the word due at edge 2 as discarded, even a BS word,
+and stops at the first BS word due from edge 3 on.
 
 Comparators
 ~~~~~~~~~~~
@@ -249,8 +251,9 @@ clears it.
 address   name               type fields
 ========= ================== ==== ==========================================================
 00h       LANE_STATUS        RO   [8:0] level, [9] ready, [10] hunting, [11] aligned marker of
-                                  the last delivered word, [12] BIST busy, [13] BIST done,
-                                  [14] BIST fail, [15] BIST refused, [16] lane reset active
+                                  the last delivered word (0 after either reset), [12] BIST
+                                  busy, [13] BIST done, [14] BIST fail, [15] BIST refused,
+                                  [16] lane reset active
 01h       CODE_ERRORS        RC   symbols with the code-error flag in delivered words
 02h       DISPARITY_ERRORS   RC   symbols with the disparity-error flag in delivered words
 03h       DROP_MARKERS       RC   delivered words with the dropped marker
@@ -306,8 +309,12 @@ and counters keep their values. ``cfg_*`` accesses are served normally during
 a lane reset.
 
 While its side is in reset, or in the two cycles after release, ``rd_ready``,
-``rd_word_valid`` and ``rd_level`` are 0 and strobes and hunt requests are
-ignored. After either reset the read side is idle: it ignores strobes and
+``rd_word_valid`` and ``rd_level`` are 0. After ``rst_core_n`` is released, a
+hunt request or ``cfg_*`` access presented at the first two ``clk_core`` edges
+is ignored, and one at the third edge is served. After ``rst_lane_n`` alone is
+released, a hunt request at the first edge is ignored and one at the second is
+taken. A synchronizer that resolves late adds one edge to either figure. After
+either reset the read side is idle: it ignores strobes and
 waits for a hunt request. A lane-side word is written only from the third valid ``clk_lane``
 cycle after the lane side leaves reset.
 
