@@ -397,7 +397,10 @@ bits      response header field
 A command with an unknown opcode or target is answered with status 1 and no
 data, and its following words are not skipped: every word after the header is
 read as a new header. Word ``j`` of a command goes to, or comes from, address
-``address + j``. Lane targets use address bits 6:0 and ignore the rest.
+``address + j`` modulo 2^16. Lane targets use address bits 6:0 and ignore the
+rest. A read that reaches CAPTURE_DATA or AUX_LOG while that memory is busy
+(see Capture and Top BIST) answers status 3 for the whole command, with every
+data word 0.
 
 A command is accepted only while no earlier response is waiting, so the host
 must take each response before the next command goes on. A trigger record and
@@ -420,7 +423,7 @@ address     name               type fields
                                     [11] capture done, [14:12] sequencer stage,
                                     [15] BIST busy, [16] BIST done, [17] BIST fail
 0003h       HUNT_TIMEOUT       RW   [23:0] cycles a hunt may take before it restarts,
-                                    reset 100000 (186A0h)
+                                    reset 100000 (186A0h), 0 none
 0004h       MERGED_WORDS       RO   merged words since reset (wraps)
 0005h       LOCKS              RC   locks taken
 0006h       REALIGNS           RC   locks ended by a BS slot mismatch, a lost word or
@@ -507,6 +510,8 @@ Clearing CONTROL bit 0 ends a lock or a hunt at once, with no link-event
 record and no count. The merge then sends no strobe and no hunt request, so a
 streaming lane fills its buffer, since a lane hunts on at the high-water mark
 only while holding. Setting the bit again starts a hunt on all four lanes.
+Lanes that filled meanwhile pass the high-water mark and drain first, so the
+lock is taken after the words they lost.
 
 While the merge hunts and some lane has reached the high-water mark, the
 merge sends a hunt request to all four lanes as soon as every lane's
@@ -576,10 +581,10 @@ points at one of the ten nibbles is corrected (``hdr_fixed``); any other
 nonzero syndrome gives ``hdr_bad``. The header events are reported at the
 parity symbol time. Every header event also sends a packet record.
 
-VB-ID is the symbol after BS on lane 0. Events that depend on data
-(``hdr_*``, ``vblank``) and hits of a lane are ignored while that lane is not
-accepted as aligned. The K-symbol events are ignored while lane 0 is not
-accepted as aligned.
+VB-ID is the symbol after BS on lane 0. Hits of a lane are ignored while that
+lane is not accepted as aligned. Header events are ignored while any lane is
+not accepted as aligned, and ``vblank`` and the K-symbol events while lane 0
+is not.
 
 Sequencer
 ~~~~~~~~~
@@ -668,8 +673,8 @@ after it start at address 0. Arm the capture no later than the sequencer. CAPTUR
 trigger word that the host should treat as valid, and wrapped tells whether
 the ring was filled at least once before the trigger.
 
-A host read of CAPTURE_DATA while capture is armed and not done returns status
-3 (memory busy), with each data word 0, and does not disturb the capture.
+The capture ring is busy for host reads while capture is armed and not done,
+so host reads do not disturb the capture.
 
 AUX decoder
 ~~~~~~~~~~~
@@ -685,13 +690,15 @@ error. Pulse widths are accepted within 25% of their nominal length.
 Each transaction is logged in the AUX log ring: its bytes packed four to a
 word, first byte in bits 31:24, a last partial word padded with 0, then a
 trailer word with the byte count in bits 31:24 and CYCLES[23:0] of the stop in
-bits 23:0. A transaction ended by a framing error logs nothing and counts in
-AUX_ERRORS. The log address wraps at 256. AUX decoding runs with CONTROL bit 3
-set.
+bits 23:0. A transaction with no byte logs a trailer with count 0. A
+transaction ended by a framing error logs nothing and counts in AUX_ERRORS, and
+a stop inside a byte is such an error. The log address wraps at 256. AUX
+decoding runs with CONTROL bit 3 set. A transaction cut by clearing the bit is
+neither logged nor counted.
 
-A host read of AUX_LOG always returns the word as stored. A log write and a
-host read that meet in one cycle are served write first, so a read never
-disturbs logging.
+Outside a top BIST run, a host read of AUX_LOG returns the word as stored. A
+log write and a host read that meet in one cycle are served write first, so a
+read never disturbs logging.
 
 Top BIST
 ~~~~~~~~
@@ -699,8 +706,12 @@ Top BIST
 A start runs March C- on the two capture macros and the AUX log macro through
 their BIST ports, while capture and AUX logging are held off. STATUS shows
 busy, done and fail. It may be started at any time, and its run leaves the
-contents of the three macros undefined. While it is busy, host reads of
-CAPTURE_DATA and AUX_LOG return status 3 with each data word 0.
+contents of the three macros undefined. While it is busy, the capture ring and
+the AUX log are busy for host reads. The run holds the AUX decoder off as if
+CONTROL bit 3 were clear, so a transaction in progress when the run starts is
+neither logged nor counted. A trigger during the run sends its trigger record
+but is not captured. The capture then stays armed and not done until a later
+trigger completes it or CONTROL bit 2 is cleared.
 
 Scan
 ~~~~
