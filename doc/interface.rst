@@ -51,13 +51,17 @@ that cycle, so the first starts at bit 1 to 10 of the previous valid cycle.
 With codes aligned to bit 0 of the bus, a word holds codes 1 to 3 of one valid
 cycle and code 0 of the next.
 
-The aligner looks for K28.5 (either disparity) at each of the ten bit offsets.
-Before the first comma after reset the lane is unlocked and words are still
-written, with the offset at 0 and the aligned marker clear. A comma locks the
-offset. While locked, a comma seen only at another offset moves the lock to
-that offset at once and counts as a comma loss. Three consecutive valid cycles
-that each hold a code error at the locked offset also count as a comma loss
-and unlock the aligner. A comma loss clears the aligned marker.
+The aligner looks for K28.5 (either disparity) among the four codes that each
+of the ten bit offsets gives for the word. Before the first comma after reset
+the lane is unlocked and words are still written, with the offset at 0 and the
+aligned marker clear. A comma locks the offset. While locked, a comma seen
+only at another offset moves the lock to that offset at once and counts as a
+comma loss. Three consecutive valid cycles that each hold a code error at the
+locked offset also count as a comma loss and unlock the aligner. A move of the
+lock starts that count again, so only errors at the new offset can unlock it.
+The unlock takes effect in the third cycle, and a comma in that cycle or any
+later one locks the aligner again at once. A comma loss clears the aligned
+marker.
 
 Decoding
 ~~~~~~~~

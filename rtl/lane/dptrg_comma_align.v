@@ -13,7 +13,8 @@ module dptrg_comma_align (
     output reg  [39:0] codes,
     output reg         codes_valid,
     output reg         codes_locked,
-    output reg         codes_loss
+    output reg         codes_loss,
+    output reg         codes_comma
 );
 
     localparam [9:0] COMMA_NEGATIVE = 10'h17C;
@@ -111,9 +112,15 @@ module dptrg_comma_align (
     wire       comma_any;
     wire       comma_current;
     reg  [3:0] comma_first;
+    wire       comma_taken;
+    wire       comma_in_flight;
     integer    candidate;
 
-    assign locked_now = lock_state & ~error_unlock;
+    // The decoder's unlock comes three cycles after the decision on the third
+    // error word. A comma taken for a word in between has locked again, so the
+    // unlock is dropped then.
+    assign comma_taken = valid_1 & comma_any;
+    assign locked_now = lock_state & ~(error_unlock & ~comma_in_flight);
     assign comma_any = |comma_1;
     assign comma_current = comma_1[lock_shift];
 
@@ -148,6 +155,8 @@ module dptrg_comma_align (
     reg        valid_2;
     reg        locked_2;
     reg        loss_2;
+    reg        comma_2;
+    reg        comma_decoding;
 
     always @(posedge clk) begin
         window_2 <= window_1;
@@ -159,11 +168,13 @@ module dptrg_comma_align (
             valid_2 <= 1'b0;
             locked_2 <= 1'b0;
             loss_2 <= 1'b0;
+            comma_2 <= 1'b0;
         end else begin
             shift_2 <= shift_next;
             valid_2 <= valid_1;
             locked_2 <= locked_next;
             loss_2 <= move_lock & locked_now;
+            comma_2 <= comma_taken;
         end
     end
 
@@ -194,11 +205,18 @@ module dptrg_comma_align (
             codes_valid <= 1'b0;
             codes_locked <= 1'b0;
             codes_loss <= 1'b0;
+            codes_comma <= 1'b0;
+            comma_decoding <= 1'b0;
         end else begin
             codes_valid <= valid_2;
             codes_locked <= locked_2;
             codes_loss <= loss_2;
+            codes_comma <= comma_2;
+            comma_decoding <= codes_comma;
         end
     end
+
+    // Words between the decision and the decoder's error check
+    assign comma_in_flight = comma_2 | codes_comma | comma_decoding;
 
 endmodule

@@ -3,7 +3,8 @@
 // disparity and its disparity error for either starting disparity. The second
 // stage carries the running disparity through the four positions, which is then
 // one two-input multiplexer per code. Three consecutive valid words with a code
-// error while locked unlock the aligner and count as a comma loss.
+// error while locked unlock the aligner and count as a comma loss, and a move of
+// the lock starts the run again.
 module dptrg_decode_8b10b (
     input  wire        clk,
     input  wire        rst_n,
@@ -11,6 +12,7 @@ module dptrg_decode_8b10b (
     input  wire        codes_valid,
     input  wire        codes_locked,
     input  wire        codes_loss,
+    input  wire        codes_comma,
     output reg  [43:0] symbols,
     output reg         symbols_valid,
     output reg         symbols_locked,
@@ -19,7 +21,8 @@ module dptrg_decode_8b10b (
 );
 
     // Aligner feedback takes this many cycles, and the words in flight meanwhile
-    // were still taken as locked there.
+    // were still taken as locked there. They count as unlocked here up to the
+    // first one that holds a comma, which locks again.
     localparam [1:0] FEEDBACK_CYCLES = 2'd3;
 
     // Lookup of one code
@@ -210,6 +213,7 @@ module dptrg_decode_8b10b (
     reg        valid_1;
     reg        locked_1;
     reg        loss_1;
+    reg        comma_1;
     integer    index;
 
     always @(posedge clk) begin
@@ -222,10 +226,12 @@ module dptrg_decode_8b10b (
             valid_1 <= 1'b0;
             locked_1 <= 1'b0;
             loss_1 <= 1'b0;
+            comma_1 <= 1'b0;
         end else begin
             valid_1 <= codes_valid;
             locked_1 <= codes_locked;
             loss_1 <= codes_loss;
+            comma_1 <= codes_comma;
         end
     end
 
@@ -253,15 +259,23 @@ module dptrg_decode_8b10b (
     end
 
     // Code error run while locked
+    // A move of the lock (loss_1) starts the run at the new offset, so errors
+    // counted at the old offset never unlock it. A comma in the word that ends
+    // the run locks again at once, so that word still counts as a loss but
+    // sends no unlock.
     reg  [1:0] error_run;
     reg  [1:0] suppress;
+    wire       stale_word;
     wire       locked_word;
     wire       error_word;
     wire       error_loss;
+    wire       unlock_word;
 
-    assign locked_word = locked_1 & (suppress == 2'd0);
+    assign stale_word = (suppress != 2'd0) & ~comma_1;
+    assign locked_word = locked_1 & ~stale_word;
     assign error_word = valid_1 & locked_word & (|code_error);
-    assign error_loss = error_word & (error_run == 2'd2);
+    assign error_loss = error_word & (error_run == 2'd2) & ~loss_1;
+    assign unlock_word = error_loss & ~comma_1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -271,17 +285,21 @@ module dptrg_decode_8b10b (
         end else begin
             if (error_loss)
                 error_run <= 2'd0;
+            else if (error_word && loss_1)
+                error_run <= 2'd1;
             else if (error_word)
                 error_run <= error_run + 2'd1;
             else if (valid_1)
                 error_run <= 2'd0;
 
-            if (error_loss)
+            if (unlock_word)
                 suppress <= FEEDBACK_CYCLES;
+            else if (comma_1)
+                suppress <= 2'd0;
             else if (suppress != 2'd0)
                 suppress <= suppress - 2'd1;
 
-            error_unlock <= error_loss;
+            error_unlock <= unlock_word;
         end
     end
 
@@ -300,8 +318,8 @@ module dptrg_decode_8b10b (
             symbols_loss <= 1'b0;
         end else begin
             symbols_valid <= valid_1;
-            symbols_locked <= locked_word & ~error_loss;
-            symbols_loss <= (loss_1 & (suppress == 2'd0)) | error_loss;
+            symbols_locked <= locked_word & ~unlock_word;
+            symbols_loss <= loss_1 | error_loss;
         end
     end
 

@@ -91,6 +91,7 @@ module dptrg_lane #(
     wire        codes_valid;
     wire        codes_locked;
     wire        codes_loss;
+    wire        codes_comma;
     wire        error_unlock;
     wire [43:0] symbols;
     wire        symbols_valid;
@@ -117,7 +118,8 @@ module dptrg_lane #(
         .codes(codes),
         .codes_valid(codes_valid),
         .codes_locked(codes_locked),
-        .codes_loss(codes_loss)
+        .codes_loss(codes_loss),
+        .codes_comma(codes_comma)
     );
 
     dptrg_decode_8b10b u_decode (
@@ -127,6 +129,7 @@ module dptrg_lane #(
         .codes_valid(codes_valid),
         .codes_locked(codes_locked),
         .codes_loss(codes_loss),
+        .codes_comma(codes_comma),
         .symbols(symbols),
         .symbols_valid(symbols_valid),
         .symbols_locked(symbols_locked),
