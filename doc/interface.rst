@@ -89,8 +89,11 @@ other.
 
 The descrambler is seeded by its first SR after a lane reset or a comma loss.
 An SR decoded while the aligner is unlocked does not seed it, because random
-bits at a wrong offset can look like K28.0. After 512 BS symbols without an SR
-in between it is taken as unseeded again.
+bits at a wrong offset can look like K28.0. After 512 lines without an SR in
+between it is taken as unseeded again. A line is counted at each BS. In
+DisplayPort's enhanced framing a line opens with BS BF BF BS (BF is K28.3),
+and the BS that closes that sequence is not counted, so a line counts once in
+either framing.
 
 Deskew word
 ~~~~~~~~~~~

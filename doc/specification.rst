@@ -124,10 +124,12 @@ four positions, so the next state is formed for no SR and for an SR in each
 position, and the position of the SR selects one. The symbols after the SR in
 the same word are descrambled from the seed ``FFFFh``.
 
-The descrambler also keeps a seeded bit and a count of BS symbols. A lane
+The descrambler also keeps a seeded bit and a count of lines. A lane
 reset or a comma loss clears the bit, and the first SR after that sets it.
 Each SR clears the count. The source replaces every 512th BS with an SR, so
-512 BS without an SR mean that one was missed, and the bit is cleared again.
+512 lines without an SR mean that one was missed, and the bit is cleared again.
+A line counts once, also where enhanced framing opens it with two BS
+(interface specification, section Descrambling).
 The aligned marker of a deskew word is set only when the comma is locked and
 the descrambler is seeded. The data of a lane without it is descrambled
 wrongly, so the top ignores that lane's hits and data-derived events.

@@ -2,7 +2,8 @@
 // The 16-bit LFSR steps eight times for every symbol, K symbols included, and
 // data symbols are XORed with its top bit at each step. SR in any position reseeds
 // it to FFFFh for the symbols after it. The descrambler counts as seeded from an
-// SR until a comma loss or until 512 BS symbols have passed without another SR.
+// SR until a comma loss or until 512 lines have passed without another SR. A line
+// counts at each BS, except the BS that closes BS BF BF BS (enhanced framing).
 // A word is marked aligned only if the descrambler was seeded before and after
 // it, because the data ahead of a first SR in the same word is not descrambled.
 // An SR decoded while the comma is not locked does not seed it, since random
@@ -23,17 +24,50 @@ module dptrg_descrambler (
 
     localparam [8:0] SYMBOL_BS = 9'h1BC;
     localparam [8:0] SYMBOL_SR = 9'h11C;
+    localparam [8:0] SYMBOL_BF = 9'h17C;
     localparam [9:0] BS_LIMIT = 10'd512;
 
     // Control symbols
     reg [3:0] is_bs;
     reg [3:0] is_sr;
+    reg [3:0] is_bf;
     integer   slot;
 
     always @* begin
         for (slot = 0; slot < 4; slot = slot + 1) begin
             is_bs[slot] = (symbols[11 * slot +: 9] == SYMBOL_BS);
             is_sr[slot] = (symbols[11 * slot +: 9] == SYMBOL_SR);
+            is_bf[slot] = (symbols[11 * slot +: 9] == SYMBOL_BF);
+        end
+    end
+
+    // BS that closes BS BF BF BS
+    // The sequence may start in the previous valid word, so the BS flags of its
+    // slots 1 to 3 and the BF flags of its slots 2 and 3 are kept. Symbol i of
+    // the sequences below is slot i - 3 of this word.
+    reg  [3:1] previous_bs;
+    reg  [3:2] previous_bf;
+    wire [6:0] sequence_bs;
+    wire [5:1] sequence_bf;
+    reg  [3:0] bs_closing;
+    integer    closing_slot;
+
+    assign sequence_bs = {is_bs, previous_bs};
+    assign sequence_bf = {is_bf[2:0], previous_bf};
+
+    always @* begin
+        for (closing_slot = 0; closing_slot < 4; closing_slot = closing_slot + 1)
+            bs_closing[closing_slot] = sequence_bs[closing_slot + 3] & sequence_bf[closing_slot + 2]
+                                     & sequence_bf[closing_slot + 1] & sequence_bs[closing_slot];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous_bs <= 3'd0;
+            previous_bf <= 2'd0;
+        end else if (symbols_valid) begin
+            previous_bs <= is_bs[3:1];
+            previous_bf <= is_bf[3:2];
         end
     end
 
@@ -136,7 +170,7 @@ module dptrg_descrambler (
         end
     end
 
-    // BS count since the last SR
+    // Line count since the last SR
     reg  [9:0]  bs_count;
     reg  [2:0]  bs_added;
     reg  [10:0] bs_sum;
@@ -150,7 +184,7 @@ module dptrg_descrambler (
         for (count_slot = 0; count_slot < 4; count_slot = count_slot + 1) begin
             if (is_sr[count_slot])
                 bs_added = 3'd0;
-            else if (is_bs[count_slot])
+            else if (is_bs[count_slot] && !bs_closing[count_slot])
                 bs_added = bs_added + 3'd1;
         end
 
