@@ -30,7 +30,7 @@ module dptrg_aux_decoder (
     reg  [5:0] quarters;
     reg  [9:0] tick_threshold;
     reg  [3:0] preamble;
-    reg  [5:0] sync_high;
+    reg [15:0] sync_cycles;
     reg  [2:0] bit_count;
     reg  [6:0] shift;
 
@@ -46,6 +46,9 @@ module dptrg_aux_decoder (
     wire       run_long;
     wire       run_timeout;
     wire       stop_complete;
+    wire       hunting;
+    wire       sync_start;
+    wire [15:0] sync_next;
 
     // Run length
     // quarters is floor(4 * run / half_bit) and fraction the remainder, so the class
@@ -86,24 +89,55 @@ module dptrg_aux_decoder (
     end
 
     // Run classes, each within 25% of its nominal length
-    // The sync end low of four half bits merges with the first half of a leading 0
-    // into five, and the two overlap within 25%. The sync high before it is always five
-    // half bits, so a low below 7/8 of that high is taken as the sync end alone.
+    // The sync end's low lasts four half bits before a leading 1 and five before a leading
+    // 0, whose first half it takes in, and the two overlap within 25%. sync_merged splits
+    // them at 4.5 half bits of the preamble (below).
     assign run_half = (quarters == 6'd3) || (quarters == 6'd4);
     assign run_bit = (quarters >= 6'd6) && (quarters <= 6'd9);
     assign run_sync_low = (quarters >= 6'd12) && (quarters <= 6'd24);
-    assign sync_merged = quarters >= sync_high - {3'd0, sync_high[5:3]};
+    assign sync_merged = sync_cycles == 16'd0;
     assign run_stop = (quarters >= 6'd12) && (quarters <= 6'd19);
     assign run_long = (quarters >= 6'd15) && (quarters <= 6'd24);
     assign run_timeout = quarters >= 6'd40;
     assign stop_complete = quarters >= 6'd12;
+
+    // Preamble reference
+    // The split follows the transmitter's own bit rate, and no error of the sync high
+    // moves it. In the hunt, sync_cycles counts down by three a cycle from the first edge
+    // of the preamble to the end of its twelfth half bit, and so ends at -3 times their
+    // length. Its complement over eight is 4.5 of them less one cycle. That is loaded at
+    // the fall that ends the sync high and counts down through the low, so it is 0 at the
+    // next edge once the low has lasted 4.5 preamble half bits.
+    assign hunting = state == STATE_HUNT;
+    assign sync_start = active && hunting && transition && level && run_long &&
+                        preamble == PREAMBLE_RUNS;
+    assign sync_next = sync_cycles - {14'd0, hunting, 1'b1};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sync_cycles <= 16'd0;
+        else if (sync_start)
+            sync_cycles <= {3'd0, ~sync_cycles[15:3]};
+        else if (transition) begin
+            if (active && hunting && run_half) begin
+                if (preamble < 4'd11)
+                    sync_cycles <= sync_next;
+            end else begin
+                sync_cycles <= 16'd0 - 16'd3;
+            end
+        end else if (state == STATE_SYNC_LOW) begin
+            if (sync_cycles != 16'd0)
+                sync_cycles <= sync_next;
+        end else if (hunting && preamble < 4'd12) begin
+            sync_cycles <= sync_next;
+        end
+    end
 
     // Transaction framing
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_HUNT;
             preamble <= 4'd0;
-            sync_high <= 6'd0;
             bit_count <= 3'd0;
             shift <= 7'd0;
             byte_valid <= 1'b0;
@@ -131,7 +165,6 @@ module dptrg_aux_decoder (
                         end else if (level && run_long && preamble == PREAMBLE_RUNS) begin
                             state <= STATE_SYNC_LOW;
                             preamble <= 4'd0;
-                            sync_high <= quarters;
                             bit_count <= 3'd0;
                         end else begin
                             preamble <= 4'd0;
