@@ -45,6 +45,7 @@ module dptrg_parser (
     wire       header_ok = merged_valid & (&lanes_accepted);
     reg [27:0] control_events;
     reg [3:0]  bs_raw;
+    reg [3:0]  sr_raw;
     reg [3:0]  ss_seen;
 
     always @* begin : decode_control
@@ -52,10 +53,11 @@ module dptrg_parser (
 
         for (slot = 0; slot < 4; slot = slot + 1) begin
             bs_raw[slot] = lane0[slot] == SYMBOL_BS;
+            sr_raw[slot] = lane0[slot] == SYMBOL_SR;
             ss_seen[slot] = lane0_ok & (lane0[slot] == SYMBOL_SS);
             control_events[7*slot + 0] = lane0_ok & bs_raw[slot];
             control_events[7*slot + 1] = lane0_ok & (lane0[slot] == SYMBOL_BE);
-            control_events[7*slot + 2] = lane0_ok & (lane0[slot] == SYMBOL_SR);
+            control_events[7*slot + 2] = lane0_ok & sr_raw[slot];
             control_events[7*slot + 3] = ss_seen[slot];
             control_events[7*slot + 4] = lane0_ok & (lane0[slot] == SYMBOL_SE);
             control_events[7*slot + 5] = lane0_ok & (lane0[slot] == SYMBOL_FS);
@@ -63,10 +65,11 @@ module dptrg_parser (
         end
     end
 
-    // VB-ID follows BS, possibly in the next word
-    reg        bs_pending;
-    wire       bs_carried = bs_pending & ~merged_first;
-    wire [3:0] vbid_slot = {bs_raw[2:0], bs_carried};
+    // VB-ID follows BS or SR, possibly in the next word
+    reg        vbid_pending;
+    wire [3:0] vbid_next = bs_raw | sr_raw;
+    wire       vbid_carried = vbid_pending & ~merged_first;
+    wire [3:0] vbid_slot = {vbid_next[2:0], vbid_carried};
     reg  [3:0] vblank_events;
 
     always @* begin : decode_vblank
@@ -116,11 +119,11 @@ module dptrg_parser (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bs_pending <= 1'b0;
+            vbid_pending <= 1'b0;
             header_pending_late <= 1'b0;
             header_pending_early <= 1'b0;
         end else if (merged_valid) begin
-            bs_pending <= bs_raw[3];
+            vbid_pending <= vbid_next[3];
             header_pending_late <= start2;
             header_pending_early <= start3;
         end
