@@ -673,7 +673,18 @@ the reverse. A transaction is at least eight 0 bits, then the sync end (high
 for two bit times, then low for two), then whole bytes, most significant bit
 first, then the stop (high for two bit times, low for two). A level held
 longer than five bit times ends any transaction in progress as a framing
-error. Pulse widths are accepted within 25% of their nominal length.
+error.
+
+On the line, the sync end's high runs on from the high half of the last
+preamble 0 and lasts 2.5 bit times. Its low lasts 2 bit times before a data
+bit 1 and 2.5 before a 0, whose low half it takes in. The decoder splits the
+two lows at 2.25 bit times at the preamble's own rate, taking the mean of the
+first twelve half bits after the preamble's first edge as its half bit. The
+low must also lie between 1.5 and 3.125 bit times of AUX_HALF_BIT. With a
+preamble at AUX_HALF_BIT, the sync end's low is thus accepted from 25% short
+to 12.5% long before a 1 and from 10% short to 25% long before a 0. Every
+other pulse, the sync end's high included, is accepted within 25% of its
+nominal length.
 
 Each transaction is logged in the AUX log ring: its bytes packed four to a
 word, first byte in bits 31:24, a last partial word padded with 0, then a

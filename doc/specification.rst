@@ -397,7 +397,9 @@ AUX decoder
 ``aux_in`` passes a two-flop synchronizer on ``clk_core``. The decoder
 measures pulse widths in ``clk_core`` cycles against AUX_HALF_BIT, which is 70
 after reset and so gives half bits of 0.5 us and the 1 Mbit/s of the AUX
-channel. Widths within 25% of nominal are accepted. The decoder frames the
+channel. Widths within 25% of nominal are accepted, except that the sync
+end's low, which lasts 2 or 2.5 bit times with the first data bit, is split
+at 2.25 bit times as measured over the preamble. The decoder frames the
 preamble, sync, bytes and stop of a transaction and writes the bytes to the
 256x32 log macro, followed by a trailer word with the byte count and the time.
 A transaction ended by a framing error logs nothing and counts in AUX_ERRORS.
