@@ -555,7 +555,7 @@ bit   event            condition
 7     ``hdr_good``     an SDP header with a zero syndrome
 8     ``hdr_fixed``    an SDP header with one nibble corrected
 9     ``hdr_bad``      an SDP header that cannot be corrected
-10    ``vblank``       VB-ID after BS has bit 0 (vertical blanking) set
+10    ``vblank``       VB-ID after BS or SR has bit 0 (vertical blanking) set
 ===== ================ ===========================================================
 
 The SDP header follows SS: the symbol time after SS carries header bytes HB0
@@ -569,7 +569,7 @@ points at one of the ten nibbles is corrected (``hdr_fixed``); any other
 nonzero syndrome gives ``hdr_bad``. The header events are reported at the
 parity symbol time. Every header event also sends a packet record.
 
-VB-ID is the symbol after BS on lane 0. Events that depend on data
+VB-ID is the symbol after BS or SR on lane 0. Events that depend on data
 (``hdr_*``, ``vblank``) and hits of a lane are ignored while that lane is not
 accepted as aligned. The K-symbol events are ignored while lane 0 is not
 accepted as aligned.
