@@ -61,15 +61,17 @@ rebuild it.
 ## Open
 
 The first four items stand in `signoff/pending` (the skew as
-`clock_skew_levels`, the top's sign-off misses as `dptrg_top:electrical` and
-`dptrg_top:clocks`); the last two are release 1.2's findings.
+`clock_skew_levels`, the top's sign-off misses as the items
+`slew/MODE/slow_1p08V_125C` and `capacitance/MODE/slow_1p08V_125C` of
+`dptrg_top:electrical` and `slew/MODE/typ_1p20V_25C` of `dptrg_top:clocks`,
+in both modes); the last two are release 1.2's findings.
 
 | item | figure | cause |
 | --- | --- | --- |
 | partition aspect (`lane_aspect`) | 1:1.12 against about 1:1.4 | on a 1:1.4 partition the top's global route overflowed 11,495 to 35,259 times before the trees (557 for release 1.0), because the region above the row lost a quarter of its height (runs lane-trial-turned, top-trial-column) |
 | top global-route overflow (`top_groute_overflow`) | 2,019 after the trees and 1,909 at the routing stage in run release-1.2 (1,904 and 1,500 in run release-1.0), against 0 | the region above the row is about 69% full, 75 to 90% in its middle rows; the detailed router resolves it |
 | `clk_core` skew across levels (`clock_skew_levels`) | 1.200 ns against 0.7 ns (run release-1.2) | the top's own registers spread from 3.472 ns (register file masks below the new trunk) to 4.671 ns (AUX decoder registers 800 um from their gate, behind far-group buffers); the ECO round balances the partitions' pins and the gates' means, not the top's extremes (run top-trial-skew) |
-| top sign-off of release 1.2 (`dptrg_top:electrical`, `dptrg_top:clocks`) | slew on 34 antenna-diode pins (up to 2.602 ns against 2.507 ns), capacitance on 3 pins (up to 317.5 fF against 300 fF), clock slew at the typical corner on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
+| top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
 
