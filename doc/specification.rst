@@ -592,9 +592,8 @@ Scan and clock gating
 ---------------------
 
 Scan replaces every flop by its scan twin at the floorplan and stitches the
-chains after global placement, one clock domain per chain. The requirements
-allow 600 flops a chain, and the flow stops at 550 to leave room for later
-fixes. Within a domain the flops are cut into strips of equal count along x,
+chains after global placement, one clock domain per chain, of at most 600
+flops as the requirements allow. Within a domain the flops are cut into strips of equal count along x,
 and each strip is walked in bands 18.9 um tall, in alternating directions. A
 flop whose output feeds only the data input of a flop on the same clock (a
 synchronizer or shift stage) keeps that flop as its successor. Each chain

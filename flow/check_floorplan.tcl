@@ -396,7 +396,7 @@ if {$level eq "top"} {
 }
 
 # Scan chains
-# Each chain runs from its scan input to its scan output through flops of one clock, at most 550 of them, and
+# Each chain runs from its scan input to its scan output through flops of one clock, at most 600 of them, and
 # does not end on a flop that feeds only one other flop (a synchronizer's first stage).
 # Net ahead of any buffers that drive it
 proc source_net {net} {
@@ -460,7 +460,7 @@ dict for {domain indices} $::env(SCAN_CHAINS) {
     set starts [expr {$source ne "NULL" && $source eq [[$block findBTerm "scan_in\[$index\]"] getNet]}]
     set loads [functional_loads [[$last findITerm Q] getNet]]
     set first_stage [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
-    check [expr {$starts && $length <= 550 && [dict keys $domains] eq $domain && !$first_stage}] \
+    check [expr {$starts && $length <= 600 && [dict keys $domains] eq $domain && !$first_stage}] \
       "chain $index: $length flops on [dict keys $domains], planned $domain[expr {$first_stage ? ", ends on a first stage" : ""}]"
     incr chained $length
   }

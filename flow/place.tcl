@@ -108,7 +108,7 @@ if {[info exists ::env(PLACE_MAX_DENSITY)] && $::env(PLACE_MAX_DENSITY) ne ""} {
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven {*}$density_options
 
 # Scan chains
-set chains [stitch_scan_chains $::env(SCAN_CHAINS) 550 18.9]
+set chains [stitch_scan_chains $::env(SCAN_CHAINS) 600 18.9]
 set report [open $build/scan_chains.txt w]
 puts $report [join $chains "\n"]
 close $report
