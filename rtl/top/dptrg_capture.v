@@ -1,8 +1,10 @@
 // Packet capture ring of 256 words of 128 bits over two 256x64 macros side by side.
-// While armed, every merged word is written at the next ring address. Merged index and
-// ring address advance together, so the fire's merged index gives the trigger word's
-// address; capture then writes CAPTURE_POST more words, stops and sends a capture record.
-// The host reads the ring back through the same macro port while capture is not writing.
+// While armed, every merged word is written at the next ring address. A word reaches the
+// macros' data pins four cycles after it was merged, which is the sequencer's latency from
+// a merged word to its fire, and its write is decided there. The fire therefore stops the
+// writes right after the trigger word and its CAPTURE_POST words, and the trigger word is
+// the last word written when it arrives. The host reads the ring back through the same
+// macro port while capture is not writing.
 module dptrg_capture (
     input  wire         clk,
     input  wire         rst_n,
@@ -40,78 +42,105 @@ module dptrg_capture (
 );
 
     localparam [3:0] RECORD_CAPTURE = 4'd2;
+    localparam       WRITE_DELAY = 4;
 
     reg          arm_previous;
     reg          capture_done;
     reg          fire_pending;
-    reg  [7:0]   fire_word;
     reg  [7:0]   write_address;
-    reg  [7:0]   last_index;
     reg          started;
-    reg  [1:0]   laps;
+    reg          lapped;
     reg          triggered;
     reg  [7:0]   post_left;
     reg  [7:0]   trigger_address;
     reg          wrapped;
+    reg  [WRITE_DELAY-1:0] delay_valid;
 
-    reg          macro_write;
     reg          macro_read;
-    reg  [7:0]   macro_address;
-    reg  [127:0] macro_write_data;
+    reg  [7:0]   read_address_q;
     reg  [1:0]   select_issue;
     reg  [1:0]   select_access;
     reg  [1:0]   select_data;
 
     wire         arm_start;
+    wire         window;
     wire         writing;
+    wire [WRITE_DELAY:0] chain_valid;
+    wire [128*WRITE_DELAY+127:0] chain_data;
     wire         fire_event;
     wire [7:0]   last_address;
-    wire [7:0]   words_after;
-    wire [7:0]   post_remaining;
     wire         stop_at_fire;
     wire         write_now;
     wire         last_write;
     wire         finish;
-    wire [7:0]   fire_address;
-    wire         fire_wrapped;
     wire [7:0]   record_address;
-    wire         write_clk;
+    wire [7:0]   macro_address;
+    wire [127:0] macro_write_data;
     wire [63:0]  data_low;
     wire [63:0]  data_high;
 
     // Arming and write window
     assign arm_start = capture_arm & ~arm_previous;
-    assign writing = capture_arm & arm_previous & ~capture_done & ~bist_hold;
+    assign window = capture_arm & arm_previous & ~capture_done;
+    assign writing = window & ~bist_hold;
     assign capture_busy = capture_arm & ~capture_done;
     assign capture_status = {wrapped, capture_arm, capture_done, trigger_address};
 
+    // Write delay
+    // A word enters while the window is open and is dropped when it closes, so an arm clears
+    // the words formed before it. The last stage is the macros' write data register.
+    assign chain_valid[0] = merged_valid;
+    assign chain_data[127:0] = merged_data;
+    assign chain_valid[WRITE_DELAY:1] = delay_valid;
+    assign macro_write_data = chain_data[128*WRITE_DELAY +: 128];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            delay_valid <= {WRITE_DELAY{1'b0}};
+        else
+            delay_valid <= chain_valid[WRITE_DELAY-1:0] & {WRITE_DELAY{window}};
+    end
+
+    genvar step;
+
+    generate
+        for (step = 0; step < WRITE_DELAY; step = step + 1) begin : g_delay
+            wire         delay_clk;
+            reg  [127:0] delay_data;
+
+            dptrg_clock_gate u_delay_gate (
+                .clk(clk),
+                .enable(chain_valid[step]),
+                .test_enable(test_enable),
+                .gated_clk(delay_clk)
+            );
+
+            always @(posedge delay_clk)
+                delay_data <= chain_data[128*step +: 128];
+
+            assign chain_data[128*(step + 1) +: 128] = delay_data;
+        end
+    endgenerate
+
     // Trigger word position
-    // Words merged after the trigger word may already be in the ring when the fire
-    // arrives. They count towards CAPTURE_POST.
+    // The trigger word is the last word written. With nothing written since the arm it was
+    // formed before the arm, and address 255, the one before 0, names it.
     assign fire_event = fire_pending & writing & ~triggered;
     assign last_address = write_address - 8'd1;
-    assign words_after = last_index - fire_word;
-    assign post_remaining = capture_post - words_after;
-    assign stop_at_fire = fire_event & (words_after >= capture_post);
-    assign fire_address = last_address - words_after;
-    assign fire_wrapped = (words_after <= last_address) ? (laps != 2'd0) : laps[1];
+    assign stop_at_fire = fire_event & (capture_post == 8'd0);
 
     // Ring write and stop
-    assign write_now = merged_valid & writing & ~stop_at_fire;
-    assign last_write = triggered ? (post_left == 8'd1) : (fire_event & (post_remaining == 8'd1));
+    assign write_now = chain_valid[WRITE_DELAY] & writing & ~stop_at_fire;
+    assign last_write = triggered ? (post_left == 8'd1) : (fire_event & (capture_post == 8'd1));
     assign finish = stop_at_fire | (write_now & last_write);
-    assign record_address = fire_event ? fire_address : trigger_address;
+    assign record_address = fire_event ? last_address : trigger_address;
 
     // Fire input register
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             fire_pending <= 1'b0;
-            fire_word <= 8'd0;
-        end else begin
+        else
             fire_pending <= fire;
-            if (fire)
-                fire_word <= fire_index;
-        end
     end
 
     // Capture state
@@ -120,9 +149,8 @@ module dptrg_capture (
             arm_previous <= 1'b0;
             capture_done <= 1'b0;
             write_address <= 8'd0;
-            last_index <= 8'd0;
             started <= 1'b0;
-            laps <= 2'd0;
+            lapped <= 1'b0;
             triggered <= 1'b0;
             post_left <= 8'd0;
             trigger_address <= 8'd0;
@@ -130,14 +158,11 @@ module dptrg_capture (
         end else begin
             arm_previous <= capture_arm;
 
-            // The last word formed before the arm stands just ahead of address 0, so a
-            // trigger on an event before the first written word names address 255.
             if (arm_start) begin
                 capture_done <= 1'b0;
                 write_address <= 8'd0;
-                last_index <= merged_index;
                 started <= 1'b0;
-                laps <= 2'd0;
+                lapped <= 1'b0;
                 triggered <= 1'b0;
                 post_left <= 8'd0;
                 trigger_address <= 8'd0;
@@ -145,17 +170,16 @@ module dptrg_capture (
             end else begin
                 if (write_now) begin
                     write_address <= write_address + 8'd1;
-                    last_index <= merged_index;
                     started <= 1'b1;
-                    if (started && write_address == 8'd0 && !laps[1])
-                        laps <= laps + 2'd1;
+                    if (started && write_address == 8'd0)
+                        lapped <= 1'b1;
                 end
 
                 if (fire_event) begin
                     triggered <= 1'b1;
-                    trigger_address <= fire_address;
-                    wrapped <= fire_wrapped;
-                    post_left <= post_remaining - {7'd0, write_now};
+                    trigger_address <= last_address;
+                    wrapped <= lapped;
+                    post_left <= capture_post - {7'd0, write_now};
                 end else if (triggered && write_now) begin
                     post_left <= post_left - 8'd1;
                 end
@@ -179,33 +203,22 @@ module dptrg_capture (
             record <= {RECORD_CAPTURE, 4'd0, record_address, 16'd0, cycles};
     end
 
-    // Macro request registers
+    // Macro requests
+    // Writes go to the macros in the cycle they are decided. The host reads only while
+    // capture cannot write, so the window alone selects the address.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            macro_write <= 1'b0;
+        if (!rst_n)
             macro_read <= 1'b0;
-        end else begin
-            macro_write <= write_now;
+        else
             macro_read <= read_request & ~bist_hold;
-        end
     end
 
     always @(posedge clk) begin
-        if (write_now)
-            macro_address <= write_address;
-        else if (read_request)
-            macro_address <= read_address;
+        if (read_request)
+            read_address_q <= read_address;
     end
 
-    dptrg_clock_gate u_write_gate (
-        .clk(clk),
-        .enable(write_now),
-        .test_enable(test_enable),
-        .gated_clk(write_clk)
-    );
-
-    always @(posedge write_clk)
-        macro_write_data <= merged_data;
+    assign macro_address = window ? write_address : read_address_q;
 
     // Ring macros, low and high half of each word
     dptrg_sram_1p_256x64 u_capture_lo (
@@ -213,7 +226,7 @@ module dptrg_capture (
         .rst_n(rst_n),
         .scan_mode(scan_mode),
         .test_enable(test_enable),
-        .write_enable(macro_write),
+        .write_enable(write_now),
         .read_enable(macro_read),
         .address(macro_address),
         .write_data(macro_write_data[63:0]),
@@ -230,7 +243,7 @@ module dptrg_capture (
         .rst_n(rst_n),
         .scan_mode(scan_mode),
         .test_enable(test_enable),
-        .write_enable(macro_write),
+        .write_enable(write_now),
         .read_enable(macro_read),
         .address(macro_address),
         .write_data(macro_write_data[127:64]),
