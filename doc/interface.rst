@@ -671,14 +671,27 @@ The capture buffer is a ring of 256 words of 128 bits, the sixteen data bytes
 of a merged word (merged index 0 in bits 7:0). With CONTROL bit 2 set, every
 merged word is written at the next ring address. When the sequencer fires,
 the merged word that holds the firing symbol time is the trigger word, and
-CAPTURE_POST more words are written after it. Then capture stops, sets done
-and sends a capture record. Arming again (bit 2 from 0 to 1) clears done and
-writes the first merged word formed after the write to CONTROL at ring
-address 0. A trigger word formed before capture was armed is not in the ring.
-CAPTURE_STATUS and the capture record then name address 255, and the words
-after it start at address 0. Arm the capture no later than the sequencer. CAPTURE_PRE is the number of words before the
+exactly CAPTURE_POST more words are written after it. Then capture stops, sets
+done and sends a capture record. The addresses after the last of these words
+keep their earlier content, which once the ring has wrapped are the oldest
+words before the trigger word. CAPTURE_PRE is the number of words before the
 trigger word that the host should treat as valid, and wrapped tells whether
 the ring was filled at least once before the trigger.
+
+Arming (bit 2 from 0 to 1) clears done, and ring address 0 then holds the
+first merged word formed after the write to CONTROL. A trigger word formed
+before capture was armed is not in the ring. CAPTURE_STATUS and the capture
+record then name address 255, wrapped is 0, and the CAPTURE_POST words are
+written from address 0 on, so only words in the ring count. The fire reaches
+the capture five ``clk_core`` cycles after the trigger word was formed and is
+taken only while capture is armed, so a trigger word formed in the five cycles
+up to the write to CONTROL still ends the capture. After an earlier one
+capture writes on until it is armed again. Arm the capture no later than the
+sequencer.
+
+Each word is written four cycles after it was formed. Clearing bit 2 stops the
+writes at once, so the words formed in the five cycles up to that write are
+not written.
 
 The capture ring is busy for host reads while capture is armed and not done,
 so host reads do not disturb the capture.
