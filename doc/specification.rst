@@ -388,10 +388,13 @@ The capture buffer is a ring of 256 words of 128 bits in two single-port
 eight in the other. With capture armed, each merged word is written at the
 next address. When the sequencer fires, the merged word that holds the firing
 symbol time is the trigger word. CAPTURE_POST more words are written, and
-then capture stops, sets done and sends a capture record. The host reads the
-ring over the host stream once capture is done. A read while capture is still
-running is answered with status 3, so a host read never competes with a
-capture write for the single port.
+then capture stops, sets done and sends a capture record. Each word reaches
+the macros' data pins through four registers and its write is decided there.
+Four cycles is the sequencer's latency from a merged word to its fire, so the
+fire stops the writes right after the last of the CAPTURE_POST words. The host
+reads the ring over the host stream once capture is done. A read while capture
+is still running is answered with status 3, so a host read never competes with
+a capture write for the single port.
 
 AUX decoder
 ~~~~~~~~~~~
@@ -850,9 +853,9 @@ strip, the AUX log macro (x = 2,820.96 um) and the keep-out. The capture
 macros together form one 128-bit word. The band under a north macro is
 327 um tall. The centre region is 1,222 um wide, from x = 1,599 to 2,821 um,
 and holds the clock root, the merge, the register file's stage registers and
-the sequencer. The capture write data is registered once on its way out of
-the centre. The configuration, AUX decoder and record FIFO sit near the west
-edge.
+the sequencer. The capture write data passes the capture's four delay
+registers on its way out of the centre. The configuration, AUX decoder and
+record FIFO sit near the west edge.
 
 The plan had the AUX log in the north-west corner and the capture halves
 either side of the centre. The merge, the stage registers and the sequencer
