@@ -87,9 +87,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   utl::info FLW 175 "Resized $resized cells."
 
   # Setup by sizing and pin swaps
+  # The resizer marks each resized cell's nets dirty in the global router, which this session has not started
+  # where the level reroutes in full: on the lane of the repaired RTL the first sizing move crashed there
+  # (GlobalRouter::addDirtyNet, signal 11). The incremental route is held open around the repair for that case.
+  set hold_router [expr {$::env(FINISH_REROUTE) eq "full"}]
+  if {$hold_router} {
+    global_route -start_incremental -allow_congestion
+  }
   repair_timing -setup -setup_margin 0.10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   report_clock_slack "resized"
   legalize_changed $places
+  if {$hold_router} {
+    global_route -end_incremental -allow_congestion
+  }
   reroute_repaired $before $build/eco_drc.rpt
 
   # Views for sign-off and the top, as the finish stage writes them
