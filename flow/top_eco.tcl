@@ -462,11 +462,44 @@ proc partition_fed_register_clocks {} {
   return [lsort -unique $clocks]
 }
 
+# Clock-pin slew
+# The tree stage's leaves are sg13g2_buf_4 (flow/cts.tcl). In run release-1.2 one leaf of the merge's previous-word
+# registers left its eight registers at 153.16 ps of clock slew at the typical corner against sign-off's 150 ps; the
+# same leaf read 0.225 ns at the slow corner on the tree stage's estimates, and no other register pin passed
+# 0.20 ns. Here a leaf buffer whose registers take more than 0.20 ns at the slow corner on the extraction goes to
+# sg13g2_buf_8. The partitions' clock pins keep their delay chains, which balance_partition_clocks sizes.
+proc size_slow_clock_leaves {} {
+  report_worst_slack -max
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.20} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
+      dict set leaves [$inst getName] [format "%.3f" [get_property $pin slew_max]]
+    }
+  }
+  dict for {name slew} $leaves {
+    replace_cell $name sg13g2_buf_8
+    utl::info FLW 271 "Clock leaf $name: $slew ns of clock-pin slew at the slow corner, now sg13g2_buf_8."
+  }
+}
+
 # The round's steps: the clocks and the resizer's repair in the first, the extracted electrical repair, the weak
 # setup drivers and hold in each
 if {$round == 1} {
   balance_partition_clocks
   balance_gate_clocks
+  size_slow_clock_leaves
   repair_design_lifted
 }
 repair_extracted_electrical $round
