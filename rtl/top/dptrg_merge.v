@@ -255,24 +255,37 @@ module dptrg_merge #(
         end
     end
 
+    // Lanes draining after the high-water mark
+    // This follows the lane's rule: a lane holding at rd_level 192 or more hunts on and
+    // drains until its next hunt request. A hold seen within four cycles of a request is
+    // the old hold or ends with the request, so it does not count.
+    reg  [3:0] draining;
+    wire [3:0] request_old;
+
+    assign request_old[0] = guard[2:0] < 3'd5;
+    assign request_old[1] = guard[5:3] < 3'd5;
+    assign request_old[2] = guard[8:6] < 3'd5;
+    assign request_old[3] = guard[11:9] < 3'd5;
+
     reg        compare_first;
     reg        compare_valid;
     reg [3:0]  older_q;
     reg [23:0] hunt_timer;
     wire       all_ready = &ready_seen;
     wire       timeout_hit = hunt_state & (hunt_timeout != 24'd0) & (hunt_timer >= hunt_timeout);
-    reg        high_seen;
     wire       all_low = ~(|level_q[8:6]) & ~(|level_q[17:15]) & ~(|level_q[26:24]) & ~(|level_q[35:33]);
-    wire       drained = high_seen & all_low;
-    wire       restart = hunt_state & merge_enable & (timeout_hit | realign_request | drained);
-    wire       timeout_event = restart & timeout_hit;
+    wire       new_start = hunt_state & merge_enable & (timeout_hit | realign_request);
+    wire       drain_restart = hunt_state & merge_enable & ~new_start & (|draining) & all_low;
+    wire       restart = new_start | drain_restart;
+    wire       timeout_event = new_start & timeout_hit;
     wire [3:0] skip_checked = {4{hunt_state}} & skip_ready & ready_seen;
     wire [3:0] skip_hunt = {4{merge_enable & ~restart}} & skip_pending & skip_checked & skip_near_q;
     wire       decide = hunt_state & merge_enable & ~restart & compare_valid & all_ready;
     wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt);
     wire       start = idle_state & merge_enable;
-    wire       hunt_all = start | restart | realign_end;
-    wire [3:0] hunt_next = hunt_all ? 4'hF : ((decide ? older_q : 4'h0) | skip_hunt);
+    wire       hunt_all = start | new_start | realign_end;
+    wire [3:0] hunt_next = hunt_all ? 4'hF : ((drain_restart ? draining : 4'h0) | (decide ? older_q : 4'h0) |
+                                              skip_hunt);
 
     // Hunt and lock control
     always @(posedge clk or negedge rst_n) begin : hunt_control
@@ -288,7 +301,7 @@ module dptrg_merge #(
             compare_valid <= 1'b0;
             older_q <= 4'd0;
             hunt_timer <= 24'd0;
-            high_seen <= 1'b0;
+            draining <= 4'd0;
         end else begin
             if (!merge_enable)
                 state <= STATE_IDLE;
@@ -306,19 +319,18 @@ module dptrg_merge #(
                     guard[3*lane +: 3] <= GUARD_CYCLES;
                 else if (guard[3*lane +: 3] != 3'd0)
                     guard[3*lane +: 3] <= guard[3*lane +: 3] - 3'd1;
+
+                if (hunt_next[lane])
+                    draining[lane] <= 1'b0;
+                else if (ready_q[lane] && high_level[lane] && request_old[lane])
+                    draining[lane] <= 1'b1;
             end
 
             compare_first <= hunt_state & all_ready;
             compare_valid <= compare_first & hunt_state & all_ready;
             older_q <= older;
 
-            // A lane that passed the high-water mark drains until its next hunt
-            // request, so every lane is sent one once all are below 64 words.
-            if (hunt_all)
-                high_seen <= 1'b0;
-            else if (hunt_state && high_water)
-                high_seen <= 1'b1;
-
+            // The drain restart is no new start of the hunt, so the timeout counts on through it
             if (hunt_all)
                 hunt_timer <= 24'd0;
             else if (hunt_state)
