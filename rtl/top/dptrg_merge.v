@@ -267,6 +267,25 @@ module dptrg_merge #(
     assign request_old[2] = guard[8:6] < 3'd5;
     assign request_old[3] = guard[11:9] < 3'd5;
 
+    // Lanes that missed a hunt request
+    // A lane ignores hunt requests while its side is in reset and for two cycles after, and
+    // then waits idle. A lane that should hunt, and has words but neither holds nor
+    // delivers one for seven cycles, is sent the request again.
+    reg  [11:0] quiet_cycles;
+    wire [3:0]  level_zero;
+    wire [3:0]  quiet;
+    wire [3:0]  quiet_long;
+
+    assign level_zero[0] = level_q[8:0] == 9'd0;
+    assign level_zero[1] = level_q[17:9] == 9'd0;
+    assign level_zero[2] = level_q[26:18] == 9'd0;
+    assign level_zero[3] = level_q[35:27] == 9'd0;
+    assign quiet = {4{hunt_state}} & ~ready_q & ~valid_q & ~level_zero;
+    assign quiet_long[0] = quiet_cycles[2:0] == 3'd7;
+    assign quiet_long[1] = quiet_cycles[5:3] == 3'd7;
+    assign quiet_long[2] = quiet_cycles[8:6] == 3'd7;
+    assign quiet_long[3] = quiet_cycles[11:9] == 3'd7;
+
     reg        compare_first;
     reg        compare_valid;
     reg [3:0]  older_q;
@@ -280,12 +299,13 @@ module dptrg_merge #(
     wire       timeout_event = new_start & timeout_hit;
     wire [3:0] skip_checked = {4{hunt_state}} & skip_ready & ready_seen;
     wire [3:0] skip_hunt = {4{merge_enable & ~restart}} & skip_pending & skip_checked & skip_near_q;
+    wire [3:0] resend = {4{merge_enable & ~restart}} & quiet & quiet_long;
     wire       decide = hunt_state & merge_enable & ~restart & compare_valid & all_ready;
     wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt);
     wire       start = idle_state & merge_enable;
     wire       hunt_all = start | new_start | realign_end;
     wire [3:0] hunt_next = hunt_all ? 4'hF : ((drain_restart ? draining : 4'h0) | (decide ? older_q : 4'h0) |
-                                              skip_hunt);
+                                              skip_hunt | resend);
 
     // Hunt and lock control
     always @(posedge clk or negedge rst_n) begin : hunt_control
@@ -302,6 +322,7 @@ module dptrg_merge #(
             older_q <= 4'd0;
             hunt_timer <= 24'd0;
             draining <= 4'd0;
+            quiet_cycles <= 12'd0;
         end else begin
             if (!merge_enable)
                 state <= STATE_IDLE;
@@ -324,6 +345,11 @@ module dptrg_merge #(
                     draining[lane] <= 1'b0;
                 else if (ready_q[lane] && high_level[lane] && request_old[lane])
                     draining[lane] <= 1'b1;
+
+                if (quiet[lane] && !hunt_next[lane] && (guard[3*lane +: 3] == 3'd0) && !quiet_long[lane])
+                    quiet_cycles[3*lane +: 3] <= quiet_cycles[3*lane +: 3] + 3'd1;
+                else if (!quiet[lane] || hunt_next[lane])
+                    quiet_cycles[3*lane +: 3] <= 3'd0;
             end
 
             compare_first <= hunt_state & all_ready;
