@@ -1,8 +1,9 @@
 // Deskew merge of the four lanes into one 16-symbol word per lane word.
 // It hunts all lanes to a blanking start, locks once the four held timestamps lie within
-// 128 of the newest, then strobes the lanes in lockstep and rotates each lane by its
-// blanking-start slot over two successive words. Every delivered word also feeds the
-// sequencer conditions once, rotated when merged and at its lane position otherwise.
+// 128 of the newest and no lane holds a blanking start that another has passed, then
+// strobes the lanes in lockstep and rotates each lane by its blanking-start slot over two
+// successive words. Every delivered word also feeds the sequencer conditions once, rotated
+// when merged and at its lane position otherwise.
 module dptrg_merge #(
     parameter COMPARATORS = 8
 ) (
@@ -52,6 +53,8 @@ module dptrg_merge #(
 
     localparam HITS = 4 * COMPARATORS;
     localparam [2:0] GUARD_CYCLES = 3'd7;
+    localparam [15:0] SHORT_HUNT = 16'd16;
+    localparam [15:0] LONG_HUNT = 16'd32;
     localparam [1:0] STATE_IDLE = 2'd0;
     localparam [1:0] STATE_HUNT = 2'd1;
     localparam [1:0] STATE_LOCKED = 2'd2;
@@ -75,7 +78,7 @@ module dptrg_merge #(
     reg [3:0]       bs_marker_q;
     reg [3:0]       sr_marker_q;
     reg [3:0]       aligned_marker_q;
-    reg [15:0]      word_stamp_q;
+    reg [63:0]      word_stamp_q;
     reg [HITS*4-1:0] hits_q;
 
     always @(posedge clk or negedge rst_n) begin : port_registers
@@ -95,7 +98,7 @@ module dptrg_merge #(
             bs_marker_q <= 4'd0;
             sr_marker_q <= 4'd0;
             aligned_marker_q <= 4'd0;
-            word_stamp_q <= 16'd0;
+            word_stamp_q <= 64'd0;
             hits_q <= {HITS*4{1'b0}};
         end else begin
             ready_q <= lane_ready;
@@ -115,8 +118,8 @@ module dptrg_merge #(
                 bs_marker_q[lane] <= lane_word[64*lane + 44];
                 sr_marker_q[lane] <= lane_word[64*lane + 45];
                 aligned_marker_q[lane] <= lane_word[64*lane + 46];
+                word_stamp_q[16*lane +: 16] <= lane_word[64*lane + 48 +: 16];
             end
-            word_stamp_q <= lane_word[63:48];
             hits_q <= lane_hits;
         end
     end
@@ -286,6 +289,52 @@ module dptrg_merge #(
     assign quiet_long[2] = quiet_cycles[8:6] == 3'd7;
     assign quiet_long[3] = quiet_cycles[11:9] == 3'd7;
 
+    // Hunts that stopped at a passed blanking start
+    // All four lanes start a hunt at the same place of the stream. A hunt is measured in
+    // timestamps from the first word delivered after the lane's hunt request, or from a
+    // later word with the BS or SR marker (start_line). A lane that holds a BS less than
+    // SHORT_HUNT after that first word, while another lane has hunted LONG_HUNT or more
+    // without a line start, holds the blanking start that the other lane passed before
+    // its hunt began, so it hunts on at once. Lengths within a lane do not depend on when
+    // each lane's timestamp counter started.
+    reg  [63:0] hunt_start;
+    reg  [3:0]  start_line;
+    reg  [3:0]  start_pending;
+    reg  [3:0]  went_long;
+    reg  [3:0]  passed_long;
+    reg  [3:0]  hunt_short;
+    reg  [3:0]  hunt_long;
+    reg  [3:0]  hunt_short_q;
+    reg  [3:0]  hunt_long_q;
+
+    always @* begin : measure_hunts
+        integer lane;
+        reg [15:0] held_length;
+        reg [15:0] read_length;
+
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            held_length = stamp_q[16*lane +: 16] - hunt_start[16*lane +: 16];
+            read_length = word_stamp_q[16*lane +: 16] - hunt_start[16*lane +: 16];
+            if (start_pending[lane]) begin
+                held_length = 16'd0;
+                read_length = 16'd0;
+            end
+            passed_long[lane] = valid_q[lane] & (read_length >= LONG_HUNT);
+            hunt_short[lane] = start_pending[lane] | (~start_line[lane] & (held_length < SHORT_HUNT));
+            hunt_long[lane] = ~draining[lane] & (went_long[lane] | (ready_q[lane] & (held_length >= LONG_HUNT)));
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hunt_short_q <= 4'd0;
+            hunt_long_q <= 4'd0;
+        end else begin
+            hunt_short_q <= hunt_short;
+            hunt_long_q <= hunt_long;
+        end
+    end
+
     reg        compare_first;
     reg        compare_valid;
     reg [3:0]  older_q;
@@ -297,15 +346,16 @@ module dptrg_merge #(
     wire       drain_restart = hunt_state & merge_enable & ~new_start & (|draining) & all_low;
     wire       restart = new_start | drain_restart;
     wire       timeout_event = new_start & timeout_hit;
-    wire [3:0] skip_checked = {4{hunt_state}} & skip_ready & ready_seen;
-    wire [3:0] skip_hunt = {4{merge_enable & ~restart}} & skip_pending & skip_checked & skip_near_q;
+    wire [3:0] hold_checked = {4{hunt_state}} & skip_ready & ready_seen;
+    wire [3:0] skip_hunt = {4{merge_enable & ~restart}} & skip_pending & hold_checked & skip_near_q;
     wire [3:0] resend = {4{merge_enable & ~restart}} & quiet & quiet_long;
+    wire [3:0] split_hunt = {4{merge_enable & ~restart & (|hunt_long_q)}} & hold_checked & hunt_short_q;
     wire       decide = hunt_state & merge_enable & ~restart & compare_valid & all_ready;
-    wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt);
+    wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt) & ~(|split_hunt);
     wire       start = idle_state & merge_enable;
     wire       hunt_all = start | new_start | realign_end;
     wire [3:0] hunt_next = hunt_all ? 4'hF : ((drain_restart ? draining : 4'h0) | (decide ? older_q : 4'h0) |
-                                              skip_hunt | resend);
+                                              skip_hunt | split_hunt | resend);
 
     // Hunt and lock control
     always @(posedge clk or negedge rst_n) begin : hunt_control
@@ -323,6 +373,10 @@ module dptrg_merge #(
             hunt_timer <= 24'd0;
             draining <= 4'd0;
             quiet_cycles <= 12'd0;
+            hunt_start <= 64'd0;
+            start_line <= 4'd0;
+            start_pending <= 4'd0;
+            went_long <= 4'd0;
         end else begin
             if (!merge_enable)
                 state <= STATE_IDLE;
@@ -350,6 +404,21 @@ module dptrg_merge #(
                     quiet_cycles[3*lane +: 3] <= quiet_cycles[3*lane +: 3] + 3'd1;
                 else if (!quiet[lane] || hunt_next[lane])
                     quiet_cycles[3*lane +: 3] <= 3'd0;
+
+                if (hunt_next[lane])
+                    start_pending[lane] <= 1'b1;
+                else if (valid_q[lane])
+                    start_pending[lane] <= 1'b0;
+
+                if (hunt_next[lane])
+                    went_long[lane] <= 1'b0;
+                else if (passed_long[lane])
+                    went_long[lane] <= 1'b1;
+
+                if (valid_q[lane] && (start_pending[lane] || bs_marker_q[lane] || sr_marker_q[lane])) begin
+                    hunt_start[16*lane +: 16] <= word_stamp_q[16*lane +: 16];
+                    start_line[lane] <= bs_marker_q[lane] | sr_marker_q[lane];
+                end
             end
 
             compare_first <= hunt_state & all_ready;
@@ -425,7 +494,7 @@ module dptrg_merge #(
             end
             prev_bs_symbols <= bs_symbol_q;
             prev_hits <= hits_q;
-            prev_stamp <= word_stamp_q;
+            prev_stamp <= word_stamp_q[15:0];
             prev_bs <= bs_marker_q;
         end
     end
@@ -507,7 +576,7 @@ module dptrg_merge #(
             else if (mismatch_q)
                 skip_pending <= ~bs_formed & ~bs_read;
             else
-                skip_pending <= skip_pending & ~bs_read & ~skip_checked;
+                skip_pending <= skip_pending & ~bs_read & ~hold_checked;
 
             if (mismatch_q)
                 mismatch_stamp <= merged_stamp;
