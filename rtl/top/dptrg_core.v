@@ -58,6 +58,7 @@ module dptrg_core #(
     // Merge
     wire                        merged_first;
     wire [143:0]                merged_symbols;
+    wire [15:0]                 merged_accepted;
     wire [15:0]                 merged_stamp;
     wire [16*COMPARATORS-1:0]   condition_hits;
     wire [31:0]                 condition_errors;
@@ -92,6 +93,7 @@ module dptrg_core #(
         .merged_valid(merged_valid),
         .merged_first(merged_first),
         .merged_symbols(merged_symbols),
+        .merged_accepted(merged_accepted),
         .merged_index(merged_index),
         .merged_stamp(merged_stamp),
         .condition_hits(condition_hits),
@@ -124,7 +126,7 @@ module dptrg_core #(
         .merged_valid(merged_valid),
         .merged_first(merged_first),
         .merged_symbols(merged_symbols),
-        .lanes_accepted(lanes_aligned),
+        .merged_accepted(merged_accepted),
         .cycles(cycles[15:0]),
         .events(parser_events),
         .packet_record_valid(packet_record_valid),

@@ -36,6 +36,7 @@ module dptrg_merge #(
     output reg                         merged_valid,
     output reg                         merged_first,
     output reg  [143:0]                merged_symbols,
+    output reg  [15:0]                 merged_accepted,
     output reg  [7:0]                  merged_index,
     output reg  [15:0]                 merged_stamp,
 
@@ -584,16 +585,46 @@ module dptrg_merge #(
     end
 
     // Lanes accepted as aligned
-    reg  [3:0] marker_state;
-    reg  [3:0] blocked;
-    wire [3:0] marker_next = (valid_q & aligned_marker_q) | (~valid_q & marker_state);
-    wire [3:0] blocked_next = {4{mismatch}} | (blocked & ~(valid_q & sr_marker_q));
-    wire [3:0] accepted_next = marker_next & ~blocked_next;
-    wire [3:0] fell_next = valid_q & ~aligned_marker_q & marker_state;
+    // A lane word counts when its aligned marker is set and the lane was not blocked before
+    // it, so the word with the SR marker that ends a block does not count yet. A merged word
+    // takes each symbol's acceptance from the lane word that the symbol came from.
+    reg  [3:0]  marker_state;
+    reg  [3:0]  blocked;
+    reg  [3:0]  prev_accepted;
+    reg  [15:0] symbol_accepted;
+    wire [3:0]  marker_next = (valid_q & aligned_marker_q) | (~valid_q & marker_state);
+    wire [3:0]  blocked_next = {4{mismatch}} | (blocked & ~(valid_q & sr_marker_q));
+    wire [3:0]  accepted_next = marker_next & ~blocked_next;
+    wire [3:0]  word_accepted = aligned_marker_q & ~blocked & ~{4{mismatch}};
+    wire [3:0]  fell_next = valid_q & ~aligned_marker_q & marker_state;
 
-    // Words or word parts that are not merged count at their lane position. Hits of lanes not
-    // accepted as aligned are removed here, next to the acceptance, so that only registered hits
-    // cross to the sequencer.
+    always @(posedge previous_clk or negedge rst_n) begin
+        if (!rst_n)
+            prev_accepted <= 4'd0;
+        else
+            prev_accepted <= word_accepted;
+    end
+
+    always @* begin : accept_symbols
+        integer lane;
+        integer slot;
+        reg [2:0] position;
+
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                position = {1'b0, rotation[2*lane +: 2]} + slot[2:0];
+                if (position[2])
+                    symbol_accepted[4*slot + lane] = word_accepted[lane];
+                else
+                    symbol_accepted[4*slot + lane] = prev_accepted[lane] & ~mismatch;
+            end
+        end
+    end
+
+    // Words or word parts that are not merged count at their lane position. Hits of symbols not
+    // accepted are removed here, next to the acceptance, so that only registered hits cross to
+    // the sequencer.
+    reg [15:0]          merged_position;
     reg [15:0]          current_position;
     reg [15:0]          flushed_position;
     reg [HITS*4-1:0]    hits_next;
@@ -606,16 +637,18 @@ module dptrg_merge #(
 
         for (lane = 0; lane < 4; lane = lane + 1) begin
             for (slot = 0; slot < 4; slot = slot + 1) begin
-                current_position[4*lane + slot] = valid_q[lane] &
+                merged_position[4*lane + slot] = forming & symbol_accepted[4*slot + lane];
+                current_position[4*lane + slot] = valid_q[lane] & word_accepted[lane] &
                                                   (~deliver | (~prev_pending & (slot[1:0] < rotation[2*lane +: 2])));
-                flushed_position[4*lane + slot] = lock_end & prev_pending & (slot[1:0] >= rotation[2*lane +: 2]);
+                flushed_position[4*lane + slot] = lock_end & prev_pending & prev_accepted[lane] &
+                                                  (slot[1:0] >= rotation[2*lane +: 2]);
                 errors_next[8*slot + lane] = valid_q[lane] & symbols_q[44*lane + 11*slot + 9];
                 errors_next[8*slot + 4 + lane] = valid_q[lane] & symbols_q[44*lane + 11*slot + 10];
                 for (comparator = 0; comparator < COMPARATORS; comparator = comparator + 1) begin
-                    hits_next[HITS*slot + COMPARATORS*lane + comparator] = accepted_next[lane] &
-                        ((forming & rotated_hits[HITS*slot + COMPARATORS*lane + comparator]) |
-                         (current_position[4*lane + slot] & hits_q[HITS*lane + 4*comparator + slot]) |
-                         (flushed_position[4*lane + slot] & prev_hits[HITS*lane + 4*comparator + slot]));
+                    hits_next[HITS*slot + COMPARATORS*lane + comparator] =
+                        (merged_position[4*lane + slot] & rotated_hits[HITS*slot + COMPARATORS*lane + comparator]) |
+                        (current_position[4*lane + slot] & hits_q[HITS*lane + 4*comparator + slot]) |
+                        (flushed_position[4*lane + slot] & prev_hits[HITS*lane + 4*comparator + slot]);
                 end
             end
         end
@@ -634,11 +667,13 @@ module dptrg_merge #(
     always @(posedge merged_clk or negedge rst_n) begin
         if (!rst_n) begin
             merged_symbols <= 144'd0;
+            merged_accepted <= 16'd0;
             merged_index <= 8'd0;
             merged_stamp <= 16'd0;
             merged_words <= 32'd0;
         end else begin
             merged_symbols <= rotated_symbols;
+            merged_accepted <= symbol_accepted;
             merged_index <= merged_words[7:0];
             merged_stamp <= prev_stamp;
             merged_words <= merged_words + 32'd1;

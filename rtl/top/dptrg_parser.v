@@ -10,7 +10,7 @@ module dptrg_parser (
     input  wire         merged_valid,
     input  wire         merged_first,
     input  wire [143:0] merged_symbols,
-    input  wire [3:0]   lanes_accepted,
+    input  wire [15:0]  merged_accepted,
     input  wire [15:0]  cycles,
     output reg  [43:0]  events,
     output wire         packet_record_valid,
@@ -40,9 +40,20 @@ module dptrg_parser (
         end
     end
 
+    // Acceptance at each symbol time, of lane 0 and of all four lanes
+    reg [3:0] lane0_ok;
+    reg [3:0] time_ok;
+
+    always @* begin : accept_times
+        integer slot;
+
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            lane0_ok[slot] = merged_valid & merged_accepted[4*slot];
+            time_ok[slot] = merged_valid & (&merged_accepted[4*slot +: 4]);
+        end
+    end
+
     // Control symbols
-    wire       lane0_ok = merged_valid & lanes_accepted[0];
-    wire       header_ok = merged_valid & (&lanes_accepted);
     reg [27:0] control_events;
     reg [3:0]  bs_raw;
     reg [3:0]  ss_seen;
@@ -52,14 +63,14 @@ module dptrg_parser (
 
         for (slot = 0; slot < 4; slot = slot + 1) begin
             bs_raw[slot] = lane0[slot] == SYMBOL_BS;
-            ss_seen[slot] = lane0_ok & (lane0[slot] == SYMBOL_SS);
-            control_events[7*slot + 0] = lane0_ok & bs_raw[slot];
-            control_events[7*slot + 1] = lane0_ok & (lane0[slot] == SYMBOL_BE);
-            control_events[7*slot + 2] = lane0_ok & (lane0[slot] == SYMBOL_SR);
+            ss_seen[slot] = lane0_ok[slot] & (lane0[slot] == SYMBOL_SS);
+            control_events[7*slot + 0] = lane0_ok[slot] & bs_raw[slot];
+            control_events[7*slot + 1] = lane0_ok[slot] & (lane0[slot] == SYMBOL_BE);
+            control_events[7*slot + 2] = lane0_ok[slot] & (lane0[slot] == SYMBOL_SR);
             control_events[7*slot + 3] = ss_seen[slot];
-            control_events[7*slot + 4] = lane0_ok & (lane0[slot] == SYMBOL_SE);
-            control_events[7*slot + 5] = lane0_ok & (lane0[slot] == SYMBOL_FS);
-            control_events[7*slot + 6] = lane0_ok & (lane0[slot] == SYMBOL_FE);
+            control_events[7*slot + 4] = lane0_ok[slot] & (lane0[slot] == SYMBOL_SE);
+            control_events[7*slot + 5] = lane0_ok[slot] & (lane0[slot] == SYMBOL_FS);
+            control_events[7*slot + 6] = lane0_ok[slot] & (lane0[slot] == SYMBOL_FE);
         end
     end
 
@@ -73,7 +84,7 @@ module dptrg_parser (
         integer slot;
 
         for (slot = 0; slot < 4; slot = slot + 1)
-            vblank_events[slot] = lane0_ok & vbid_slot[slot] & lane0[slot][0];
+            vblank_events[slot] = lane0_ok[slot] & vbid_slot[slot] & lane0[slot][0];
     end
 
     // Header framing
@@ -98,19 +109,19 @@ module dptrg_parser (
         if (late_carried) begin
             codeword = {saved_bytes, bytes[0][31:24]};
             parity_slot = 2'd0;
-            codeword_valid = merged_valid & saved_accepted & (&lanes_accepted);
+            codeword_valid = saved_accepted & lane0_ok[0];
         end else if (early_carried) begin
             codeword = {bytes[0], bytes[1][31:24]};
             parity_slot = 2'd1;
-            codeword_valid = header_ok;
+            codeword_valid = time_ok[0] & lane0_ok[1];
         end else if (start0) begin
             codeword = {bytes[1], bytes[2][31:24]};
             parity_slot = 2'd2;
-            codeword_valid = header_ok;
+            codeword_valid = time_ok[1] & lane0_ok[2];
         end else begin
             codeword = {bytes[2], bytes[3][31:24]};
             parity_slot = 2'd3;
-            codeword_valid = header_ok & start1;
+            codeword_valid = time_ok[2] & lane0_ok[3] & start1;
         end
     end
 
@@ -141,7 +152,7 @@ module dptrg_parser (
             saved_accepted <= 1'b0;
             saved_bytes <= 32'd0;
         end else begin
-            saved_accepted <= &lanes_accepted;
+            saved_accepted <= time_ok[3];
             saved_bytes <= bytes[3];
         end
     end
