@@ -12,8 +12,10 @@ found in a review of the floorplan planned for release 1.1 (the partition at
 about 1:1.4 inside the top's unchanged outline), G1 to G5 are findings
 from reading release 1.0, H1 to H5 are findings from reading release 1.0
 and the release 1.1 trials for release 1.2, and V1 to V4 are faults found in
-a review of the plan for release 1.2. The design specification and the
-interface specification describe the design with all fixes in.
+a review of the plan for release 1.2. D1 to D11 are faults found by
+simulation at the ports of both levels after release 1.2. The design
+specification and the interface specification describe the design with all
+fixes in.
 
 The recomputed budgets that held were the partition's utilization of 51.9% on
 the planned outline of 840 x 1,176 um (since replaced by the as-built outline,
@@ -668,3 +670,60 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        grid, channels 28.32, 19.20 and 28.32 um, straps 7.10 um or more
        from every pin.
      - done
+   * - D3
+     - ``rst_lane_n`` alone for 100 ns while locked: the lock ends at the
+       first strobe that no lane answers, and the hunt request to all four
+       lanes comes while their side is in reset, so they wait idle until the
+       hunt timeout (100,000 cycles at its reset value), or for ever with
+       HUNT_TIMEOUT 0. A request from merge enable, REALIGN, the timeout or
+       a drain restart is lost the same way.
+     - high
+     - While the merge hunts, a lane whose ``rd_level`` is not 0 but which
+       neither holds nor delivers a word for seven cycles gets the hunt
+       request again (interface specification, section Merge and lock).
+     - Bench run ``+test=reset_lane``: a lane reset while locked and during
+       each source of a hunt request, with HUNT_TIMEOUT at its reset value
+       and at 0; the lock comes at the first or second BS that all four
+       lanes hold.
+     - fixed; test pending
+   * - D4
+     - Lane 1 stops while locked, HUNT_TIMEOUT 10,000: the drain restart
+       after the high-water mark, about every 3,600 cycles, also cleared the
+       hunt timer, so no timeout came in 50,000 cycles.
+     - medium
+     - The timer counts from the start of a hunt (merge enable, lock end,
+       REALIGN, timeout) and runs on through drain restarts.
+     - Bench run ``+test=lanes``: a lane stopped while locked; HUNT_TIMEOUTS
+       counts and an event-2 record comes every HUNT_TIMEOUT cycles.
+     - fixed; test pending
+   * - D6
+     - REALIGN at 40.5 MHz on lines of 875 symbols: the word strobed ahead
+       holds the next BS on lanes 1 and 2 only, so lanes 0 and 3 hold it and
+       pass the mark, and the drain restart to all four lanes makes lanes 1
+       and 2 discard the next BS while lanes 0 and 3 stop at it. The split
+       repeats every line, 1.8 to 2.7 ms without a lock; at 135 MHz it costs
+       one drain (4,200 cycles).
+     - high
+     - The drain restart goes only to the draining lanes. A lane that holds
+       a BS at the start of its hunt while another lane's hunt is long hunts
+       on at once (D11), so the split ends at the first hold.
+     - Bench run ``+test=lanes``: REALIGN at every phase of the line, at
+       40.5 and 135 MHz; lock at the next BS or the one after it.
+     - fixed; test pending
+   * - D11
+     - Lines of 448 symbols with the lanes 2 symbols apart (640x480 at 18
+       bits per pixel on four lanes has 450): after a lane reset between the
+       lanes' blanking starts, lane 3 holds a BS a line before the others,
+       110 words apart and inside the 128-word window. Merged words mix
+       lines until an SR meets a BS, then the lock is taken on different
+       lines again, 147 to 215 times in 100,000 cycles.
+     - high
+     - Each lane's hunt is measured from its first word: a lane that holds
+       less than 16 counts into its hunt while another has hunted 32 counts
+       without a blanking start hunts on. The lock serves every line of at
+       least 48 words (192 symbols) with the lanes at most 8 words apart
+       (design specification, section Merge).
+     - Bench run ``+test=skew``: lines of 448 symbols, lanes 2 symbols
+       apart, the lane reset released at every phase of the blanking start;
+       one lasting lock, all four lanes accepted after the first SR.
+     - fixed; test pending

@@ -454,9 +454,25 @@ waits until all four hold (``rd_ready``). It then compares the four
 timestamps. Let ``n`` be the newest. Each lane whose timestamp is older than
 ``n`` by more than 128 (modulo 2^16) gets a hunt request and the merge waits
 again. Timestamps count ``clk_lane`` cycles, so the limit is 128 words while
-``lane_valid`` is 1 in every cycle, as it is at every DisplayPort rate. When all four lie within 128 of the newest, the lock is taken: LOCKS
-counts, a link-event record (lock) is sent, and each lane's rotation is its
+``lane_valid`` is 1 in every cycle, as it is at every DisplayPort rate. When
+all four lie within 128 of the newest, the lock is taken: LOCKS counts, a
+link-event record (lock) is sent, and each lane's rotation is its
 ``rd_bs_slot``.
+
+The merge also measures each lane's hunt, in timestamps modulo 2^16. A hunt
+starts at the first word that the lane delivers, read or discarded, after its
+latest hunt request, and starts again at every later word that it delivers
+with the BS or SR marker. The hunt is short when the lane holds before it
+delivers a word, or when the hunt started at a word with neither marker and
+the held word lies less than 16 after it. Unless the lane is draining, the
+hunt is long while the lane holds a word 32 or more after the hunt's start,
+and from a delivered word 32 or more after it until the lane's next hunt
+request. A lane that holds with a short hunt while another lane's hunt is long
+gets a hunt request at once, without waiting for the other lanes, and no lock
+is taken on that hold. All four lanes start their hunts at the same place in
+the stream, so such a lane holds the blanking start that the other lane passed
+just before its hunt began, a line before the one that the other lane will
+hold.
 
 While locked, the merge strobes all four lanes together whenever each has a
 word that is not yet strobed. Merged word ``j`` takes, for lane ``l`` with
@@ -492,33 +508,58 @@ mark first and drain for many lines. For example, when lane 2 carries 50 words
 that the other lanes do not, and its blanking starts arrive 100 cycles after
 theirs, the mismatch is seen at the other lanes' BS of line ``n``. Lane 2
 skips its own BS of line ``n``, and the four lanes lock on line ``n + 1``. A
-lock, a cleared CONTROL bit 0 or a new start of the hunt (after a hunt
-timeout, a write to REALIGN, or the drain below 64 words that follows the
-high-water mark) cancels the checks still due.
+lock, a cleared CONTROL bit 0, a hunt timeout, a write to REALIGN or a drain
+restart cancels the checks still due.
 
 Clearing CONTROL bit 0 ends a lock or a hunt at once, with no link-event
 record and no count. The merge then sends no strobe and no hunt request, so a
 streaming lane fills its buffer, since a lane hunts on at the high-water mark
 only while holding. Setting the bit again starts a hunt on all four lanes.
 
-While the merge hunts and some lane has reached the high-water mark, the
-merge sends a hunt request to all four lanes as soon as every lane's
-``rd_level`` is below 64, with no record and no count, so that the lanes stop
-at their next BS together.
+A lane is draining from a hold in which the merge sees its ``rd_level`` at 192
+or more, four or more cycles after its latest hunt request, until the merge
+sends it the next one (the lane's rule is in section Hunt). While the merge
+hunts and some lane is draining, the merge sends a hunt request to the
+draining lanes as soon as every lane's ``rd_level`` is below 64, with no
+record and no count, so that they stop at their next BS (drain restart). A
+lane that holds a BS that it reached without passing the high-water mark
+keeps it.
 
-A hunt that has not locked within HUNT_TIMEOUT cycles counts in HUNT_TIMEOUTS,
-sends a link-event record (event 2) and starts again with a hunt request to
-all four lanes. Lanes that keep holding pass the high-water mark and hunt on,
-so their words keep being read while another lane is dead.
+A lane ignores a hunt request while its side is in reset and for two cycles
+after, and then waits idle (section Resets of the lane). While the merge
+hunts, a lane whose ``rd_level`` is not 0 but which neither holds nor
+delivers a word for seven cycles, counted from the eighth cycle after its
+latest hunt request, gets the hunt request again. So whichever request met a
+lane reset, the lanes hunt as soon as they have words again.
+
+A hunt starts when CONTROL bit 0 is set, when a lock ends, at a write to
+REALIGN and when the hunt timeout expires. A hunt that has not locked within
+HUNT_TIMEOUT cycles of its start counts in HUNT_TIMEOUTS, sends a link-event
+record (event 2) and starts again with a hunt request to all four lanes.
+HUNT_TIMEOUT 0 turns the timeout off. The drain restart and the requests to
+single lanes do not start a hunt, so with a lane dead the timeout still
+expires every HUNT_TIMEOUT cycles. Lanes that keep holding pass the
+high-water mark and drain, so their words keep being read while another lane
+is dead.
 
 Aligned lanes
 ~~~~~~~~~~~~~
 
-The top accepts a lane as aligned when the aligned marker of its last
-delivered word is set and the lane is not blocked. A slot mismatch blocks all
-four lanes, and each stays blocked until it delivers a word with the SR marker
-set. The lane is accepted again from the word after that one. The descrambler of a lane that slipped a symbol is out of step until its
-next SR, so this keeps garbage data out of the trigger and the parser.
+The top accepts a lane word when its aligned marker is set and the lane is
+not blocked. A slot mismatch blocks all four lanes from their words in the
+mismatched merged word on, and each stays blocked up to and including the
+word that it delivers with the SR marker set. The lane's words are accepted
+again from the word after that one. The descrambler of a lane that slipped a
+symbol is out of step until its next SR, so this keeps garbage data out of
+the trigger and the parser.
+
+A merged word takes a lane's symbols from two lane words, so each symbol is
+accepted or not with the lane word that it came from, and so are the hits
+and parser events made from it. A hit counts when the symbol at its position
+is accepted, a K-symbol or vblank event when lane 0's symbol is, and a header
+event when the SS, the four header bytes and PB0 are. STATUS bits 9:6 show,
+for each lane, that the aligned marker of its last delivered word is set and
+that the lane is not blocked after that word.
 
 Merged-word counter
 ~~~~~~~~~~~~~~~~~~~

@@ -290,13 +290,35 @@ waits until all four hold. It then compares their timestamps with the newest
 of them. A lane more than 128 counts older hunts on to its next BS, and the
 merge waits again. When all four lie within 128 counts, the lock is taken and
 the rotation of each lane is its ``rd_bs_slot``. A window of 128 words (512
-symbols) is far wider than the skew a DisplayPort link allows and far shorter
-than a line, so the lock can never pair blanking starts of different lines.
+symbols) is far wider than the skew a DisplayPort link allows.
 
 As an example, lanes 0 to 2 hold at timestamps 5,000, 5,002 and 5,001, and
 lane 3 at 4,100 because its previous BS arrived after the hunt began. Lane 3
 is 902 counts older than the newest and hunts on. It holds again at about
 5,003, and the lock is taken.
+
+The window alone cannot tell skew from a line on short lines. At 640x480 and
+18 bits per pixel on four lanes a line is 450 symbols, 112.5 words a lane,
+well inside the window. All four lanes start a hunt at the same place in the
+stream (after a lane reset, at a lock end, at merge enable), and when a
+blanking start falls between the lanes' first words, some lanes hold it at
+once while the others have passed it and hold the next line's. The merge
+therefore also measures each lane's hunt from the first word that it delivers
+after its hunt request. A lane that holds a BS less than 16 counts into its
+hunt, while another lane has hunted 32 counts without a blanking start, holds
+the line before and hunts on at once. For example, a lane reset is released
+between the blanking starts of lane 0 and of lane 3, which lags by 6 symbols.
+Lane 3 holds its BS of line ``n`` in its first word, and lanes 0 to 2, which
+lost theirs to the reset, hunt 110 words on to line ``n + 1``. Once lane 0 has
+read 32 words, lane 3 hunts on, and all four lanes lock on line ``n + 1``.
+Hunt lengths are taken within a lane, so they do not depend on when each
+lane's timestamp counter started, which differs after a lane BIST.
+
+With the lanes at most 8 words (32 symbols) apart, the lock pairs the blanking
+starts of one line on every line of at least 48 words (192 symbols) a lane,
+which covers every line that DisplayPort sends. Lanes up to the window's 128 words
+apart lock on one line when the line is longer than 128 words plus their
+skew, though a lane that holds at the start of its hunt may then cost a line.
 
 While locked, the merge strobes the four lanes in the same cycle whenever each
 has a word that is not yet strobed. For a lane with rotation ``r``, merged
@@ -321,22 +343,34 @@ The high-water rule covers a lane that stops while the merge is locked. The
 merge needs a word from each lane, so without the rule the other three lanes
 would fill and drop words while the lock stayed in place. With it the lock
 ends at 192 words, well before a drop. The lanes that keep running then hold,
-pass the mark and hunt on, until the stopped lane returns or the hunt timeout
-starts the hunt again.
+pass the mark and drain. Once every lane is below 64 words, the merge sends a
+hunt request to the draining lanes, which stop at their next BS, while a lane
+that holds a BS that it reached without passing the mark keeps it. A request
+to every lane would make a lane that holds the next blanking start discard it
+while the draining lanes stop at it, and the lanes would then miss each other
+by a line on every line.
+
+A hunt that has not locked within HUNT_TIMEOUT cycles of its start (100,000
+after reset, about 714 us) counts, sends a link record and starts again. A
+hunt starts at merge enable, at a lock end, at a write to REALIGN and at the
+timeout. The drain restarts do not start a hunt, so with a lane stopped the
+timeout starts the hunt again every HUNT_TIMEOUT cycles until the lane
+returns.
 
 A slot mismatch usually means that one lane slipped a symbol. That lane keeps
 its comma lock and its aligned marker, but its descrambler is now out of step
 and stays so until its next SR, which may be 512 lines away. The mismatch does
-not show which lane slipped, so the top blocks all four. A blocked lane is
-treated as not aligned until it delivers a word with the SR marker set. While
-a lane is blocked its hits and its data-derived parser events are ignored,
-and while lane 0 is blocked the K-symbol events are ignored as well. STATUS
-bits 9:6 show which lanes are accepted as aligned.
-
-A hunt that has not locked within HUNT_TIMEOUT cycles (100,000 after reset,
-about 714 us) counts, sends a link record and starts again. The exact lock
-rules and event numbers are in the interface specification, sections Merge
-and lock and Aligned lanes.
+not show which lane slipped, so the top blocks all four. A blocked lane's
+words are not accepted up to and including the word with the SR marker set,
+and are accepted again from the next word. A merged word takes a lane's
+symbols from two lane words, so each symbol keeps the acceptance of its own
+lane word, and a merged word can hold symbols of a lane from before and from
+after its SR word. The hits of symbols that are not accepted and the
+data-derived parser events made from them are ignored, and so are the
+K-symbol events of lane 0 symbols that are not accepted. STATUS bits 9:6 show
+which lanes are accepted as aligned. The exact lock rules and event numbers
+are in the interface specification, sections Merge and lock and Aligned
+lanes.
 
 Parser
 ~~~~~~
@@ -536,11 +570,17 @@ requests are ignored. A lane word is written only from the third valid
 reset and for two cycles after it. ``cfg_*`` accesses are served during a lane
 reset, because the registers behind them are on the core side.
 
-After a lane reset alone the lanes wait for a hunt request. A locked merge
-finds that no lane delivers the words it strobes, ends the lock as a lost word
-and hunts again. The timestamps of all lanes restart together, and the words
-carry a clear aligned marker until each lane's first SR, so no hit or packet
-event reaches the sequencer before it.
+After a lane reset alone the lanes are idle until they get a hunt request,
+and they ignore one that comes while their side is in reset or within two
+cycles of its release. A locked merge finds that no lane delivers the words it
+strobes and ends the lock as a lost word. While it hunts, it sends the request
+again to a lane that has words but neither holds nor delivers one for seven
+cycles. Whichever request met the reset (the lock end, merge enable, REALIGN,
+the timeout or a drain restart), the lanes hunt as soon as they have words,
+and the merge locks at the first or second blanking start that all four hold.
+The timestamps of all lanes restart together, and the words carry a clear
+aligned marker until each lane's first SR, so no hit or packet event reaches
+the sequencer before it.
 
 Each reset must be held low for at least 100 ns with both clocks running. The
 longest chain that a reset must flush is a three-stage pointer synchronizer,
