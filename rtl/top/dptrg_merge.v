@@ -1,8 +1,9 @@
 // Deskew merge of the four lanes into one 16-symbol word per lane word.
 // It hunts all lanes to a blanking start, locks once the four held timestamps lie within
-// 128 of the newest, then strobes the lanes in lockstep and rotates each lane by its
-// blanking-start slot over two successive words. Every delivered word also feeds the
-// sequencer conditions once, rotated when merged and at its lane position otherwise.
+// 128 of the newest and no lane holds a blanking start that another has passed, then
+// strobes the lanes in lockstep and rotates each lane by its blanking-start slot over two
+// successive words. Every delivered word also feeds the sequencer conditions once, rotated
+// when merged and at its lane position otherwise.
 module dptrg_merge #(
     parameter COMPARATORS = 8
 ) (
@@ -35,6 +36,7 @@ module dptrg_merge #(
     output reg                         merged_valid,
     output reg                         merged_first,
     output reg  [143:0]                merged_symbols,
+    output reg  [15:0]                 merged_accepted,
     output reg  [7:0]                  merged_index,
     output reg  [15:0]                 merged_stamp,
 
@@ -52,6 +54,8 @@ module dptrg_merge #(
 
     localparam HITS = 4 * COMPARATORS;
     localparam [2:0] GUARD_CYCLES = 3'd7;
+    localparam [15:0] SHORT_HUNT = 16'd16;
+    localparam [15:0] LONG_HUNT = 16'd32;
     localparam [1:0] STATE_IDLE = 2'd0;
     localparam [1:0] STATE_HUNT = 2'd1;
     localparam [1:0] STATE_LOCKED = 2'd2;
@@ -75,7 +79,7 @@ module dptrg_merge #(
     reg [3:0]       bs_marker_q;
     reg [3:0]       sr_marker_q;
     reg [3:0]       aligned_marker_q;
-    reg [15:0]      word_stamp_q;
+    reg [63:0]      word_stamp_q;
     reg [HITS*4-1:0] hits_q;
 
     always @(posedge clk or negedge rst_n) begin : port_registers
@@ -95,7 +99,7 @@ module dptrg_merge #(
             bs_marker_q <= 4'd0;
             sr_marker_q <= 4'd0;
             aligned_marker_q <= 4'd0;
-            word_stamp_q <= 16'd0;
+            word_stamp_q <= 64'd0;
             hits_q <= {HITS*4{1'b0}};
         end else begin
             ready_q <= lane_ready;
@@ -115,8 +119,8 @@ module dptrg_merge #(
                 bs_marker_q[lane] <= lane_word[64*lane + 44];
                 sr_marker_q[lane] <= lane_word[64*lane + 45];
                 aligned_marker_q[lane] <= lane_word[64*lane + 46];
+                word_stamp_q[16*lane +: 16] <= lane_word[64*lane + 48 +: 16];
             end
-            word_stamp_q <= lane_word[63:48];
             hits_q <= lane_hits;
         end
     end
@@ -255,24 +259,104 @@ module dptrg_merge #(
         end
     end
 
+    // Lanes draining after the high-water mark
+    // This follows the lane's rule: a lane holding at rd_level 192 or more hunts on and
+    // drains until its next hunt request. A hold seen within four cycles of a request is
+    // the old hold or ends with the request, so it does not count.
+    reg  [3:0] draining;
+    wire [3:0] request_old;
+
+    assign request_old[0] = guard[2:0] < 3'd5;
+    assign request_old[1] = guard[5:3] < 3'd5;
+    assign request_old[2] = guard[8:6] < 3'd5;
+    assign request_old[3] = guard[11:9] < 3'd5;
+
+    // Lanes that missed a hunt request
+    // A lane ignores hunt requests while its side is in reset and for two cycles after, and
+    // then waits idle. A lane that should hunt, and has words but neither holds nor
+    // delivers one for seven cycles, is sent the request again.
+    reg  [11:0] quiet_cycles;
+    wire [3:0]  level_zero;
+    wire [3:0]  quiet;
+    wire [3:0]  quiet_long;
+
+    assign level_zero[0] = level_q[8:0] == 9'd0;
+    assign level_zero[1] = level_q[17:9] == 9'd0;
+    assign level_zero[2] = level_q[26:18] == 9'd0;
+    assign level_zero[3] = level_q[35:27] == 9'd0;
+    assign quiet = {4{hunt_state}} & ~ready_q & ~valid_q & ~level_zero;
+    assign quiet_long[0] = quiet_cycles[2:0] == 3'd7;
+    assign quiet_long[1] = quiet_cycles[5:3] == 3'd7;
+    assign quiet_long[2] = quiet_cycles[8:6] == 3'd7;
+    assign quiet_long[3] = quiet_cycles[11:9] == 3'd7;
+
+    // Hunts that stopped at a passed blanking start
+    // All four lanes start a hunt at the same place of the stream. A hunt is measured in
+    // timestamps from the first word delivered after the lane's hunt request, or from a
+    // later word with the BS or SR marker (start_line). A lane that holds a BS less than
+    // SHORT_HUNT after that first word, while another lane has hunted LONG_HUNT or more
+    // without a line start, holds the blanking start that the other lane passed before
+    // its hunt began, so it hunts on at once. Lengths within a lane do not depend on when
+    // each lane's timestamp counter started.
+    reg  [63:0] hunt_start;
+    reg  [3:0]  start_line;
+    reg  [3:0]  start_pending;
+    reg  [3:0]  went_long;
+    reg  [3:0]  passed_long;
+    reg  [3:0]  hunt_short;
+    reg  [3:0]  hunt_long;
+    reg  [3:0]  hunt_short_q;
+    reg  [3:0]  hunt_long_q;
+
+    always @* begin : measure_hunts
+        integer lane;
+        reg [15:0] held_length;
+        reg [15:0] read_length;
+
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            held_length = stamp_q[16*lane +: 16] - hunt_start[16*lane +: 16];
+            read_length = word_stamp_q[16*lane +: 16] - hunt_start[16*lane +: 16];
+            if (start_pending[lane]) begin
+                held_length = 16'd0;
+                read_length = 16'd0;
+            end
+            passed_long[lane] = valid_q[lane] & (read_length >= LONG_HUNT);
+            hunt_short[lane] = start_pending[lane] | (~start_line[lane] & (held_length < SHORT_HUNT));
+            hunt_long[lane] = ~draining[lane] & (went_long[lane] | (ready_q[lane] & (held_length >= LONG_HUNT)));
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hunt_short_q <= 4'd0;
+            hunt_long_q <= 4'd0;
+        end else begin
+            hunt_short_q <= hunt_short;
+            hunt_long_q <= hunt_long;
+        end
+    end
+
     reg        compare_first;
     reg        compare_valid;
     reg [3:0]  older_q;
     reg [23:0] hunt_timer;
     wire       all_ready = &ready_seen;
     wire       timeout_hit = hunt_state & (hunt_timeout != 24'd0) & (hunt_timer >= hunt_timeout);
-    reg        high_seen;
     wire       all_low = ~(|level_q[8:6]) & ~(|level_q[17:15]) & ~(|level_q[26:24]) & ~(|level_q[35:33]);
-    wire       drained = high_seen & all_low;
-    wire       restart = hunt_state & merge_enable & (timeout_hit | realign_request | drained);
-    wire       timeout_event = restart & timeout_hit;
-    wire [3:0] skip_checked = {4{hunt_state}} & skip_ready & ready_seen;
-    wire [3:0] skip_hunt = {4{merge_enable & ~restart}} & skip_pending & skip_checked & skip_near_q;
+    wire       new_start = hunt_state & merge_enable & (timeout_hit | realign_request);
+    wire       drain_restart = hunt_state & merge_enable & ~new_start & (|draining) & all_low;
+    wire       restart = new_start | drain_restart;
+    wire       timeout_event = new_start & timeout_hit;
+    wire [3:0] hold_checked = {4{hunt_state}} & skip_ready & ready_seen;
+    wire [3:0] skip_hunt = {4{merge_enable & ~restart}} & skip_pending & hold_checked & skip_near_q;
+    wire [3:0] resend = {4{merge_enable & ~restart}} & quiet & quiet_long;
+    wire [3:0] split_hunt = {4{merge_enable & ~restart & (|hunt_long_q)}} & hold_checked & hunt_short_q;
     wire       decide = hunt_state & merge_enable & ~restart & compare_valid & all_ready;
-    wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt);
+    wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt) & ~(|split_hunt);
     wire       start = idle_state & merge_enable;
-    wire       hunt_all = start | restart | realign_end;
-    wire [3:0] hunt_next = hunt_all ? 4'hF : ((decide ? older_q : 4'h0) | skip_hunt);
+    wire       hunt_all = start | new_start | realign_end;
+    wire [3:0] hunt_next = hunt_all ? 4'hF : ((drain_restart ? draining : 4'h0) | (decide ? older_q : 4'h0) |
+                                              skip_hunt | split_hunt | resend);
 
     // Hunt and lock control
     always @(posedge clk or negedge rst_n) begin : hunt_control
@@ -288,7 +372,12 @@ module dptrg_merge #(
             compare_valid <= 1'b0;
             older_q <= 4'd0;
             hunt_timer <= 24'd0;
-            high_seen <= 1'b0;
+            draining <= 4'd0;
+            quiet_cycles <= 12'd0;
+            hunt_start <= 64'd0;
+            start_line <= 4'd0;
+            start_pending <= 4'd0;
+            went_long <= 4'd0;
         end else begin
             if (!merge_enable)
                 state <= STATE_IDLE;
@@ -306,19 +395,38 @@ module dptrg_merge #(
                     guard[3*lane +: 3] <= GUARD_CYCLES;
                 else if (guard[3*lane +: 3] != 3'd0)
                     guard[3*lane +: 3] <= guard[3*lane +: 3] - 3'd1;
+
+                if (hunt_next[lane])
+                    draining[lane] <= 1'b0;
+                else if (ready_q[lane] && high_level[lane] && request_old[lane])
+                    draining[lane] <= 1'b1;
+
+                if (quiet[lane] && !hunt_next[lane] && (guard[3*lane +: 3] == 3'd0) && !quiet_long[lane])
+                    quiet_cycles[3*lane +: 3] <= quiet_cycles[3*lane +: 3] + 3'd1;
+                else if (!quiet[lane] || hunt_next[lane])
+                    quiet_cycles[3*lane +: 3] <= 3'd0;
+
+                if (hunt_next[lane])
+                    start_pending[lane] <= 1'b1;
+                else if (valid_q[lane])
+                    start_pending[lane] <= 1'b0;
+
+                if (hunt_next[lane])
+                    went_long[lane] <= 1'b0;
+                else if (passed_long[lane])
+                    went_long[lane] <= 1'b1;
+
+                if (valid_q[lane] && (start_pending[lane] || bs_marker_q[lane] || sr_marker_q[lane])) begin
+                    hunt_start[16*lane +: 16] <= word_stamp_q[16*lane +: 16];
+                    start_line[lane] <= bs_marker_q[lane] | sr_marker_q[lane];
+                end
             end
 
             compare_first <= hunt_state & all_ready;
             compare_valid <= compare_first & hunt_state & all_ready;
             older_q <= older;
 
-            // A lane that passed the high-water mark drains until its next hunt
-            // request, so every lane is sent one once all are below 64 words.
-            if (hunt_all)
-                high_seen <= 1'b0;
-            else if (hunt_state && high_water)
-                high_seen <= 1'b1;
-
+            // The drain restart is no new start of the hunt, so the timeout counts on through it
             if (hunt_all)
                 hunt_timer <= 24'd0;
             else if (hunt_state)
@@ -387,7 +495,7 @@ module dptrg_merge #(
             end
             prev_bs_symbols <= bs_symbol_q;
             prev_hits <= hits_q;
-            prev_stamp <= word_stamp_q;
+            prev_stamp <= word_stamp_q[15:0];
             prev_bs <= bs_marker_q;
         end
     end
@@ -469,7 +577,7 @@ module dptrg_merge #(
             else if (mismatch_q)
                 skip_pending <= ~bs_formed & ~bs_read;
             else
-                skip_pending <= skip_pending & ~bs_read & ~skip_checked;
+                skip_pending <= skip_pending & ~bs_read & ~hold_checked;
 
             if (mismatch_q)
                 mismatch_stamp <= merged_stamp;
@@ -477,16 +585,46 @@ module dptrg_merge #(
     end
 
     // Lanes accepted as aligned
-    reg  [3:0] marker_state;
-    reg  [3:0] blocked;
-    wire [3:0] marker_next = (valid_q & aligned_marker_q) | (~valid_q & marker_state);
-    wire [3:0] blocked_next = {4{mismatch}} | (blocked & ~(valid_q & sr_marker_q));
-    wire [3:0] accepted_next = marker_next & ~blocked_next;
-    wire [3:0] fell_next = valid_q & ~aligned_marker_q & marker_state;
+    // A lane word counts when its aligned marker is set and the lane was not blocked before
+    // it, so the word with the SR marker that ends a block does not count yet. A merged word
+    // takes each symbol's acceptance from the lane word that the symbol came from.
+    reg  [3:0]  marker_state;
+    reg  [3:0]  blocked;
+    reg  [3:0]  prev_accepted;
+    reg  [15:0] symbol_accepted;
+    wire [3:0]  marker_next = (valid_q & aligned_marker_q) | (~valid_q & marker_state);
+    wire [3:0]  blocked_next = {4{mismatch}} | (blocked & ~(valid_q & sr_marker_q));
+    wire [3:0]  accepted_next = marker_next & ~blocked_next;
+    wire [3:0]  word_accepted = aligned_marker_q & ~blocked & ~{4{mismatch}};
+    wire [3:0]  fell_next = valid_q & ~aligned_marker_q & marker_state;
 
-    // Words or word parts that are not merged count at their lane position. Hits of lanes not
-    // accepted as aligned are removed here, next to the acceptance, so that only registered hits
-    // cross to the sequencer.
+    always @(posedge previous_clk or negedge rst_n) begin
+        if (!rst_n)
+            prev_accepted <= 4'd0;
+        else
+            prev_accepted <= word_accepted;
+    end
+
+    always @* begin : accept_symbols
+        integer lane;
+        integer slot;
+        reg [2:0] position;
+
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                position = {1'b0, rotation[2*lane +: 2]} + slot[2:0];
+                if (position[2])
+                    symbol_accepted[4*slot + lane] = word_accepted[lane];
+                else
+                    symbol_accepted[4*slot + lane] = prev_accepted[lane] & ~mismatch;
+            end
+        end
+    end
+
+    // Words or word parts that are not merged count at their lane position. Hits of symbols not
+    // accepted are removed here, next to the acceptance, so that only registered hits cross to
+    // the sequencer.
+    reg [15:0]          merged_position;
     reg [15:0]          current_position;
     reg [15:0]          flushed_position;
     reg [HITS*4-1:0]    hits_next;
@@ -499,16 +637,18 @@ module dptrg_merge #(
 
         for (lane = 0; lane < 4; lane = lane + 1) begin
             for (slot = 0; slot < 4; slot = slot + 1) begin
-                current_position[4*lane + slot] = valid_q[lane] &
+                merged_position[4*lane + slot] = forming & symbol_accepted[4*slot + lane];
+                current_position[4*lane + slot] = valid_q[lane] & word_accepted[lane] &
                                                   (~deliver | (~prev_pending & (slot[1:0] < rotation[2*lane +: 2])));
-                flushed_position[4*lane + slot] = lock_end & prev_pending & (slot[1:0] >= rotation[2*lane +: 2]);
+                flushed_position[4*lane + slot] = lock_end & prev_pending & prev_accepted[lane] &
+                                                  (slot[1:0] >= rotation[2*lane +: 2]);
                 errors_next[8*slot + lane] = valid_q[lane] & symbols_q[44*lane + 11*slot + 9];
                 errors_next[8*slot + 4 + lane] = valid_q[lane] & symbols_q[44*lane + 11*slot + 10];
                 for (comparator = 0; comparator < COMPARATORS; comparator = comparator + 1) begin
-                    hits_next[HITS*slot + COMPARATORS*lane + comparator] = accepted_next[lane] &
-                        ((forming & rotated_hits[HITS*slot + COMPARATORS*lane + comparator]) |
-                         (current_position[4*lane + slot] & hits_q[HITS*lane + 4*comparator + slot]) |
-                         (flushed_position[4*lane + slot] & prev_hits[HITS*lane + 4*comparator + slot]));
+                    hits_next[HITS*slot + COMPARATORS*lane + comparator] =
+                        (merged_position[4*lane + slot] & rotated_hits[HITS*slot + COMPARATORS*lane + comparator]) |
+                        (current_position[4*lane + slot] & hits_q[HITS*lane + 4*comparator + slot]) |
+                        (flushed_position[4*lane + slot] & prev_hits[HITS*lane + 4*comparator + slot]);
                 end
             end
         end
@@ -527,11 +667,13 @@ module dptrg_merge #(
     always @(posedge merged_clk or negedge rst_n) begin
         if (!rst_n) begin
             merged_symbols <= 144'd0;
+            merged_accepted <= 16'd0;
             merged_index <= 8'd0;
             merged_stamp <= 16'd0;
             merged_words <= 32'd0;
         end else begin
             merged_symbols <= rotated_symbols;
+            merged_accepted <= symbol_accepted;
             merged_index <= merged_words[7:0];
             merged_stamp <= prev_stamp;
             merged_words <= merged_words + 32'd1;
