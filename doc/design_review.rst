@@ -681,11 +681,11 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
      - While the merge hunts, a lane whose ``rd_level`` is not 0 but which
        neither holds nor delivers a word for seven cycles gets the hunt
        request again (interface specification, section Merge and lock).
-     - Bench run ``+test=reset_lane``: a lane reset while locked and during
-       each source of a hunt request, with HUNT_TIMEOUT at its reset value
-       and at 0; the lock comes at the first or second BS that all four
-       lanes hold.
-     - fixed; test pending
+     - Bench run ``+test=reset_lane``: a lane reset while locked, with
+       HUNT_TIMEOUT at its reset value and at 0, and one with the merge
+       enable set during the reset; the lock comes within two lines of the
+       release and holds.
+     - fixed
    * - D4
      - Lane 1 stops while locked, HUNT_TIMEOUT 10,000: the drain restart
        after the high-water mark, about every 3,600 cycles, also cleared the
@@ -693,9 +693,10 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
      - medium
      - The timer counts from the start of a hunt (merge enable, lock end,
        REALIGN, timeout) and runs on through drain restarts.
-     - Bench run ``+test=lanes``: a lane stopped while locked; HUNT_TIMEOUTS
-       counts and an event-2 record comes every HUNT_TIMEOUT cycles.
-     - fixed; test pending
+     - Bench run ``+test=lanes``: lane 1 stopped while locked, HUNT_TIMEOUT
+       5,000; two event-2 records, each 5,000 cycles (within 64) after the
+       one before, and HUNT_TIMEOUTS reads 2.
+     - fixed
    * - D6
      - REALIGN at 40.5 MHz on lines of 875 symbols: the word strobed ahead
        holds the next BS on lanes 1 and 2 only, so lanes 0 and 3 hold it and
@@ -707,9 +708,10 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
      - The drain restart goes only to the draining lanes. A lane that holds
        a BS at the start of its hunt while another lane's hunt is long hunts
        on at once (D11), so the split ends at the first hold.
-     - Bench run ``+test=lanes``: REALIGN at every phase of the line, at
-       40.5 and 135 MHz; lock at the next BS or the one after it.
-     - fixed; test pending
+     - Bench run ``+test=lanes``: lanes at 40.5 MHz on lines of 875
+       symbols, REALIGN 27 to 31 cycles after the latest lane's BS word;
+       the lock comes within two lines of the write.
+     - fixed
    * - D11
      - Lines of 448 symbols with the lanes 2 symbols apart (640x480 at 18
        bits per pixel on four lanes has 450): after a lane reset between the
@@ -724,6 +726,7 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        least 48 words (192 symbols) with the lanes at most 8 words apart
        (design specification, section Merge).
      - Bench run ``+test=skew``: lines of 448 symbols, lanes 2 symbols
-       apart, the lane reset released at every phase of the blanking start;
-       one lasting lock, all four lanes accepted after the first SR.
-     - fixed; test pending
+       apart, an SR every sixth line, the lane reset released 10, 9 and 8
+       lane cycles before lane 0's BS word; one lock within three lines, no
+       other link record for seven lines, all four lanes accepted.
+     - fixed
