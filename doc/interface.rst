@@ -724,14 +724,14 @@ first merged word formed after the write to CONTROL. A trigger word formed
 before capture was armed is not in the ring. CAPTURE_STATUS and the capture
 record then name address 255, wrapped is 0, and the CAPTURE_POST words are
 written from address 0 on, so only words in the ring count. The fire reaches
-the capture five ``clk_core`` cycles after the trigger word was formed and is
-taken only while capture is armed, so a trigger word formed in the five cycles
+the capture four ``clk_core`` cycles after the trigger word was formed and is
+taken only while capture is armed, so a trigger word formed in the four cycles
 up to the write to CONTROL still ends the capture. After an earlier one
 capture writes on until it is armed again. Arm the capture no later than the
 sequencer.
 
-Each word is written four cycles after it was formed. Clearing bit 2 stops the
-writes at once, so the words formed in the five cycles up to that write are
+Each word is written three cycles after it was formed. Clearing bit 2 stops
+the writes at once, so the words formed in the four cycles up to that write are
 not written.
 
 The capture ring is busy for host reads while capture is armed and not done,

@@ -423,9 +423,10 @@ eight in the other. With capture armed, each merged word is written at the
 next address. When the sequencer fires, the merged word that holds the firing
 symbol time is the trigger word. CAPTURE_POST more words are written, and
 then capture stops, sets done and sends a capture record. Each word reaches
-the macros' data pins through four registers and its write is decided there.
-Four cycles is the sequencer's latency from a merged word to its fire, so the
-fire stops the writes right after the last of the CAPTURE_POST words. The host
+the macros' data pins through three registers and its write is decided there.
+The sequencer's fire for a word comes four cycles after it, a cycle after the
+word reached the pins, so the fire stops the writes right after the last of
+the CAPTURE_POST words. The host
 reads the ring over the host stream once capture is done. A read while capture
 is still running is answered with status 3, so a host read never competes with
 a capture write for the single port.
@@ -892,7 +893,7 @@ strip, the AUX log macro (x = 2,820.96 um) and the keep-out. The capture
 macros together form one 128-bit word. The band under a north macro is
 327 um tall. The centre region is 1,222 um wide, from x = 1,599 to 2,821 um,
 and holds the clock root, the merge, the register file's stage registers and
-the sequencer. The capture write data passes the capture's four delay
+the sequencer. The capture write data passes the capture's three delay
 registers on its way out of the centre. The configuration, AUX decoder and
 record FIFO sit near the west edge.
 

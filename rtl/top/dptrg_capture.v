@@ -1,10 +1,10 @@
 // Packet capture ring of 256 words of 128 bits over two 256x64 macros side by side.
 // While armed, every merged word is written at the next ring address. A word reaches the
-// macros' data pins four cycles after it was merged, which is the sequencer's latency from
-// a merged word to its fire, and its write is decided there. The fire therefore stops the
-// writes right after the trigger word and its CAPTURE_POST words, and the trigger word is
-// the last word written when it arrives. The host reads the ring back through the same
-// macro port while capture is not writing.
+// macros' data pins three cycles after it was merged, a cycle before the sequencer's fire
+// for it could arrive, and its write is decided there. The fire therefore stops the writes
+// right after the trigger word and its CAPTURE_POST words, and the trigger word is the last
+// word written when it arrives. The host reads the ring back through the same macro port
+// while capture is not writing.
 module dptrg_capture (
     input  wire         clk,
     input  wire         rst_n,
@@ -42,11 +42,10 @@ module dptrg_capture (
 );
 
     localparam [3:0] RECORD_CAPTURE = 4'd2;
-    localparam       WRITE_DELAY = 4;
+    localparam       WRITE_DELAY = 3;
 
     reg          arm_previous;
     reg          capture_done;
-    reg          fire_pending;
     reg  [7:0]   write_address;
     reg          started;
     reg          lapped;
@@ -125,7 +124,7 @@ module dptrg_capture (
     // Trigger word position
     // The trigger word is the last word written. With nothing written since the arm it was
     // formed before the arm, and address 255, the one before 0, names it.
-    assign fire_event = fire_pending & writing & ~triggered;
+    assign fire_event = fire & writing & ~triggered;
     assign last_address = write_address - 8'd1;
     assign stop_at_fire = fire_event & (capture_post == 8'd0);
 
@@ -134,14 +133,6 @@ module dptrg_capture (
     assign last_write = triggered ? (post_left == 8'd1) : (fire_event & (capture_post == 8'd1));
     assign finish = stop_at_fire | (write_now & last_write);
     assign record_address = fire_event ? last_address : trigger_address;
-
-    // Fire input register
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            fire_pending <= 1'b0;
-        else
-            fire_pending <= fire;
-    end
 
     // Capture state
     always @(posedge clk or negedge rst_n) begin
