@@ -269,3 +269,30 @@ Release 1.2's build (run release-1.2) adds these:
   build, -1.19 ns at the tree stage before repair); main removes such
   buffers before moving the registers since commit 24a11b4 (run
   top-trial-skew: +0.052 ns after the tree stage's repair).
+
+The repaired RTL on main (faults D1 to D11 of the design review's list, each
+with its bench test) adds these:
+
+- The bench's reference model was not changed with the repairs. It still
+  counts every BS towards the descrambler's 512, does not restart the code
+  error run when the lock moves, and takes the lock by the 128-word window
+  alone. Every run passes, because the new tests check these rules at the
+  ports by their own expectations, but the model would mispredict enhanced
+  framing past 256 lines or a lock on lines shorter than the window.
+- The interface specification says that an AUX log write and a host read
+  that meet in one cycle are served write first. The RTL serves the read
+  first and the write waits a cycle, so no entry is lost, but the order is
+  not the documented one.
+- A top BIST run holds the AUX decoder off, but a transaction whose preamble
+  still runs when the BIST run ends can be decoded and logged (seen in a
+  unit simulation of the AUX block outside the bench).
+- With enhanced framing (BS BF BF BS), a hunt can stop at the first BS of
+  the pair on some lanes and at the second on others, found by reading the
+  merge. What the lock then does was not simulated, and no test covers it.
+- The sequencer still computes the firing word's index for the capture,
+  which no longer reads it since the capture decides its writes at the
+  macro pins. Synthesis removes those 32 flops; the port and its wiring
+  remain.
+- The design specification's Resets section says that strobes and hunt
+  requests are ignored for two cycles after a release. After ``rst_lane_n``
+  alone it is one edge, as the interface specification gives.
