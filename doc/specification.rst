@@ -662,8 +662,9 @@ level                   chains   clock       flops a chain           run
 The partition has 1,685 scan flops, 565 on ``clk_lane`` in two chains and
 1,120 on ``clk_core`` in four, so ``SCAN_CHAINS`` is 6. The partitions in the
 top of run top-full-second are those of run lane-full-first, whose lane
-chains hold 283 and 282 flops. The top's own 5,498 flops are all on
-``clk_core``, in ten chains (``TOP_SCAN_CHAINS``). Partition chains go to top
+chains hold 283 and 282 flops. The top's own flops, 5,875 in the flat
+synthesis of the current RTL, are all on ``clk_core``, in ten chains
+(``TOP_SCAN_CHAINS``). Partition chains go to top
 ports one for one, so lane ``l`` has ``scan_in`` and ``scan_out`` bits
 ``6l`` to ``6l + 5`` (its lane chains are the first two), the top's chains
 bits 24 to 33, 34 ports each way. The scan shift simulation passes through
