@@ -52,11 +52,24 @@ TopMetal1 straps over all four partitions, and flat timing passes in every
 mode and corner. It is not a release: `clk_core` skew across levels is
 1.200 ns against 0.7 ns, the top's sign-off is SIGNOFF FAIL on three
 electrical and clock items (29 checks passed), and the release bar was not
-run (runs release-1.2 and top-trial-skew). Main is commit c4bb3f9's flow with the read registers
-unbuffered before they move to their macro pins, the ECO stage's trial
-buffer found by its gate, and `make signoff RELEASE=1` mended; no full run
-has built it. The release notes give each release's history and how to
-rebuild it.
+run (runs release-1.2 and top-trial-skew).
+
+Since then main's RTL repairs eleven faults found by simulation at the
+ports, D1 to D11 in the design review: the aligner's lock after an error
+run and the descrambler's line count under enhanced framing (lane), the AUX
+sync end, the merge's hunt after a lane reset, its timeout, drain restart,
+acceptance per lane word and lock on short lines, the capture's
+post-trigger count and late arm, and vblank after SR. Each has a bench test
+that failed before its repair. Sign-off's design, bench, coverage and
+mutation checks pass on it at both levels, but it has not been laid out
+and signed off; run rtl-repairs-first took its lane through the ECO round
+(+0.138 ns setup) and started its top. Main's flow is commit c4bb3f9's with
+the read registers unbuffered before they move to their macro pins, the ECO
+stage's trial buffer found by its gate, `make signoff RELEASE=1` mended,
+scan chains of up to 600 flops (the repaired top has 5,875), the lane ECO's
+setup repair inside the global router's incremental mode, and clock leaves
+over 0.20 ns of slow-corner slew sized up in the top's ECO round. The
+release notes give each release's history and how to rebuild it.
 
 ## Open
 
@@ -64,7 +77,8 @@ The first four items stand in `signoff/pending` (the skew as
 `clock_skew_levels`, the top's sign-off misses as the items
 `slew/MODE/slow_1p08V_125C` and `capacitance/MODE/slow_1p08V_125C` of
 `dptrg_top:electrical` and `slew/MODE/typ_1p20V_25C` of `dptrg_top:clocks`,
-in both modes); the last two are release 1.2's findings.
+in both modes); the next two are release 1.2's findings, and the last is
+the repaired RTL's layout.
 
 | item | figure | cause |
 | --- | --- | --- |
@@ -74,6 +88,7 @@ in both modes); the last two are release 1.2's findings.
 | top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
+| repaired RTL laid out and signed off | lane through its ECO round, +0.138 ns setup and +0.009 ns hold by the flow's extraction (run rtl-repairs-first); top not finished | the repairs came after run release-1.2; the lane's ECO round crashed at its first setup move until commit 4af5cb5 |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
@@ -92,6 +107,9 @@ with their causes.
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
 | release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, the top's sign-off SIGNOFF FAIL on clocks and electrical, release bar not run |
+| RTL repairs D1 to D11 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (mutants caught: top 28 of 30 and 19 of 20, lane 29 of 30 and 20 of 20; lines and branches: top 98.7% and 98.4%, lane 99.2% and 99.0%, on commit be35f14's RTL); layout and sign-off open |
+| interface specification gaps (fourteen rules) | done (commits 8fc41e5, 070aed4, 6087c6e); two were written narrower than asked, as the known weaknesses say |
+| pending rows keyed by item | done (commit d7127e2): the top's release 1.2 misses name their electrical and clock items |
 
 The documents are in doc/: the interface specification, the design
 specification, the design review, the integration notes, the release notes and
