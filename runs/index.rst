@@ -65,6 +65,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``release-1.2``                    66e64d5  finish  +0.035    +2.027    n/a    +0.031  1,909     0    n/a        4,716,590
 ``top-trial-skew``                 66e64d5  finish  +0.029    +2.013    n/a    +0.035  1,809     n/a  n/a        4,716,590
 ``top-trial-eco-repeat``           66e64d5  finish  +0.060    +1.978    n/a    +0.035  1,500     0    n/a        4,716,590
+``rtl-repairs-first`` (lane)       038c8e3  finish  +0.138    +1.478    n/a    +0.009  16        0    n/a        719,411
+``rtl-repairs-first`` (top)        be35f14  groute  -0.987    +2.036    n/a    -0.208  5,817     n/a  n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -225,6 +227,10 @@ Records:
   ECO stages from one routed database, from different folders and
   environments, that gave the same database byte for byte (setup
   +0.060 ns, hold +0.035 ns by sign-off's timing group)
+- ``rtl-repairs-first.rst``: the first layout of the repaired RTL (faults
+  D1 to D11): the lane's ECO round crashed at its first setup move until
+  the global router's incremental mode was held open around it, and the
+  top's overflow after the trees rose from 2,019 to 5,817
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,
