@@ -107,7 +107,7 @@ with their causes.
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
 | release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, the top's sign-off SIGNOFF FAIL on clocks and electrical, release bar not run |
-| RTL repairs D1 to D11 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (mutants caught: top 28 of 30 and 19 of 20, lane 29 of 30 and 20 of 20; lines and branches: top 98.7% and 98.4%, lane 99.2% and 99.0%, on commit be35f14's RTL); layout and sign-off open |
+| RTL repairs D1 to D11 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (mutants caught: top 29 of 30 and 19 of 20 on commit d825ee6, lane 30 of 30 and 20 of 20 on commit 16fe93e; lines and branches: top 98.7% and 98.4%, lane 99.2% and 99.0%); layout and sign-off open |
 | interface specification gaps (fourteen rules) | done (commits 8fc41e5, 070aed4, 6087c6e); two were written narrower than asked, as the known weaknesses say |
 | pending rows keyed by item | done (commit d7127e2): the top's release 1.2 misses name their electrical and clock items |
 
