@@ -297,6 +297,7 @@ with its bench test) adds these:
   requests are ignored for two cycles after a release. After ``rst_lane_n``
   alone it is one edge, as the interface specification gives.
 - Two mutants of the top's draw survive the bench (commit d825ee6): the
-  AUX log read gate's test enable with ``scan_en`` stuck at 0, which only
-  scan shift would show, and the decoder's in-flight word count
+  AUX log read gate's test enable with ``scan_en`` stuck at 0, which
+  changes that enable only while ``scan_en`` is 1 and ``scan_mode`` is 0,
+  and the decoder's in-flight word count
   (``suppress``) held at 0 in lane 0. The lane's own draw catches all 30.
