@@ -90,6 +90,8 @@ The routing stage was running when the session ended. What was not run:
 the top's routing, finish and ECO stages, the views, flat timing, the clock
 skew check and sign-off of either level.
 
-Picture: ``rtl_repairs_first_groute_congestion.png``, the top's global-route
-congestion before the trees (the flow's picture of the global-route stage,
-reduced to 256 colours).
+Pictures, each the flow's own reduced to 256 colours:
+``rtl_repairs_first_units.png`` (the placed top, cells by unit),
+``rtl_repairs_first_groute_congestion.png`` (the top's global-route
+congestion before the trees) and ``lane_rtl_repairs_first_final.png`` (the
+routed lane after its ECO round, wires by layer).
