@@ -72,7 +72,14 @@ build/top/%: export BLOCKS := build/views/lane/dptrg_lane
 build/top/%: export BLOCK_GDS := build/views/lane/dptrg_lane.gds
 build/top/%: export BLOCK_MODULES := dptrg_lane
 build/top/%: export TOP_ROUTING_LAYER := TopMetal1
-build/top/%: export PLACE_DENSITY := 0.62
+# Global placement's target density and its cap (flow/place.tcl). Timing-driven placement raises its own target
+# by about 0.05 before the routability passes, and each pass inflates cells in congested bins up to the cap. With
+# 0.62 and 0.66 the repaired RTL's top began its routability passes at 0.667, above the cap, so the first pass was
+# reverted and none inflated a cell; the global route gave 2,838 overflows, and 5,817 after the trees, in the
+# centre region (run rtl-repairs-first). At 0.55 with a cap of 0.72 the passes ran and the same netlist gave 786
+# overflows at the global route (+0.097 ns after repair, against -0.080 ns) and 2,420 after the trees (run
+# rtl-repairs-layout, placement trials).
+build/top/%: export PLACE_DENSITY := 0.55
 build/top/%: export SCAN_CHAINS := clk_core {24 25 26 27 28 29 30 31 32 33}
 # With the floorplan, density cap and repair on the global route after the trees, the top's detailed routing
 # converges: 38,491 violations after the first round, 429 after the fourth and none after the 22nd, in 50 minutes
@@ -106,8 +113,8 @@ build/top/%: export ROUTE_CAP_SCALE := 1.40
 # Extra clock delay at the partitions' clk_core pins, in ns at the slow corner (flow/top_cts.tcl)
 build/top/%: export LANE_CORE_CLOCK_DELAY := 0.45
 build/top/%: export CTS_BUFFER_DISTANCE := 100
-# Cap on global placement's own density target (flow/place.tcl)
-build/top/%: export PLACE_MAX_DENSITY := 0.66
+# Cap on global placement's own density target (flow/place.tcl), with PLACE_DENSITY above
+build/top/%: export PLACE_MAX_DENSITY := 0.72
 # Clock tree buffers of branches and leaves (flow/cts.tcl)
 build/top/%: export CTS_TREE_BUFFER := sg13g2_buf_8
 build/top/%: export CTS_LEAF_BUFFER := sg13g2_buf_4
