@@ -146,7 +146,7 @@ inputs_pdn = flow/pdn.tcl flow/$(LEVEL)_pdn.tcl $(wildcard flow/$(LEVEL)_partiti
 settings_pdn = LEVEL SRAMS BLOCKS
 inputs_place = flow/place.tcl flow/$(LEVEL)_place.tcl $(wildcard flow/$(LEVEL)_band.tcl) constraints/$(DESIGN).func.sdc $(FLOW_COMMON)
 settings_place = TOP_ROUTING_LAYER PLACE_DENSITY PLACE_MAX_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
-inputs_groute = flow/groute.tcl flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
+inputs_groute = flow/groute.tcl $(wildcard flow/$(LEVEL)_groute.tcl) flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_groute = LEVEL TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
 inputs_tree_groute = $(inputs_groute)
 settings_tree_groute = $(settings_groute)
@@ -191,7 +191,7 @@ build/%/place.odb: build/%/pdn.odb build/%/place.stamp
 
 # The congestion map is taken from the router's session, so global routing runs in the GUI, off screen.
 build/%/groute.odb: build/%/place.odb build/%/groute.stamp
-	$(call run_stage,groute,$(OPENROAD_GUI) flow/groute.tcl)
+	$(call run_stage,groute,$(OPENROAD_GUI) $(or $(wildcard flow/$*_groute.tcl),flow/groute.tcl))
 
 # Pictures: cells by unit at placement, the router's congestion at global route, and wires by layer when routed
 build/%/place.png: build/%/place.odb build/%/image.stamp
@@ -215,7 +215,7 @@ build/%/scan_hold.odb: build/%/cts.odb build/%/scan_hold.stamp
 
 # Global routing again on the built trees, with repair: the top only
 build/%/tree_groute.odb: build/%/scan_hold.odb build/%/tree_groute.stamp
-	$(call run_stage,tree_groute,GROUTE_STAGE=tree_groute $(OPENROAD_GUI) flow/groute.tcl)
+	$(call run_stage,tree_groute,GROUTE_STAGE=tree_groute $(OPENROAD_GUI) $(or $(wildcard flow/$*_groute.tcl),flow/groute.tcl))
 
 build/top/route.odb: build/top/tree_groute.odb
 build/%/route.odb: build/%/scan_hold.odb build/%/route.stamp
