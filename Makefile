@@ -148,7 +148,7 @@ inputs_place = flow/place.tcl flow/$(LEVEL)_place.tcl $(wildcard flow/$(LEVEL)_b
 settings_place = TOP_ROUTING_LAYER PLACE_DENSITY PLACE_MAX_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
 inputs_groute = flow/groute.tcl $(wildcard flow/$(LEVEL)_groute.tcl) flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_groute = LEVEL TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
-inputs_tree_groute = $(inputs_groute)
+inputs_tree_groute = $(inputs_groute) $(wildcard flow/$(LEVEL)_tree_groute.tcl)
 settings_tree_groute = $(settings_groute)
 inputs_image = flow/image.tcl flow/load.tcl flow/layout_image.py flow/drop_map.py
 settings_image = SRAMS BLOCKS BLOCK_MODULES
@@ -215,7 +215,7 @@ build/%/scan_hold.odb: build/%/cts.odb build/%/scan_hold.stamp
 
 # Global routing again on the built trees, with repair: the top only
 build/%/tree_groute.odb: build/%/scan_hold.odb build/%/tree_groute.stamp
-	$(call run_stage,tree_groute,GROUTE_STAGE=tree_groute $(OPENROAD_GUI) $(or $(wildcard flow/$*_groute.tcl),flow/groute.tcl))
+	$(call run_stage,tree_groute,GROUTE_STAGE=tree_groute $(OPENROAD_GUI) $(firstword $(wildcard flow/$*_tree_groute.tcl flow/$*_groute.tcl) flow/groute.tcl))
 
 build/top/route.odb: build/top/tree_groute.odb
 build/%/route.odb: build/%/scan_hold.odb build/%/route.stamp
