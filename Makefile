@@ -148,7 +148,7 @@ inputs_place = flow/place.tcl flow/$(LEVEL)_place.tcl $(wildcard flow/$(LEVEL)_b
 settings_place = TOP_ROUTING_LAYER PLACE_DENSITY PLACE_MAX_DENSITY SCAN_CHAINS ESTIMATE_CAP_SCALE
 inputs_groute = flow/groute.tcl $(wildcard flow/$(LEVEL)_groute.tcl) flow/routing.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_groute = LEVEL TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE
-inputs_tree_groute = $(inputs_groute) $(wildcard flow/$(LEVEL)_tree_groute.tcl)
+inputs_tree_groute = $(inputs_groute) $(wildcard flow/$(LEVEL)_tree_groute.tcl flow/$(LEVEL)_guides.tcl)
 settings_tree_groute = $(settings_groute)
 inputs_image = flow/image.tcl flow/load.tcl flow/layout_image.py flow/drop_map.py
 settings_image = SRAMS BLOCKS BLOCK_MODULES
@@ -160,7 +160,7 @@ inputs_cts = flow/cts.tcl $(wildcard flow/$(LEVEL)_cts.tcl flow/$(LEVEL)_band.tc
 settings_cts = TOP_ROUTING_LAYER ESTIMATE_CAP_SCALE LANE_CORE_CLOCK_DELAY CTS_BUFFER_DISTANCE CTS_TREE_BUFFER CTS_LEAF_BUFFER SCAN_CHAINS
 inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.sdc
 settings_scan_hold = ESTIMATE_CAP_SCALE
-inputs_route = flow/route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
+inputs_route = flow/route.tcl $(wildcard flow/$(LEVEL)_route.tcl flow/$(LEVEL)_guides.tcl) flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START ROUTE_CAP_SCALE
 inputs_finish = flow/finish.tcl flow/eco.tcl $(wildcard flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_clock_gates.tcl) flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish = SRAMS FINISH_REPAIR FINISH_ECO FINISH_REROUTE ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ECO_ROUNDS
@@ -219,7 +219,7 @@ build/%/tree_groute.odb: build/%/scan_hold.odb build/%/tree_groute.stamp
 
 build/top/route.odb: build/top/tree_groute.odb
 build/%/route.odb: build/%/scan_hold.odb build/%/route.stamp
-	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,route,$(OPENROAD) $(firstword $(wildcard flow/$*_route.tcl) flow/route.tcl))
 
 build/%/final.odb: build/%/route.odb build/%/finish.stamp
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
