@@ -301,3 +301,18 @@ with its bench test) adds these:
   changes that enable only while ``scan_en`` is 1 and ``scan_mode`` is 0,
   and the decoder's in-flight word count
   (``suppress``) held at 0 in lane 0. The lane's own draw catches all 30.
+
+Run rtl-repairs-layout, the repaired RTL's layout, adds these:
+
+- The ECO round's step for drivers over 270 fF (flow/eco.tcl) looks each
+  instance up by the name that the timing report prints, where a bus index's
+  brackets are not escaped, so it finds no register of a bus and sizes none.
+  On the repaired lane it listed ``u_read.read_data[3]`` at 0.31 pF and left
+  it, and sign-off found 309.7 fF against 300 fF. The lane's own step
+  (flow/lane_eco.tcl) now splits such nets; the lookup itself is unchanged,
+  since mending it changes every ECO round of both levels.
+- The top's global-routing stages stop in the resizer with RSZ-0074 when the
+  incremental route after a repair could not restore a net's segments from
+  its guides (GRT-0304). The stage then repeats that repair on placement
+  estimates (flow/top_groute.tcl); why the router loses those segments was
+  not traced.
