@@ -7,14 +7,15 @@
 # nets on placement estimates, which the resizer does not build from global routes, while the global router's
 # incremental mode records the nets that it changes; the incremental route at its end routes those nets, the
 # guides are covered again, and the stage goes on with global-route estimates. The lane's ECO round repairs the same
-# way on extracted parasitics (flow/eco.tcl).
+# way on extracted parasitics (flow/eco.tcl). Buffer removal stays off: in the incremental mode it merges nets
+# that the router's FastRoute structures do not hold, and the first try stopped with GRT-0013 at its first move.
 source flow/top_guides.tcl
 
 rename repair_timing tool_repair_timing
 proc repair_timing {args} {
   estimate_parasitics -placement
   global_route -start_incremental -use_cugr -allow_congestion
-  tool_repair_timing {*}$args
+  tool_repair_timing {*}$args -skip_buffer_removal
   global_route -end_incremental -use_cugr -allow_congestion
   estimate_parasitics -global_routing
 }
