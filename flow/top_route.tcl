@@ -16,6 +16,9 @@ proc repair_timing {args} {
   estimate_parasitics -placement
   global_route -start_incremental -use_cugr -allow_congestion
   tool_repair_timing {*}$args -skip_buffer_removal
+  # The router finds no pin access on a cell off the rows (DRT-0073 stopped the stage), so the repair's cells are
+  # legalized before the incremental route ends.
+  detailed_placement
   global_route -end_incremental -use_cugr -allow_congestion
   estimate_parasitics -global_routing
 }
