@@ -67,6 +67,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``top-trial-eco-repeat``           66e64d5  finish  +0.060    +1.978    n/a    +0.035  1,500     0    n/a        4,716,590
 ``rtl-repairs-first`` (lane)       038c8e3  finish  +0.138    +1.478    n/a    +0.009  16        0    n/a        719,411
 ``rtl-repairs-first`` (top)        be35f14  groute  -0.987    +2.036    n/a    -0.208  5,817     n/a  n/a        4,716,590
+``rtl-repairs-layout`` (lane)      9e6ce44  finish  +0.085    +1.426    n/a    +0.044  6         0    n/a        719,411
+``rtl-repairs-layout`` (top)       f70ffd6  groute  -2.009    +2.092    n/a    -0.080  2,202     n/a  n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -231,6 +233,12 @@ Records:
   D1 to D11): the lane's ECO round crashed at its first setup move until
   the global router's incremental mode was held open around it, and the
   top's overflow after the trees rose from 2,019 to 5,817
+- ``rtl-repairs-layout.rst``: the repaired RTL laid out by ``make``: the
+  lane signed off (SIGNOFF PASS) once its ECO round split the net that
+  sign-off found over 300 fF; the top's placement trials (density 0.55 with
+  a cap of 0.72 took the overflow after the trees from 5,817 to 2,420), and
+  the resizer's stop on nets whose guides miss a pin (RSZ-0074), mended by
+  routing those nets again after each global route
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,

@@ -61,14 +61,29 @@ sync end, the merge's hunt after a lane reset, its timeout, drain restart,
 acceptance per lane word and lock on short lines, the capture's
 post-trigger count and late arm, and vblank after SR. Each has a bench test
 that failed before its repair. Sign-off's design, bench, coverage and
-mutation checks pass on it at both levels, but it has not been laid out
-and signed off; run rtl-repairs-first took its lane through the ECO round
-(+0.138 ns setup) and started its top. Main's flow is commit c4bb3f9's with
+mutation checks pass on it at both levels. Run rtl-repairs-layout laid out
+the repaired lane with `make` at eight threads and signed it off on commit
+9e6ce44: **SIGNOFF PASS** (30 checks, the lock compared), setup +0.085 ns,
+hold +0.044 ns, 23.59 mW. The repaired top is not signed off. Built on
+that lane (commits 9e6ce44 to f70ffd6, stage by stage), it placed with 775 global-route overflows
+and 2,267 after the trees (5,817 in run rtl-repairs-first), and its tree
+stage ended at -0.033 ns setup and +0.030 ns hold on global-route
+estimates. Its routing stage, on commit f70ffd6, repaired to -2.009 ns
+setup and -0.080 ns hold on its scaled global-route estimates, and its
+detailed routing was running when these figures were taken; the finish and
+ECO stages, views, own checks and sign-off of the top were not run, and
+the estimate of `clk_core` skew across levels at the tree stage is about
+1.09 ns against 0.7 ns. Main's flow is commit c4bb3f9's with
 the read registers unbuffered before they move to their macro pins, the ECO
 stage's trial buffer found by its gate, `make signoff RELEASE=1` mended,
 scan chains of up to 600 flops (the repaired top has 5,875), the lane ECO's
-setup repair inside the global router's incremental mode, and clock leaves
-over 0.20 ns of slow-corner slew sized up in the top's ECO round. The
+setup repair inside the global router's incremental mode, clock leaves
+over 0.20 ns of slow-corner slew sized up in the top's ECO round, the top
+placed at a density of 0.55 with a cap of 0.72 (commit 9514c83), the lane's
+ECO round splitting signal nets over 290 fF (commit 9e6ce44), the top's tree
+and routing stages routing again every net whose guides miss a pin (commit
+08e155a), and the routing stage's repair on placement estimates inside the
+global router's incremental mode (commit f70ffd6). The
 release notes give each release's history and how to rebuild it.
 
 ## Open
@@ -88,7 +103,7 @@ the repaired RTL's layout.
 | top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired RTL laid out and signed off | lane through its ECO round, +0.138 ns setup and +0.009 ns hold by the flow's extraction (run rtl-repairs-first); top not finished | the repairs came after run release-1.2; the lane's ECO round crashed at its first setup move until commit 4af5cb5 |
+| repaired top laid out and signed off | the lane is SIGNOFF PASS (commit 9e6ce44); the top reached its routing stage's detailed routing, at -2.009 ns setup on the stage's global route (run rtl-repairs-layout) | the repairs came after run release-1.2; the top's tree stage stopped in the resizer (RSZ-0074) on nets whose guides missed a pin until commit 08e155a, and the build did not reach sign-off in the time left |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
@@ -107,7 +122,7 @@ with their causes.
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
 | release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, the top's sign-off SIGNOFF FAIL on clocks and electrical, release bar not run |
-| RTL repairs D1 to D11 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (mutants caught: top 29 of 30 and 19 of 20 on commit d825ee6, lane 30 of 30 and 20 of 20 on commit 16fe93e; lines and branches: top 98.7% and 98.4%, lane 99.2% and 99.0%); layout and sign-off open |
+| RTL repairs D1 to D11 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (mutants caught: top 29 of 30 and 19 of 20 on commit d825ee6, lane 30 of 30 and 20 of 20 on commit 16fe93e; lines and branches: top 98.7% and 98.4%, lane 99.2% and 99.0%); lane laid out and SIGNOFF PASS (commit 9e6ce44, run rtl-repairs-layout); top layout and sign-off open |
 | interface specification gaps (fourteen rules) | done (commits 8fc41e5, 070aed4, 6087c6e); two were written narrower than asked, as the known weaknesses say |
 | pending rows keyed by item | done (commit d7127e2): the top's release 1.2 misses name their electrical and clock items |
 
