@@ -42,9 +42,13 @@ of a bus. Sizing would not have lowered the load in any case. Commit 9e6ce44
 adds the lane's own ECO step (flow/lane_eco.tcl): a signal net over 290 fF on
 the extraction is split by a buffer midway to its far loads.
 
-A second clone took that lane's stages to commit 9e6ce44 (``make THREADS=6
-lane-views``, which redid the finish and ECO stages only; their lane ECO
-step's file equals commit 9e6ce44's). The round split three nets:
+A second clone, given a copy of that lane's build, took it to the split
+with ``make THREADS=6 lane-views``, which redid the finish and ECO stages
+only, at six threads. Its lane stages' inputs equal commit 9e6ce44's, and
+``make`` in that clone took the lane as current on commit 9e6ce44 and on
+every later commit. A rebuild at the Makefile's eight threads was not run
+for this lane; the unsplit lane gave the same final DEF at six and at eight
+threads (above). The round split three nets:
 ``current_symbols[3]`` (seven loads behind a buffer at 357.4, 610.8 um),
 ``net4610`` (seven) and ``u_regs.wdata_in[5]`` (three). After the round:
 setup +0.085 ns on ``clk_core`` and +1.426 ns on ``clk_lane``, hold +0.044
@@ -66,7 +70,7 @@ Top placement trials
 --------------------
 
 The repaired top's netlist (37,243 cells, the floorplan and grid of run
-rtl-repairs-first) was placed and routed globally with other density
+rtl-repairs-first, on that run's lane views) was placed and routed globally with other density
 settings, each once, by the committed place and global-route scripts with
 the settings changed. Timing-driven placement raises its target density by
 about 0.05 before its routability passes. With release 1.2's 0.62 and cap
@@ -85,15 +89,15 @@ density, cap        routability  overflow    wire (mm)   setup placed     setup 
 
 Setup after the global route's repair is at the slow corner on global-route
 estimates. At 0.58 the worst paths ran from sequencer registers through
-buffers that the repair had put on routes detoured below the partitions'
-row (a buffer at y = 15 um); at 0.58 with a cap of 0.78 the worst path
+long-wire buffers spread over the die, one of them at its south edge
+(y = 15 um, below the partitions' row); at 0.58 with a cap of 0.78 the worst path
 crossed long-wire buffers of 0.29 pF each and then a string of five repair
 buffers. The setting 0.55 with a cap of 0.72 went on to the trees: 2,420
 overflows after them against 5,817, and -4.442 against -8.339 ns before the
 tree stage's repair. Commit 9514c83 makes it the top's setting. The
 tree stage of that trial, and of this run, stopped in its setup repair with
 RSZ-0074 ("Failed to build tree from global routes ... found route to 2
-pins, expected 3") after the incremental route could not restore three
+pins, expected 3") after the incremental route could not restore five
 nets' segments from their guides (GRT-0304); the pre-tree stage of the
 0.56 trial stopped the same way. A full global route in the same session
 (commit a00d0c5) overflowed 80,610 times and stopped on a tree net

@@ -62,8 +62,8 @@ acceptance per lane word and lock on short lines, the capture's
 post-trigger count and late arm, and vblank after SR. Each has a bench test
 that failed before its repair. Sign-off's design, bench, coverage and
 mutation checks pass on it at both levels. Run rtl-repairs-layout laid out
-the repaired lane with `make` at eight threads and signed it off on commit
-9e6ce44: **SIGNOFF PASS** (30 checks, the lock compared), setup +0.085 ns,
+the repaired lane with `make` (at eight threads, its finish and ECO stages
+at six) and signed it off on commit 9e6ce44: **SIGNOFF PASS** (30 checks, the lock compared), setup +0.085 ns,
 hold +0.044 ns, 23.59 mW. The repaired top is not signed off. Built on
 that lane (commits 9e6ce44 to f70ffd6, stage by stage), it placed with 775 global-route overflows
 and 2,267 after the trees (5,817 in run rtl-repairs-first), and its tree
