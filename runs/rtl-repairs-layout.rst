@@ -182,6 +182,12 @@ round balances the partitions' pins, against the 0.7 ns limit and about
 0.79 ns in run rtl-repairs-first. The spread placement takes the top's
 registers over a longer tree.
 
-Pictures: ``rtl_repairs_layout_tree_congestion.png``, the top's congestion
-at the global route after the trees, the stage's own picture reduced to 256
-colours.
+Pictures, reduced to 256 colours as ``make records`` reduces them:
+``rtl_repairs_layout_tree_congestion.png``, the top's congestion at the
+global route after the trees (the stage's own picture);
+``rtl_repairs_layout_units.png``, the placed top by unit, and
+``lane_rtl_repairs_layout_final.png``, the split lane routed, by layer, both
+drawn by the flow's image stage (``make build/top/place.png
+build/lane/final.png``) in a third clone given copies of the run's lane and
+placed top. ``make records`` itself was not run, since the top has no
+routed database.
