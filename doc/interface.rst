@@ -544,8 +544,8 @@ record and no count, so that they stop at their next BS (drain restart). A
 lane that holds a BS that it reached without passing the high-water mark
 keeps it.
 
-A lane ignores a hunt request while its side is in reset and for two cycles
-after, and then waits idle (section Resets of the lane). While the merge
+A lane ignores a hunt request during its reset and at the first edges after
+it (section Resets of the lane), and then waits idle. While the merge
 hunts, a lane whose ``rd_level`` is not 0 but which neither holds nor
 delivers a word for seven cycles, counted from the eighth cycle after its
 latest hunt request, gets the hunt request again. So whichever request met a
@@ -769,8 +769,8 @@ decoding runs with CONTROL bit 3 set. A transaction cut by clearing the bit is
 neither logged nor counted.
 
 Outside a top BIST run, a host read of AUX_LOG returns the word as stored. A
-log write and a host read that meet in one cycle are served write first, so a
-read never disturbs logging.
+host read takes the log macro first, and a log write that meets it waits for
+the next free cycle, so a read never disturbs logging.
 
 Top BIST
 ~~~~~~~~

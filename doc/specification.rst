@@ -579,8 +579,8 @@ reset and for two cycles after it. ``cfg_*`` accesses are served during a lane
 reset, because the registers behind them are on the core side.
 
 After a lane reset alone the lanes are idle until they get a hunt request,
-and they ignore one that comes while their side is in reset or within two
-cycles of its release. A locked merge finds that no lane delivers the words it
+and they ignore one that comes while their side is in reset or at the first
+edges after its release, as the interface specification's Resets gives. A locked merge finds that no lane delivers the words it
 strobes and ends the lock as a lost word. While it hunts, it sends the request
 again to a lane that has words but neither holds nor delivers one for seven
 cycles. Whichever request met the reset (the lock end, merge enable, REALIGN,

@@ -279,10 +279,6 @@ with its bench test) adds these:
   alone. Every run passes, because the new tests check these rules at the
   ports by their own expectations, but the model would mispredict enhanced
   framing past 256 lines or a lock on lines shorter than the window.
-- The interface specification says that an AUX log write and a host read
-  that meet in one cycle are served write first. The RTL serves the read
-  first and the write waits a cycle, so no entry is lost, but the order is
-  not the documented one.
 - A top BIST run holds the AUX decoder off, but a transaction whose preamble
   still runs when the BIST run ends can be decoded and logged (seen in a
   unit simulation of the AUX block outside the bench).
@@ -293,9 +289,6 @@ with its bench test) adds these:
   which no longer reads it since the capture decides its writes at the
   macro pins. Synthesis removes those 32 flops; the port and its wiring
   remain.
-- The design specification's Resets section says that strobes and hunt
-  requests are ignored for two cycles after a release. After ``rst_lane_n``
-  alone it is one edge, as the interface specification gives.
 - Two mutants of the top's draw survive the bench (commit d825ee6): the
   AUX log read gate's test enable with ``scan_en`` stuck at 0, which
   changes that enable only while ``scan_en`` is 1 and ``scan_mode`` is 0,
