@@ -1,6 +1,7 @@
 // Deskew merge of the four lanes into one 16-symbol word per lane word.
 // It hunts all lanes to a blanking start, locks once the four held timestamps lie within
-// 128 of the newest and no lane holds a blanking start that another has passed, then
+// 128 of the newest, no lane holds a blanking start that another has passed and no lane
+// holds the closing BS of an enhanced-framing pair, then
 // strobes the lanes in lockstep and rotates each lane by its blanking-start slot over two
 // successive words. Every delivered word also feeds the sequencer conditions once, rotated
 // when merged and at its lane position otherwise.
@@ -272,7 +273,7 @@ module dptrg_merge #(
     assign request_old[3] = guard[11:9] < 3'd5;
 
     // Lanes that missed a hunt request
-    // A lane ignores hunt requests while its side is in reset and for two cycles after, and
+    // A lane ignores hunt requests during its reset and at the first edges after it, and
     // then waits idle. A lane that should hunt, and has words but neither holds nor
     // delivers one for seven cycles, is sent the request again.
     reg  [11:0] quiet_cycles;
@@ -307,6 +308,36 @@ module dptrg_merge #(
     reg  [3:0]  hunt_long;
     reg  [3:0]  hunt_short_q;
     reg  [3:0]  hunt_long_q;
+
+    // Closing BS of an enhanced-framing pair
+    // In BS BF BF BS the two BS lie three symbols apart, so with the opening BS at position
+    // p of a word (1 to 3) the closing BS is at position p - 1 of the next word, and a lane
+    // whose hunt starts at that next word holds the closing BS. start_bs keeps positions 1 to
+    // 3 of the BS bits of the word that set hunt_start, which is the last word delivered
+    // before the hold when the held timestamp is one more than hunt_start. Such a lane hunts
+    // on at once, so every lane holds the opening BS of the pair, whatever started its hunt.
+    reg  [11:0] start_bs;
+    reg  [3:0]  closing;
+    reg  [3:0]  closing_q;
+
+    always @* begin : find_closing
+        integer lane;
+        reg [15:0] pair_distance;
+        reg [3:0]  opened;
+
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            pair_distance = stamp_q[16*lane +: 16] - hunt_start[16*lane +: 16];
+            opened = {1'b0, start_bs[3*lane +: 3]};
+            closing[lane] = ready_q[lane] & (pair_distance == 16'd1) & opened[slot_q[2*lane +: 2]];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            closing_q <= 4'd0;
+        else
+            closing_q <= closing;
+    end
 
     always @* begin : measure_hunts
         integer lane;
@@ -351,12 +382,13 @@ module dptrg_merge #(
     wire [3:0] skip_hunt = {4{merge_enable & ~restart}} & skip_pending & hold_checked & skip_near_q;
     wire [3:0] resend = {4{merge_enable & ~restart}} & quiet & quiet_long;
     wire [3:0] split_hunt = {4{merge_enable & ~restart & (|hunt_long_q)}} & hold_checked & hunt_short_q;
+    wire [3:0] pair_hunt = {4{merge_enable & ~restart}} & hold_checked & closing_q;
     wire       decide = hunt_state & merge_enable & ~restart & compare_valid & all_ready;
-    wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt) & ~(|split_hunt);
+    wire       take_lock = decide & ~(|older_q) & ~(|skip_hunt) & ~(|split_hunt) & ~(|pair_hunt);
     wire       start = idle_state & merge_enable;
     wire       hunt_all = start | new_start | realign_end;
     wire [3:0] hunt_next = hunt_all ? 4'hF : ((drain_restart ? draining : 4'h0) | (decide ? older_q : 4'h0) |
-                                              skip_hunt | split_hunt | resend);
+                                              skip_hunt | split_hunt | pair_hunt | resend);
 
     // Hunt and lock control
     always @(posedge clk or negedge rst_n) begin : hunt_control
@@ -376,6 +408,7 @@ module dptrg_merge #(
             quiet_cycles <= 12'd0;
             hunt_start <= 64'd0;
             start_line <= 4'd0;
+            start_bs <= 12'd0;
             start_pending <= 4'd0;
             went_long <= 4'd0;
         end else begin
@@ -419,6 +452,7 @@ module dptrg_merge #(
                 if (valid_q[lane] && (start_pending[lane] || bs_marker_q[lane] || sr_marker_q[lane])) begin
                     hunt_start[16*lane +: 16] <= word_stamp_q[16*lane +: 16];
                     start_line[lane] <= bs_marker_q[lane] | sr_marker_q[lane];
+                    start_bs[3*lane +: 3] <= bs_symbol_q[4*lane + 1 +: 3];
                 end
             end
 
