@@ -3,14 +3,11 @@
 #
 # CUGR leaves some pins outside every guide of their net, which the routing stage mends once before its repair
 # (route_uncovered_pins, flow/route.tcl). When the resizer undoes a move it restores the nets' routes from their
-# guides, and a net whose guides miss a pin comes back incomplete (GRT-0304). On the repaired RTL's top the setup
-# repair after the trees then stopped with RSZ-0074 ("Failed to build tree from global routes ... found route to 2
-# pins, expected 3"), and its repeat on placement estimates (flow/top_groute.tcl) ended in a crash of the next
-# incremental route (GlobalRouter::addDirtyNet). Here the routing stage's procedure runs after every full global
-# route and after the end of every incremental one, so that each net's guides cover its pins before the resizer
-# reads them. On the tree stage of run rtl-repairs-layout it routed 28,141 nets again after the first global route
-# and about 5,500 after each repair; six nets still lost a pin on a restore, and the repairs ran to their end
-# (-0.033 ns setup, +0.030 ns hold). The procedure is taken from flow/route.tcl, so that it stands in one place.
+# guides, and a net whose guides miss a pin comes back without it (GRT-0304); the next repair that builds that
+# net's tree from its global route stops with RSZ-0074 ("Failed to build tree from global routes"). Here that
+# procedure runs after every full global route and after the end of every incremental one, so that each net's
+# guides cover its pins before the resizer reads them. A restore can still come back short of a pin, as the
+# stage's log shows with GRT-0304. The procedure is taken from flow/route.tcl, so that it stands in one place.
 if {[info procs route_uncovered_pins] eq ""} {
   set file [open flow/route.tcl]
   set text [read $file]
