@@ -12,7 +12,7 @@ found in a review of the floorplan planned for release 1.1 (the partition at
 about 1:1.4 inside the top's unchanged outline), G1 to G5 are findings
 from reading release 1.0, H1 to H5 are findings from reading release 1.0
 and the release 1.1 trials for release 1.2, and V1 to V4 are faults found in
-a review of the plan for release 1.2. D1 to D11 are faults found by
+a review of the plan for release 1.2. D1 to D11 and E1 are faults found by
 simulation at the ports of both levels after release 1.2. The design
 specification and the interface specification describe the design with all
 fixes in.
@@ -729,4 +729,27 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        apart, an SR every sixth line, the lane reset released 10, 9 and 8
        lane cycles before lane 0's BS word; one lock within three lines, no
        other link record for seven lines, all four lanes accepted.
+     - fixed
+   * - E1
+     - Enhanced framing, lanes at 135 MHz 0 to 30 symbols apart with the
+       BS BF BF BS pair at different positions of their words, lines of 448
+       to 900 symbols, REALIGN stepped across lane 0's pair: where a lane's
+       hunt starts at the word after its opening BS, or a rule sends a lane on
+       from a held opening BS, it holds the closing BS while the others hold
+       the opening one. The lock takes both, the first merged word ends it
+       with a slot mismatch, and every lane is blocked until its next SR (up
+       to 512 lines on a DisplayPort link); at 40.5 MHz too.
+     - high
+     - A hold one timestamp after the word at which the lane's hunt last
+       started, one position before a BS of that word, is the pair's closing
+       BS: that lane hunts on at once and no lock is taken on the hold, so
+       every lane holds the opening BS (interface specification, sections
+       Hunt and Merge and lock).
+     - Bench run ``+test=lanes``: enhanced framing, lanes skewed with four
+       different word offsets, one REALIGN per trial from 8 symbols before
+       to 88 after lane 0's opening BS in steps of 4, at 135 MHz on lines of
+       448 to 511 and 720 to 900 symbols and at 40.5 MHz on lines of 448 to
+       511; one realign record, a lock within two lines that lasts 1.5 lines
+       with all four lanes accepted, REALIGNS 1. It failed 4 of 75 trials
+       before the fix.
      - fixed

@@ -205,7 +205,10 @@ The read pipeline prefetches, so the lane may have read up to two words beyond
 the held word. These are not delivered, not committed and read again later.
 
 A hunt request while holding discards the held word (it is delivered as
-discarded) and hunts on to the next BS. A hunt request while streaming stops
+discarded) and hunts on to the next BS. In enhanced framing that next BS can be the
+closing BS of the pair whose opening BS the lane held, and a hunt that starts
+at the word after the opening BS stops at the closing one; the merge sends such
+a lane on (section Merge and lock). A hunt request while streaming stops
 the stream after the words already strobed, and hunts. A hunt request while a
 hunt is in progress changes nothing. A strobe and a hunt request in the same
 cycle act as a hunt request alone.
@@ -490,6 +493,18 @@ is taken on that hold. All four lanes start their hunts at the same place in
 the stream, so such a lane holds the blanking start that the other lane passed
 just before its hunt began, a line before the one that the other lane will
 hold.
+
+In enhanced framing the two BS of BS BF BF BS lie three symbols apart: with
+the opening BS at position ``p`` (1 to 3) of a lane word, the closing BS is at
+position ``p - 1`` of the next word. The merge keeps the BS positions of the
+word at which a lane's hunt last started (above). A lane that holds a word whose
+timestamp is one more than that word's, with ``rd_bs_slot`` one position
+before a BS of that word, holds the closing BS of a pair: it gets a hunt
+request at once, without waiting for the other lanes, and no lock is taken on
+that hold. So every lane holds the opening BS of the pair, whichever request
+started its hunt, and the first merged word holds BS BF BF BS at symbol times 0
+to 3 on every lane. The rule reads consecutive words by their timestamps, which
+step by one while ``lane_valid`` is 1 in every cycle.
 
 While locked, the merge strobes all four lanes together whenever each has a
 word that is not yet strobed. Merged word ``j`` takes, for lane ``l`` with

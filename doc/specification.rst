@@ -316,6 +316,20 @@ read 32 words, lane 3 hunts on, and all four lanes lock on line ``n + 1``.
 Hunt lengths are taken within a lane, so they do not depend on when each
 lane's timestamp counter started, which differs after a lane BIST.
 
+Enhanced framing opens a line with two BS three symbols apart (BS BF BF BS).
+With the opening BS at position 1 to 3 of a lane word the closing BS lies in
+the next word, so a hunt that starts at that next word stops at the closing BS,
+and so does a lane sent on from a held opening BS by the rule above, by the
+skip rule after a slot mismatch or by a drain restart. The merge keeps the BS
+positions of the word at which each lane's hunt started: a hold one timestamp
+after that word, one position before one of its BS, is the closing BS, and the
+lane hunts on at once. Every lane then holds the opening BS, and a lane that
+was sent on from the closing BS has passed its line's start, so the lanes meet
+on the next line by the rule above. For example, with lanes 0 to 2 at rotation 0
+and lane 3 at rotation 3, a REALIGN whose hunt starts at the word after lane 3's
+opening BS finds lane 3 at the closing BS and lanes 0 to 2 hunting on: lane 3
+hunts on at once, and all four lock on the next line.
+
 With the lanes at most 8 words (32 symbols) apart, the lock pairs the blanking
 starts of one line on every line of at least 48 words (192 symbols) a lane,
 which covers every line that DisplayPort sends. Lanes up to the window's 128 words

@@ -282,9 +282,6 @@ with its bench test) adds these:
 - A top BIST run holds the AUX decoder off, but a transaction whose preamble
   still runs when the BIST run ends can be decoded and logged (seen in a
   unit simulation of the AUX block outside the bench).
-- With enhanced framing (BS BF BF BS), a hunt can stop at the first BS of
-  the pair on some lanes and at the second on others, found by reading the
-  merge. What the lock then does was not simulated, and no test covers it.
 - The sequencer still computes the firing word's index for the capture,
   which no longer reads it since the capture decides its writes at the
   macro pins. Synthesis removes those 32 flops; the port and its wiring
