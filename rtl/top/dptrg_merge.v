@@ -312,23 +312,24 @@ module dptrg_merge #(
     // Closing BS of an enhanced-framing pair
     // In BS BF BF BS the two BS lie three symbols apart, so with the opening BS at position
     // p of a word (1 to 3) the closing BS is at position p - 1 of the next word, and a lane
-    // whose hunt starts at that next word holds the closing BS. start_bs keeps positions 1 to
-    // 3 of the BS bits of the word that set hunt_start, which is the last word delivered
-    // before the hold when the held timestamp is one more than hunt_start. Such a lane hunts
-    // on at once, so every lane holds the opening BS of the pair, whatever started its hunt.
-    reg  [11:0] start_bs;
+    // whose hunt starts at that next word holds the closing BS. last_bs keeps positions 1 to
+    // 3 of the BS bits of the lane's latest delivered word, read or discarded. The lane
+    // delivers its words in stream order and holds the word after the latest one, whatever
+    // the lane_valid pattern, so a hold one position before a BS of that word is the closing
+    // BS, and the lane hunts on at once. A lane that is sent a hunt request again has missed
+    // one in a lane reset, which cleared its buffer, so its latest delivered word no longer
+    // precedes the next word it holds and its last_bs is cleared.
+    reg  [11:0] last_bs;
     reg  [3:0]  closing;
     reg  [3:0]  closing_q;
 
     always @* begin : find_closing
         integer lane;
-        reg [15:0] pair_distance;
         reg [3:0]  opened;
 
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            pair_distance = stamp_q[16*lane +: 16] - hunt_start[16*lane +: 16];
-            opened = {1'b0, start_bs[3*lane +: 3]};
-            closing[lane] = ready_q[lane] & (pair_distance == 16'd1) & opened[slot_q[2*lane +: 2]];
+            opened = {1'b0, last_bs[3*lane +: 3]};
+            closing[lane] = ready_q[lane] & opened[slot_q[2*lane +: 2]];
         end
     end
 
@@ -408,7 +409,7 @@ module dptrg_merge #(
             quiet_cycles <= 12'd0;
             hunt_start <= 64'd0;
             start_line <= 4'd0;
-            start_bs <= 12'd0;
+            last_bs <= 12'd0;
             start_pending <= 4'd0;
             went_long <= 4'd0;
         end else begin
@@ -452,8 +453,12 @@ module dptrg_merge #(
                 if (valid_q[lane] && (start_pending[lane] || bs_marker_q[lane] || sr_marker_q[lane])) begin
                     hunt_start[16*lane +: 16] <= word_stamp_q[16*lane +: 16];
                     start_line[lane] <= bs_marker_q[lane] | sr_marker_q[lane];
-                    start_bs[3*lane +: 3] <= bs_symbol_q[4*lane + 1 +: 3];
                 end
+
+                if (resend[lane])
+                    last_bs[3*lane +: 3] <= 3'd0;
+                else if (valid_q[lane])
+                    last_bs[3*lane +: 3] <= bs_symbol_q[4*lane + 1 +: 3];
             end
 
             compare_first <= hunt_state & all_ready;
