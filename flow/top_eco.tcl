@@ -414,6 +414,95 @@ proc buffer_slow_setup_drivers {tag} {
   utl::info FLW 253 "Setup: [llength $ends] endpoints within 0.05 ns, $buffered weak drivers buffered."
 }
 
+# Hold delay cells on setup paths
+# Hold repair puts its delay cells (sg13g2_dlygate*, 0.6 to 0.8 ns each at the slow corner) where a path needed them
+# at the time, and later stages can leave them on paths that now miss setup while their loads have hold to spare: on
+# run rtl-paced-layout's routing stage the worst path on the global route (-1.917 ns) passed two of them, 1.55 ns in
+# all. Here each path that ends within 0.05 ns of its clock at the slow corner is walked back to its launch: a load
+# pin behind a run of delay cells moves to the net that drives the run when its hold slack, less the run's delay at
+# the fast corner, stays at 0.10 ns or more. The other loads stay behind the delay cells, and a delay cell left
+# without a load is deleted. Buffers that hold repair added (hold*) stay, since they also drive long wires. The
+# round's reroute and extraction then time the changed nets, and its hold repair follows. On that run's top after
+# the trees, on placement estimates, the step moved 7 loads and took the total negative slack from -15.60 to
+# -14.65 ns with hold unchanged.
+proc hold_delay_cell {inst} {
+  return [regexp {^sg13g2_dlygate} [[$inst getMaster] getName]]
+}
+proc bypass_setup_hold_delays {tag} {
+  set moves [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05]
+  foreach path_end $ends {
+    # The path's pins run from the endpoint back to the clock source.
+    set load ""
+    set in_run 0
+    foreach pin [[$path_end path] pins] {
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq "" || [catch {sta::sta_to_db_inst $cell} inst]} {
+        break
+      }
+      set delay [hold_delay_cell $inst]
+      if {[get_property $pin direction] eq "input"} {
+        if {!$delay} {
+          set load $pin
+          set in_run 0
+        }
+      } elseif {$delay} {
+        set in_run [expr {$load ne ""}]
+      } else {
+        if {$in_run} {
+          dict set moves [get_full_name $load] [get_full_name $pin]
+        }
+        set in_run 0
+        set load ""
+        if {[[$inst getMaster] isBlock] || [$inst findITerm Q] ne "NULL"} {
+          # The launch: the rest of the path is its clock
+          break
+        }
+      }
+    }
+  }
+  set moved 0
+  set deleted 0
+  dict for {name root} $moves {
+    set load_pin [get_pins $name]
+    set root_pin [get_pins $root]
+    set run [expr {[get_property $load_pin arrival_min_rise] - [get_property $root_pin arrival_min_rise]}]
+    set hold [get_property $load_pin slack_min]
+    if {$hold - $run < 0.10} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $load_pin]
+    set net [$iterm getNet]
+    set root_net [[sta::sta_to_db_pin $root_pin] getNet]
+    $iterm disconnect
+    $iterm connect $root_net
+    incr moved
+    # Delay cells left without a load go, back towards the root
+    while {$net ne $root_net} {
+      set sinks 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr sinks
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$sinks > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL" || ![hold_delay_cell [$driver getInst]]} {
+        break
+      }
+      set cell [$driver getInst]
+      set next [[$cell findITerm A] getNet]
+      foreach i [$cell getITerms] {
+        $i disconnect
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      incr deleted
+      set net $next
+    }
+  }
+  utl::info FLW 255 "Setup: [llength $ends] endpoints within 0.05 ns, [dict size $moves] loads behind hold delay cells,\
+    $moved moved ahead of them, $deleted delay cells left without a load deleted."
+}
+
 # Hold margin on the partitions' outputs
 # The partition's timing view reads hold on the paths from its outputs into the top's registers better than flat
 # timing of both netlists does: in run top-full-fifth, u_lane3/u_read.rd_hits[5] to u_core.u_merge.hits_q[101] had
@@ -494,14 +583,15 @@ proc size_slow_clock_leaves {} {
   }
 }
 
-# The round's steps: the clocks and the resizer's repair in the first, the extracted electrical repair, the weak
-# setup drivers and hold in each
+# The round's steps: the clocks and the resizer's repair in the first, the hold delay cells on setup paths, the
+# extracted electrical repair, the weak setup drivers and hold in each
 if {$round == 1} {
   balance_partition_clocks
   balance_gate_clocks
   size_slow_clock_leaves
   repair_design_lifted
 }
+bypass_setup_hold_delays $round
 repair_extracted_electrical $round
 buffer_slow_setup_drivers $round
 set partition_fed [partition_fed_register_clocks]
