@@ -496,15 +496,25 @@ hold.
 
 In enhanced framing the two BS of BS BF BF BS lie three symbols apart: with
 the opening BS at position ``p`` (1 to 3) of a lane word, the closing BS is at
-position ``p - 1`` of the next word. The merge keeps the BS positions of the
-word at which a lane's hunt last started (above). A lane that holds a word whose
-timestamp is one more than that word's, with ``rd_bs_slot`` one position
-before a BS of that word, holds the closing BS of a pair: it gets a hunt
-request at once, without waiting for the other lanes, and no lock is taken on
-that hold. So every lane holds the opening BS of the pair, whichever request
-started its hunt, and the first merged word holds BS BF BF BS at symbol times 0
-to 3 on every lane. The rule reads consecutive words by their timestamps, which
-step by one while ``lane_valid`` is 1 in every cycle.
+position ``p - 1`` of the next word. The merge keeps the BS positions of each
+lane's latest delivered word, read or discarded. A lane delivers its words in
+stream order and holds the word after its latest delivered one, whatever the
+``lane_valid`` pattern, so a lane that holds with ``rd_bs_slot`` one position
+before a BS of its latest delivered word holds the closing BS of a pair: it
+gets a hunt request at once, without waiting for the other lanes, and no lock
+is taken on that hold. So every lane holds the opening BS of the pair,
+whichever request started its hunt, and the first merged word holds BS BF BF
+BS at symbol times 0 to 3 on every lane.
+
+The rule needs the word before the held one, and a lane reset clears the
+lane's buffer. When the merge sends a lane a hunt request again (below), it
+forgets that lane's BS positions. A lane whose first word after the release of
+a lane reset holds only the closing BS of a pair, whose opening BS was lost to
+the reset, therefore holds that closing BS. The lock taken on that hold ends at
+the first merged word in a slot mismatch, with a second realign record and
+REALIGNS counted again, and a second lock follows. The lanes are not
+accepted before their first SR after a lane reset, so no accepted word
+is lost.
 
 While locked, the merge strobes all four lanes together whenever each has a
 word that is not yet strobed. Merged word ``j`` takes, for lane ``l`` with

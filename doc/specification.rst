@@ -321,14 +321,20 @@ With the opening BS at position 1 to 3 of a lane word the closing BS lies in
 the next word, so a hunt that starts at that next word stops at the closing BS,
 and so does a lane sent on from a held opening BS by the rule above, by the
 skip rule after a slot mismatch or by a drain restart. The merge keeps the BS
-positions of the word at which each lane's hunt started: a hold one timestamp
-after that word, one position before one of its BS, is the closing BS, and the
-lane hunts on at once. Every lane then holds the opening BS, and a lane that
-was sent on from the closing BS has passed its line's start, so the lanes meet
-on the next line by the rule above. For example, with lanes 0 to 2 at rotation 0
-and lane 3 at rotation 3, a REALIGN whose hunt starts at the word after lane 3's
-opening BS finds lane 3 at the closing BS and lanes 0 to 2 hunting on: lane 3
-hunts on at once, and all four lock on the next line.
+positions of each lane's latest delivered word, read or discarded. A lane
+holds the word after its latest delivered one, however many cycles with
+``lane_valid`` at 0 lie between them, so a hold one position before one of
+those BS is the closing BS, and the lane hunts on at once. Every lane then
+holds the opening BS, and a lane that was sent on from the closing BS has
+passed its line's start, so the lanes meet on the next line by the rule above.
+For example, with lanes 0 to 2 at rotation 0 and lane 3 at rotation 3, a
+REALIGN whose hunt starts at the word after lane 3's opening BS finds lane 3 at
+the closing BS and lanes 0 to 2 hunting on: lane 3 hunts on at once, and all
+four lock on the next line. A lane reset clears the lane's buffer, so the merge
+forgets a lane's BS positions when it sends it a hunt request again after the
+reset. A lane whose first word after the release holds only a closing BS then
+locks there, and the first merged word ends that lock in a slot mismatch and a
+second lock, before any lane is accepted again.
 
 With the lanes at most 8 words (32 symbols) apart, the lock pairs the blanking
 starts of one line on every line of at least 48 words (192 symbols) a lane,

@@ -307,17 +307,10 @@ Run rtl-repairs-layout, the repaired RTL's layout, adds these:
   repair stops with RSZ-0074. The top's tree and routing stages now route
   those nets again after every global route (flow/top_guides.tcl); about
   5,500 nets miss a pin again after each incremental route, and six restores
-  on two nets still came back short without stopping the stage. The
-  routing stage's repair still stopped that way (37 short restores), so it
-  times nets on placement estimates inside the router's incremental mode,
-  without buffer removal (flow/top_route.tcl). That repair sees none of the
-  global route's detours: on run rtl-repairs-layout's top it ended at
-  -2.997 ns on placement estimates and -2.009 ns on the global route after
-  it, where the stage had started from -7.139 ns. The
-  pre-tree stage keeps the first answer (flow/top_groute.tcl): a repair that
-  stops with RSZ-0074 runs once more on placement estimates. In the tree
-  stage that repeat ended in a crash of the next incremental route, and the
-  file's comment still describes it as the stage's remedy. The pre-tree
-  stage met RSZ-0074 in one placement trial (density 0.56, cap 0.66) and not
-  with the settings of the flow. Why CUGR's guides
-  miss pins was not traced.
+  on two nets still came back short without stopping the stage. The tree
+  and routing stages therefore time nets on placement estimates inside the
+  router's incremental mode, without buffer removal or buffering
+  (flow/top_repair.tcl), and that repair sees none of the global route's
+  detours. The pre-tree stage repairs on the global route and has not met
+  RSZ-0074 with the settings of the flow. Why CUGR's guides miss pins was
+  not traced.
