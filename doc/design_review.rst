@@ -738,18 +738,34 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        from a held opening BS, it holds the closing BS while the others hold
        the opening one. The lock takes both, the first merged word ends it
        with a slot mismatch, and every lane is blocked until its next SR (up
-       to 512 lines on a DisplayPort link); at 40.5 MHz too.
+       to 512 lines on a DisplayPort link); at 40.5 MHz too, and with
+       ``lane_valid`` 1 in only 0.5 to 0.8 of the cycles at 135 MHz, where
+       the pair's two words lie two or more timestamps apart.
      - high
-     - A hold one timestamp after the word at which the lane's hunt last
-       started, one position before a BS of that word, is the pair's closing
-       BS: that lane hunts on at once and no lock is taken on the hold, so
-       every lane holds the opening BS (interface specification, sections
-       Hunt and Merge and lock).
+     - The merge keeps the BS positions of each lane's latest delivered
+       word, read or discarded. A hold one position before one of those BS
+       is the pair's closing BS, whatever the ``lane_valid`` pattern: that
+       lane hunts on at once and no lock is taken on the hold, so every lane
+       holds the opening BS (interface specification, sections Hunt and
+       Merge and lock). A lane reset clears the lane's buffer, and a lane
+       whose first word after the release holds only a closing BS locks
+       there; that lock ends at the first merged word in a slot mismatch,
+       before any lane is accepted again, as the interface specification
+       states.
      - Bench run ``+test=lanes``: enhanced framing, lanes skewed with four
        different word offsets, one REALIGN per trial from 8 symbols before
        to 88 after lane 0's opening BS in steps of 4, at 135 MHz on lines of
        448 to 511 and 720 to 900 symbols and at 40.5 MHz on lines of 448 to
        511; one realign record, a lock within two lines that lasts 1.5 lines
-       with all four lanes accepted, REALIGNS 1. It failed 4 of 75 trials
-       before the fix.
-     - fixed
+       with all four lanes accepted, REALIGNS 1. The same run then paces
+       the lanes at 135 MHz (``lane_valid`` in 1 of 2 cycles on lines of 448
+       to 511 and 720 to 900 symbols, 3 of 5 and 3 of 4 on lines of 448 to
+       900, each lane at its own phase, lanes 0 to 30 symbols apart) and
+       steps the REALIGN from 24 symbols before to 88 after the opening BS,
+       in steps of 2 or 4 symbols across the pair: 147 trials in all, with
+       STATUS read again a line and a half after the lock. The first rule
+       (a hold one timestamp after the word at which the hunt started)
+       failed 4 of the 75 unpaced trials before it was added, and 2 to 9 of
+       the 147 trials with seeds 1 to 5, every one paced; the rule above
+       fails none.
+     - fixed; limit after a lane reset

@@ -270,7 +270,7 @@ Release 1.2's build (run release-1.2) adds these:
   buffers before moving the registers since commit 24a11b4 (run
   top-trial-skew: +0.052 ns after the tree stage's repair).
 
-The repaired RTL on main (faults D1 to D11 of the design review's list, each
+The repaired RTL on main (faults D1 to D11 and E1 of the design review's list, each
 with its bench test) adds these:
 
 - The bench's reference model was not changed with the repairs. It still
@@ -291,6 +291,15 @@ with its bench test) adds these:
   changes that enable only while ``scan_en`` is 1 and ``scan_mode`` is 0,
   and the decoder's in-flight word count
   (``suppress``) held at 0 in lane 0. The lane's own draw catches all 30.
+
+- The merge's closing-BS rule (design review, E1) reads the BS positions of
+  a lane's latest delivered word, and it forgets them only when it sends
+  the lane its hunt request again after a lane reset. A hunt request that
+  the lane takes before that resend, such as a REALIGN, a hunt timeout or
+  CONTROL bit 0 set in the first cycles after the release, leaves the
+  positions of the last word from before the reset, so the lane's first
+  hold can be taken for a closing BS and sent on. Words lost to a full
+  deskew buffer before a hold do the same. Neither case was simulated.
 
 Run rtl-repairs-layout, the repaired RTL's layout, adds these:
 
