@@ -69,6 +69,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``rtl-repairs-first`` (top)        be35f14  groute  -0.987    +2.036    n/a    -0.208  5,817     n/a  n/a        4,716,590
 ``rtl-repairs-layout`` (lane)      9e6ce44  finish  +0.085    +1.426    n/a    +0.044  6         0    n/a        719,411
 ``rtl-repairs-layout`` (top)       f70ffd6  groute  -2.009    +2.092    n/a    -0.080  2,202     n/a  n/a        4,716,590
+``rtl-final-layout`` (top)         9be8444  route   -4.153    +2.078    n/a    -0.044  4,553     0    n/a        4,716,590
+``rtl-paced-layout`` (top)         5dd1a50  route   -1.452    +2.075    -138   -0.030  1,965     0    n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -239,6 +241,14 @@ Records:
   a cap of 0.72 took the overflow after the trees from 5,817 to 2,420), and
   the resizer's stop on nets whose guides miss a pin (RSZ-0074), mended by
   routing those nets again after each global route
+- ``rtl-final-layout.rst``: the top of the first closing-BS rule (design
+  review E1), routed at -4.153 ns behind strings of rebuffer cells that
+  the repair on placement estimates had put in series; stopped in its ECO
+  stage
+- ``rtl-paced-layout.rst``: the RTL with the closing-BS rule for paced
+  lanes: the lane SIGNOFF PASS on commit 891f12c, the top's function
+  checks, and the top laid out with its repair on placement estimates
+  without buffering
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,

@@ -54,37 +54,42 @@ mode and corner. It is not a release: `clk_core` skew across levels is
 electrical and clock items (29 checks passed), and the release bar was not
 run (runs release-1.2 and top-trial-skew).
 
-Since then main's RTL repairs eleven faults found by simulation at the
-ports, D1 to D11 in the design review: the aligner's lock after an error
-run and the descrambler's line count under enhanced framing (lane), the AUX
-sync end, the merge's hunt after a lane reset, its timeout, drain restart,
-acceptance per lane word and lock on short lines, the capture's
-post-trigger count and late arm, and vblank after SR. Each has a bench test
-that failed before its repair. Sign-off's design, bench, coverage and
-mutation checks pass on it at both levels. Run rtl-repairs-layout laid out
-the repaired lane with `make` (at eight threads, its finish and ECO stages
-at six) and signed it off on commit 9e6ce44: **SIGNOFF PASS** (30 checks, the lock compared), setup +0.085 ns,
-hold +0.044 ns, 23.59 mW. The repaired top is not signed off. Built on
-that lane (commits 9e6ce44 to f70ffd6, stage by stage), it placed with 775 global-route overflows
-and 2,267 after the trees (5,817 in run rtl-repairs-first), and its tree
-stage ended at -0.033 ns setup and +0.030 ns hold on global-route
-estimates. Its routing stage, on commit f70ffd6, repaired to -2.009 ns
-setup and -0.080 ns hold on its scaled global-route estimates, and its
-detailed routing was running when these figures were taken; the finish and
-ECO stages, views, own checks and sign-off of the top were not run, and
-the estimate of `clk_core` skew across levels at the tree stage is about
-1.09 ns against 0.7 ns. Main's flow is commit c4bb3f9's with
-the read registers unbuffered before they move to their macro pins, the ECO
-stage's trial buffer found by its gate, `make signoff RELEASE=1` mended,
-scan chains of up to 600 flops (the repaired top has 5,875), the lane ECO's
-setup repair inside the global router's incremental mode, clock leaves
-over 0.20 ns of slow-corner slew sized up in the top's ECO round, the top
-placed at a density of 0.55 with a cap of 0.72 (commit 9514c83), the lane's
-ECO round splitting signal nets over 290 fF (commit 9e6ce44), the top's tree
-and routing stages routing again every net whose guides miss a pin (commit
-08e155a), and the routing stage's repair on placement estimates inside the
-global router's incremental mode (commit f70ffd6). The
-release notes give each release's history and how to rebuild it.
+Since then main's RTL repairs twelve faults found by simulation at the
+ports, D1 to D11 and E1 in the design review: the aligner's lock after an
+error run and the descrambler's line count under enhanced framing (lane),
+the AUX sync end, the merge's hunt after a lane reset, its timeout, drain
+restart, acceptance per lane word and lock on short lines, and its hold on
+the closing BS of an enhanced-framing pair, with the lanes' `lane_valid`
+in any pattern (E1), the capture's post-trigger count and late arm, and
+vblank after SR. Each has a bench test that failed before its repair; E1's
+limit after a lane reset is stated in the interface specification. On
+commit 891f12c sign-off's design, bench, coverage and mutation checks pass
+at the top (lines 98.66%, branches 98.37%, mutants 29 of 30 and 19 of 20),
+and the lane, whose RTL and layout are those of commit 9e6ce44, is
+**SIGNOFF PASS** (30 checks, the lock compared; setup +0.085 ns, hold
++0.044 ns, 23.59 mW; run rtl-paced-layout). The repaired top is not signed
+off. Run rtl-paced-layout built it on that lane with `make THREADS=10
+top-views` from commit 4cac7cb (its ECO stage from commit e83a7fd):
+-0.083 ns placed, 586 global-route overflows before the trees and 2,209
+after, -0.785 ns setup after the tree stage on the global route, and
+routed clean (antennas too) at -1.452 ns setup and -0.030 ns hold on the
+flow's extraction. Its ECO stage (three rounds) read -1.394 ns setup and
++0.017 ns hold on the extraction after its first round, and was still
+running when these figures were taken. Views, own checks and sign-off of
+that top were not run. Main's flow is commit c4bb3f9's with the read registers
+unbuffered before they move to their macro pins, the ECO stage's trial
+buffer found by its gate, `make signoff RELEASE=1` mended, scan chains of
+up to 600 flops (the repaired top has 5,891), the lane ECO's setup repair
+inside the global router's incremental mode, clock leaves over 0.20 ns of
+slow-corner slew sized up in the top's ECO round, the top placed at a
+density of 0.55 with a cap of 0.72 (commit 9514c83), the lane's ECO round
+splitting signal nets over 290 fF (commit 9e6ce44), the top's tree and
+routing stages routing again every net whose guides miss a pin (commit
+08e155a) and repairing on placement estimates inside the global router's
+incremental mode (commits f70ffd6 and ed0acbe) without buffering (commit
+4cac7cb), and the top's ECO round moving loads ahead of hold delay cells
+on paths that miss setup (commit e83a7fd). The release notes give each
+release's history and how to rebuild it.
 
 ## Open
 
@@ -103,7 +108,7 @@ the repaired RTL's layout.
 | top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired top laid out and signed off | the lane is SIGNOFF PASS (commit 9e6ce44); the top reached its routing stage's detailed routing, at -2.009 ns setup on the stage's global route (run rtl-repairs-layout) | the repairs came after run release-1.2; the top's tree stage stopped in the resizer (RSZ-0074) on nets whose guides missed a pin until commit 08e155a, and the build did not reach sign-off in the time left |
+| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit 891f12c; the top routed clean at -1.452 ns setup, -1.394 ns after its first ECO round, not signed off (run rtl-paced-layout) | the worst paths launch from late gated branches (the merge's previous-word registers at 5.86 ns against 4.84 ns at their capture) and pass weak gates on long wires; each ECO round takes about 50 minutes at ten threads, and the build did not reach sign-off in the time left |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
@@ -122,7 +127,7 @@ with their causes.
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
 | release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, the top's sign-off SIGNOFF FAIL on clocks and electrical, release bar not run |
-| RTL repairs D1 to D11 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (mutants caught: top 29 of 30 and 19 of 20 on commit d825ee6, lane 30 of 30 and 20 of 20 on commit 16fe93e; lines and branches: top 98.7% and 98.4%, lane 99.2% and 99.0%); lane laid out and SIGNOFF PASS (commit 9e6ce44, run rtl-repairs-layout); top layout and sign-off open |
+| RTL repairs D1 to D11 and E1 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (top on commit 891f12c: mutants 29 of 30 and 19 of 20, lines 98.7% and branches 98.4%; lane 30 of 30 and 20 of 20 on commit 16fe93e, lines 99.2% and branches 99.0%); lane SIGNOFF PASS on commit 891f12c (run rtl-paced-layout); top layout and sign-off open |
 | interface specification gaps (fourteen rules) | done (commits 8fc41e5, 070aed4, 6087c6e); two were written narrower than asked, as the known weaknesses say |
 | pending rows keyed by item | done (commit d7127e2): the top's release 1.2 misses name their electrical and clock items |
 
