@@ -98,7 +98,9 @@ The first four items stand in `signoff/pending` (the skew as
 `slew/MODE/slow_1p08V_125C` and `capacitance/MODE/slow_1p08V_125C` of
 `dptrg_top:electrical` and `slew/MODE/typ_1p20V_25C` of `dptrg_top:clocks`,
 in both modes); the next two are release 1.2's findings, and the last is
-the repaired RTL's layout.
+the repaired RTL's layout. The pending rows of release 1.2's top (skew,
+electrical, clocks, overflow) still give that run's figures: the repaired
+top's sign-off, which would restate or clear them, has not run.
 
 | item | figure | cause |
 | --- | --- | --- |
