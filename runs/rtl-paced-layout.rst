@@ -2,8 +2,8 @@ Layout of the RTL with the closing-BS rule for paced lanes (run rtl-paced-layout
 =================================================================================
 
 This run lays out the RTL of commit 5dd1a50 (the merge's closing-BS rule
-reads the lane's latest delivered word, design review E1) and signs off
-what it reached. The top was built with ``make THREADS=10 top-views`` in a
+reads the lane's latest delivered word, design review E1). The lane was
+signed off; the top was not, since its ECO stage had not ended. The top was built with ``make THREADS=10 top-views`` in a
 clean clone of commit 4cac7cb beside the workplace; its ECO stage ran from
 commit e83a7fd, pulled into the clone while the routing stage ran (the
 ECO round's step for hold delay cells), since no earlier stage reads that
