@@ -245,7 +245,10 @@ Deskew buffer and drops
 
 The buffer holds 256 words. The lane side never waits: a word that arrives
 with the buffer full is lost, and the next word written carries the dropped
-marker.
+marker. The merge never joins a lane's words from both sides of such a loss:
+a word read with the dropped marker ends a lock before it is merged, and the
+closing-BS rule ignores a word that can precede a loss (section Merge and
+lock).
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -497,7 +500,11 @@ hold.
 In enhanced framing the two BS of BS BF BF BS lie three symbols apart: with
 the opening BS at position ``p`` (1 to 3) of a lane word, the closing BS is at
 position ``p - 1`` of the next word. The merge keeps the BS positions of each
-lane's latest delivered word, read or discarded. A lane delivers its words in
+lane's latest delivered word, read or discarded, when the lane's
+``rd_level`` was below 192 in the cycle in which the lane delivered it, and
+otherwise keeps none. Words are lost only while the buffer is full, so the
+word before a loss is delivered with ``rd_level`` close to 256, and the rule
+never pairs a hold with a word from before a loss. A lane delivers its words in
 stream order and holds the word after its latest delivered one, whatever the
 ``lane_valid`` pattern, so a lane that holds with ``rd_bs_slot`` one position
 before a BS of its latest delivered word holds the closing BS of a pair: it
@@ -533,6 +540,10 @@ on all four lanes, when any of these happens:
 - the four lanes do not all deliver a strobed word in the same cycle, or a
   strobed word is not delivered (lost word, event 1). This is how the merge
   sees a lane reset, after which the lanes ignore strobes.
+- a lane delivers as read a word with the dropped marker, other than the
+  lock's first word (lost word, event 1). Words were lost before it, so it is
+  not merged with the lane's word before it. The lock's first word is the held
+  word, which is merged only with the word after it.
 - any lane's ``rd_level`` reaches 192 (high-water mark, event 3)
 - a write to REALIGN (event 1)
 
@@ -555,10 +566,17 @@ restart cancels the checks still due.
 
 Clearing CONTROL bit 0 ends a lock or a hunt at once, with no link-event
 record and no count. The merge then sends no strobe and no hunt request, so a
-streaming lane fills its buffer, since a lane hunts on at the high-water mark
-only while holding. Setting the bit again starts a hunt on all four lanes.
-Lanes that filled meanwhile pass the high-water mark and drain first, so the
-lock is taken after the words they lost.
+streaming lane fills its buffer and then loses words, since a lane hunts on at
+the high-water mark only while holding. Setting the bit again starts a hunt on
+all four lanes. A lane whose first BS in the buffer it reaches with
+``rd_level`` at 192 or more drains, and stops after the words it lost. The
+lane side keeps writing during the hunt, so a lane can also reach that BS
+below 192 (at 40.5 MHz, a BS more than about 90 words into a full buffer),
+and the lock can then be taken on words from before the loss. That lock ends
+at the first word read with the dropped marker, with a link-event record
+(event 1) and a count in REALIGNS, and the merge hunts again. Either way, no
+merged word joins words from both sides of a loss, and the lanes are not
+blocked.
 
 A lane is draining from a hold in which the merge sees its ``rd_level`` at 192
 or more, four or more cycles after its latest hunt request, until the merge

@@ -321,7 +321,8 @@ With the opening BS at position 1 to 3 of a lane word the closing BS lies in
 the next word, so a hunt that starts at that next word stops at the closing BS,
 and so does a lane sent on from a held opening BS by the rule above, by the
 skip rule after a slot mismatch or by a drain restart. The merge keeps the BS
-positions of each lane's latest delivered word, read or discarded. A lane
+positions of each lane's latest delivered word, read or discarded, unless the
+lane delivered it at ``rd_level`` 192 or more, as explained below. A lane
 holds the word after its latest delivered one, however many cycles with
 ``lane_valid`` at 0 lie between them, so a hold one position before one of
 those BS is the closing BS, and the lane hunts on at once. Every lane then
@@ -358,6 +359,8 @@ again, when one of these happens:
   (slot mismatch)
 - the four lanes do not all deliver a strobed word in the same cycle (lost
   word)
+- a lane delivers a word with the dropped marker after the lock's first word
+  (lost word)
 - a lane's ``rd_level`` reaches 192 (high-water mark)
 - the host writes REALIGN
 
@@ -371,6 +374,27 @@ that holds a BS that it reached without passing the mark keeps it. A request
 to every lane would make a lane that holds the next blanking start discard it
 while the draining lanes stop at it, and the lanes would then miss each other
 by a line on every line.
+
+Words are lost to a full buffer when the merge stops reading, which is what
+clearing merge enable does. The lanes that lead in the stream fill first and
+lose more words, so after the loss the lanes' words no longer come from the
+same symbol times, and the lock must not run across it. At 40.5 MHz, for
+example, a hunt discards words at the core rate while the lane side writes
+one every 3.5 core cycles, so a full buffer's level falls by only 0.7 for
+each discarded word. A lane whose first BS lies more than about 90 words
+into its full buffer therefore holds it below the high-water mark and does
+not drain, and the lock can be taken on words from before the loss. The
+word written after a loss carries the dropped marker. When a lane delivers
+such a word under the lock, the merge ends the lock before the word is merged
+with the lane's previous word, and hunts again. The lock's first word is
+exempt, because it is merged only with the words after it. The closing-BS
+rule reads the word before a hold in the same way, so it keeps no positions
+from a word that the lane delivered at ``rd_level`` 192 or more. A word is
+followed by a loss only when the buffer filled while that word stood at the
+head, or within the few words that the pointer synchronizers lag, so such a
+word is delivered near 256. The price is a lock on old words and one more
+realign record after merge enable is set again over full buffers. The
+high-water mark keeps the buffers from filling while the merge is enabled.
 
 A hunt that has not locked within HUNT_TIMEOUT cycles of its start (100,000
 after reset, about 714 us) counts, sends a link record and starts again. A

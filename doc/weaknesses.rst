@@ -298,8 +298,8 @@ with its bench test) adds these:
   the lane takes before that resend, such as a REALIGN, a hunt timeout or
   CONTROL bit 0 set in the first cycles after the release, leaves the
   positions of the last word from before the reset, so the lane's first
-  hold can be taken for a closing BS and sent on. Words lost to a full
-  deskew buffer before a hold do the same. Neither case was simulated.
+  hold can be taken for a closing BS and sent on. This case was not
+  simulated.
 
 Run rtl-repairs-layout, the repaired RTL's layout, adds these:
 

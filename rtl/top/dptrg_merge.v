@@ -3,8 +3,10 @@
 // 128 of the newest, no lane holds a blanking start that another has passed and no lane
 // holds the closing BS of an enhanced-framing pair, then
 // strobes the lanes in lockstep and rotates each lane by its blanking-start slot over two
-// successive words. Every delivered word also feeds the sequencer conditions once, rotated
-// when merged and at its lane position otherwise.
+// successive words. A lock ends at a word read after words lost to a full deskew buffer,
+// so no merged word joins lane words from both sides of the loss. Every delivered word
+// also feeds the sequencer conditions once, rotated when merged and at its lane position
+// otherwise.
 module dptrg_merge #(
     parameter COMPARATORS = 8
 ) (
@@ -80,6 +82,7 @@ module dptrg_merge #(
     reg [3:0]       bs_marker_q;
     reg [3:0]       sr_marker_q;
     reg [3:0]       aligned_marker_q;
+    reg [3:0]       dropped_marker_q;
     reg [63:0]      word_stamp_q;
     reg [HITS*4-1:0] hits_q;
 
@@ -100,6 +103,7 @@ module dptrg_merge #(
             bs_marker_q <= 4'd0;
             sr_marker_q <= 4'd0;
             aligned_marker_q <= 4'd0;
+            dropped_marker_q <= 4'd0;
             word_stamp_q <= 64'd0;
             hits_q <= {HITS*4{1'b0}};
         end else begin
@@ -120,6 +124,7 @@ module dptrg_merge #(
                 bs_marker_q[lane] <= lane_word[64*lane + 44];
                 sr_marker_q[lane] <= lane_word[64*lane + 45];
                 aligned_marker_q[lane] <= lane_word[64*lane + 46];
+                dropped_marker_q[lane] <= lane_word[64*lane + 47];
                 word_stamp_q[16*lane +: 16] <= lane_word[64*lane + 48 +: 16];
             end
             hits_q <= lane_hits;
@@ -156,13 +161,19 @@ module dptrg_merge #(
     end
 
     // Lock end
+    // A word with the dropped marker follows words lost to a full buffer. Read after the
+    // lock's first word (prev_pending), it ends the lock as a lost word before it is merged
+    // with the lane's word before it. The lock's first word is the held word, which is merged
+    // only with the words after it.
+    reg        prev_pending;
     wire [3:0] read_word = valid_q & ~discard_q;
     wire       all_read = &read_word;
     wire       any_read = |read_word;
     wire       high_water = |high_level;
     wire       lost_word = expected ? ~all_read : any_read;
+    wire       read_after_loss = prev_pending & (|(read_word & dropped_marker_q));
     reg        mismatch_q;
-    wire       end_request = realign_request | high_water | mismatch_q;
+    wire       end_request = realign_request | high_water | mismatch_q | read_after_loss;
     wire       end_cause = end_request | lost_word;
     wire       lock_end = locked_state & (~merge_enable | end_cause);
     wire       realign_end = locked_state & merge_enable & end_cause;
@@ -171,7 +182,6 @@ module dptrg_merge #(
     // Merge of delivered words
     // deliver is a lock that goes on with an expected word, written without the lost-word
     // term, which is false whenever all four lanes deliver the expected word.
-    reg  prev_pending;
     wire deliver = locked_state & merge_enable & ~end_request & expected & all_read;
     wire forming = deliver & prev_pending;
 
@@ -318,7 +328,11 @@ module dptrg_merge #(
     // the lane_valid pattern, so a hold one position before a BS of that word is the closing
     // BS, and the lane hunts on at once. A lane that is sent a hunt request again has missed
     // one in a lane reset, which cleared its buffer, so its latest delivered word no longer
-    // precedes the next word it holds and its last_bs is cleared.
+    // precedes the next word it holds and its last_bs is cleared. A word delivered at the
+    // high-water mark or above may be the last before words lost to a full buffer, so its
+    // positions are not kept either: a loss needs the buffer full, about 250 words or more
+    // between the commit and write pointers, while that word or one within the pointer
+    // synchronizers' lag of it stood at the head.
     reg  [11:0] last_bs;
     reg  [3:0]  closing;
     reg  [3:0]  closing_q;
@@ -458,7 +472,7 @@ module dptrg_merge #(
                 if (resend[lane])
                     last_bs[3*lane +: 3] <= 3'd0;
                 else if (valid_q[lane])
-                    last_bs[3*lane +: 3] <= bs_symbol_q[4*lane + 1 +: 3];
+                    last_bs[3*lane +: 3] <= high_level[lane] ? 3'd0 : bs_symbol_q[4*lane + 1 +: 3];
             end
 
             compare_first <= hunt_state & all_ready;
