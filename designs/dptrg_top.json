@@ -54,7 +54,8 @@
       "+test=aux",
       "+test=capture",
       "+test=bist",
-      "+test=align"
+      "+test=align",
+      "+test=buffer_loss"
     ]
   },
   "spec": "doc/specification.rst",
