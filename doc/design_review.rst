@@ -12,7 +12,7 @@ found in a review of the floorplan planned for release 1.1 (the partition at
 about 1:1.4 inside the top's unchanged outline), G1 to G5 are findings
 from reading release 1.0, H1 to H5 are findings from reading release 1.0
 and the release 1.1 trials for release 1.2, and V1 to V4 are faults found in
-a review of the plan for release 1.2. D1 to D11 and E1 are faults found by
+a review of the plan for release 1.2. D1 to D11, E1 and E2 are faults found by
 simulation at the ports of both levels after release 1.2. The design
 specification and the interface specification describe the design with all
 fixes in.
@@ -769,3 +769,33 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        the 147 trials with seeds 1 to 5, every one paced; the rule above
        fails none.
      - fixed; limit after a lane reset
+   * - E2
+     - Lanes at 40.5 MHz with lanes 2 and 3 three and four words behind
+       lanes 0 and 1, locked, lines of 448 to 900 symbols with packets.
+       CONTROL bit 0 is cleared until every deskew buffer is full and loses
+       words, then set again. A lane whose first BS lies more than about 90
+       words into its full buffer holds it below the high-water mark, since
+       the lane side keeps writing during the hunt, so it does not drain,
+       and the merge locks on words from before the loss. The lanes that lead
+       fill first and lose more words, so from the first word after the loss
+       the merged words join lanes 0 and 1 with lanes 2 and 3 from 12 to 16
+       symbol times earlier: packet records of headers that were never sent,
+       then a slot mismatch that blocks every lane until its next SR.
+     - high
+     - A word read with the dropped marker, other than the lock's first
+       word, ends the lock as a lost word before it is merged with the
+       lane's previous word, and the merge hunts again. The closing-BS rule
+       keeps no BS positions of a word delivered at ``rd_level`` 192 or
+       more, the only words that can precede a loss (interface
+       specification, sections Merge and lock, Deskew buffer and drops).
+       A set over full buffers can cost a lock on the old words and one
+       realign record.
+     - Bench run ``+test=buffer_loss``: eight rounds with the clear held
+       300 to 600 lane cycles and the first BS 38 to 193 words into the
+       full buffer; every packet record a header that was sent, every lock
+       end a lost word or the high-water mark, REALIGNS matching, and a
+       lock with all four lanes accepted that holds over the next line.
+       The merge before the mend failed the six rounds with the first BS
+       103 words or more in (9 records of headers never sent, 62 sent
+       headers missing, lanes blocked); the mended merge passes all eight.
+     - fixed
