@@ -54,8 +54,7 @@
       "+test=aux",
       "+test=capture",
       "+test=bist",
-      "+test=align",
-      "+test=buffer_loss"
+      "+test=align"
     ]
   },
   "spec": "doc/specification.rst",
