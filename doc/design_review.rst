@@ -790,12 +790,14 @@ F5), the SRAM read path of 5.33 ns x 1.05 = 5.60 ns against
        specification, sections Merge and lock, Deskew buffer and drops).
        A set over full buffers can cost a lock on the old words and one
        realign record.
-     - Bench run ``+test=buffer_loss``: eight rounds with the clear held
-       300 to 600 lane cycles and the first BS 38 to 193 words into the
-       full buffer; every packet record a header that was sent, every lock
-       end a lost word or the high-water mark, REALIGNS matching, and a
-       lock with all four lanes accepted that holds over the next line.
-       The merge before the mend failed the six rounds with the first BS
-       103 words or more in (9 records of headers never sent, 62 sent
-       headers missing, lanes blocked); the mended merge passes all eight.
+     - Bench run ``+test=skew``, after its skew trials: lanes at 40.5 MHz,
+       eight rounds with the clear held 300 to 600 lane cycles and the
+       first BS 39 to 199 words into the full buffer; every packet record
+       a header that was sent, every lock end a lost word or the
+       high-water mark, REALIGNS matching, lanes 0 and 1 losing more words
+       than lanes 2 and 3, and a lock with all four lanes accepted that
+       holds over the next line. The merge before the mend failed the six
+       rounds with the first BS 103 words or more in (3 records of headers
+       never sent, 62 sent headers without a record, lanes blocked); the
+       mended merge passes all eight.
      - fixed
