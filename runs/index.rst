@@ -71,6 +71,8 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``rtl-repairs-layout`` (top)       f70ffd6  groute  -2.009    +2.092    n/a    -0.080  2,202     n/a  n/a        4,716,590
 ``rtl-final-layout`` (top)         9be8444  route   -4.153    +2.078    n/a    -0.044  4,553     0    n/a        4,716,590
 ``rtl-paced-layout`` (top)         5dd1a50  route   -1.452    +2.075    -138   -0.030  1,965     0    n/a        4,716,590
+``rtl-loss-layout`` (lane)         134d8df  finish  +0.085    +1.426    n/a    +0.044  6         0    n/a        719,411
+``rtl-loss-layout`` (top)          134d8df  route   -0.372    +2.073    -3.40  -0.093  2,129     0    n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -249,6 +251,11 @@ Records:
   lanes: the lane SIGNOFF PASS on commit 891f12c, the top's function
   checks, and the top laid out with its repair on placement estimates
   without buffering
+- ``rtl-loss-layout.rst``: the RTL whose merge ends a lock at a word read
+  with the dropped marker (design review E2): the lane SIGNOFF PASS on
+  commit 134d8df, the top's function checks, and the top routed at
+  -0.372 ns, its ECO stage unfinished (its first round's extraction at
+  -2.191 ns behind two delay cells that the round added)
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,
