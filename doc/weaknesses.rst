@@ -300,6 +300,13 @@ with its bench test) adds these:
   positions of the last word from before the reset, so the lane's first
   hold can be taken for a closing BS and sent on. This case was not
   simulated.
+- The closing-BS rule keeps no BS positions of a word delivered at
+  ``rd_level`` 192 or more (design review, E2). That this leaves out every
+  word that can precede a loss to a full buffer rests on the pointer
+  synchronizers' lag, not on a simulation: the bench's lost-word rounds use
+  standard framing, where the closing-BS rule does not act, and no bench
+  trial has an enhanced-framing pair whose opening BS is the last word
+  before a loss.
 
 Run rtl-repairs-layout, the repaired RTL's layout, adds these:
 
