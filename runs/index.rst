@@ -255,7 +255,8 @@ Records:
   with the dropped marker (design review E2): the lane SIGNOFF PASS on
   commit 134d8df, the top's function checks, and the top routed at
   -0.372 ns, its ECO stage unfinished (its first round's extraction at
-  -2.191 ns behind two delay cells that the round added)
+  -2.191 ns behind two delay cells that the round added, its second at
+  -0.284 ns)
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,

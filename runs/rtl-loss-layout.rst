@@ -79,8 +79,9 @@ delay. Both cells were added by the round, since the routing stage's
 database has neither; which of its steps gave them the delay cell was not
 traced. The second round moved 21 loads ahead of hold delay cells, added
 10 buffers and read +0.052 ns setup and +0.032 ns hold on its estimates
-after resizing. It was still routing when this record was written, so
-no extracted figure of the second or third round, no views, own checks
+after resizing, and -0.284 ns setup and +0.028 ns hold once rerouted and
+extracted. The third round's resizing read +0.048 ns on its estimates; it
+was still routing when this record was written, so no views, own checks
 or sign-off of this top exist.
 
 Pictures: ``rtl_loss_layout_units.png`` (the top placed, cells by unit,

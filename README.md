@@ -76,9 +76,9 @@ global-route overflows before the trees and 2,120 after, -0.349 ns setup
 after the tree stage on the global route, and routed clean (antennas too)
 at -0.372 ns setup and -0.093 ns hold on the flow's extraction. Its ECO
 stage's first round read -2.191 ns on its extraction, behind two delay
-cells that the round added on a fanout net, and its second round
-(+0.052 ns on its estimates) was still routing when these figures were
-taken. Views, own checks and sign-off of that top were not run. The last
+cells that the round added on a fanout net, and -0.284 ns setup and
++0.028 ns hold after its second round; its third round was still routing
+when these figures were taken. Views, own checks and sign-off of that top were not run. The last
 top layout that went through sign-off is run release-1.2's (commit
 c4bb3f9). Main's flow is commit c4bb3f9's with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
@@ -114,7 +114,7 @@ top's sign-off, which would restate or clear them, has not run.
 | top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit 134d8df; the top routed clean at -0.372 ns setup and -0.093 ns hold, -2.191 ns after its first ECO round, not signed off (run rtl-loss-layout) | the first ECO round's extraction failed on the host's write data bit 21, which two delay cells added by that round drove into every stage register (2.6 and 2.4 ns); the second round's resizing read +0.052 ns on estimates, but the ECO stage did not end in the time left, and no views, own checks or sign-off of this top were run |
+| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit 134d8df; the top routed clean at -0.372 ns setup and -0.093 ns hold, -2.191 ns after its first ECO round and -0.284 ns after its second, not signed off (run rtl-loss-layout) | the first ECO round's extraction failed on the host's write data bit 21, which two delay cells added by that round drove into every stage register (2.6 and 2.4 ns); the second round took most of that back, but the ECO stage did not end in the time left, and no views, own checks or sign-off of this top were run |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
