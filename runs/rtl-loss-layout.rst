@@ -84,7 +84,7 @@ extracted. The third round's resizing read +0.048 ns on its estimates; it
 was still routing when this record was written, so no views, own checks
 or sign-off of this top exist.
 
-Pictures: ``rtl_loss_layout_units.png`` (the top placed, cells by unit,
-drawn by flow/image.tcl from the run's placement database in a folder of
-its own) and ``rtl_loss_layout_tree_congestion.png`` (the router's
+Pictures: ``lane_rtl_loss_layout_units.png`` and ``rtl_loss_layout_units.png``
+(the lane and the top placed, cells by unit, each drawn by flow/image.tcl
+from the run's placement database in a folder of its own) and ``rtl_loss_layout_tree_congestion.png`` (the router's
 congestion after the trees, from the tree stage).
