@@ -238,13 +238,22 @@ proc balance_gate_clocks {} {
 # resizer on that step's edits by hand (EST-0104); made after it, the round left the worst path's sg13g2_o21ai_1 into
 # 224 fF as it was and ended at -0.924 ns. Hold missed by 29 ps at the fast corner at the high capture macro's data
 # pins; repair_timing adds delay there. The second round (ECO_ROUNDS) resizes on the first round's extraction.
+# The delay cells are left out with the two weakest buffers. The resizer keeps only the buffers of the footprint
+# that holds more than half of those not marked dont-use, and takes the one of highest drive resistance for its
+# fanout buffers. With every buffer free, the buffers' footprint holds five of eight and the delay cells drop out;
+# with sg13g2_buf_1 and sg13g2_buf_2 marked, it holds three of six, every footprint stays, and the fanout buffers
+# became sg13g2_dlygate4sd3_1: in run rtl-loss-layout the round split the host's write data bit 21 with two of
+# them (2.6 and 2.4 ns), and its extraction read -2.191 ns on that net's paths (report_buffers -filtered shows the
+# list for each set of marks).
 proc repair_design_lifted {} {
   set scan_inputs [get_ports {scan_in[*]}]
-  set weak [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+  set left_out [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
   unset_case_analysis $scan_inputs
-  set_dont_use $weak
+  set_dont_use $left_out
+  # The buffers that the repair may use, into the round's log
+  report_buffers -filtered
   repair_design -slew_margin 10 -cap_margin 10
-  unset_dont_use $weak
+  unset_dont_use $left_out
   set_case_analysis 0 $scan_inputs
 }
 
