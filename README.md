@@ -67,20 +67,20 @@ E1's limit after a lane reset is stated in the interface specification. On
 commit 289e407 sign-off's design, bench, coverage and mutation checks pass
 at the top (lines 98.66%, branches 98.38%, mutants 29 of 30 and 19 of 20),
 and the lane, whose RTL and layout inputs are those of commit 9e6ce44, is
-**SIGNOFF PASS** on commit 134d8df (30 checks, the lock compared; setup
-+0.085 ns, hold +0.044 ns, 23.59 mW; run rtl-loss-layout). The repaired
-top is not signed off, and its new layout did not finish. Run
-rtl-loss-layout built it on that lane with `make THREADS=10 top-views`
-from commit 134d8df, whose RTL is main's: -0.581 ns placed, 654
-global-route overflows before the trees and 2,120 after, -0.349 ns setup
-after the tree stage on the global route, and routed clean (antennas too)
-at -0.372 ns setup and -0.093 ns hold on the flow's extraction. Its ECO
-stage's first round read -2.191 ns on its extraction, behind two delay
-cells that the round added on a fanout net, and -0.284 ns setup and
-+0.028 ns hold after its second round; its third round was still routing
-when these figures were taken. Views, own checks and sign-off of that top were not run. The last
-top layout that went through sign-off is run release-1.2's (commit
-c4bb3f9). Main's flow is commit c4bb3f9's with the read registers
+**SIGNOFF PASS** on commit ceb8801 (30 checks, the lock compared; setup
++0.085 ns, hold +0.044 ns, 23.59 mW; run rtl-eco-layout, which rebuilt
+both levels from an empty cache). The repaired top is not signed off, and
+its layout did not finish. Run rtl-eco-layout built it on that lane with
+`make THREADS=10 top-views`: -0.581 ns placed, 650 global-route
+overflows before the trees and 2,278 after, and routed clean (antennas
+too) at -0.775 ns setup and -0.207 ns hold on the flow's extraction. Its
+ECO stage's first round keeps its fanout buffers off the delay cells
+(commit ceb8801) and builds the timing graph again after its repair
+(commit 01e48c7), and read -0.504 ns setup and +0.020 ns hold once
+extracted. Its second and third rounds were still running when these
+figures were taken. Views, own checks and sign-off of that top were not
+run. The last top layout that went through sign-off is run release-1.2's
+(commit c4bb3f9). Main's flow is commit c4bb3f9's with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
 buffer found by its gate, `make signoff RELEASE=1` mended, scan chains of
 up to 600 flops (the repaired top has 5,891), the lane ECO's setup repair
@@ -92,7 +92,9 @@ routing stages routing again every net whose guides miss a pin (commit
 08e155a) and repairing on placement estimates inside the global router's
 incremental mode (commits f70ffd6 and ed0acbe) without buffering (commit
 4cac7cb), and the top's ECO round moving loads ahead of hold delay cells
-on paths that miss setup (commit e83a7fd). The release notes give each
+on paths that miss setup (commit e83a7fd), and that round's repair_design
+with the delay cells marked dont-use and the timing graph built again after
+it (commits ceb8801 and 01e48c7). The release notes give each
 release's history and how to rebuild it.
 
 ## Open
@@ -114,7 +116,7 @@ top's sign-off, which would restate or clear them, has not run.
 | top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit 134d8df; the top routed clean at -0.372 ns setup and -0.093 ns hold, -2.191 ns after its first ECO round and -0.284 ns after its second, not signed off (run rtl-loss-layout) | the first ECO round's extraction failed on the host's write data bit 21, which two delay cells added by that round drove into every stage register (2.6 and 2.4 ns); the second round took most of that back, but the ECO stage did not end in the time left, and no views, own checks or sign-off of this top were run |
+| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit ceb8801; the top routed clean at -0.775 ns setup and -0.207 ns hold, and read -0.504 ns setup and +0.020 ns hold after its first ECO round; not signed off (run rtl-eco-layout) | the worst paths after that round run from the host's `request_address[6]` into stage 6's clock gate enables, a net that ends in a sg13g2_buf_16 driving 0.63 pF at 1.47 ns of slew; the second and third ECO rounds did not end in the time left, and no views, own checks or sign-off of this top were run |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
@@ -133,7 +135,7 @@ with their causes.
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
 | release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, the top's sign-off SIGNOFF FAIL on clocks and electrical, release bar not run |
-| RTL repairs D1 to D11, E1 and E2 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (top on commit 289e407: mutants 29 of 30 and 19 of 20, lines 98.7% and branches 98.4%; lane 30 of 30 and 20 of 20 on commit 16fe93e, lines 99.2% and branches 99.0%); lane SIGNOFF PASS on commit 134d8df (run rtl-loss-layout); top routed, its ECO stage, views and sign-off open |
+| RTL repairs D1 to D11, E1 and E2 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (top on commit 289e407: mutants 29 of 30 and 19 of 20, lines 98.7% and branches 98.4%; lane 30 of 30 and 20 of 20 on commit 16fe93e, lines 99.2% and branches 99.0%); lane SIGNOFF PASS on commit ceb8801 (run rtl-eco-layout); top routed, its ECO stage, views and sign-off open |
 | interface specification gaps (fourteen rules) | done (commits 8fc41e5, 070aed4, 6087c6e); two were written narrower than asked, as the known weaknesses say |
 | pending rows keyed by item | done (commit d7127e2): the top's release 1.2 misses name their electrical and clock items |
 
