@@ -330,3 +330,19 @@ Run rtl-repairs-layout, the repaired RTL's layout, adds these:
   detours. The pre-tree stage repairs on the global route and has not met
   RSZ-0074 with the settings of the flow. Why CUGR's guides miss pins was
   not traced.
+
+Run rtl-eco-layout adds these:
+
+- The top's first ECO round builds the timing graph again after its
+  repair_design and reads the round's SPEF back (flow/top_eco.tcl), because
+  the first search after that repair stopped twice with signal 11 on a pin
+  that the graph still held, while four trial sessions on the same database
+  did not stop. Which edit leaves the stale pin was not traced. The rebuild
+  hides the fault rather than mending it, and the round's later steps and
+  rounds, which edit the netlist too, have no such rebuild.
+- After the first ECO round the worst setup paths run from the host's
+  ``request_address[6]`` into the stage clock gates' enables, across the
+  strip through a sg13g2_buf_16 that drives 0.63 pF at 1.47 ns of slew at
+  the gate (-0.504 ns). The same net family set the routed top's second
+  worst endpoint (-0.75 ns). No step of the flow places the register-file
+  decode near the gates it enables.
