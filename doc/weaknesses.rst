@@ -344,5 +344,5 @@ Run rtl-eco-layout adds these:
   ``request_address[6]`` into the stage clock gates' enables, across the
   strip through a sg13g2_buf_16 that drives 0.63 pF at 1.47 ns of slew at
   the gate (-0.504 ns). The same net family set the routed top's second
-  worst endpoint (-0.75 ns). No step of the flow places the register-file
-  decode near the gates it enables.
+  worst endpoint (-0.75 ns). Why placement leaves that decode so far from
+  the gates was not traced.
