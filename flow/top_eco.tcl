@@ -262,9 +262,9 @@ proc repair_design_lifted {} {
 # On the top of commit ceb8801 the first search after this round's repair_design (find_timing_paths in
 # bypass_setup_hold_delays) stopped with signal 11 in Sdc::isLeafPinClock, reached from dbNetwork::id on a pin that
 # the graph still held: twice in the flow, at 10 and at 4 threads, though not in four trial sessions on the same
-# database. Building the graph again leaves no vertex of a deleted pin. It also drops the parasitics read from the SPEF,
-# which are read again: on that top's finished database the worst setup slack read -0.77 ns before, +0.90 ns after
-# the rebuild alone, and -0.77 ns again with the SPEF read back. Nets that the repair added are not in the SPEF and
+# database. Building the graph again leaves no vertex of a deleted pin. It also drops the parasitics read from the
+# SPEF, which are read again: on that top's finished database the worst setup slack read -0.77 ns before, +0.90 ns
+# after the rebuild alone, and -0.77 ns again with the SPEF read back. Nets that the repair added are not in the SPEF and
 # stay bare pins, as the resizer took them.
 proc rebuild_timing_graph {} {
   sta::network_changed_non_sdc
