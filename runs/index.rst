@@ -74,7 +74,7 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``rtl-loss-layout`` (lane)         134d8df  finish  +0.085    +1.426    n/a    +0.044  6         0    n/a        719,411
 ``rtl-loss-layout`` (top)          134d8df  route   -0.372    +2.073    -3.40  -0.093  2,129     0    n/a        4,716,590
 ``rtl-eco-layout`` (lane)          134d8df  finish  +0.085    +1.426    n/a    +0.044  23        0    n/a        719,411
-``rtl-eco-layout`` (top)           134d8df  eco 1   -0.504    +2.052    n/a    +0.020  2,255     n/a  n/a        4,716,590
+``rtl-eco-layout`` (top)           134d8df  eco 3   -0.188    +2.054    n/a    +0.037  2,255     n/a  n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -263,7 +263,7 @@ Records:
   empty cache, the lane SIGNOFF PASS on commit ceb8801, and the top routed
   at -0.775 ns with its ECO round's fanout buffers kept off the delay cells
   and its timing graph built again after that round's repair: -0.504 ns
-  after the first round; the ECO stage unfinished
+  after the first round and -0.188 ns after the third; not signed off
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,

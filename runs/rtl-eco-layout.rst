@@ -9,9 +9,8 @@ top's inputs up to its finish stage are those of run rtl-loss-layout. Its
 ECO stage has two changes to flow/top_eco.tcl: the first round's
 repair_design keeps the delay cells out of its buffers (commit ceb8801),
 and the timing graph is built again after that repair (commit 01e48c7).
-The lane was signed off. The top was not: its ECO stage was still running
-when the work had to land, so no views, own checks or sign-off of the top
-exist.
+The lane was signed off. The top was not: its ECO stage ended at -0.188 ns
+setup, and no own checks or sign-off of the top were run.
 
 Lane
 ----
@@ -103,8 +102,14 @@ repaired hold. Its estimates read -0.832 ns after those repairs and
 into the enables of stage 6's count and mask clock gates. That net ends in
 a sg13g2_buf_16 that drives 0.63 pF at 1.47 ns of slew into the gate's
 enable pin, and the next endpoint is at -0.31 ns. Round 2's estimates read
--0.504 ns after its repairs and +0.072 ns after resizing. Its reroute and
-extraction, and round 3, had not ended when this record was written.
+-0.504 ns after its repairs and +0.072 ns after resizing; its extraction
+read -0.267 ns setup and +0.037 ns hold. Round 3's estimates read
++0.105 ns after resizing; its extraction read **-0.188 ns setup and
++0.037 ns hold**, where the ECO stage ends. Its worst endpoints are stage 6's count clock
+gate enable from ``request_address[6]`` (-0.19 ns) and stage 5's
+``timeout[5]`` into the sequencer's ``expire_q`` (-0.18 ns). The top's views were then
+written (``make top-views`` ended). Setup is missed, so the top was not
+taken to its own checks or sign-off in the time left.
 
 Excerpts
 --------

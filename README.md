@@ -77,9 +77,9 @@ too) at -0.775 ns setup and -0.207 ns hold on the flow's extraction. Its
 ECO stage's first round keeps its fanout buffers off the delay cells
 (commit ceb8801) and builds the timing graph again after its repair
 (commit 01e48c7), and read -0.504 ns setup and +0.020 ns hold once
-extracted. Its second and third rounds were still running when these
-figures were taken. Views, own checks and sign-off of that top were not
-run. The last top layout that went through sign-off is run release-1.2's
+extracted, and the stage ended after its third round at -0.188 ns setup
+and +0.037 ns hold. Its views were written; own checks and sign-off of
+that top were not run. The last top layout that went through sign-off is run release-1.2's
 (commit c4bb3f9). Main's flow is commit c4bb3f9's with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
 buffer found by its gate, `make signoff RELEASE=1` mended, scan chains of
@@ -116,7 +116,7 @@ top's sign-off, which would restate or clear them, has not run.
 | top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit ceb8801; the top routed clean at -0.775 ns setup and -0.207 ns hold, and read -0.504 ns setup and +0.020 ns hold after its first ECO round; not signed off (run rtl-eco-layout) | the worst paths after that round run from the host's `request_address[6]` into stage 6's clock gate enables, a net that ends in a sg13g2_buf_16 driving 0.63 pF at 1.47 ns of slew; the second and third ECO rounds did not end in the time left, and no views, own checks or sign-off of this top were run |
+| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit ceb8801; the top routed clean at -0.775 ns setup and -0.207 ns hold, and -0.188 ns setup and +0.037 ns hold at the end of its ECO stage (-0.504 ns after the first round); not signed off (run rtl-eco-layout) | after the first round the worst paths run from the host's `request_address[6]` into stage 6's clock gate enables, a net that ends in a sg13g2_buf_16 driving 0.63 pF at 1.47 ns of slew; setup is still missed after three rounds, and no own checks or sign-off of this top were run |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
