@@ -264,8 +264,9 @@ proc repair_design_lifted {} {
 # the graph still held: twice in the flow, at 10 and at 4 threads, though not in four trial sessions on the same
 # database. Building the graph again leaves no vertex of a deleted pin. It also drops the parasitics read from the
 # SPEF, which are read again: on that top's finished database the worst setup slack read -0.77 ns before, +0.90 ns
-# after the rebuild alone, and -0.77 ns again with the SPEF read back. Nets that the repair added are not in the SPEF and
-# stay bare pins, as the resizer took them.
+# after the rebuild alone, and -0.77 ns again with the SPEF read back. Nets that the repair added are not in the SPEF
+# and stay bare pins, as the resizer took them. The SPEF is the finish stage's, which is the round's only in round 1,
+# the one round that calls this.
 proc rebuild_timing_graph {} {
   sta::network_changed_non_sdc
   foreach corner {slow fast} {
