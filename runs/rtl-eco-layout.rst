@@ -111,6 +111,12 @@ gate enable from ``request_address[6]`` (-0.19 ns) and stage 5's
 written (``make top-views`` ended). Setup is missed, so the top was not
 taken to its own checks or sign-off in the time left.
 
+Pictures: ``lane_rtl_eco_layout_units.png`` and ``rtl_eco_layout_units.png``
+(the lane and the top placed, cells by unit, drawn by ``make lane-image
+top-image`` from this run's placement databases). In the top's picture the
+host configuration sits at the strip's west end and most of the register
+file east of the middle, which the stage clock gates' enable paths cross.
+
 Excerpts
 --------
 
