@@ -972,11 +972,12 @@ routing. Only TopMetal2 straps cross it.
 
 Top utilization is the top's own cells and macros over the core less the
 partitions, channels and keep-out. That area is 4,716,587 um2 less
-2,996,180, 69,089 and 32,400 um2, or 1,618,918 um2. The top's cells take
-551,498 um2 at the floorplan and its macros 235,850 um2, which gives 48.6%.
-The script sets the height for 54% with 14% more cell area for what placement
-adds, on release 1.0's channels, and the placed top is at 52.1% (floorplan
-check of run release-1.2).
+2,996,180, 69,089 and 32,400 um2, or 1,618,918 um2. The outline is frozen
+with the RTL, so the core stays 365 rows tall and the utilization follows
+from the netlist. The floorplan script reports 51.2% for the synthesized
+cells and the macros (235,850 um2), and the placed top is at 54.7%, with
+650,310 um2 of cells (floorplan check of run rtl-frozen-outline). The check
+holds it between 52 and 62%.
 
 Clock trees
 -----------

@@ -220,7 +220,7 @@ if {$level eq "top"} {
     [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, area %.0f um2)" \
       [expr {100 * $utilization}] $cells $top_macros $free_area]
 
-  # Outline: 2.4:1, unless the partition row sets the width and the height follows the utilization
+  # Outline: 2.4:1, unless the partition row sets the width
   set row_width [expr {[um [expr {[[[lindex $lanes 3] getBBox] xMax] - [[[lindex $lanes 0] getBBox] xMin]}]] + 40.0}]
   set aspect [expr {double([$core dx]) / [$core dy]}]
   check [expr {abs($aspect - 2.4) <= 0.1 || abs([um [$core dx]] - $row_width) < 1.0}] \

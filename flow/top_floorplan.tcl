@@ -68,18 +68,17 @@ foreach {unmirrored mirrored} $phases {
 }
 
 # Outline
-# The width is release 1.0's row of partitions, 29.76 um apart with 20 um margins, and stays as chip integration
-# has it; the partitions stand closer since (below). The height gives the top's own cells and macros 54% of
-# the core less the partitions, their channels and the keep-out, as placed. Ties, port buffers and repair added 14%
-# to the synthesized cell area in the first placements of the top, so the strip is sized for that area.
-set utilization 0.54
+# The outline is frozen with the RTL at 3,437.76 x 1,394.82 um and stays as chip integration has it. Its width is a
+# row of release 1.0's partitions, 29.76 um apart with 20 um margins, and the partitions stand closer now (below).
+# The top's own utilization follows from the netlist, is reported here and is held to its range by the floorplan
+# check. Ties, port buffers and repair add about 14% to the synthesized cell area once placed.
+set core_rows 365
 set placement_growth 1.14
 set keepout 180.0
 set top_macro_area [expr {$macro_area - 4 * $lane_width * $lane_height}]
 set excluded_area [expr {4 * $lane_width * $lane_height + 3 * $lane_channel * $lane_height + $keepout * $keepout}]
 set core_width [snap [expr {2 * $lane_margin + 4 * $lane_width + 3 * $lane_channel}] $site_width]
-set core_area [expr {($placement_growth * $cell_area + $top_macro_area) / $utilization + $excluded_area}]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
