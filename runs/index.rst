@@ -75,6 +75,7 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``rtl-loss-layout`` (top)          134d8df  route   -0.372    +2.073    -3.40  -0.093  2,129     0    n/a        4,716,590
 ``rtl-eco-layout`` (lane)          134d8df  finish  +0.085    +1.426    n/a    +0.044  23        0    n/a        719,411
 ``rtl-eco-layout`` (top)           134d8df  eco 3   -0.188    +2.054    n/a    +0.037  2,255     n/a  n/a        4,716,590
+``rtl-frozen-outline`` (top)       1d544d8  tree    -0.283    +2.127    n/a    -0.066  2,910     n/a  n/a        4,716,590
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -264,6 +265,9 @@ Records:
   at -0.775 ns with its ECO round's fanout buffers kept off the delay cells
   and its timing graph built again after that round's repair: -0.504 ns
   after the first round and -0.188 ns after the third; not signed off
+- ``rtl-frozen-outline.rst``: the same RTL with the top's core held at the
+  outline frozen with the RTL (54.7% placed, 2,910 overflows after the
+  trees, -0.283 ns after the tree stage); routing not ended, not signed off
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,

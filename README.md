@@ -69,21 +69,24 @@ at the top (lines 98.66%, branches 98.38%, mutants 29 of 30 and 19 of 20),
 and the lane, whose RTL and layout inputs are those of commit 9e6ce44, is
 **SIGNOFF PASS** on commit ceb8801 (30 checks, the lock compared; setup
 +0.085 ns, hold +0.044 ns, 23.59 mW; run rtl-eco-layout, which rebuilt
-both levels from an empty cache). The repaired top is not signed off, and
-its layout did not finish. Run rtl-eco-layout built it on that lane with
-`make THREADS=10 top-views`: -0.581 ns placed, 650 global-route
-overflows before the trees and 2,278 after, and routed clean (antennas
-too) at -0.775 ns setup and -0.207 ns hold on the flow's extraction. Its
-ECO stage's first round keeps its fanout buffers off the delay cells
-(commit ceb8801) and builds the timing graph again after its repair
-(commit 01e48c7), and read -0.504 ns setup and +0.020 ns hold once
-extracted, and the stage ended after its third round at -0.188 ns setup
-and +0.037 ns hold. Its views were written; own checks and sign-off of
-that top were not run. The last top layout that went through sign-off is run release-1.2's
-(commit c4bb3f9). Main's flow is commit c4bb3f9's with the read registers
+both levels from an empty cache).
+
+The repaired top is not signed off. Its core keeps the outline frozen with
+the RTL (3,437.76 x 1,394.82 um, 4,795,056 um2), where it places at 54.7%
+of the free area. Run rtl-frozen-outline builds it on the same lane with
+`make THREADS=12 top-views` from commit 1d544d8: +0.165 ns setup placed,
+1,059 global-route overflows before the trees and 2,910 after, +0.055 ns
+after the trees' repair and -0.283 ns after the tree stage's repair, all on
+placement estimates. Its detailed routing was still in its second antenna
+round when these figures were taken, so no routed, extracted or sign-off
+figure exists for this top. Commit de023f9's top, which was taller, ended its ECO stage at -0.188 ns
+setup on the flow's extraction (`signoff/pending` gives the path). The last top
+layout that went through sign-off is run release-1.2's (commit c4bb3f9).
+
+Main's flow is commit c4bb3f9's with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
 buffer found by its gate, `make signoff RELEASE=1` mended, scan chains of
-up to 600 flops (the repaired top has 5,891), the lane ECO's setup repair
+up to 600 flops (the repaired top has 5,895), the lane ECO's setup repair
 inside the global router's incremental mode, clock leaves over 0.20 ns of
 slow-corner slew sized up in the top's ECO round, the top placed at a
 density of 0.55 with a cap of 0.72 (commit 9514c83), the lane's ECO round
@@ -94,29 +97,32 @@ incremental mode (commits f70ffd6 and ed0acbe) without buffering (commit
 4cac7cb), and the top's ECO round moving loads ahead of hold delay cells
 on paths that miss setup (commit e83a7fd), and that round's repair_design
 with the delay cells marked dont-use and the timing graph built again after
-it (commits ceb8801 and 01e48c7). The release notes give each
+it (commits ceb8801 and 01e48c7), and the top's core held at the outline
+frozen with the RTL (commit 1d544d8). The release notes give each
 release's history and how to rebuild it.
 
 ## Open
 
-The first four items stand in `signoff/pending` (the skew as
+The first five items stand in `signoff/pending` (the skew as
 `clock_skew_levels`, the top's sign-off misses as the items
 `slew/MODE/slow_1p08V_125C` and `capacitance/MODE/slow_1p08V_125C` of
-`dptrg_top:electrical` and `slew/MODE/typ_1p20V_25C` of `dptrg_top:clocks`,
-in both modes); the next two are release 1.2's findings, and the last is
-the repaired RTL's layout. The pending rows of release 1.2's top (skew,
-electrical, clocks, overflow) still give that run's figures: the repaired
-top's sign-off, which would restate or clear them, has not run.
+`dptrg_top:electrical`, `slew/MODE/typ_1p20V_25C` of `dptrg_top:clocks`,
+in both modes, and `setup/func/slow_1p08V_125C` of `dptrg_top:slack`); the
+next two are release 1.2's findings, and the last is the repaired RTL's
+layout. The pending rows of release 1.2's top (skew, electrical, clocks)
+still give that run's figures: the repaired top's sign-off, which would
+restate or clear them, has not run.
 
 | item | figure | cause |
 | --- | --- | --- |
 | partition aspect (`lane_aspect`) | 1:1.12 against about 1:1.4 | on a 1:1.4 partition the top's global route overflowed 11,495 to 35,259 times before the trees (557 for release 1.0), because the region above the row lost a quarter of its height (runs lane-trial-turned, top-trial-column) |
-| top global-route overflow (`top_groute_overflow`) | 2,019 after the trees and 1,909 at the routing stage in run release-1.2 (1,904 and 1,500 in run release-1.0), against 0 | the region above the row is about 69% full, 75 to 90% in its middle rows; the detailed router resolves it |
+| top global-route overflow (`top_groute_overflow`) | 2,910 after the trees and 2,713 at the routing stage on main's top (run rtl-frozen-outline); 2,019 and 1,909 in run release-1.2, 1,904 and 1,500 in run release-1.0; against 0 | the region above the row is about 69% full in release 1.2, 75 to 90% in its middle rows, and main's top places at 54.7% in the same outline; the detailed router resolved it on every top that finished routing |
 | `clk_core` skew across levels (`clock_skew_levels`) | 1.200 ns against 0.7 ns (run release-1.2) | the top's own registers spread from 3.472 ns (register file masks below the new trunk) to 4.671 ns (AUX decoder registers 800 um from their gate, behind far-group buffers); the ECO round balances the partitions' pins and the gates' means, not the top's extremes (run top-trial-skew) |
 | top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
+| top setup at the slow corner (`dptrg_top:slack`) | -0.188 ns on the flow's extraction of commit de023f9's taller top (run rtl-eco-layout); main's top -0.283 ns after the tree stage (run rtl-frozen-outline), no routed figure | the host's `request_address[6]` decode into stage 6's clock gate enables, which take their clock 1.27 ns before the host configuration's registers, over a 0.63 pF wire |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit ceb8801; the top routed clean at -0.775 ns setup and -0.207 ns hold, and -0.188 ns setup and +0.037 ns hold at the end of its ECO stage (-0.504 ns after the first round); not signed off (run rtl-eco-layout) | after the first round the worst paths run from the host's `request_address[6]` into stage 6's clock gate enables, a net that ends in a sg13g2_buf_16 driving 0.63 pF at 1.47 ns of slew; setup is still missed after three rounds, and no own checks or sign-off of this top were run |
+| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit ceb8801; the top in the frozen outline reached detailed routing (run rtl-frozen-outline); no routed figures, own checks or sign-off | the routing stage's antenna rounds run its detailed router again, and its tile iterations ran on one thread for most of the time |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
@@ -135,9 +141,11 @@ with their causes.
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
 | release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, the top's sign-off SIGNOFF FAIL on clocks and electrical, release bar not run |
-| RTL repairs D1 to D11, E1 and E2 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (top on commit 289e407: mutants 29 of 30 and 19 of 20, lines 98.7% and branches 98.4%; lane 30 of 30 and 20 of 20 on commit 16fe93e, lines 99.2% and branches 99.0%); lane SIGNOFF PASS on commit ceb8801 (run rtl-eco-layout); top routed, its ECO stage, views and sign-off open |
+| RTL repairs D1 to D11, E1 and E2 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (top on commit 289e407: mutants 29 of 30 and 19 of 20, lines 98.7% and branches 98.4%; lane 30 of 30 and 20 of 20 on commit 16fe93e, lines 99.2% and branches 99.0%); lane SIGNOFF PASS on commit ceb8801 (run rtl-eco-layout); the top in the frozen outline is not through routing (run rtl-frozen-outline), and its ECO stage, views and sign-off are open |
 | interface specification gaps (fourteen rules) | done (commits 8fc41e5, 070aed4, 6087c6e); two were written narrower than asked, as the known weaknesses say |
 | pending rows keyed by item | done (commit d7127e2): the top's release 1.2 misses name their electrical and clock items |
+| top outline at RTL freeze | done (commit 1d544d8): the top's core is 365 rows tall, the die 4,795,056 um2 against at most 4,800,000 (floorplan of run rtl-frozen-outline) |
+| latency fault | done (commit edff939): the planted stages apply to the current merge, and sign-off's fault check passes 3 of 3 (`signoff run --only faults` on that commit) |
 
 The documents are in doc/: the interface specification, the design
 specification, the design review, the integration notes, the release notes and
