@@ -58,11 +58,11 @@ the sequencer's ``match_q[31]`` (-0.26 ns).
 
 Detailed routing went from 29,065 violations after its first round to none
 after its tenth. The first antenna check found 260 nets and the second 19.
-The second antenna round's reroute stood at 95 violations when this record
-was written. Its tile iterations ran on one thread for most of their time,
-with a load average of 1.0 for over 20 minutes at a time, so the routing
-stage had taken about 2.5 hours against 6,430 s for all of run
-rtl-eco-layout's.
+The second antenna round's reroute stood at 63 violations after its sixth
+iteration when this record was written. Its tile iterations ran on one
+thread for most of their time, the sixth for over 40 minutes at a load
+average of 1.0, so the routing stage had taken about three hours against
+6,430 s for all of run rtl-eco-layout's.
 
 Not run
 -------
