@@ -57,12 +57,13 @@ the merge's ``hunt_expired`` into the counter registers of
 the sequencer's ``match_q[31]`` (-0.26 ns).
 
 Detailed routing went from 29,065 violations after its first round to none
-after its tenth. The first antenna check found 260 nets and the second 19.
-The second antenna round's reroute stood at 63 violations after its sixth
-iteration when this record was written. Its tile iterations ran on one
-thread for most of their time, the sixth for over 40 minutes at a load
-average of 1.0, so the routing stage had taken about three hours against
-6,430 s for all of run rtl-eco-layout's.
+after its tenth. The antenna checks found 260, 19 and 4 nets, and the
+second round's reroute ended with no violation after its tenth iteration.
+The third antenna round's reroute stood at 90 violations after its third
+iteration when this record was written. The tile iterations ran on one
+thread for most of their time, the second round's sixth for over 40
+minutes at a load average of 1.0, so the routing stage had taken about
+3.6 hours against 6,430 s for all of run rtl-eco-layout's.
 
 Not run
 -------
