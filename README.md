@@ -77,7 +77,7 @@ of the free area. Run rtl-frozen-outline builds it on the same lane with
 `make THREADS=12 top-views` from commit 1d544d8: +0.165 ns setup placed,
 1,059 global-route overflows before the trees and 2,910 after, +0.055 ns
 after the trees' repair and -0.283 ns after the tree stage's repair, all on
-placement estimates. Its detailed routing was still in its second antenna
+placement estimates. Its detailed routing was still in its third antenna
 round when these figures were taken, so no routed, extracted or sign-off
 figure exists for this top. Commit de023f9's top, which was taller, ended its ECO stage at -0.188 ns
 setup on the flow's extraction (`signoff/pending` gives the path). The last top
