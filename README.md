@@ -72,16 +72,17 @@ and the lane, whose RTL and layout inputs are those of commit 9e6ce44, is
 both levels from an empty cache).
 
 The repaired top is not signed off. Its core keeps the outline frozen with
-the RTL (3,437.76 x 1,394.82 um, 4,795,056 um2), where it places at 54.7%
-of the free area. Run rtl-frozen-outline builds it on the same lane with
-`make THREADS=12 top-views` from commit 1d544d8: +0.165 ns setup placed,
-1,059 global-route overflows before the trees and 2,910 after, +0.055 ns
-after the trees' repair and -0.283 ns after the tree stage's repair, all on
-placement estimates. Its detailed routing was still in its third antenna
-round when these figures were taken, so no routed, extracted or sign-off
-figure exists for this top. Commit de023f9's top, which was taller, ended its ECO stage at -0.188 ns
-setup on the flow's extraction (`signoff/pending` gives the path). The last top
-layout that went through sign-off is run release-1.2's (commit c4bb3f9).
+the RTL (3,437.76 x 1,394.82 um, 4,795,056 um2), where it places at 54.7% of
+the free area. Run rtl-frozen-outline builds it on the same lane with `make
+THREADS=12 top-views` from commit 1d544d8: +0.165 ns setup placed, 1,059
+global-route overflows before the trees and 2,910 after, +0.055 ns after the
+trees' repair and -0.283 ns after the tree stage's repair, all on placement
+estimates. Its detailed routing was still in its third antenna round when
+these figures were taken, so no routed, extracted or sign-off figure exists
+for this top. Commit de023f9's top, which was taller, ended its ECO stage at
+-0.188 ns setup on the flow's extraction (`signoff/pending` gives the path).
+The last top layout that went through sign-off is run release-1.2's (commit
+c4bb3f9).
 
 Main's flow is commit c4bb3f9's with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
