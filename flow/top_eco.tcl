@@ -1,5 +1,8 @@
 # Top: clock arrivals balanced on extracted parasitics, then electrical and hold repair
 
+# Route guides cut into pieces before every detailed route of the round's rerouting
+source flow/top_detailed.tcl
+
 # The partitions' clk_core pins
 # The tree stage delays each partition's clk_core pin by a chain of sg13g2_buf_4 beside it until its estimated
 # arrival is LANE_CORE_CLOCK_DELAY after the latest of the four (flow/top_cts.tcl), but the routed clock wires
