@@ -162,7 +162,7 @@ inputs_scan_hold = flow/scan_hold.tcl flow/load.tcl constraints/$(DESIGN).shift.
 settings_scan_hold = ESTIMATE_CAP_SCALE
 inputs_route = flow/route.tcl $(wildcard flow/$(LEVEL)_route.tcl flow/$(LEVEL)_guides.tcl flow/$(LEVEL)_repair.tcl flow/$(LEVEL)_detailed.tcl) flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_route = TOP_ROUTING_LAYER ROUTE_ITERATIONS ROUTE_REPAIR ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ROUTE_START ROUTE_CAP_SCALE
-inputs_finish = flow/finish.tcl flow/eco.tcl $(wildcard flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_clock_gates.tcl flow/$(LEVEL)_detailed.tcl) flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
+inputs_finish = flow/finish.tcl flow/eco.tcl $(wildcard flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_clock_gates.tcl flow/$(LEVEL)_detailed.tcl flow/$(LEVEL)_final_eco.tcl) flow/eco_place.tcl flow/eco_route.tcl flow/routing.tcl flow/routed.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish = SRAMS FINISH_REPAIR FINISH_ECO FINISH_REROUTE ROUTE_ITERATIONS ANTENNA_ROUNDS ESTIMATE_CAP_SCALE ECO_ROUNDS
 inputs_finish_abstract = flow/finish_abstract.tcl flow/partition_lef.tcl flow/load.tcl constraints/$(DESIGN).func.sdc
 settings_finish_abstract =
@@ -224,6 +224,7 @@ build/%/route.odb: build/%/scan_hold.odb build/%/route.stamp
 build/%/final.odb: build/%/route.odb build/%/finish.stamp
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(if $(wildcard flow/$*_final_eco.tcl),$(call run_stage,final_eco,$(OPENROAD) flow/$*_final_eco.tcl))
 build/%/final.def build/%/final.v build/%/final.slow.spef build/%/final.typ.spef build/%/final.fast.spef: build/%/final.odb ;
 
 # Layout
