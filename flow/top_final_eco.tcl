@@ -132,7 +132,14 @@ proc chain_long_net {name} {
       set buffer final_eco_chain_${side}_${added}_[regsub -all {[^A-Za-z0-9]} $name _]
       insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $pins -location [list $x $y] \
         -buffer_name $buffer -net_name ${buffer}_net
-      set next_input [get_pins $buffer/A]
+      # The resizer appends a number to the names given, so the new buffer is found as the driver of the run's
+      # first load; its input is a load of the next buffer towards the driver.
+      set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      set new_buffer [[$new_net getFirstOutput] getInst]
+      if {[[$new_buffer getMaster] getName] ne "sg13g2_buf_8"} {
+        utl::error FLW 296 "Net $name: the run's first load is not behind the new buffer."
+      }
+      set next_input [get_pins [$new_buffer getName]/A]
       incr added
     }
   }
