@@ -76,6 +76,7 @@ run                                RTL      stage   WNS core  WNS lane  TNS    h
 ``rtl-eco-layout`` (lane)          134d8df  finish  +0.085    +1.426    n/a    +0.044  23        0    n/a        719,411
 ``rtl-eco-layout`` (top)           134d8df  eco 3   -0.188    +2.054    n/a    +0.037  2,255     n/a  n/a        4,716,590
 ``rtl-frozen-outline`` (top)       1d544d8  tree    -0.283    +2.127    n/a    -0.066  2,910     n/a  n/a        4,716,590
+``rtl-cut-guides`` (top)           a2bca06  finish  +0.006    +2.064    n/a    +0.016  2,713     0    n/a        4,716,587
 ================================== ======== ======= ========= ========= ====== ======= ========= ==== ========== ================
 
 Records:
@@ -268,6 +269,11 @@ Records:
 - ``rtl-frozen-outline.rst``: the same RTL with the top's core held at the
   outline frozen with the RTL (54.7% placed, 2,910 overflows after the
   trees, -0.283 ns after the tree stage); routing not ended, not signed off
+- ``rtl-cut-guides.rst``: the same top routed in 53 minutes with its
+  route guides cut into pieces, +0.008 ns setup and +0.016 ns hold after
+  its ECO stage, sign-off of that top failing only on the scan_mode net's
+  slew, the finish stage's slew chains after it; the lane SIGNOFF PASS on
+  commit 4b097c4
 
 Pictures of the release 1.1 trials: ``lane_trial_turned_units.png``,
 ``lane_trial_turned_congestion.png``, ``lane_trial_turned_density_congestion.png``,

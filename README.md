@@ -27,7 +27,7 @@ build.
 | setup WNS, every mode, slow corner | >= 0 ns | lane +0.356 ns, top +0.053 ns; flat across levels +0.053 ns at the top, +1.072 ns top to partition, +2.814 ns partition to top, +0.367 ns inside a partition | release-1.0 |
 | hold WNS, every mode and corner | >= 0 ns | lane +0.026 ns, top +0.036 ns (fast); flat +0.029 ns partition to top and inside a partition (fast, both modes) | release-1.0 |
 | placed setup, slow corner, 5% OCV | within 5% of the period: -0.36 ns `clk_core`, -0.37 ns `clk_lane` | lane +0.449 / +0.199 ns; top +0.286 / +2.941 ns placed, +0.103 ns at global route, +0.069 ns after the trees | release-1.0 |
-| `clk_core` skew across levels | <= 0.7 ns | 0.647 ns slow (top 3.708 to 4.355 ns, partitions 3.714 to 4.351 ns), 0.360 ns fast; lane alone 0.614 ns | release-1.0 |
+| `clk_core` skew across levels (`clock_skew_levels`) | 0.861 ns against 0.7 ns on main's top (run rtl-cut-guides); 1.200 ns in run release-1.2 | the capture macro's clock at 3.921 ns earliest, lane 2's read registers at 4.783 ns latest; the partitions' own spread is 0.680 ns, so the top's registers and macros would have to fall within 0.02 ns of the partitions' first and last; the ECO round balances the partitions' pins and the gates' means, not the top's extremes (run top-trial-skew) |
 | `clk_core` insertion delay | <= 5.1 ns | 4.355 ns slow, 1.917 ns fast | release-1.0 |
 | deskew latency | <= 8 core cycles | 7 at every rotation on every lane | release-1.0 |
 | throughput, words per 1,000 lane words | 1,000 | 1,000 | release-1.0 |
@@ -71,18 +71,45 @@ and the lane, whose RTL and layout inputs are those of commit 9e6ce44, is
 +0.085 ns, hold +0.044 ns, 23.59 mW; run rtl-eco-layout, which rebuilt
 both levels from an empty cache).
 
-The repaired top is not signed off. Its core keeps the outline frozen with
-the RTL (3,437.76 x 1,394.82 um, 4,795,056 um2), where it places at 54.7% of
-the free area. Run rtl-frozen-outline builds it on the same lane with `make
-THREADS=12 top-views` from commit 1d544d8: +0.165 ns setup placed, 1,059
-global-route overflows before the trees and 2,910 after, +0.055 ns after the
-trees' repair and -0.283 ns after the tree stage's repair, all on placement
-estimates. Its detailed routing was still in its third antenna round when
-these figures were taken, so no routed, extracted or sign-off figure exists
-for this top. Commit de023f9's top, which was taller, ended its ECO stage at
--0.188 ns setup on the flow's extraction (`signoff/pending` gives the path).
-The last top layout that went through sign-off is run release-1.2's (commit
-c4bb3f9).
+The repaired top is laid out in the outline frozen with the RTL
+(3,437.76 x 1,394.82 um, 4,795,056 um2, 54.7% of the free area placed) but
+not signed off. Run rtl-cut-guides routed it, with its route guides cut
+into pieces before each detailed route (commit 4b097c4), in 53 minutes at
+twelve threads, and its ECO stage ended at +0.008 ns setup and +0.016 ns
+hold on the flow's extraction. Sign-off of that top met setup and hold
+(+0.0076 ns and +0.0157 ns) and static IR under the power-virus load
+(0.32% on VDD, 0.31% on VSS), and failed only on slew at the scan_mode
+port's 3 mm net (up to 2.882 ns against 2.507 ns). The finish stage's last
+step (commits 4d63bbe and a2bca06) chains buffers along such a net. The
+top built with it is the one that the tables below describe; the section
+headed Main's top gives its figures and what was run on it. Its full
+sign-off, DRC and LVS included, has not run: those ran on commit
+4d63bbe's top, whose chain hung every buffer on the port buffer's net.
+The last top layout that went through a complete sign-off is run
+release-1.2's (commit c4bb3f9).
+
+## Main's top
+
+Figures of run rtl-cut-guides: the top of commit a2bca06 where a row says
+so, of commit 4d63bbe's top otherwise (sign-off in a clean clone of
+4d63bbe holding that build, whose layout differs only in the slew chain's
+links). Own checks ran with `make THREADS=3` or `THREADS=4` in clean
+clones holding the build.
+
+| target | requirement | measured |
+| --- | --- | --- |
+| setup WNS, slow corner | >= 0 ns | +0.0076 ns sign-off (commit 4b097c4's top); +0.006 ns on the flow's extraction for commit a2bca06's top |
+| hold WNS, every corner | >= 0 ns | +0.0157 ns sign-off (commit 4b097c4's top); +0.016 ns on the flow's extraction for commit a2bca06's top |
+| electrical slew, slow and typical corners | <= 2.507 ns | 2 pins over at the slow corner, up to 2.634 ns (commit 4d63bbe's top, sign-off); commit a2bca06's top not yet signed off (open) |
+| `clk_core` skew across levels (`clock_skew_levels`) | 0.861 ns against 0.7 ns on main's top (run rtl-cut-guides); 1.200 ns in run release-1.2 | the capture macro's clock at 3.921 ns earliest, lane 2's read registers at 4.783 ns latest; the partitions' own spread is 0.680 ns, so the top's registers and macros would have to fall within 0.02 ns of the partitions' first and last; the ECO round balances the partitions' pins and the gates' means, not the top's extremes (run top-trial-skew) |
+| `clk_core` insertion delay | <= 5.1 ns | 4.783 ns slow, 2.116 ns fast |
+| static IR drop, power virus, top | 0.96% | 0.32% VDD (3.80 mV), 0.31% VSS, at the five supply taps |
+| flat timing across the hierarchy | no negative slack | none in 16 checks (`make flat-timing`) |
+| scan shift | every chain | every chain of the routed top shifts (`make check-scan-top`) |
+| outline at RTL freeze | <= 4,800,000 um2 | 4,795,056 um2 |
+| global-route overflow | 0 | 2,910 after the trees, 2,713 at the routing stage (open); detailed routing clean after 9 rounds |
+| routing, antennas (sign-off) | none | none (commit 4d63bbe's top) |
+| DRC, LVS | none | not run to its end on main's top (open) |
 
 Main's flow is commit c4bb3f9's with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
@@ -99,31 +126,31 @@ incremental mode (commits f70ffd6 and ed0acbe) without buffering (commit
 on paths that miss setup (commit e83a7fd), and that round's repair_design
 with the delay cells marked dont-use and the timing graph built again after
 it (commits ceb8801 and 01e48c7), and the top's core held at the outline
-frozen with the RTL (commit 1d544d8). The release notes give each
+frozen with the RTL (commit 1d544d8), the top's route guides cut into
+pieces of at most seven gcells before each detailed route (commit
+4b097c4), and a last finish step on the top that chains buffers along
+long nets over the slew limit (commits 4d63bbe and a2bca06). The release
+notes give each
 release's history and how to rebuild it.
 
 ## Open
 
-The first five items stand in `signoff/pending` (the skew as
-`clock_skew_levels`, the top's sign-off misses as the items
-`slew/MODE/slow_1p08V_125C` and `capacitance/MODE/slow_1p08V_125C` of
-`dptrg_top:electrical`, `slew/MODE/typ_1p20V_25C` of `dptrg_top:clocks`,
-in both modes, and `setup/func/slow_1p08V_125C` of `dptrg_top:slack`); the
-next two are release 1.2's findings, and the last is the repaired RTL's
-layout. The pending rows of release 1.2's top (skew, electrical, clocks)
-still give that run's figures: the repaired top's sign-off, which would
-restate or clear them, has not run.
+The first two items after the partition aspect stand in `signoff/pending`
+(`top_groute_overflow`, `clock_skew_levels`), with the top's slew at the slow corner in both modes; the next two are
+release 1.2's findings, and the last is the repaired top's sign-off. Under
+the rows of release 1.2's top for the top's capacitance and clock-pin
+slew, and under the setup row of commit de023f9's top, nothing fails on
+main's top (sign-off of commit 4d63bbe's top), and they are removed.
 
 | item | figure | cause |
 | --- | --- | --- |
 | partition aspect (`lane_aspect`) | 1:1.12 against about 1:1.4 | on a 1:1.4 partition the top's global route overflowed 11,495 to 35,259 times before the trees (557 for release 1.0), because the region above the row lost a quarter of its height (runs lane-trial-turned, top-trial-column) |
-| top global-route overflow (`top_groute_overflow`) | 2,910 after the trees and 2,713 at the routing stage on main's top (run rtl-frozen-outline); 2,019 and 1,909 in run release-1.2, 1,904 and 1,500 in run release-1.0; against 0 | the region above the row is about 69% full in release 1.2, 75 to 90% in its middle rows, and main's top places at 54.7% in the same outline; the detailed router resolved it on every top that finished routing |
-| `clk_core` skew across levels (`clock_skew_levels`) | 1.200 ns against 0.7 ns (run release-1.2) | the top's own registers spread from 3.472 ns (register file masks below the new trunk) to 4.671 ns (AUX decoder registers 800 um from their gate, behind far-group buffers); the ECO round balances the partitions' pins and the gates' means, not the top's extremes (run top-trial-skew) |
-| top sign-off of release 1.2: electrical slew and capacitance at the slow corner, clock-pin slew at the typical corner, each in both modes | slew on 34 pins, the worst antenna diodes (up to 2.602 ns against 2.507 ns); capacitance on 3 pins, 4 in shift mode (up to 317.5 fF against 300 fF); clock slew on 7 pins (up to 153.16 ps against 150 ps) | the ECO rounds' extraction repair left them; release 1.0's top passed these (run release-1.2) |
-| top setup at the slow corner (`dptrg_top:slack`) | -0.188 ns on the flow's extraction of commit de023f9's taller top (run rtl-eco-layout); main's top -0.283 ns after the tree stage (run rtl-frozen-outline), no routed figure | the host's `request_address[6]` decode into stage 6's clock gate enables, which take their clock 1.27 ns before the host configuration's registers, over a 0.63 pF wire |
+| top global-route overflow (`top_groute_overflow`) | 2,910 after the trees and 2,713 at the routing stage on main's top (runs rtl-frozen-outline and rtl-cut-guides); 2,019 and 1,909 in run release-1.2, 1,904 and 1,500 in run release-1.0; against 0 | the region above the row is about 69% full in release 1.2, 75 to 90% in its middle rows, and main's top places at 54.7% in the same outline; the detailed router resolves it (main's top: none after its ninth round, sign-off's routing check passes) |
+| `clk_core` skew across levels (`clock_skew_levels`) | 0.861 ns against 0.7 ns on main's top (run rtl-cut-guides); 1.200 ns in run release-1.2 | the capture macro's clock at 3.921 ns earliest, lane 2's read registers at 4.783 ns latest; the partitions' own spread is 0.680 ns, so the top's registers and macros would have to fall within 0.02 ns of the partitions' first and last; the ECO round balances the partitions' pins and the gates' means, not the top's extremes (run top-trial-skew) |
+| top electrical slew at the slow corner, both modes (`dptrg_top:electrical`) | commit 4d63bbe's top: 2 pins over, the slew chain's far buffers at 2.634 and 2.621 ns against 2.507 ns; commit 4b097c4's top: 23 pins up to 2.882 ns (16 at the typical corner, 2.539 ns) | the scan_mode port's 3 mm net; commit a2bca06 links the chain's buffers in series, and that top's sign-off has not run |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired top laid out and signed off | the lane is SIGNOFF PASS on commit ceb8801; the top in the frozen outline reached detailed routing (run rtl-frozen-outline); no routed figures, own checks or sign-off | the routing stage's antenna rounds run its detailed router again, and its tile iterations ran on one thread for most of the time |
+| repaired top signed off | main's top (commit a2bca06's layout) has no full sign-off: commit 4d63bbe's top, which differs in the slew chain's links, passed every check that ended except slew (its DRC and LVS were still running when this was written) | the routing stage took 53 minutes once the guides were cut (commit 4b097c4), and the session's time ran out before a sign-off of the final layout |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
@@ -142,11 +169,13 @@ with their causes.
 | H4 release 1.1 floorplan out of the flow | done (commit c7a274c; commit 3436bba holds it) |
 | H5 unused select bits | done: listed in the known weaknesses, not changed |
 | release 1.2 run | built by run release-1.2 (commit c4bb3f9); not a release: skew across levels 1.200 ns, the top's sign-off SIGNOFF FAIL on clocks and electrical, release bar not run |
-| RTL repairs D1 to D11, E1 and E2 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (top on commit 289e407: mutants 29 of 30 and 19 of 20, lines 98.7% and branches 98.4%; lane 30 of 30 and 20 of 20 on commit 16fe93e, lines 99.2% and branches 99.0%); lane SIGNOFF PASS on commit ceb8801 (run rtl-eco-layout); the top in the frozen outline is not through routing (run rtl-frozen-outline), and its ECO stage, views and sign-off are open |
+| RTL repairs D1 to D11, E1 and E2 | done in the RTL, each with a bench test that failed before the repair; sign-off's function checks pass at both levels (top on commit 289e407: mutants 29 of 30 and 19 of 20, lines 98.7% and branches 98.4%; lane 30 of 30 and 20 of 20 on commit 16fe93e, lines 99.2% and branches 99.0%); lane SIGNOFF PASS on commit ceb8801 (run rtl-eco-layout) and again on commit 4b097c4 (run rtl-cut-guides, 29 checks); the top in the frozen outline is routed, through its ECO stage and its views (run rtl-cut-guides), and its full sign-off is open |
 | interface specification gaps (fourteen rules) | done (commits 8fc41e5, 070aed4, 6087c6e); two were written narrower than asked, as the known weaknesses say |
 | pending rows keyed by item | done (commit d7127e2): the top's release 1.2 misses name their electrical and clock items |
 | top outline at RTL freeze | done (commit 1d544d8): the top's core is 365 rows tall, the die 4,795,056 um2 against at most 4,800,000 (floorplan of run rtl-frozen-outline) |
 | latency fault | done (commit edff939): the planted stages apply to the current merge, and sign-off's fault check passes 3 of 3 (`signoff run --only faults` on that commit) |
+| top routing time | done (commit 4b097c4): guides cut into pieces of at most seven gcells before each detailed route; the top's routing stage took 3,179 s at twelve threads (run rtl-cut-guides) |
+| top setup and hold | met on main's top: ECO stage +0.008 / +0.016 ns on the flow's extraction, sign-off +0.0076 / +0.0157 ns (commit 4b097c4's top); the setup row is removed |
 
 The documents are in doc/: the interface specification, the design
 specification, the design review, the integration notes, the release notes and
