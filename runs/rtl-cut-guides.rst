@@ -125,7 +125,12 @@ input was not found), and sign-off of that top, in a clean clone of
 2.621 ns) and no other slew; setup, hold, IR (0.32%), routing, antenna and
 the function checks passed there, its own checks check-scan-top,
 flat-timing and top-check passed, and check-clock-skew read 0.861 ns.
-Its DRC and LVS were still running when this record was written. Commit
+That sign-off ended SIGNOFF FAIL with 25 checks passed, DRC among them,
+setup +0.0067 ns and hold +0.0160 ns, 52.663 mW; it failed slew, the
+three pending rows with nothing under them, and lvs and levels, both
+because the clone held no sign-off of the lane's GDS (the lane was
+signed off in another clone; ``make signoff`` signs the lane off first in
+the same build). Its record row was not brought into main. Commit
 a2bca06 links the buffers in series; the step ran again on the ECO
 stage's database (+0.006 ns setup and +0.016 ns hold on the flow's
 extraction, no routing or antenna violation) and ``make THREADS=12

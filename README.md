@@ -78,13 +78,19 @@ into pieces before each detailed route (commit 4b097c4), in 53 minutes at
 twelve threads, and its ECO stage ended at +0.008 ns setup and +0.016 ns
 hold on the flow's extraction. Sign-off of that top met setup and hold
 (+0.0076 ns and +0.0157 ns) and static IR under the power-virus load
-(0.32% on VDD, 0.31% on VSS), and failed only on slew at the scan_mode
-port's 3 mm net (up to 2.882 ns against 2.507 ns). The finish stage's last
+(0.32% on VDD, 0.31% on VSS). Of its checks that ended, the only miss
+was slew at the scan_mode port's 3 mm net (up to 2.882 ns against
+2.507 ns), beside pending rows under which nothing failed any more; it
+was stopped before its DRC, LVS and record ended. The finish stage's last
 step (commits 4d63bbe and a2bca06) chains buffers along such a net. The
 top built with it is the one that the tables below describe; the section
-headed Main's top gives its figures and what was run on it. Its full
-sign-off, DRC and LVS included, has not run: those ran on commit
-4d63bbe's top, whose chain hung every buffer on the port buffer's net.
+headed Main's top gives its figures and what was run on it. That top has
+no sign-off yet. Sign-off of commit 4d63bbe's top, whose chain hung every
+buffer on the port buffer's net, ended SIGNOFF FAIL: DRC passed, setup
++0.0067 ns and hold +0.0160 ns, 52.66 mW; slew missed on 2 pins, three
+pending rows had nothing under them, and lvs and levels failed because
+that clean clone held no sign-off of the lane's GDS (the lane was signed
+off in another clone), which `make signoff` runs first in the same build.
 The last top layout that went through a complete sign-off is run
 release-1.2's (commit c4bb3f9).
 
@@ -109,7 +115,7 @@ clones holding the build.
 | outline at RTL freeze | <= 4,800,000 um2 | 4,795,056 um2 |
 | global-route overflow | 0 | 2,910 after the trees, 2,713 at the routing stage (open); detailed routing clean after 9 rounds |
 | routing, antennas (sign-off) | none | none (commit 4d63bbe's top) |
-| DRC, LVS | none | not run to its end on main's top (open) |
+| DRC, LVS | none | DRC none (commit 4d63bbe's top); LVS not judged: that sign-off's clone held no sign-off of the lane's GDS (open) |
 
 Main's flow is commit c4bb3f9's with the read registers
 unbuffered before they move to their macro pins, the ECO stage's trial
@@ -150,7 +156,7 @@ main's top (sign-off of commit 4d63bbe's top), and they are removed.
 | top electrical slew at the slow corner, both modes (`dptrg_top:electrical`) | commit 4d63bbe's top: 2 pins over, the slew chain's far buffers at 2.634 and 2.621 ns against 2.507 ns; commit 4b097c4's top: 23 pins up to 2.882 ns (16 at the typical corner, 2.539 ns) | the scan_mode port's 3 mm net; commit a2bca06 links the chain's buffers in series, and that top's sign-off has not run |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired top signed off | main's top (commit a2bca06's layout) has no full sign-off: commit 4d63bbe's top, which differs in the slew chain's links, passed every check that ended except slew (its DRC and LVS were still running when this was written) | the routing stage took 53 minutes once the guides were cut (commit 4b097c4), and the session's time ran out before a sign-off of the final layout |
+| repaired top signed off | main's top (commit a2bca06's layout) has no full sign-off: commit 4d63bbe's top, which differs in the slew chain's links, passed DRC and every other check except slew, LVS and levels, the last two because its clone held no sign-off of the lane's GDS | the routing stage took 53 minutes once the guides were cut (commit 4b097c4), and the session's time ran out before a sign-off of the final layout |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
