@@ -156,7 +156,7 @@ main's top (sign-off of commit 4d63bbe's top), and they are removed.
 | top electrical slew at the slow corner, both modes (`dptrg_top:electrical`) | commit 4d63bbe's top: 2 pins over, the slew chain's far buffers at 2.634 and 2.621 ns against 2.507 ns; commit 4b097c4's top: 23 pins up to 2.882 ns (16 at the typical corner, 2.539 ns) | the scan_mode port's 3 mm net; commit a2bca06 links the chain's buffers in series, and that top's sign-off has not run |
 | read-back common-path credit (H1) | 0.139 ns (+0.655 ns on release 1.0's worst path, +0.105 ns at the read-back's worst endpoint) | the tree builder split the register file's trunk at its output |
 | unused select bits (H5) | 552 `STAGE_MASK` flops | only 59 of 128 condition bits exist at `COMPARATORS` = 8; left for an area release |
-| repaired top signed off | main's top (commit a2bca06's layout) has no full sign-off: commit 4d63bbe's top, which differs in the slew chain's links, passed DRC and every other check except slew, LVS and levels, the last two because its clone held no sign-off of the lane's GDS | the routing stage took 53 minutes once the guides were cut (commit 4b097c4), and the session's time ran out before a sign-off of the final layout |
+| repaired top signed off | main's top (commit a2bca06's layout) has no full sign-off: commit 4d63bbe's top, which differs in the slew chain's links, passed DRC and every other check except slew, LVS and levels (the last two because its clone held no sign-off of the lane's GDS) and the three pending rows with nothing under them, since removed | the routing stage took 53 minutes once the guides were cut (commit 4b097c4), and the session's time ran out before a sign-off of the final layout |
 
 Release 1.2's straps over every partition (H2) took the top's worst drop
 from 0.7267% at lane 2 in run release-1.0 to 0.6531% at lane 1 (run
